@@ -1,0 +1,278 @@
+==========================
+ijssel-osb design review
+==========================
+
+Before design work, the specification was reviewed by working concrete cases
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, clock and power plans, and the
+design's own hazards. Only faults that could be shown with a failing case
+were kept. The tables below hold the result, with the fix now in the
+specification and the test or run that covers each fault. A cover marked
+planned does not exist yet and is filled in when it lands.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 22 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR1
+     - Credits returned on read lose the prefetched words at every context
+       switch.
+     - Context 0 stops with 20 bits of word n used, word n+1 in the window
+       and words n+2 to n+4 in flight. All five were read and credited, the
+       upstream refills their slots, and the next symbol starts at word n+5.
+       About 300 bits are lost and every later codeword of the channel is
+       misframed.
+     - serious
+     - A word is credited only when the partition releases it. Requests carry
+       the context and word offset, answers in flight are discarded at a
+       switch, and the next symbol fetches again from the first word not
+       consumed.
+     - Bench run ``switch`` with every switch taken while words are in
+       flight, all cells compared with the model over at least three symbols,
+       and a check in every run that credits returned equal words released
+       (planned).
+   * - DR2
+     - Two banks cannot serve a pair that spans a codeword end.
+     - A codeword of 16,200 bits is 253 words and 8 bits. At 12 bits per
+       subcarrier, a pair that starts at bit 16,188 needs 4 bits of word 252,
+       8 bits of word 253 and 12 bits of the next codeword's first data word,
+       which follows its descriptor. An end test on the low bits alone also
+       reads 40 remaining bits as 8.
+     - serious
+     - A three-word window, descriptors decoded on arrival, a flag for a
+       remainder under 32 bits, and at least seven words fetched ahead.
+     - Bench run ``content`` with codeword ends at every bit phase of a pair
+       at loadings 12, 11, 8 and 2 and a profile change at the end (planned).
+       Placed slow-corner timing of the advance loop, recorded with the runs
+       (planned).
+   * - DR3
+     - The ``filler`` revision would put PRBS in place of data under ordinary
+       load.
+     - Four ports building at once want 1.5 words per clock from a stream that
+       carries one. The four active regions hold 128 words and one empties
+       within about 256 clocks while the upstream still holds data. Taking
+       empty for dry turns about a quarter of the payload into PRBS and
+       improves the throughput figure.
+     - serious
+     - A queue is dry only when the needed word has been missing for a wait
+       set by a register, longer than the credit loop and the stream's
+       service gap. The ``base`` revision stalls.
+     - Bench run ``workload`` on the ``filler`` revision places no filler
+       cell, and a directed case in which the upstream stops mid-symbol fills
+       PRBS after the wait and closes with the filler entry (planned).
+   * - DR4
+     - Nothing classified the pointer region.
+     - Excluded subcarriers 3,968 to 4,095 of a 192 MHz channel would take the
+       first pointer cells. Cells above the meeting point were never written,
+       so the drain sent stale cells of an earlier context.
+     - serious
+     - A downward classifier with the same pilot pattern shares the class-map
+       macros, every one of the 4,096 cells is written once per symbol, and
+       the meeting is decided from the cells owed to started codewords and the
+       closing entry.
+     - Every bench run compares all 4,096 cells of every symbol with the
+       model. Bench run ``content`` with excluded bands at both ends and
+       scattered pilots in the pointer region, over consecutive symbols of
+       different content (planned).
+   * - DR5
+     - The word where data and pointers meet is written twice, and the SRAMs
+       have no bit mask.
+     - Data ends at subcarrier 3,899 and pointers start at 3,900, in the same
+       word of eight cells. The second whole-word write destroys four cells of
+       the first. This happens in seven symbols of eight.
+     - serious
+     - The two partial words are merged and written once.
+     - Bench run ``content`` with the meeting point at each of the eight
+       positions of a word (planned).
+   * - DR6
+     - A core reset alone deadlocks the credit loop.
+     - A region is full and the upstream holds no credit. ``rst_n`` clears
+       the queue, no word is read, no credit returns, and the port stalls at
+       that context for good.
+     - serious
+     - The block returns each channel's 32 initial credits after a core reset
+       (held until ``CREDIT_START``, see case C), the upstream's counts clear
+       with the same reset, and words offered during reset are ignored and
+       never credited.
+     - Bench run ``core_reset`` in mid-traffic with full and with empty
+       regions, traffic to completion, and a transfer in the first cycle after
+       the reset ends (planned).
+   * - DR7
+     - Choosing ``CHANNELS`` by cell count can cut a channel or add idle
+       contexts.
+     - With 26,400 cells at 6 and 23,900 at 5, the rule picks 5, and a port
+       can no longer carry six channels.
+     - serious
+     - Fixed in part. Five is excluded because a port carries six channels.
+       Six to eight stay in range, and a seventh or eighth context carries a
+       channel and is tested as one. If the count is still off the estimate,
+       the planned size is corrected.
+     - Cell counts of the first synthesis at each ``CHANNELS`` value,
+       recorded with the runs (planned). With ``CHANNELS`` above 6, a bench
+       run that uses every context (planned).
+   * - DR8
+     - The partition size was fixed by the geometry, so 54% could not be
+       reached.
+     - Three partitions of 125 um in a 1.4:1 outline gave about 125 x 133 um
+       with 7,500 um² free. 54% at 26,000 cells then needs 0.156 um² per cell,
+       while the kit's cells average about 0.11 um² with scan.
+     - moderate
+     - The partition is sized from the cell area of the first synthesis, its
+       width from the narrowest pin channels that route and its height for
+       54%, with room for SRAM hold buffers. Channel widths of at most 12 um
+       hold the aspect. A shortfall at the smallest size the macros allow is
+       reported, not padded.
+     - Floorplan check in CI, reporting the utilization of each level
+       (planned). Sizing at RTL freeze recorded with the runs, with the
+       figures it rests on (planned).
+   * - DR9
+     - The utilization of the floorplan is not the figure that sign-off
+       reports.
+     - 50% of the free area reads about 77% in the sign-off command's
+       ``utilisation_pct``, which counts the macros.
+     - moderate
+     - The floorplan check reports both figures and holds the free-area figure
+       to 54%.
+     - Floorplan check in CI and the table of results in the README
+       (planned).
+   * - DR10
+     - The throughput limit was looser than the shortest symbol.
+     - 6 x 4,096 / 1.04 gives 23,630 cycles, but the shortest 4K symbol
+       (4,288 samples at 204.8 MHz) lasts 23,554.7 cycles. A result of 23,600
+       would fall behind every symbol.
+     - minor
+     - The limit is 23,554 cycles.
+     - Bench run ``workload``, its ``symbol_cycles`` figure against the top's
+       limit (planned).
+   * - DR11
+     - A PLC bus served in a fixed order lets a stalled port hold the others.
+     - A port stalled on an empty codeword queue holds the bus, and the other
+       ports wait at their PLC bands.
+     - serious
+     - Partitions request the PLC block of a context ahead of the band, and
+       the encoder answers the requests in turn.
+     - Bench run ``plc`` with one port stalled while the others pass their
+       PLC bands (planned).
+   * - DR12
+     - The ``filler`` flops must fit the ``base`` scan chains.
+     - Chains of 600 flops in ``base`` leave no room for the ``filler`` flops
+       without a new scan port.
+     - moderate
+     - The ``base`` chains hold at most 540 flops.
+     - Scan shift simulation through every chain of both revisions, and the
+       chain check in CI (planned).
+   * - DR13
+     - A 128-bit configuration bus crowds the channel between the rows.
+     - The channel carries 300 to 360 signals in 12 um, and a 128-bit bus
+       adds 96 data wires to a 32-bit one.
+     - moderate
+     - A 32-bit bus with a staging register in each partition, and the channel
+       kept at 12 um.
+     - Global-route overflow and congestion of the top in that channel,
+       recorded with the runs (planned).
+   * - DR14
+     - The cell estimate leaves out the hold buffers of the SRAM inputs.
+     - About 900 SRAM inputs per partition will take hold buffers.
+     - moderate
+     - The partition area allows for them.
+     - Placed cell count after hold repair, recorded with the runs (planned).
+   * - DR15
+     - Two outcomes were unstated.
+     - An AXI reset during an outstanding configuration read, and a strobe
+       during a stalled ``base`` symbol, had no defined result.
+     - serious
+     - The interface specification states both, in sections Resets and
+       Partition registers.
+     - Bench runs ``axi_reset`` and ``overrun`` (planned).
+   * - DR16
+     - The keep-out may miss the block's hot spot.
+     - The keep-out stands in the top region, whose power density (about
+       0.4 W/mm²) is far below a partition's (about 2 W/mm²), so the monitor
+       may not see the hottest point.
+     - minor
+     - No change, because the position is the chip's requirement. The
+       integration notes give the power density around the keep-out.
+     - Floorplan check of the keep-out in CI (planned). Power run with the
+       activity of the workload run (planned).
+
+Second review
+=============
+
+A second review worked five further cases through the revised
+specification. All five held, and their fixes are part of the specification
+(section Design decisions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 22 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A
+     - A codeword that starts near the meeting point has no room for its own
+       pointer.
+     - A codeword in progress may fill cells up to rank ``D-(k+1)*C-1``. If
+       it ends there and the next codeword starts in that cell, ``k`` grows
+       by one and the bound falls ``C`` ranks below a cell that already holds
+       its data, so its entry has nowhere to go.
+     - serious
+     - A codeword may start in a cell of rank ``r`` only if
+       ``r < D-(k+2)*C``. Otherwise it waits for the next symbol, the cells up
+       to the bound are pad, and the closing entry gives the first pad bit.
+     - Bench run ``content``, case A (planned).
+   * - B
+     - A context tag cannot tell a stale fetch answer from a new one.
+     - Requests for words 5, 6 and 7 of one context are in flight, and word 5
+       is answered dry. The partition asks for word 5 again, and the answer
+       for word 6, which carries the same tag, arrives first and is taken as
+       word 5.
+     - serious
+     - The top answers every request in request order. At every restart the
+       partition discards as many answers as it has requests outstanding, then
+       requests again from the first word it needs.
+     - Bench run ``switch`` with dry answers and refill, case B (planned).
+   * - C
+     - Initial credits are lost when the encoders leave reset after the
+       block.
+     - The block returns 32 credits per channel in the cycles after a core
+       reset. An upstream still in reset misses them, holds no credit and
+       never sends.
+     - serious
+     - A channel's 32 initial credits are held until software sets its
+       ``CREDIT_START`` bit, which is written once the upstream is out of
+       reset with its counts cleared.
+     - Bench runs ``core_reset`` and ``registers`` (planned).
+   * - D
+     - The data limit ignored skipped subcarriers.
+     - The limit was the downward front less the cells owed to pointers, a
+       cell count taken from a subcarrier position. Excluded subcarriers and
+       pilots between the two leave fewer data subcarriers than the pointers
+       need, so entries and data overlap.
+     - serious
+     - A count pass gives ``D`` for each context and symbol, and both regions
+       are bounded by data-subcarrier rank.
+     - Bench run ``content``, case D (planned).
+   * - E
+     - One PLC queue lets a stalled port block the PLC messages of all
+       others.
+     - A message for a stalled port stands at the head of the shared queue.
+       Messages behind it for other channels cannot be reached, their symbols
+       carry fill blocks, and the queue fills and stops the PLC stream.
+     - serious
+     - The header names the channel, each channel has its own region, and
+       ``PLC_FREE`` reads each region, so a stalled port holds only its own
+       messages.
+     - Bench run ``plc``, case E (planned).

@@ -1,0 +1,180 @@
+=============================
+ijssel-osb integration notes
+=============================
+
+``osb_top`` is delivered as one hard block with four ``osb_port`` partitions
+inside. It takes LDPC codewords from the FEC encoders on the west edge, PLC
+messages, the symbol strobe and AXI4-Lite configuration on the south edge,
+and sends one symbol stream per RF port to the time interleavers on the east
+edge. Every port and register, and the outcome of each reset, is specified in
+the interface specification. These notes give what the chip needs around it.
+
+Clocks
+======
+
+The block has two functional clocks. ``clk`` runs at 1.125 GHz. ``axi_clk``
+is ``clk`` divided by two in the chip, with its rising edges aligned to those
+of ``clk``, and is delivered to the block's own ``axi_clk`` pin. The block has
+no synchronizer between the two, and every path between them is timed at one
+``clk`` period, so the chip must balance the two clocks at the block's pins as
+it would two branches of one tree. The insertion delay of each clock pin is
+given in the block's Liberty views.
+
+In the scan shift mode both clock pins run at 100 MHz.
+
+Both clocks must run while their resets are asserted, because every flop
+except the synchronizers' first stages has a synchronous reset.
+
+Reset and bring-up
+==================
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
+synchronized inside the block in its own domain. The upstream's credit
+counts must be clear before the block returns credits, so the bring-up runs
+in this order:
+
+=====  ==========================================================================
+step   action
+=====  ==========================================================================
+1      Assert ``rst_n`` and ``axi_rst_n`` with both clocks running, then release them.
+2      Write the class maps, profile zones, ``CTX_CFG`` and ``SYMBOL_COUNT``.
+3      Bring the FEC encoders out of reset with their credit counts at 0.
+4      Write 1 to the ``CREDIT_START`` bit of every channel in use.
+5      Start the codeword and PLC traffic and the symbol strobe.
+=====  ==========================================================================
+
+After step 4 the block returns the 32 initial credits of each started
+channel, one pulse per cycle. A later core reset of the block alone clears
+its queues and ``CREDIT_START``, so the encoders' credit counts must be
+cleared again before step 4 is repeated. An AXI reset alone touches only the
+AXI4-Lite handshake and needs no other step. What each port does during and
+after each reset is given in the interface specification, section Resets.
+
+Symbol strobe
+=============
+
+``sym_strobe`` is a one-cycle pulse at the start of every symbol period and
+serves all four ports, which see it in the same cycle. A strobe that arrives
+before a port has finished the symbols of the previous period sets that
+port's overrun flag, and the port starts the next symbols as soon as it is
+free.
+
+Codeword credits
+================
+
+The upstream keeps one credit count per channel. It starts at 0, rises by one
+for each pulse on the channel's ``cw_credit`` bit, and falls by one for each
+word sent. A word may be sent only while the count is positive, and the count
+never exceeds 32. The channel is named differently on the two sides:
+
+=============  ============================  =============================
+signal         channel index                 example, port 2 context 3
+=============  ============================  =============================
+``cw_chan``    ``8*port + context``          19
+``cw_credit``  ``CHANNELS*port + context``   15 (``CHANNELS`` = 6)
+=============  ============================  =============================
+
+Credits come back as the block consumes words. A descriptor word returns its
+credit when its codeword starts and a data word when all its bits are
+placed, so a channel whose context is inactive returns none. A word for a
+full region, or for a context of ``CHANNELS`` or above, is dropped and
+flagged in ``STATUS.cw_overflow``.
+
+PLC source
+==========
+
+A PLC message is a header word, whose bits [4:0] name the channel, followed by
+its payload words, with ``plc_last`` on the final word. The source must send a
+message only when the channel's ``PLC_FREE`` shows room for all its payload
+words. Between two reads, free entries are used up only by the source's own
+words, so the last reading less the payload words sent since is a safe bound.
+A source that keeps the rule sees ``plc_ready`` low only while the core is in
+reset. A source that breaks the rule stalls the
+whole PLC stream until the port of that channel consumes payload.
+
+Payload is taken 16 bits per symbol of the channel, at the moment the
+partition starts that symbol. A message must be complete before the strobe of
+the symbol that is to carry it.
+
+Pins
+====
+
+======  ===================================================================
+edge    pins
+======  ===================================================================
+west    ``cw_valid``, ``cw_chan``, ``cw_data``, ``cw_credit``
+east    ``tx0_`` to ``tx3_`` streams in port order, port 0 northmost
+south   ``s_axi_*``, ``plc_*``, ``sym_strobe``, clocks and resets
+north   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+======  ===================================================================
+
+The streams of ports 0 and 3 leave beside their own partitions at the north
+and south ends of the east edge. Those of ports 1 and 2 leave between them,
+at the channel between the partition rows. The budgets of every port are
+given in the interface specification, section Ports. The block routes on M1
+to M7 and carries its supply pins on M7 straps.
+
+Keep-out
+========
+
+The block leaves a square of 35 x 35 um free of cells and of routing on M1 to
+M4 for the chip's process and thermal monitor. Its centre stands 40% of the
+block width from the west edge and 35% of the block height from the north
+edge, in the top region of the block between the codeword queues and the
+partition of port 0. Routing of the block passes over it on M5 to M7.
+
+The keep-out lies in the top region, which has a far lower power density than
+the partitions, so the monitor may read below the block's hottest point. The
+power density around the keep-out and in the partitions will be taken from
+the power run with the activity of the sustained workload.
+
+====================================  ================  ================
+figure                                value             run
+====================================  ================  ================
+power density around the keep-out     not yet measured  not yet measured
+power density of a partition          not yet measured  not yet measured
+static IR drop, partition and top     not yet measured  not yet measured
+====================================  ================  ================
+
+The block's static IR drop is at most 3% per rail from its M7 supply pins,
+shared equally between the partitions and the top. The drop of the chip's
+grid down to those pins comes on top of it.
+
+Hand-off views
+==============
+
+The Makefile builds every view from the routed database of each revision.
+
+===========  ==================================================  ================
+view         content                                             status
+===========  ==================================================  ================
+GDS          merged layout of the block with its macros          not yet built
+LEF          abstract with pins, supply pins and obstructions    not yet built
+Liberty      timing model, SS 0.63 V 100 C and FF                not yet built
+netlist      Verilog netlist with scan chains                    not yet built
+SPEF         extracted parasitics, one file per corner           not yet built
+SDC          constraints of the modes ``func`` and ``shift``     not yet built
+===========  ==================================================  ================
+
+The revisions ``base`` and ``filler`` are both delivered. They share the
+outline, pins, macros, partition positions and power grid, so the chip's
+floorplan does not change between them.
+
+Scan
+====
+
+=============  =====  ===========  ==================================================
+port           dir    width        use
+=============  =====  ===========  ==================================================
+``scan_en``    in     1            1 in the shift mode
+``test_mode``  in     1            1 in the shift mode, opens every clock gate and
+                                   holds the synchronized resets inactive
+``scan_in``    in     48           chain inputs
+``scan_out``   out    48           chain outputs
+=============  =====  ===========  ==================================================
+
+Chain ``10*N + k`` is chain ``k`` of port ``N``, for ``N`` from 0 to 3 and
+``k`` from 0 to 9, and chains 40 to 47 belong to the top. Each chain shifts
+on one clock, ``clk`` or ``axi_clk``, and holds at most 600 flops. The clock
+of each top chain is fixed at scan insertion and is listed with the hand-off
+views. In the functional mode ``scan_en`` and ``test_mode`` must be 0.

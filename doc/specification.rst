@@ -1,0 +1,761 @@
+=========================
+ijssel-osb specification
+=========================
+
+The block builds the downstream OFDM symbols of a remote-PHY CMTS modulator
+for four RF ports. Each port carries up to six 192 MHz channels with a 4K
+FFT. One hardened partition, ``osb_port``, serves one port and is placed four
+times. The top, ``osb_top``, holds the codeword queues, the PLC message queue
+and its BCH encoder, the AXI4-Lite registers, and the distribution of reset
+and symbol strobe. The kit is ASAP7 and the core clock runs at 1.125 GHz.
+
+A partition builds one symbol per active channel context at every symbol
+strobe. It scans the 4,096 subcarriers two per clock, fills the data
+subcarriers upward with LDPC codeword bits at the loading of each codeword's
+profile, fills them downward from the top with the coded next-codeword
+pointers, and writes pilot, excluded and PLC cells in place. The finished
+symbol is written into one of two symbol buffers while the other is sent to
+the port in subcarrier order. What is seen at the ports and registers, and
+the exact content of every cell, is given in the interface specification.
+This document describes how the block is built and laid out.
+
+Levels and parameters
+=====================
+
+=========  ============  ==========================================  ======
+level      module        instances                                   SRAMs
+=========  ============  ==========================================  ======
+partition  ``osb_port``  ``u_port0`` to ``u_port3`` in ``osb_top``   7 each
+top        ``osb_top``                                               5
+=========  ============  ==========================================  ======
+
+The sizing parameter is ``CHANNELS``, the channel contexts per partition. It
+is 6 in this release and the RTL is correct for any value from 5 to 8. The
+class maps, the profile zones and the codeword queues are sized for eight
+contexts, so a seventh or eighth context carries a channel and is tested as
+one. Once the first synthesis has counted cells, ``CHANNELS`` is set to the
+value from 6 to 8 that comes nearest to 24,000 cells per partition. Five is
+excluded because a port carries six channels. If the count is still far from
+the estimate, the planned cell count is corrected instead.
+
+The first release is the revision ``base``. The revision ``filler`` adds
+PRBS fill for a dry codeword queue and is described at the end of this
+document.
+
+Partition ``osb_port``
+======================
+
+The partition is split into a builder (``osb_builder`` and its units), which
+decides every cell, and a shell (``osb_port`` and the remaining units), which
+stores the cells and sends them. Every partition input and output is
+registered at its pins, so each path between the levels runs from register to
+register.
+
+Partition ports
+---------------
+
+===================  ===  =====  ====  ===============================================
+port                 dir  width  side  use
+===================  ===  =====  ====  ===============================================
+``clk``              in   1      N     core clock, pin at the centre of the side
+``rst_n``            in   1      N     core reset, synchronized in the top, active low
+``sym_strobe``       in   1      N     one-cycle pulse per symbol period
+``scan_en``          in   1      N     shift enable
+``test_mode``        in   1      N     opens every clock gate
+``scan_in``          in   10     N     ``PORT_SCAN`` chain inputs
+``scan_out``         out  10     N     ``PORT_SCAN`` chain outputs
+``fetch_req_valid``  out  1      W     request one word of a context's region
+``fetch_req_chan``   out  3      W     context
+``fetch_req_addr``   out  5      W     word offset in the 32-word region
+``fetch_rel_valid``  out  1      W     release the oldest unreleased word
+``fetch_rel_chan``   out  3      W     context of the release
+``fetch_rsp_valid``  in   1      W     one answer per request, in request order
+``fetch_rsp_chan``   in   3      W     context of the request
+``fetch_rsp_dry``    in   1      W     the word had not arrived
+``fetch_rsp_data``   in   64     W     queue word
+``tx_valid``         out  1      E     port stream valid
+``tx_ready``         in   1      E     port stream ready
+``tx_data``          out  32     E     two cells, lower subcarrier in [15:0]
+``tx_chan``          out  3      E     context
+``tx_last``          out  1      E     beat 2,047 of the symbol
+``cfg_valid``        in   1      N     one-cycle pulse, an access for this partition
+``cfg_write``        in   1      N     write when 1
+``cfg_addr``         in   8      N     register index ``R``
+``cfg_wdata``        in   32     N     write data
+``cfg_ack``          out  1      N     one-cycle pulse when the access is done
+``cfg_rdata``        out  32     N     read data, valid with ``cfg_ack``
+``cfg_status``       out  3      N     building, overrun, waiting (levels)
+``plc_req_valid``    out  1      N     one-cycle pulse, PLC block wanted
+``plc_req_chan``     out  3      N     context of the request
+``plc_cell_valid``   in   1      N     four beats answer each request, in order
+``plc_cell_chan``    in   3      N     context of the request answered
+``plc_cell_data``    in   32     N     PLC cells ``2b`` in [15:0], ``2b+1`` in [31:16]
+===================  ===  =====  ====  ===============================================
+
+The side is that of the layout frame before placement. Because ``tx_ready``
+is registered at the pin, the stream output passes a skid buffer that keeps
+one beat per clock. Only one configuration access is outstanding at a time,
+because the top waits for ``cfg_ack`` before it issues the next.
+
+Symbol sequencing
+-----------------
+
+The sequencer takes the registered strobe, starts a symbol of every context
+whose ``CTX_CFG.active`` bit is set, in context order, and advances
+``SYMBOL_COUNT``. All contexts of one strobe use the same count ``n``. A
+strobe that arrives while a symbol is still being built sets the overrun
+flag, and at most one such strobe is kept. The next symbol then starts as
+soon as the current one has finished. The sequencer drives the status levels
+``building``, ``overrun`` and ``waiting`` (waiting for codeword data).
+
+Each context keeps its codeword state between symbols: the remaining bits of
+the codeword in progress, its profile and descriptor, the bit offset, the
+position of the first word not consumed, and the release pointer of its
+queue region. These registers are clock-gated per context through
+``osb_clock_gate``, with ``test_enable`` tied to ``test_mode``.
+
+A context's symbol starts with four steps that run before the scan reaches
+the first subcarrier:
+
+1. its state is loaded and codeword fetches restart from the first word not
+   consumed,
+2. its eight zone words are read into the profile zone trackers,
+3. the count pass runs over its class map,
+4. its PLC block is requested from the top.
+
+Count pass
+----------
+
+The count pass reads the 64 class-map words of the context and gives two
+numbers for the symbol at hand: ``D``, the number of data subcarriers (class
+0 and not a scattered pilot for count ``n``), and the number of PLC
+subcarriers. Because a scattered pilot falls where ``k mod 128`` equals
+``8*(n mod 16)``, each class-map word of 64 subcarriers holds at most one
+scattered-pilot position, which is tested against its class code. ``D`` turns
+the meeting rule of the interface specification (section Where the two
+regions meet) into bounds on the rank of a data subcarrier, so excluded,
+pilot and PLC subcarriers inside the pointer region are accounted for
+exactly.
+
+Scanner
+-------
+
+The scanner walks subcarriers 0 to 4,095 two per clock. It reads one
+class-map word per 32 clocks, classifies each subcarrier of the pair as data,
+excluded, continuous pilot, PLC or scattered pilot, and counts the rank of
+every data subcarrier from 0 upward. Only the even subcarrier of a pair can
+be a scattered pilot. Non-data subcarriers take their fixed cells at once.
+The scanner stops at the meeting subcarrier ``m``, which holds the data rank
+``D-(k+1)*C`` (the pointer cell of lowest rank).
+
+The scan path is pipelined so that the pair advance is the only loop that
+has to close in one clock. Classification and ranking stand in stages ahead
+of it, and cell forming and the upward stream in stages behind it.
+
+Profile zone trackers
+---------------------
+
+The zones of the context's four profiles (start and loading of eight zones
+each) are held in registers for the symbol. Two trackers give the loading of
+both subcarriers of the pair, one under the profile of the current codeword
+and one under the profile of the next codeword. Each compares both
+subcarriers against the zone starts of its profile, so a pair that straddles
+a zone boundary gets two different loadings. When a codeword ends, the two
+trackers swap roles, and the descriptor after it sets the profile of the
+other.
+
+Bit extractor and pair advance
+------------------------------
+
+The bit extractor holds a window of three 64-bit words (the banks): the
+current word, the next word, and the first data word of the next codeword.
+It cuts up to 24 bits per clock into the two cells of the pair, advances the
+bit position, detects the codeword end and decodes each descriptor as soon
+as it arrives. A codeword of 16,200 bits leaves 8 bits in its last word, so
+one pair can draw on three words.
+
+The pair advance is the critical loop. The extractor carries the bits
+remaining in the codeword rather than an offset, with a flag that is set
+while fewer than 32 bits remain. A pair takes at most 24 bits, so with the
+flag clear no codeword ends in the pair. With the flag set, the end test
+compares the loadings with the low five bits of the remainder only. Both
+candidate advances (the second subcarrier under the current and under the
+next profile) are computed in parallel, and the end test selects one
+together with the bank that supplies the bits. Because a codeword holds at
+least 64 bits, a pair contains at most one codeword end. The descriptor and
+first data word of the next codeword are in the window before the last pair
+of its predecessor arrives, so a pair that spans a codeword end needs no
+stall.
+
+A cell in which a codeword ends is completed with the first bits of the next
+codeword, at the loading of the codeword that owns the cell's first bit. The
+start rule decides whether the next codeword may start in the cell. When it
+may not, the rest of the cell and every cell up to the bound are pad, and the
+closing entry marks the first pad bit (see Design decisions).
+
+Fetch and release
+-----------------
+
+The extractor keeps at least seven words fetched ahead of the bit position,
+with at most eight requests outstanding. In the 8 cycles of one uncontended
+fetch the pairs can take 8 x 24 = 192 bits, which is three words. With the three
+words of the window and one descriptor per codeword end, that gives seven.
+
+Each request names the context and the word offset in its 32-word region.
+The top answers every request exactly once and in request order. On a dry
+answer, and at every context switch, the partition counts the requests still
+outstanding, discards that many answers, and requests again from the first
+word it still needs. A release frees the oldest unreleased word of the
+context's region. A descriptor word is released as soon as its codeword
+starts, and a data word once all its bits are consumed.
+
+Pointer encoder
+---------------
+
+The pointer encoder builds one 24-bit entry for every codeword that starts
+in the symbol and the closing entry at the end, encodes each with the
+systematic (48,24) code of the interface specification (section Pointers),
+and cuts the 48 coded bits into ``C = 48/Lp`` cells. The entries wait in a
+small queue for the downward classifier. The encoder also keeps ``k``, the
+number of entries so far, and the two rank bounds ``D-(k+1)*C`` and
+``D-(k+2)*C``, each lowered by ``C`` when ``k`` grows.
+
+Downward classifier
+-------------------
+
+The downward classifier walks the class map from subcarrier 4,095 down, with
+the same scattered-pilot pattern, and emits one cell per clock. Data
+subcarriers take pointer cells in entry order, and the others take their
+fixed cells. It stops after the last cell of the closing entry, at the
+meeting subcarrier. It shares the class-map macros with the scanner and the
+count pass, which is possible because the scanner reads one word per 32
+clocks and the downward classifier one per 64. One cell per clock is enough for codewords of ordinary length. A
+symbol of many short codewords waits for the downward stream, which delays
+the symbol but does not change its content.
+
+PLC buffer
+----------
+
+The PLC buffer holds the eight PLC cells of the context, received as four
+beats of two cells after the request. The scanner places them on the PLC
+subcarriers in upward order. If the block has not arrived when the scanner
+reaches the first PLC subcarrier, the scan waits.
+
+Builder and shell
+-----------------
+
+The builder hands cells to the shell on two streams. Their handshakes and
+counts are the contract between the two halves of the partition.
+
+==============================================  ==========  ============================================
+signal                                          direction   meaning
+==============================================  ==========  ============================================
+``buf_free``                                    to builder  a buffer can take a new context now
+``ctx_begin``, ``ctx_id[2:0]``                  to shell    a context's cells follow
+``up_valid``, ``up_ready``                      both        upward stream from subcarrier 0
+``up_cells[31:0]``, ``up_two``                  to shell    two cells, or one in [15:0] on the last beat
+``dn_valid``, ``dn_ready``                      both        downward stream from subcarrier 4,095
+``dn_cell[15:0]``                               to shell    one cell
+``ctx_end``                                     to shell    after the last beat of both streams
+``mem_req``, ``mem_write``, ``mem_zone``        to builder  class-map or zone access from the registers
+``mem_addr[8:0]``, ``mem_wdata[127:0]``         to builder  address and write data of the access
+``mem_ack``, ``mem_rdata[127:0]``               to shell    the access is done, read data
+``ctx_active[7:0]``, ``ctx_ptr_code[15:0]``     to builder  ``CTX_CFG`` fields of all contexts
+``sym_count_write``, ``sym_count_wdata[15:0]``  to builder  load ``SYMBOL_COUNT``
+``sym_count[15:0]``                             to shell    count of the next symbol
+``overrun_clear``                               to builder  clear the overrun flag
+``building``, ``overrun``, ``waiting``          to shell    status levels
+==============================================  ==========  ============================================
+
+For a meeting subcarrier ``m`` from 1 to 4,095, the upward stream carries
+``ceil(m/2)`` beats and the downward stream ``4096-m`` beats.
+
+Placement writer
+----------------
+
+The placement writer collects upward cells into 128-bit words of eight cells
+from subcarrier 0, and downward cells into words from subcarrier 4,095. Each
+symbol buffer is two macros, one per bank, and the two collectors write
+different banks for most of the symbol. When both want the same bank in one
+cycle, one waits, and each collector holds a spare word to cover that cycle.
+Every buffer word is written exactly once per symbol. The macros have no bit
+mask, so when ``m`` is not a multiple of 8 the word that holds ``m`` is
+merged from both collectors and written once, after the last beat of each
+stream has reached it.
+
+After ``ctx_end`` the buffer passes to the drain, and ``buf_free`` rises when
+the other buffer is free. One buffer fills while the other drains.
+
+Symbol buffer layout
+--------------------
+
+========  =====  ===================  ==========================================
+buffer    bank   subcarriers          word ``w`` of the macro
+========  =====  ===================  ==========================================
+0 and 1   0      0 to 2,047           subcarriers ``8w`` to ``8w+7``
+0 and 1   1      2,048 to 4,095       subcarriers ``2048+8w`` to ``2048+8w+7``
+========  =====  ===================  ==========================================
+
+Cell ``i`` of a word stands in bits ``[16i+15:16i]``. The layout is not
+visible at the ports.
+
+In-order drain
+--------------
+
+The drain reads the finished buffer in subcarrier order, one word per four
+beats, and sends two cells per beat through the output skid buffer with the
+context on ``tx_chan`` and ``tx_last`` on beat 2,047. The buffer is free
+once its last word has been read. A port whose ``tx_ready`` stays low holds
+its drain, then its builder through ``buf_free``, and no other port.
+
+Configuration registers and staging
+-----------------------------------
+
+The configuration unit serves the partition registers of the interface
+specification (section Partition registers) from the shared configuration
+bus. It holds ``CTX_CFG``, the 128-bit staging register ``STAGE`` and the
+status. A class-map or zone command moves one word between ``STAGE`` and the
+memory through the builder's memory port, which grants it in a cycle that
+the symbol builder leaves free. ``cfg_ack`` follows ``mem_ack``. Staging is
+needed because the macros have no bit mask and the bus is 32 bits wide.
+
+Top ``osb_top``
+===============
+
+Reset and strobe distribution
+-----------------------------
+
+``rst_n`` passes a two-stage synchronizer (``osb_sync``) in the ``clk``
+domain in the top, and ``axi_rst_n`` one in the ``axi_clk`` domain. The
+synchronized core reset then reaches every partition and the top's own core
+logic after the same number of register stages, the partition's input
+register included, so all parts leave reset on the same clock edge.
+``sym_strobe`` is registered at its pin and distributed in the same way, so
+all four partitions see it in the same cycle.
+
+Codeword ingress and queues
+---------------------------
+
+The ingress registers ``cw_valid``, ``cw_chan`` and ``cw_data`` at the west
+pins and writes each word into the queue of its port (``cw_chan[4:3]``), in
+the region of its context (``cw_chan[2:0]``). Each queue is one 256x64 macro
+with eight regions of 32 words. A word for a context of ``CHANNELS`` or above,
+or for a full region, is dropped and flagged in ``STATUS.cw_overflow``. The
+queue is single-ported. A write from the stream always wins, and a fetch read
+takes a free cycle.
+
+For each started channel and an upstream that keeps the credit rule, the
+credits held by the upstream, the words on their way to the block, the words
+in the region and the credits not yet returned add up to 32 at all times.
+
+Fetch arbiters
+--------------
+
+One arbiter per port reads the queue for its partition's requests and
+answers them in request order. A word that has not arrived is answered dry,
+and a word that arrives in the cycle of its read counts as not arrived. A
+release advances the region's release pointer and adds one to the channel's
+pending credits. Credits are held until software sets the channel's
+``CREDIT_START`` bit, which adds the 32 initial credits. From then on each
+channel with pending credits sends one pulse per cycle on
+``cw_credit[CHANNELS*port+context]``, so initial and release credits that
+fall due together leave in consecutive cycles.
+
+An uncontended fetch takes at most 8 cycles from the partition's request
+register to its data register. The SRAM wrapper adds no register on this
+path.
+
+=====  ===================================================
+cycle  register stage
+=====  ===================================================
+0      partition request register (output pin)
+1, 2   route stages toward the queue
+3      arbiter, macro address
+4      macro read (clock to output 218 ps, 240 ps derated)
+5      capture of the read word and its answer fields
+6, 7   route stages back
+8      partition data register (input pin)
+=====  ===================================================
+
+Every port has the same stages, whatever its distance from its queue. A
+stream write to the same queue delays a read by one cycle.
+
+Register block
+--------------
+
+The AXI4-Lite slave runs on ``axi_clk`` and serves one transaction at a time.
+It passes each access to the register logic on ``clk`` and returns the
+answer. The top's own registers (``ID``, ``CONFIG``, ``STATUS``,
+``CREDIT_START`` and ``PLC_FREE``) stand there. A partition register is
+reached over one 32-bit configuration bus shared by the four partitions.
+``cfg_valid`` is decoded per port from the address, while write, address and
+write data are common, and the block waits for ``cfg_ack`` of the selected
+partition. The class maps and profile zones are reached through each
+partition's staging register.
+
+PLC queue and BCH encoder
+-------------------------
+
+The PLC ingress reads the channel from bits [4:0] of each header word and
+writes the payload words into that channel's region. The 256x64 PLC queue
+holds one region of eight payload words for each of the 32 channel numbers.
+``PLC_FREE`` reads the free entries of a region. ``plc_ready`` falls while a
+payload word finds its region full, and while the core is in reset.
+
+The BCH encoder answers the partitions' requests in turn. For each request it
+takes the next 16 payload bits of the channel at that moment, encodes them as
+in the interface specification (section PLC cells), or forms a fill block
+when fewer than 16 bits are queued, and sends the eight cells in four beats.
+The cell data and context go out on one cell bus to all four partitions,
+with one valid per partition. A port that is stalled delays only its own
+requests.
+
+Port slices
+-----------
+
+``u_port0`` and ``u_port3`` drive the east edge directly. The streams of
+``u_port1`` and ``u_port2`` run through the channel between the rows and
+pass register slices (skid buffers that keep one beat per clock) on the way,
+with the last slice next to the east pins.
+
+Memories
+========
+
+Every SRAM is placed behind the wrapper of its size (``osb_sram_256x128`` or
+``osb_sram_256x64``). The wrapper drives the macro's pins and presents the
+read word from the cycle after an enabled read until the next read. Clock
+gates are placed behind ``osb_clock_gate`` and synchronizers behind
+``osb_sync``.
+
+==========  ====================  ===================  =====  ==================================
+level       group                 macro                count  contents
+==========  ====================  ===================  =====  ==================================
+osb_port    symbol buffers        ``fakeram_256x128``  4      two buffers of 4,096 cells, two
+                                                              banks each
+osb_port    class maps            ``fakeram_256x128``  2      2 bits per subcarrier, 64 words
+                                                              per context, 8 contexts
+osb_port    profile zones         ``fakeram_256x64``   1      2 words per profile, 4 profiles,
+                                                              8 contexts (64 words used)
+osb_top     codeword queues       ``fakeram_256x64``   4      one per port, 32 words per context
+osb_top     PLC queue             ``fakeram_256x64``   1      8 payload words per channel number
+==========  ====================  ===================  =====  ==================================
+
+That is 7 macros per partition and 33 in the block. The macros have only a
+typical Liberty view. Their timing is derated by 10%, so every timing,
+power and IR-drop figure that rests on them is an estimate. Before derating,
+clock to output is 218 ps and setup and hold are 50 ps.
+
+Clocks
+======
+
+==============  =============  =============  ============================================
+clock           port           period         use
+==============  =============  =============  ============================================
+``clk``         ``clk``        0.888889 ns    core clock of both levels
+``axi_clk``     ``axi_clk``    1.777778 ns    AXI4-Lite slave only
+shift           both           10 ns          scan shift, mode ``shift``
+==============  =============  =============  ============================================
+
+``axi_clk`` is ``clk`` divided by two outside the block with rising edges
+aligned. The block receives the divided clock itself at its boundary. The
+two clocks are related, so no synchronizer stands between them and every
+path between them is timed at one ``clk`` period. A signal passed from
+``clk`` flops to ``axi_clk`` flops must hold for two ``clk`` cycles, because
+``axi_clk`` samples only at every second ``clk`` edge.
+
+Uncertainty is 27 ps for setup and 8 ps for hold. Timing is signed off at SS
+(0.63 V, 100 C) with 5% OCV, and hold also at FF. Port budgets count from
+the mean clock arrival at the registers.
+
+The ``clk`` tree runs from its south pin to a spine in the channel between
+the rows. Each partition takes ``clk`` at the centre of the side that faces
+that channel and builds its own tree from there. ``axi_clk`` reaches only
+the AXI4-Lite slave.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite slave. Both
+are asynchronous inputs, and each passes a two-stage synchronizer in its own
+domain. The synchronizer's first stage is the only flop with an asynchronous
+clear. Every other flop has a synchronous reset, because the kit's scan
+flops have no asynchronous clear, so a reset takes effect only while its
+clock runs. Only control state, valid bits, pointers and configuration are
+reset. Datapath registers are not.
+
+The outcome of each reset alone, of both together, and of a transfer in the
+first cycle after each reset ends, is given in the interface specification,
+section Resets.
+
+Modes and scan
+==============
+
+======  ===========  =============  ==========================================
+mode    ``scan_en``  ``test_mode``  clocks
+======  ===========  =============  ==========================================
+func    0            0              ``clk`` 1.125 GHz, ``axi_clk`` 562.5 MHz
+shift   1            1              both at 100 MHz
+======  ===========  =============  ==========================================
+
+``test_mode`` forces every clock gate open and holds the synchronized resets
+inactive. Scan is full, and every flop is on a chain except the first stages of
+the reset synchronizers. Chains never mix ``clk`` and ``axi_clk`` flops.
+
+============  ======  ====================  =======================
+level         chains  clock domains         flops per chain
+============  ======  ====================  =======================
+``osb_port``  10      ``clk``               at most 540 in ``base``
+``osb_top``   8       ``clk``, ``axi_clk``  at most 540 in ``base``
+============  ======  ====================  =======================
+
+The limit is 600 flops per chain. The ``base`` chains stop at 540 so that the
+flops of the ``filler`` revision fit without a new scan port, which gives a
+partition room for 5,400 flops in ``base``. The split of the top's eight
+chains between its two domains follows the flop count of each domain after
+synthesis. The chain order of the ports is given in the interface
+specification, section Ports.
+
+Floorplan
+=========
+
+Arrangement
+-----------
+
+The die is a rectangle 1.4 times as wide as it is tall. Three partitions
+stand in a row along the south edge (``u_port1``, ``u_port2``, ``u_port3``,
+west to east). ``u_port0`` stands at the north-east corner, and the rest of
+the north row, west of ``u_port0``, is the top region. The codeword queues
+stand at the west edge of the top region, and the keep-out stands between
+them and ``u_port0``. The top's other logic fills the top region, and
+the pipeline stages of its long buses and the port slices stand in the
+channels.
+
+The south-row partitions are placed R0 and ``u_port0`` is placed MX, so the
+north side of every partition faces the channel between the rows. That
+channel carries the clock spine, the strobe, the reset, the configuration
+and PLC buses, the fetch buses of ``u_port2`` and ``u_port3``, and the port
+streams of ``u_port1`` and ``u_port2``. It carries 300 to 360 signals and is
+budgeted track by track at its full 12 um. ``u_port0`` and ``u_port3`` drive
+the east edge directly, and the port streams leave the east edge in port
+order with port 0 northmost.
+
+A 2 x 2 grid of partitions was rejected. With two partitions per row, the
+north-west partition spans the die from its west edge to about half its
+width and from its north edge to about half its height. The keep-out centre,
+at 40% across and 35% down, then falls inside that partition for every
+partition size that meets utilization. A hole in the replicated partition
+cannot share a row with its six 84 um tall macros, and all four copies
+would carry it.
+
+Channels between partitions, and between a partition and a die edge, are at
+most 12 um wide.
+
+Partition layout
+----------------
+
+The six 256x128 macros stand in one row along the south side of the layout
+frame, in three back-to-back pairs. In each pair the west macro is placed R0
+(pins west) and the east one MY (pins east), so the pins of neighbouring
+pairs face a shared pin channel. The symbol buffers are the two eastern
+pairs, next to the drain and the east pins, and the class maps are the
+western pair. The 256x64 profile-zone macro and the logic fill the strip
+along the north side. Macros are placed R0 or MY only. Signals leave the pin
+channels over the macros on M5 and M6, which the macro views leave free.
+
+Partition size
+--------------
+
+The partition is sized from the standard-cell area of the first synthesis.
+Its width is set by the macro row with the narrowest pin channels that
+route. With macro width :math:`w_M = 16.72` um and four pin channels of
+width :math:`c_p` (one at each end of the row and two between pairs):
+
+.. math::
+
+   W_p = 6\,w_M + 4\,c_p = 100.32\ \mathrm{um} + 4\,c_p
+
+Its height is set for a utilization of 54% with the ``filler`` netlist, and
+cannot fall below the macro row plus the profile-zone macro:
+
+.. math::
+
+   H_p = \max\left(84 + 42,\ \frac{A_{std}/0.54 + A_{mac} + A_{blk}}{W_p}\right)\ \mathrm{um}
+
+   A_{mac} = 6 \times 16.72 \times 84 + 16.72 \times 42 = 9129.1\ \mathrm{um^2}
+
+:math:`A_{std}` is the standard-cell area on which the rule is applied: the
+synthesized ``base`` area with taps, plus the area of the ``filler`` cells
+(about 2,000 per partition), plus the hold buffers that the SRAM inputs
+(about 900 per partition) will need. :math:`A_{blk}` covers macro halos and
+any placement blockage inside the partition. If the cells are too few for
+54% at the smallest size that the macros allow, the shortfall is reported and
+no cells are added.
+
+Die size
+--------
+
+The die width is three partition widths and four vertical channels, and its
+height is two partition heights, the channel between the rows and the two
+edge channels. The channel widths, each at most 12 um, are chosen so that
+the ratio is 1.4:
+
+.. math::
+
+   W_{die} = 3\,W_p + 2\,c_{edge} + 2\,c_{col}, \qquad
+   H_{die} = 2\,H_p + c_{row} + c_{north} + c_{south}, \qquad
+   W_{die} = 1.4\,H_{die}
+
+As an example, partitions of 115 x 126 um, with pin channels of 3.672 um,
+12 um channels at the east and west edges, between the south-row partitions
+and between the rows, and 8.4 um channels at the north and south edges, give
+:math:`W_{die} = 3 \times 115 + 4 \times 12 = 393` um and
+:math:`H_{die} = 2 \times 126 + 12 + 2 \times 8.4 = 280.8` um. The free area
+of such a partition is 14,490 um² less 9,129 um² of macros, or 5,361 um²,
+which holds 2,895 um² of standard cells at 54%.
+
+Every size is rounded to the placement grid, the partition width up to the
+site width of 0.054 um and the die height to an even number of 0.27 um rows.
+
+Sizing figures
+--------------
+
+The figures are set by the rules above from the first synthesis and fixed
+at RTL freeze, when the outline joins the sign-off limits.
+
+==================================================================  ================  ================
+figure                                                              value             run
+==================================================================  ================  ================
+synthesized cells, ``osb_port`` ``base``                            not yet measured  not yet measured
+synthesized cell area with taps, ``osb_port`` ``base``              not yet measured  not yet measured
+``filler`` and hold-buffer allowance                                not yet measured  not yet measured
+:math:`A_{std}` used for sizing                                     not yet measured  not yet measured
+pin channel :math:`c_p`                                             not yet measured  not yet measured
+partition :math:`W_p \times H_p`                                    not yet measured  not yet measured
+channels at the east and west edges, between columns, between rows  not yet measured  not yet measured
+channels at the north and south edges                               not yet measured  not yet measured
+die :math:`W_{die} \times H_{die}` and ratio                        not yet measured  not yet measured
+free-area utilization, ``base`` and ``filler``                      not yet measured  not yet measured
+sign-off ``utilisation_pct``, ``osb_port``                          not yet measured  not yet measured
+synthesized cells, ``osb_top``                                      not yet measured  not yet measured
+==================================================================  ================  ================
+
+Keep-out
+--------
+
+The keep-out is 35 x 35 um, centred 40% of the die width from the west edge
+and 35% of the die height from the north edge. It holds a placement blockage
+and routing blockages on M1 to M4. In the example die its centre stands
+157.2 um from the west edge and 98.3 um from the north edge, inside the top
+region. The keep-out lies in the top region when:
+
+.. math::
+
+   0.35\,H_{die} + 17.5 \le c_{north} + H_p, \qquad
+   0.40\,W_{die} + 17.5 \le W_{die} - c_{edge} - W_p
+
+and its west edge stays clear of the codeword queues. Signals of the top pass
+over it on M5 to M7, but no pipeline register can stand in it.
+
+Layers and power
+----------------
+
+Partitions route on M1 to M6 and carry their supply pins on M6 straps. The
+top routes on M1 to M7 and joins the partitions from M7 straps.
+
+The static IR drop is at most 3% per rail, shared equally between the levels
+because their drops add. A partition takes 1.5% and the top 1.5%. The
+macros are counted at 5 mW per 256x128 and 3 mW per 256x64, which is 33 mW
+per partition and 15 mW in the top. These powers are estimates.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area, taps included and fill and decap
+excluded, over the core area less macros and blockages:
+
+.. math::
+
+   U = \frac{A_{std}}{A_{core} - A_{mac} - A_{blk}}
+
+This is the figure held to 54% with the ``filler`` netlist after placement,
+so the ``base`` netlist, about 2,000 cells smaller, starts near 50%. The
+sign-off command's ``utilisation_pct`` counts the macros as used area and
+reads much higher for the same partition. The floorplan check reports both.
+
+Budgets
+=======
+
+=======================================  =============================================
+item                                     figure
+=======================================  =============================================
+cells, ``osb_port``                      24,000 in ``base``, about 26,000 in ``filler``
+cells, ``osb_top`` without partitions    12,000
+symbol period for six channels           23,554 cycles
+codeword fetch, uncontended              8 cycles
+SLVT cells                               at most 28% per level
+scan chain                               at most 600 flops, 540 in ``base``
+static IR drop per rail                  1.5% per level
+=======================================  =============================================
+
+The symbol period is the shortest 4K symbol (4,288 samples at 204.8 MHz) in
+cycles of 1.125 GHz, rounded down. The workload run of the top testbench
+measures it. Every port runs six channels at a loading of 12 bits on every
+data subcarrier, codewords are offered at one word per cycle as credits
+allow, and every ``txN_ready`` is high. The next strobe is issued when all
+ports have finished. The figure is the longest time, over ports and
+steady-state symbols, from the strobe to the last cell of the sixth channel,
+and it must be at most 23,554. The shared 64-bit stream limits it more than
+the partitions do. Four ports at 12 bits need roughly 17,000 words per
+symbol, so the figure is expected near 19,000.
+
+Design decisions
+================
+
+The following choices complete the architecture where it left freedom. Each
+one answers a case in the second table of the design review.
+
+Rank-based meeting
+   The data region and the pointer region are bounded by data-subcarrier
+   ranks against ``D``, counted per context and symbol by the count pass, and
+   not by subcarrier positions. A bound made by subtracting a cell count
+   from a position ignores the excluded and pilot subcarriers in between.
+
+In-order fetch answers
+   The top answers every fetch in request order, and the partition discards
+   the answers still outstanding at every restart (a dry answer or a context
+   switch). A context tag alone cannot tell a stale answer from a new one.
+
+Credits held until ``CREDIT_START``
+   A channel's 32 initial credits are returned only after software sets its
+   ``CREDIT_START`` bit, so credits are never sent to an upstream that is
+   still in reset.
+
+Per-channel PLC regions
+   The PLC header names the channel, each channel has its own region of
+   eight payload words, and ``PLC_FREE`` reads each region. A stalled port
+   then holds only its own messages.
+
+Pad and closing entry
+   A codeword may start in a cell of rank ``r`` only when
+   ``r < D-(k+2)*C``, so that its own entry and the closing entry fit.
+   Otherwise it waits for the next symbol, the cells up to the bound are pad,
+   and the closing entry gives the first pad bit.
+
+The ``filler`` revision
+=======================
+
+In the ``filler`` revision, when a context's queue runs dry in mid-symbol,
+the remaining data subcarriers of that symbol take PRBS cells at the
+profile's loading and the pointer list closes with a filler entry. A queue
+counts as dry only when the word that the partition needs has not arrived for
+a wait set by a register, longer than the credit loop and the stream's
+service gap. Under full load four ports want 1.5 words per clock from a
+stream that carries one, so regions empty briefly in ordinary operation. The
+``base`` revision stalls instead.
+
+The revision changes the one-clock advance, which must still close at the
+same period, and adds about 2,000 cells per partition. It changes no pin,
+macro, partition position or power grid. The ``base`` revision already
+carries ``fetch_rsp_dry``, leaves room in the bit extractor and the pointer
+encoder for the PRBS source and the filler entry, reserves their placement
+area, and keeps its chains at 540 flops.
