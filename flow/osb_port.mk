@@ -1,0 +1,39 @@
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+include $(FLOW_DIR)/floorplan.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = osb_port
+export DESIGN_NICKNAME = osb_port
+
+# netlist and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/build/osb_port/synth.v
+export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/osb_port.func.sdc
+
+# libraries
+# RVT gives taps, fill, tie cells and hold buffers, and synthesis mixes in the
+# two faster flavours where paths need them.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# floorplan
+export DIE_AREA = $(PORT_DIE_AREA)
+export CORE_AREA = $(PORT_CORE_AREA)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/osb_port_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/osb_port_pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/osb_port_pdn.tcl
+
+# placement
+# Pins are fixed with the macros, so the placement without pins is skipped
+# and the chains are stitched after the one global placement.
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

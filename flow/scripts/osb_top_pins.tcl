@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] pin_sides.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set edge $::env(TOP_EDGE_CHANNEL)
+set north_south $::env(TOP_NORTH_SOUTH_CHANNEL)
+set port_width $::env(PORT_WIDTH)
+set port_height $::env(PORT_HEIGHT)
+set top_region [expr {$height - $north_south - $port_height}]
+
+# codeword stream, west
+place_side west [ports_in_order cw_*] [list [list $top_region [expr {$height - 1.0}]]] M4
+
+# port streams, east, port 0 northmost
+# they span the inner halves of u_port0 and u_port3, where the partitions'
+# own streams leave, and the channel between the rows
+set east_low [expr {$north_south + $port_height / 2}]
+set east_high [expr {$height - $north_south - $port_height / 2}]
+set streams {}
+foreach port {0 1 2 3} {
+  lappend streams {*}[ports_in_order tx${port}_*]
+}
+place_side east $streams [list [list $east_low $east_high]] M4
+
+# axi4-lite, plc, strobe, clocks and resets, south
+# centred on the channel between u_port1 and u_port2, which leads north to
+# the top region
+set channel_centre [expr {$edge + $port_width + $::env(TOP_PORT_CHANNEL) / 2.0}]
+set south [ports_in_order {clk axi_clk rst_n axi_rst_n plc_* sym_strobe s_axi_*}]
+set half_span [expr {max(20.0, 0.3 * [llength $south])}]
+place_side south $south [list [list [expr {$channel_centre - $half_span}] [expr {$channel_centre + $half_span}]]] M5
+
+# scan and test, north
+place_side north [ports_in_order {scan_* test_mode}] [list [list 1.0 [expr {$width - 1.0}]]] M5
