@@ -1,0 +1,167 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+# design files, as the design descriptions list them
+# A bench run is named by its plusargs, with every other character than a
+# letter, digit, dot or dash made an underscore (test_workload).
+design_field = $(shell python3 -c 'import json, re; d = json.load(open("designs/$(1).json")); \
+  run_name = lambda p: re.sub(r"[^A-Za-z0-9.-]+", "_", p.strip("+")); print(" ".join($(2)))')
+PORT_RTL := $(call design_field,osb_port,d["files"])
+TOP_RTL := $(call design_field,osb_top,d["files"])
+BENCH_TOP := $(call design_field,osb_top,[d["bench"]["top"]])
+BENCH_FILES := $(call design_field,osb_top,d["bench"]["files"])
+BENCH_RUNS := $(call design_field,osb_top,[run_name(p) for p in d["bench"]["plusargs"]])
+CLOCK_PERIOD := $(call design_field,osb_top,[str(d["clocks"][0]["period_ns"])])
+CELL_MODELS := $(wildcard tb/cells/*.sv)
+
+# content stamps
+# A stamp is rewritten only when the content of its inputs changes, so stages
+# follow content and not the dates that a fresh checkout gives.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*.inputs); echo '$($*.options)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# lint
+.PHONY: lint
+lint:
+	$(call lint,osb_top,$(CELL_MODELS),$(TOP_RTL))
+
+# testbench
+.PHONY: bench
+bench: $(addprefix $(BUILD)/bench/,$(addsuffix .pass,$(BENCH_RUNS)))
+
+$(BUILD)/bench/%.pass: FORCE
+	@mkdir -p $(@D)
+	$(call simulate,$(BENCH_TOP),$(CELL_MODELS) $(TOP_RTL) $(BENCH_FILES),$(call design_field,osb_top,[p for p in d["bench"]["plusargs"] if run_name(p) == "$*"]) +period_ns=$(CLOCK_PERIOD),$(@:.pass=.log)) \
+	  || { tail -n 5 $(@:.pass=.log); exit 1; }
+	@tail -n 1 $(@:.pass=.log) | grep -qx 'BENCH PASS' || { echo "bench run $* failed, see $(@:.pass=.log)"; exit 1; }
+	touch $@
+
+# synthesis
+synth-port.inputs = $(PORT_RTL) constraints/osb_port.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+synth-top.inputs = $(TOP_RTL) constraints/osb_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+
+.PHONY: synth
+synth: $(BUILD)/osb_port/synth.v $(BUILD)/osb_top/synth.v
+
+$(BUILD)/osb_port/synth.v: $(STAMPS)/synth-port.sum
+	@mkdir -p $(BUILD)/synth-port $(@D)
+	$(call synthesize,osb_port,$(BUILD)/synth-port,constraints/osb_port.func.sdc,$(PORT_RTL),)
+	cp $(BUILD)/synth-port/synth.v $@
+
+# the partition stands as a black box at the top
+$(BUILD)/osb_top/synth.v: $(STAMPS)/synth-top.sum
+	@mkdir -p $(BUILD)/synth-top $(@D)
+	$(call synthesize,osb_top,$(BUILD)/synth-top,constraints/osb_top.func.sdc,$(TOP_RTL),osb_port)
+	cp $(BUILD)/synth-top/synth.v $@
+
+# place through global placement
+PORT_WORK := $(BUILD)/osb_port
+PORT_RESULTS := $(PORT_WORK)/results/asap7/osb_port/base
+PORT_PLACED := $(PORT_RESULTS)/3_3_place_gp.odb
+FLOW_CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
+place-port.inputs = flow/osb_port.mk flow/floorplan.mk $(wildcard flow/scripts/*.tcl) \
+  constraints/osb_port.func.sdc tools/tools.mk tools/placed_check.tcl
+place-port.options = $(FLOW_CELLS_BARRED)
+
+.PHONY: place-port place-top
+place-port: $(PORT_WORK)/placed.check $(PORT_WORK)/placed.def $(PORT_WORK)/placed.v
+
+# The flow goes by dates, so it starts afresh whenever this stage runs, with
+# the netlist and constraints already in place as its synthesis results.
+$(PORT_PLACED): $(BUILD)/osb_port/synth.v $(STAMPS)/place-port.sum
+	rm -rf $(PORT_WORK)/results $(PORT_WORK)/logs $(PORT_WORK)/reports $(PORT_WORK)/objects
+	mkdir -p $(PORT_RESULTS)
+	cp $(BUILD)/osb_port/synth.v $(PORT_RESULTS)/1_2_yosys.v
+	cp constraints/osb_port.func.sdc $(PORT_RESULTS)/1_2_yosys.sdc
+	$(call flow,flow/osb_port.mk,$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
+	  -o $(abspath $(PORT_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' $(abspath $@)) \
+	  > $(PORT_WORK)/flow.log 2>&1 || { tail -n 30 $(PORT_WORK)/flow.log; exit 1; }
+
+# The grid is judged where it is built, since cells that are only globally
+# placed stand off their rails. Unconstrained endpoints, constraints that
+# match nothing, macros off the floorplan and open supply pins stop here too.
+$(PORT_WORK)/placed.check: $(PORT_PLACED)
+	$(call check_layout,$(PORT_RESULTS)/2_4_floorplan_pdn.odb,,power_grid,$(PORT_WORK)/grid-check.json)
+	$(call check_layout,$<,constraints/osb_port.func.sdc,clocked timed,$(PORT_WORK)/placed-check.json)
+	touch $@
+
+$(PORT_WORK)/placed.def: $(PORT_PLACED)
+	$(call layout_to_def,$<,$@)
+
+$(PORT_WORK)/placed.v: $(PORT_PLACED)
+	$(call layout_to_verilog,$<,$@)
+
+place-top:
+	@echo "place-top: the top's floorplan, pin and power-grid scripts are not written yet"
+	@exit 1
+
+# equivalence
+eq-port.inputs = $(PORT_RTL) tools/prove.sh tools/tools.mk
+
+.PHONY: equiv-port equiv-port-synth equiv-port-placed
+equiv-port: equiv-port-synth equiv-port-placed
+equiv-port-synth: $(BUILD)/eq-port-synth/pass
+equiv-port-placed: $(BUILD)/eq-port-placed/pass
+
+$(BUILD)/eq-port-synth/pass: $(BUILD)/osb_port/synth.v $(STAMPS)/eq-port.sum
+	$(call prove,osb_port,$(@D),$(PORT_RTL),$<,$(BUILD)/synth-port/stages)
+	touch $@
+
+$(BUILD)/eq-port-placed/pass: $(PORT_WORK)/placed.v $(STAMPS)/eq-port.sum
+	$(call prove,osb_port,$(@D),$(PORT_RTL),$<,$(BUILD)/synth-port/stages)
+	touch $@
+
+# sign-off
+# Every run has its own output folder, and whole runs go one at a time.
+.PHONY: function-port function-top early early-port early-top signoff
+function-port:
+	signoff run signoff/osb_port.toml --only lock,design,bench --out $(BUILD)/signoff-port-function
+
+function-top:
+	signoff run signoff/osb_top.toml --only lock,design,bench --out $(BUILD)/signoff-top-function
+
+early:
+	$(MAKE) -k early-port early-top
+
+early-port: $(PORT_WORK)/placed.def
+	signoff run signoff/osb_port.toml --early $< --out $(BUILD)/signoff-port-early
+
+early-top: $(BUILD)/osb_top/synth.v
+	signoff run signoff/osb_top.toml --early $< --out $(BUILD)/signoff-top-early
+
+signoff:
+	@echo "signoff: the flow does not reach a routed database yet"
+	@exit 1
+
+# floorplan and scan targets
+.PHONY: floorplan-check
+floorplan-check: $(PORT_WORK)/placed.def
+	python3 scripts/check_floorplan.py osb_port $< flow/osb_port.mk
+
+# continuous integration
+# Every step runs, so that one report shows all that failed.
+CI_STEPS := function-port function-top place-port equiv-port-placed early-port early-top floorplan-check
+
+.PHONY: ci
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "== $$step: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -1,0 +1,6 @@
+run,level,channels,stage reached,cells,flops,slvt_pct,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+synth-first-count,osb_port,6,synthesis,22348,5307,9.6,0.001,,,,,12208.3,synth-first-count.rst
+synth-first-count,osb_port,7,synthesis,22482,5346,9.1,0.004,,,,,12212.1,synth-first-count.rst
+synth-first-count,osb_port,8,synthesis,22614,5385,7.9,0.000,,,,,12229.4,synth-first-count.rst
+synth-first-count,osb_top,6,synthesis,11534,3268,1.9,-0.002,,,,,5131.4,synth-first-count.rst
+place-first,osb_port,6,global placement,,5307,,0.030,0.000,0.019,0.099,,13007,synth-first-count.rst
