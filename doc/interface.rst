@@ -3,7 +3,7 @@ osb_top interface
 ==========================
 
 ``osb_top`` builds the downstream OFDM symbols of four RF ports. Each port
-carries up to ``CHANNELS`` channels (6 in this release), and each channel has
+carries up to ``CHANNELS`` channels (8 in this release), and each channel has
 a 4K FFT, so a symbol of one channel has 4,096 subcarriers. The block takes
 LDPC codewords on one 64-bit stream, places their bits on the data
 subcarriers of each channel's symbols together with pilots, PLC cells and
@@ -19,7 +19,7 @@ Parameters
 =============  =======  ==================================================
 name           value    meaning
 =============  =======  ==================================================
-``CHANNELS``   6        channel contexts per port (the RTL is correct for
+``CHANNELS``   8        channel contexts per port (the RTL is correct for
                         5 to 8)
 ports          4        RF ports, one ``osb_port`` partition each
 ``PORT_SCAN``  12       scan chains of one partition

@@ -4,3 +4,6 @@ synth-first-count,osb_port,7,synthesis,22482,5346,9.1,0.004,,,,,12212.1,synth-fi
 synth-first-count,osb_port,8,synthesis,22614,5385,7.9,0.000,,,,,12229.4,synth-first-count.rst
 synth-first-count,osb_top,6,synthesis,11534,3268,1.9,-0.002,,,,,5131.4,synth-first-count.rst
 place-first,osb_port,6,global placement,,5307,,0.030,0.000,0.019,0.099,,13007,synth-first-count.rst
+synth-channels,osb_port,6,synthesis,22153,5387,,0.003,,,,,12205.5,synth-first-count.rst
+synth-channels,osb_port,7,synthesis,22366,5426,,0.003,,,,,12231.7,synth-first-count.rst
+synth-channels,osb_port,8,synthesis,22494,5465,,0.001,,,,,12259.0,synth-first-count.rst

@@ -50,8 +50,28 @@ Each further context adds 39 flops and about 130 cells, because the class maps
 and codeword regions are already sized for eight contexts and only the
 context registers grow. All three sizes come within 7% of the planned 24,000
 cells. The figure nearest to the plan is that of 8 contexts, 1,386 cells
-short of it. Six contexts stay as planned until the RTL is complete, since
-the bench does not yet pass and the partition is still changing.
+short of it. Six contexts stayed as planned until the RTL was complete.
+
+Count with the complete RTL
+===========================
+
+The count was repeated once the builder was complete and all bench runs
+passed in the simulator (commit 4b65af7), with ``make synth`` at 6 contexts
+and the same rule on scratch copies of the package at 7 and 8.
+
+=========  ========  ======  =====  =========  ======
+level      channels  cells   flops  area       slack
+=========  ========  ======  =====  =========  ======
+osb_port   6         22,153  5,387  12,205.5   +3 ps
+osb_port   7         22,366  5,426  12,231.7   +3 ps
+osb_port   8         22,494  5,465  12,259.0   +1 ps
+=========  ========  ======  =====  =========  ======
+
+Eight contexts come nearest to the planned 24,000 cells, so ``CHANNELS`` is
+set to 8. The partition is still 1,506 cells (6%) under the plan at that
+size, and the planned count is corrected to about 22,500 cells for the
+``base`` netlist before scan, taps and repair. The design was neither padded
+nor cut to reach the plan.
 
 The top at 11,534 cells is 4% under its plan of 12,000. Its worst path in the
 estimate runs from a black-box output of ``u_port0`` to ``tx0_data``, whose
@@ -65,7 +85,7 @@ First placement
 
 The partition at 6 channels went through the flow to global placement with
 the project's floorplan, pins, grid and scan scripts. Scan insertion swapped
-all 5,307 flops and stitched ten chains of 443 flops on ``clk``. The
+all 5,307 flops and stitched twelve chains of at most 443 flops on ``clk``. The
 estimated worst setup slack was 29.7 ps with ideal clocks, hold 19.0 ps, and
 the final overflow 0.099. The flow reported 13,007 um2 of design area
 (memories included) and 89% utilization by its own count. The synthesized and

@@ -1,7 +1,7 @@
 package osb_pkg;
 
   // channel contexts per port; the RTL is correct from 5 to 8
-  localparam int CHANNELS = 6;
+  localparam int CHANNELS = 8;
 
   localparam int PORTS = 4;
   localparam int PORT_SCAN = 12;
