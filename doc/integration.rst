@@ -71,7 +71,7 @@ never exceeds 32. The channel is named differently on the two sides:
 signal         channel index                 example, port 2 context 3
 =============  ============================  =============================
 ``cw_chan``    ``8*port + context``          19
-``cw_credit``  ``CHANNELS*port + context``   15 (``CHANNELS`` = 6)
+``cw_credit``  ``CHANNELS*port + context``   19 (``CHANNELS`` = 8)
 =============  ============================  =============================
 
 Credits come back as the block consumes words. A descriptor word returns its

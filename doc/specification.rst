@@ -29,14 +29,16 @@ partition  ``osb_port``  ``u_port0`` to ``u_port3`` in ``osb_top``   7 each
 top        ``osb_top``                                               5
 =========  ============  ==========================================  ======
 
-The sizing parameter is ``CHANNELS``, the channel contexts per partition. It
-is 6 in this release and the RTL is correct for any value from 5 to 8. The
-class maps, the profile zones and the codeword queues are sized for eight
-contexts, so a seventh or eighth context carries a channel and is tested as
-one. Once the first synthesis has counted cells, ``CHANNELS`` is set to the
-value from 6 to 8 that comes nearest to 24,000 cells per partition. Five is
-excluded because a port carries six channels. If the count is still far from
-the estimate, the planned cell count is corrected instead.
+The sizing parameter is ``CHANNELS``, the channel contexts per partition.
+The RTL is correct for any value from 5 to 8. The class maps, the profile
+zones and the codeword queues are sized for eight contexts, so a seventh or
+eighth context carries a channel and is tested as one. ``CHANNELS`` is set
+to the value from 6 to 8 that brings the partition nearest to the planned
+24,000 cells. Five is excluded because a port carries six channels. The
+complete RTL synthesizes to 22,153, 22,366 and 22,494 cells at 6, 7 and 8
+(run synth-channels), so ``CHANNELS`` is 8 in this release, and the planned
+count of the ``base`` partition is corrected to about 22,500 cells before
+scan, taps and repair.
 
 The first release is the revision ``base``. The revision ``filler`` adds
 PRBS fill for a dry codeword queue and is described at the end of this
