@@ -302,7 +302,9 @@ After a core reset the region is empty and no credit is returned until
 software writes 1 to the channel's bit of ``CREDIT_START``. The block then
 returns the channel's 32 initial credits, one pulse a cycle. The upstream
 must be out of reset, with its credit count cleared, before software sets
-that bit. Initial and release credits of one channel that fall due together
+that bit. Words and credit pulses on their way when a core reset begins are
+lost with it, so the upstream ignores credit pulses while it is in reset. The
+upstream may spend a credit in the cycle in which its pulse arrives. Initial and release credits of one channel that fall due together
 are sent in consecutive cycles, never lost.
 
 A word for a context of ``CHANNELS`` or above, or for a region that is full,
