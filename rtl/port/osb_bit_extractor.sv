@@ -75,6 +75,7 @@ module osb_bit_extractor (
   logic               undo_pending;
   logic [3:0]         undo_bits;
   logic               slow_ready;
+  logic               start_early;
 
   // descriptors of codewords not yet started
   logic [13:0]        next_length [2];
@@ -499,7 +500,10 @@ module osb_bit_extractor (
   assign first_subcarrier = {pair_index, !pair_data_even};
   assign second_subcarrier = {pair_index, 1'b1};
 
-  // a short buffer costs one cycle to check the exact need instead of stalling the loop on it
+  // a short buffer costs one cycle to check the exact need instead of stalling the loop on it.
+  // A start is never checked before its descriptor is queued, because the consumed count then
+  // rests on a stale or unwritten profile slot.
+  assign start_early = start_codeword && descriptor_count == 2'd0;
   assign advance = running && pair_valid && mode != MODE_STOP && !undo_pending
                    && (fill >= 8'd24 || slow_ready || !has_first || mode == MODE_PAD)
                    && up_count <= 3'd2 && entry_count <= 3'd2;
@@ -515,7 +519,7 @@ module osb_bit_extractor (
       slow_ready <= 1'b0;
       undo_pending <= 1'b0;
     end else begin
-      slow_ready <= running && pair_valid && !advance && fill >= {3'b0, consumed};
+      slow_ready <= running && pair_valid && !advance && fill >= {3'b0, consumed} && !start_early;
       if (advance && (stop_first || stop_second)) begin
         running <= 1'b0;
         undo_pending <= stop_second && undo_next != 4'd0;
