@@ -37,6 +37,11 @@ lint = gatesyn lint --rules chip --top $(1) $(addprefix --ours ,$(2)) $(3)
 # $(call simulate,TOP,SOURCES,PLUSARGS,LOG)
 simulate = poppy sim --top $(1) $(2) $(3) > $(4) 2>&1
 
+# scan shift and reset checks, in four states from power-up
+# $(call simulate_check,TOP,SOURCES,PLUSARGS,LOG)
+CHECK_THREADS ?= 2
+simulate_check = poppy sim --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1
+
 # equivalence, run from the real folder with inputs one folder below
 # $(call prove,TOP,FOLDER,SOURCES,NETLIST,STAGES)
 prove = tools/prove.sh $(1) $(2) $(4) $(5) "$(SLOW_LIBS) $(MEMORY_LIBS)" $(THREADS) $(3)
