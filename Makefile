@@ -151,6 +151,49 @@ signoff:
 floorplan-check: $(PORT_WORK)/placed.def
 	python3 scripts/check_floorplan.py osb_port $< flow/osb_port.mk
 
+# scan shift
+# The chains are traced in the stitched netlist and shifted in the simulator,
+# with cell models written from the Liberty into the check's own folder.
+SCAN_CHECK := $(BUILD)/scan-check
+MACRO_MODELS := tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv
+SCAN_FAULTS := swapped cut held joined
+
+.PHONY: scan-shift scan-shift-port scan-shift-top scan-shift-case scan-shift-faults
+scan-shift-port: $(PORT_WORK)/placed.v
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_port SCAN_OUT=$(SCAN_CHECK)/osb_port SCAN_NETLISTS=$<
+
+scan-shift-top:
+	@echo "scan-shift-top: the top has no placed netlist yet"
+	@exit 1
+
+scan-shift-case:
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=case_top SCAN_OUT=$(SCAN_CHECK)/case \
+	  SCAN_NETLISTS=tests/cases/scan_two_level.v
+
+# every faulted copy of the partition's netlist must be rejected
+scan-shift-faults: scan-shift-port
+	python3 scripts/scan_shift.py faults --chains $(SCAN_CHECK)/osb_port --out $(SCAN_CHECK)/faults $(PORT_WORK)/placed.v
+	@for fault in $(SCAN_FAULTS); do \
+	  if $(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_port SCAN_OUT=$(SCAN_CHECK)/faults/$$fault \
+	      SCAN_NETLISTS=$(SCAN_CHECK)/faults/$$fault.v > $(SCAN_CHECK)/faults/$$fault.log 2>&1; then \
+	    echo "$$fault.v: passed the scan check"; exit 1; \
+	  fi; \
+	  echo "$$fault.v: rejected"; \
+	  grep -h -m 4 -E '^(error|scan check|ERROR)' $(SCAN_CHECK)/faults/$$fault.log; \
+	done
+
+scan-shift:
+	rm -rf $(SCAN_OUT)
+	mkdir -p $(SCAN_OUT)
+	python3 scripts/scan_shift.py chains --top $(SCAN_TOP) --out $(SCAN_OUT) \
+	  $(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --model ,$(MACRO_MODELS)) $(SCAN_NETLISTS)
+	$(call simulate_check,scan_shift_tb,$(SCAN_OUT)/scan_chains_pkg.sv $(SCAN_OUT)/cells.v $(MACRO_MODELS) \
+	  $(SCAN_NETLISTS) $(SCAN_OUT)/scan_dut.sv tests/scan/scan_shift_tb.sv,,$(SCAN_OUT)/shift.log) \
+	  || { grep -E '^(chain|ERROR)' $(SCAN_OUT)/shift.log | head -n 20; exit 1; }
+	@grep '^chain' $(SCAN_OUT)/shift.log
+	@tail -n 1 $(SCAN_OUT)/shift.log | grep -qx 'SCAN SHIFT PASS' \
+	  || { echo "scan shift of $(SCAN_TOP) failed, see $(SCAN_OUT)/shift.log"; exit 1; }
+
 # continuous integration
 # Every step runs, so that one report shows all that failed.
 CI_STEPS := function-port function-top place-port equiv-port-placed early-port early-top floorplan-check
