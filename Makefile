@@ -194,6 +194,33 @@ scan-shift:
 	@tail -n 1 $(SCAN_OUT)/shift.log | grep -qx 'SCAN SHIFT PASS' \
 	  || { echo "scan shift of $(SCAN_TOP) failed, see $(SCAN_OUT)/shift.log"; exit 1; }
 
+# reset check
+# The top's RTL runs from power-up in four states, both resets are held for
+# their minimum and released, and every control output must then be known.
+RESET_CHECK := $(BUILD)/reset-check
+# $(call reset_run,SOURCES,LOG)
+reset_run = $(call simulate_check,reset_check_tb,$(CELL_MODELS) $(1) tests/reset/reset_check_tb.sv,+period_ns=$(CLOCK_PERIOD),$(2))
+
+.PHONY: reset-check reset-check-fault
+reset-check:
+	@mkdir -p $(RESET_CHECK)
+	$(call reset_run,$(TOP_RTL),$(RESET_CHECK)/reset.log) \
+	  || { grep -E '^(ERROR|resets|[0-9]+ samples)' $(RESET_CHECK)/reset.log; exit 1; }
+	@tail -n 1 $(RESET_CHECK)/reset.log | grep -qx 'RESET CHECK PASS' \
+	  || { echo "reset check failed, see $(RESET_CHECK)/reset.log"; exit 1; }
+
+# a copy of the AXI4-Lite slave without the reset of s_axi_bvalid must fail
+RESET_FAULT := $(RESET_CHECK)/fault
+reset-check-fault:
+	rm -rf $(RESET_FAULT)
+	python3 scripts/reset_check_fault.py rtl/top/osb_regs_axi.sv $(RESET_FAULT)/osb_regs_axi.sv s_axi_bvalid
+	@if $(call reset_run,$(patsubst rtl/top/osb_regs_axi.sv,$(RESET_FAULT)/osb_regs_axi.sv,$(TOP_RTL)),$(RESET_FAULT)/reset.log); then \
+	  echo "reset check passed a reset-less s_axi_bvalid"; exit 1; \
+	fi
+	@grep -E '^ERROR' $(RESET_FAULT)/reset.log
+	@grep -q 's_axi_bvalid unknown' $(RESET_FAULT)/reset.log \
+	  || { echo "reset check did not name s_axi_bvalid"; exit 1; }
+
 # continuous integration
 # Every step runs, so that one report shows all that failed.
 CI_STEPS := function-port function-top place-port equiv-port-placed early-port early-top floorplan-check
