@@ -64,8 +64,8 @@ port                 dir  width  side  use
 ``sym_strobe``       in   1      N     one-cycle pulse per symbol period
 ``scan_en``          in   1      N     shift enable
 ``test_mode``        in   1      N     opens every clock gate
-``scan_in``          in   10     N     ``PORT_SCAN`` chain inputs
-``scan_out``         out  10     N     ``PORT_SCAN`` chain outputs
+``scan_in``          in   12     N     ``PORT_SCAN`` chain inputs
+``scan_out``         out  12     N     ``PORT_SCAN`` chain outputs
 ``fetch_req_valid``  out  1      W     request one word of a context's region
 ``fetch_req_chan``   out  3      W     context
 ``fetch_req_addr``   out  5      W     word offset in the 32-word region
@@ -506,15 +506,15 @@ the reset synchronizers. Chains never mix ``clk`` and ``axi_clk`` flops.
 ============  ======  ====================  =======================
 level         chains  clock domains         flops per chain
 ============  ======  ====================  =======================
-``osb_port``  10      ``clk``               at most 540 in ``base``
+``osb_port``  12      ``clk``               at most 540 in ``base``
 ``osb_top``   8       ``clk``, ``axi_clk``  at most 540 in ``base``
 ============  ======  ====================  =======================
 
 The limit is 600 flops per chain. The ``base`` chains stop at 540 so that the
 flops of the ``filler`` revision fit without a new scan port, which gives a
-partition room for 5,400 flops in ``base``. The split of the top's eight
-chains between its two domains follows the flop count of each domain after
-synthesis. The chain order of the ports is given in the interface
+partition room for 6,480 flops in ``base`` against the 5,465 that it has at
+eight contexts. The top's highest chain holds its ``axi_clk`` flops and the
+other seven its ``clk`` flops. The chain order of the ports is given in the interface
 specification, section Ports.
 
 Floorplan
