@@ -67,7 +67,8 @@
       "+test=flow",
       "+test=plc",
       "+test=overrun",
-      "+test=registers"
+      "+test=registers",
+      "+test=contexts"
     ]
   },
   "spec": "doc/interface.rst",

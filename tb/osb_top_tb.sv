@@ -11,6 +11,7 @@ module osb_top_tb;
   localparam int SCAN_WIDTH = 4 * PORT_SCAN + TOP_SCAN;
   localparam int BEATS = 2048;
   localparam int SYMBOL_GOAL = 23554;
+  localparam int WORKLOAD_CHANNELS = 6;
   localparam int AXI_TIMEOUT = 4000;
 
   localparam bit [1:0] OKAY = 2'b00;
@@ -912,6 +913,11 @@ module osb_top_tb;
     end
   endtask
 
+  // free PLC entries of every channel number, with no symbol in progress
+  task automatic check_plc_free();
+    for (int n = 0; n < 32; n++) expect_reg(ADDR_PLC_FREE + 16'(4 * n), model.plc_free(n / 8, n % 8));
+  endtask
+
   task automatic finish_run();
     bit [31:0] status;
     source_on = 1'b0;
@@ -929,7 +935,7 @@ module osb_top_tb;
     $finish;
   endtask
 
-  // full load at 12 bits
+  // six channels a port at 12 bits
   task automatic test_workload();
     int symbols = 4;
     int worst = 0;
@@ -938,6 +944,7 @@ module osb_top_tb;
       for (int c = 0; c < CHANNELS; c++) begin
         setup[p][c] = broadband(p, c);
         if (c % 2 == 1) random_loadings(setup[p][c], 12, 12);
+        setup[p][c].active = c < WORKLOAD_CHANNELS;
       end
     end
     power_up();
@@ -1106,7 +1113,7 @@ module osb_top_tb;
       axi_rst_n = 1'b1;
       write_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
       expect_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
-      expect_reg(ADDR_ID, BLOCK_ID);
+      expect_reg(ADDR_ID, 32'h4f53_4201);
       if (round == 0) wait_done(40000);
     end
     stage_valid[3][0] = 1'b0;
@@ -1369,6 +1376,60 @@ module osb_top_tb;
     finish_run();
   endtask
 
+  // every context of every port as a channel
+  task automatic test_contexts();
+    bit [31:0] data;
+    int high = CHANNELS - 1;
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        channel_setup s = broadband(p, c);
+        random_loadings(s, 1 + (c + p) % 8, 12);
+        s.mark(2040, 2047, CLASS_DATA);
+        s.mark(400 + 432 * c, 407 + 432 * c, CLASS_PLC);
+        s.pointer_code = 2'(c + p);
+        s.length_max = 5000;
+        s.fixed_lengths = '{16200, 1120};
+        s.random_share = 60;
+        setup[p][c] = s;
+      end
+    end
+    power_up();
+    configure_all();
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 8; c++) read_reg(part_addr(p, c), data);
+    end
+
+    // one PLC word for each channel
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) plc_message(p, c, 1 + (c == high));
+    wait_plc_sent(400);
+    check_plc_free();
+
+    source_on = 1'b1;
+    start_credits(used_lanes());
+    expect_reg(ADDR_CREDIT_START, 32'(used_lanes()));
+    run_symbols(2, 80000);
+    check_plc_free();
+
+    // odd contexts alone, then the highest alone
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        setup[p][c].active = c % 2 == 1;
+        write_reg(part_addr(p, c), {29'd0, setup[p][c].pointer_code, setup[p][c].active});
+      end
+    end
+    run_symbols(2, 60000);
+    check_plc_free();
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        setup[p][c].active = c == high;
+        write_reg(part_addr(p, c), {29'd0, setup[p][c].pointer_code, setup[p][c].active});
+      end
+    end
+    run_symbols(2, 40000);
+    check_plc_free();
+    finish_run();
+  endtask
+
   // register behaviour
   task automatic test_registers();
     bit [31:0] data;
@@ -1376,6 +1437,9 @@ module osb_top_tb;
     bit [1:0] resp;
     bit [15:0] bad[8] = '{16'h000c, 16'h0014, 16'h00fc, 16'h0180, 16'h0ffc, 16'h2000, 16'h8000, 16'hfffc};
     int indices[10] = '{0, 1, 5, 7, 'h08, 'h0f, 'h13, 'h18, 'h19, 'hff};
+    int high = CHANNELS - 1;
+    bit [LANES-1:0] full_lanes = (LANES'(1) << lane_of(0, 3)) | (LANES'(1) << lane_of(1, high)) | (LANES'(1) << lane_of(2, high));
+    bit [LANES-1:0] second_start = (LANES'(1) << lane_of(1, high)) | (LANES'(1) << lane_of(2, high)) | (LANES'(1) << (LANES - 1));
 
     for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c] = broadband(p, c);
     for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c].active = 1'b0;
@@ -1410,12 +1474,17 @@ module osb_top_tb;
       end
       write_reg(part_addr(p, R_SYMBOL_COUNT), 32'h1234_0000 | 32'(p));
       expect_reg(part_addr(p, R_SYMBOL_COUNT), 32'(p), 32'hffff);
-      write_reg(part_addr(p, CHANNELS), 32'h7);
-      expect_reg(part_addr(p, CHANNELS), 0);
     end
-    expect_reg(ADDR_ID | 16'h3, BLOCK_ID);
+    expect_reg(ADDR_ID | 16'h3, 32'h4f53_4201);
     write_reg(part_addr(1, 2) | 16'h2, 32'h5);
     expect_reg(part_addr(1, 2), 32'h5, 32'h7);
+
+    // CTX_CFG of all eight contexts, each with its own value
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 8; c++) write_reg(part_addr(p, c), 32'hffff_fff8 | 32'((c + p) % 8));
+      for (int c = 0; c < 8; c++) expect_reg(part_addr(p, c), c < CHANNELS ? 32'((c + p) % 8) : 0);
+      for (int c = 0; c < 8; c++) write_reg(part_addr(p, c), 0);
+    end
 
     // partial strobes
     axi_write(part_addr(0, R_STAGE), 32'hdead_beef, resp, 4'b0111);
@@ -1447,39 +1516,56 @@ module osb_top_tb;
       end
     end
 
-    // class-map and zone round trips
+    // class-map and zone round trips, which reach all eight contexts whatever CHANNELS is
     for (int p = 0; p < 4; p++) begin
-      bit [127:0] word = {$urandom, $urandom, $urandom, $urandom};
-      int cmap_index = 64 * $urandom_range(CHANNELS - 1) + $urandom_range(63);
-      int zone_index = 8 * $urandom_range(CHANNELS - 1) + $urandom_range(7);
-      for (int i = 0; i < 4; i++) write_reg(part_addr(p, R_STAGE + i), word[32*i +: 32]);
-      write_reg(part_addr(p, R_CMAP_WRITE), cmap_index);
-      for (int i = 0; i < 4; i++) write_reg(part_addr(p, R_STAGE + i), ~word[32*i +: 32]);
-      write_reg(part_addr(p, R_ZONE_WRITE), zone_index);
-      for (int i = 0; i < 4; i++) write_reg(part_addr(p, R_STAGE + i), 0);
-      write_reg(part_addr(p, R_CMAP_READ), cmap_index);
-      for (int i = 0; i < 4; i++) expect_reg(part_addr(p, R_STAGE + i), word[32*i +: 32]);
-      write_reg(part_addr(p, R_ZONE_READ), zone_index);
-      expect_reg(part_addr(p, R_STAGE), ~word[31:0], zone_index % 2 == 0 ? 32'hffff_f000 : 32'hffff_ffff);
-      expect_reg(part_addr(p, R_STAGE + 1), ~word[63:32]);
+      for (int c = 0; c < 8; c++) begin
+        bit [127:0] word = {$urandom, $urandom, $urandom, $urandom};
+        int cmap_index = 64 * c + $urandom_range(63);
+        int zone_index = 8 * c + $urandom_range(7);
+        for (int i = 0; i < 4; i++) write_reg(part_addr(p, R_STAGE + i), word[32*i +: 32]);
+        write_reg(part_addr(p, R_CMAP_WRITE), cmap_index);
+        for (int i = 0; i < 4; i++) write_reg(part_addr(p, R_STAGE + i), ~word[32*i +: 32]);
+        write_reg(part_addr(p, R_ZONE_WRITE), zone_index);
+        for (int i = 0; i < 4; i++) write_reg(part_addr(p, R_STAGE + i), 0);
+        write_reg(part_addr(p, R_CMAP_READ), cmap_index);
+        for (int i = 0; i < 4; i++) expect_reg(part_addr(p, R_STAGE + i), word[32*i +: 32]);
+        write_reg(part_addr(p, R_ZONE_READ), zone_index);
+        expect_reg(part_addr(p, R_STAGE), ~word[31:0], zone_index % 2 == 0 ? 32'hffff_f000 : 32'hffff_ffff);
+        expect_reg(part_addr(p, R_STAGE + 1), ~word[63:32]);
+      end
       for (int i = 0; i < 4; i++) stage_valid[p][i] = 1'b0;
     end
 
     // CREDIT_START as W1S
-    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) write_reg(part_addr(p, c), 0);
     start_credits(LANES'(1) << 3);
     expect_reg(ADDR_CREDIT_START, 32'(1) << 3);
-    start_credits((LANES'(1) << 5) | (LANES'(1) << 9));
+    start_credits(second_start);
     write_reg(ADDR_CREDIT_START, 0);
-    expect_reg(ADDR_CREDIT_START, (32'(1) << 3) | (32'(1) << 5) | (32'(1) << 9));
+    expect_reg(ADDR_CREDIT_START, (32'(1) << 3) | 32'(second_start));
     repeat (100) @(negedge clk);
     foreach (credits_in[l]) begin
-      if (credits_in[l] != (l == 3 || l == 5 || l == 9 ? 32 : 0)) fail($sformatf("lane %0d got %0d initial credits", l, credits_in[l]));
+      bit wanted = l == 3 || second_start[l];
+      if (credits_in[l] != (wanted ? 32 : 0)) fail($sformatf("lane %0d got %0d initial credits", l, credits_in[l]));
     end
 
-    // cw_overflow
-    stray_words.push_back('{chan: chan_of(2, 6), data: 64'h0});
-    stray_words.push_back('{chan: chan_of(1, 7), data: 64'h0});
+    // cw_overflow from contexts beyond CHANNELS, where there are any
+    if (CHANNELS < 8) begin
+      stray_words.push_back('{chan: chan_of(2, CHANNELS), data: 64'h0});
+      stray_words.push_back('{chan: chan_of(1, 7), data: 64'h0});
+      repeat (40) @(negedge clk);
+      expect_reg(ADDR_STATUS, 32'h600, 32'h1f00);
+      write_reg(ADDR_STATUS, 32'h600);
+      expect_reg(ADDR_STATUS, 32'h0, 32'h1f00);
+    end
+
+    // cw_overflow from full regions, the highest context among them
+    for (int l = 0; l < LANES; l++) if (full_lanes[l]) lane_fill[l] = 1'b1;
+    source_on = 1'b1;
+    for (int l = 0; l < LANES; l++) while (full_lanes[l] && words_out[l] < 32) @(negedge clk);
+    repeat (50) @(negedge clk);
+    expect_reg(ADDR_STATUS, 32'h0, 32'h1f00);
+    stray_words.push_back('{chan: chan_of(2, high), data: 64'h0});
+    stray_words.push_back('{chan: chan_of(1, high), data: 64'hffff_ffff_ffff_ffff});
     repeat (40) @(negedge clk);
     expect_reg(ADDR_STATUS, 32'h600, 32'h1f00);
     expect_reg(ADDR_STATUS, 32'h600, 32'h1f00);
@@ -1489,30 +1575,38 @@ module osb_top_tb;
     expect_reg(ADDR_STATUS, 32'h200, 32'h1f00);
     write_reg(ADDR_STATUS, 32'h200);
     expect_reg(ADDR_STATUS, 32'h0, 32'h1f00);
-
-    lane_fill[3] = 1'b1;
-    source_on = 1'b1;
-    while (words_out[3] < 32) @(negedge clk);
-    repeat (50) @(negedge clk);
     stray_words.push_back('{chan: chan_of(0, 3), data: 64'hffff_ffff_ffff_ffff});
     repeat (40) @(negedge clk);
     expect_reg(ADDR_STATUS, 32'h100, 32'h1f00);
     write_reg(ADDR_STATUS, 32'h100);
     expect_reg(ADDR_STATUS, 32'h0, 32'h1f00);
 
-    // plc_drop
-    plc_message(1, 7, 2);
+    // PLC for the highest context is kept, and beyond CHANNELS dropped
+    plc_message(1, high, 2);
     wait_plc_sent(100);
     repeat (20) @(negedge clk);
-    expect_reg(ADDR_STATUS, 32'h1000, 32'h1f00);
-    write_reg(ADDR_STATUS, 32'h1000);
+    expect_reg(ADDR_PLC_FREE + 16'(4 * (8 + high)), 6);
     expect_reg(ADDR_STATUS, 32'h0, 32'h1f00);
+    if (CHANNELS < 8) begin
+      plc_message(1, 7, 2);
+      wait_plc_sent(100);
+      repeat (20) @(negedge clk);
+      expect_reg(ADDR_PLC_FREE + 16'(4 * 15), 0);
+      expect_reg(ADDR_STATUS, 32'h1000, 32'h1f00);
+      write_reg(ADDR_STATUS, 32'h1000);
+      expect_reg(ADDR_STATUS, 32'h0, 32'h1f00);
+    end
 
-    // dropped word absent from the symbols
-    lane_fill[3] = 1'b0;
-    setup[0][3].active = 1'b1;
-    random_loadings(setup[0][3], 3, 12);
-    configure_port(0);
+    // dropped words absent from the symbols
+    for (int l = 0; l < LANES; l++) begin
+      int p = l / CHANNELS;
+      int c = l % CHANNELS;
+      if (!full_lanes[l]) continue;
+      lane_fill[l] = 1'b0;
+      setup[p][c].active = 1'b1;
+      random_loadings(setup[p][c], 3, 12);
+      configure_port(p);
+    end
     read_reg(part_addr(0, R_SYMBOL_COUNT), data);
     run_symbols(2, 40000);
     expect_reg(part_addr(0, R_SYMBOL_COUNT), (data + 2) & 32'hffff, 32'hffff);
@@ -1520,7 +1614,7 @@ module osb_top_tb;
   endtask
 
   // test list, one plusargs entry each
-  //   workload      throughput figure at full load, every cell compared
+  //   workload      throughput figure with six channels a port, every cell compared
   //   backpressure  random and bursty tx1_ready: stable beats, txN_last, content
   //   core_reset    core reset mid-traffic (stalled port, full region) and idle (all full), first-cycle transfers, late CREDIT_START
   //   axi_reset     AXI reset during an outstanding partition read and while idle, traffic unaffected
@@ -1528,8 +1622,8 @@ module osb_top_tb;
   //   flow          context switches with words in flight, a dry queue refilled by a trickle
   //   plc           one port stalled at its first context while the others pass their PLC bands, full PLC regions
   //   overrun       strobes during a stalled symbol, one remembered
-  //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words
-  // CHANNELS is 6, so there is no seventh or eighth context to test as a channel.
+  //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
+  //   contexts      every context of every port as a channel, then odd contexts and the highest alone
   initial begin
     int max_cycles;
     max_cycles = 400000;
@@ -1573,6 +1667,7 @@ module osb_top_tb;
       "plc": test_plc();
       "overrun": test_overrun();
       "registers": test_registers();
+      "contexts": test_contexts();
       default: abort_run($sformatf("unknown test '%s'", test_name));
     endcase
   end

@@ -192,46 +192,36 @@ package osb_model_pkg;
           stage_care[port][index - REG_STAGE] = '1;
         end
 
+        // the memory commands reach all eight contexts, whatever CHANNELS is
         REG_CMAP_WRITE: begin
           context_index = int'(data[8:6]);
-          if (context_index < CHANNELS) begin
-            word = {stage[port][3], stage[port][2], stage[port][1], stage[port][0]};
-            for (int j = 0; j < 64; j++)
-              class_map[port][context_index][64 * data[5:0] + j] = word[2 * j +: 2];
-            class_known[port][context_index][data[5:0]] =
-              &{stage_care[port][3], stage_care[port][2], stage_care[port][1], stage_care[port][0]};
-          end
+          word = {stage[port][3], stage[port][2], stage[port][1], stage[port][0]};
+          for (int j = 0; j < 64; j++)
+            class_map[port][context_index][64 * data[5:0] + j] = word[2 * j +: 2];
+          class_known[port][context_index][data[5:0]] =
+            &{stage_care[port][3], stage_care[port][2], stage_care[port][1], stage_care[port][0]};
         end
 
         REG_CMAP_READ: begin
           context_index = int'(data[8:6]);
-          if (context_index < CHANNELS) begin
-            for (int j = 0; j < 64; j++)
-              word[2 * j +: 2] = class_map[port][context_index][64 * data[5:0] + j];
-            for (int i = 0; i < 4; i++) begin
-              stage[port][i] = word[32 * i +: 32];
-              stage_care[port][i] = class_known[port][context_index][data[5:0]] ? '1 : '0;
-            end
-          end else begin
-            for (int i = 0; i < 4; i++) begin
-              stage[port][i] = '0;
-              stage_care[port][i] = '0;
-            end
+          for (int j = 0; j < 64; j++)
+            word[2 * j +: 2] = class_map[port][context_index][64 * data[5:0] + j];
+          for (int i = 0; i < 4; i++) begin
+            stage[port][i] = word[32 * i +: 32];
+            stage_care[port][i] = class_known[port][context_index][data[5:0]] ? '1 : '0;
           end
         end
 
         REG_ZONE_WRITE: begin
           context_index = int'(data[5:3]);
-          if (context_index < CHANNELS) begin
-            zone[port][context_index][data[2:0]] = {stage[port][1], stage[port][0]};
-            zone_known[port][context_index][data[2:0]] = &{stage_care[port][1], stage_care[port][0]};
-            load_valid[port][context_index][data[2:1]] = 0;
-          end
+          zone[port][context_index][data[2:0]] = {stage[port][1], stage[port][0]};
+          zone_known[port][context_index][data[2:0]] = &{stage_care[port][1], stage_care[port][0]};
+          load_valid[port][context_index][data[2:1]] = 0;
         end
 
         REG_ZONE_READ: begin
           context_index = int'(data[5:3]);
-          if (context_index < CHANNELS && zone_known[port][context_index][data[2:0]]) begin
+          if (zone_known[port][context_index][data[2:0]]) begin
             {stage[port][1], stage[port][0]} = zone[port][context_index][data[2:0]];
             stage_care[port][0] = '1;
             stage_care[port][1] = '1;
