@@ -7,13 +7,17 @@ ASAP7_LIB := $(ASAP7)/lib/NLDM
 # kit views
 VTS := RVT LVT SLVT
 vt_tag = $(patsubst %VT,%,$(1))
-SLOW_LIBS := $(foreach vt,$(VTS), \
-  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VTS), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 MEMORY_LIBS := $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib
+ASAP7_RC := $(ASAP7)/setRC.tcl
 KIT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
   $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef
@@ -68,3 +72,7 @@ layout_to_def = echo 'read_db $(1); write_def $(2)' > $(2).tcl && \
 # $(call layout_to_verilog,ODB,NETLIST)
 layout_to_verilog = echo 'read_db $(1); write_verilog -remove_cells {TAPCELL*} $(2)' > $(2).tcl && \
   $(PNR_EXE) -no_init -exit $(2).tcl > $(2).log 2>&1
+
+# a layout script of the project's own, with its inputs in the environment
+# $(call layout_script,SCRIPT,LOG,VARIABLES)
+layout_script = $(3) $(PNR_EXE) -no_init -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
