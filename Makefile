@@ -104,9 +104,90 @@ $(PORT_WORK)/placed.def: $(PORT_PLACED)
 $(PORT_WORK)/placed.v: $(PORT_PLACED)
 	$(call layout_to_verilog,$<,$@)
 
-place-top:
-	@echo "place-top: the top's floorplan, pin and power-grid scripts are not written yet"
-	@exit 1
+# full placement of the partition, timed at the slow corner with ideal clocks
+PORT_DETAILED := $(PORT_RESULTS)/3_place.odb
+SLOW_REPORT = REPORT_SDC=$(2) REPORT_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS) $(3)" REPORT_RC=$(ASAP7_RC) REPORT_ODB=$(1)
+
+.PHONY: place-port-full
+place-port-full: $(PORT_WORK)/detailed.def $(PORT_WORK)/detailed-timing.rpt
+
+$(PORT_DETAILED): $(PORT_PLACED)
+	$(call flow,flow/osb_port.mk,$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
+	  -o $(abspath $(PORT_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' $(abspath $@)) \
+	  > $(PORT_WORK)/flow-detail.log 2>&1 || { tail -n 30 $(PORT_WORK)/flow-detail.log; exit 1; }
+
+$(PORT_WORK)/detailed.def: $(PORT_DETAILED)
+	$(call layout_to_def,$<,$@)
+
+$(PORT_WORK)/detailed-timing.rpt: $(PORT_DETAILED)
+	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_port.func.sdc))
+
+# partition views
+# Each corner is written in a session of its own, from constraints without
+# the driving cell, because a loaded slow corner or the port driver would
+# leak into the other corners' arcs.
+PORT_VIEWS := $(PORT_WORK)/views
+view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS))) $(MEMORY_LIBS)
+
+.PHONY: views-port
+views-port: $(PORT_VIEWS)/osb_port.lef $(foreach corner,slow typical fast,$(PORT_VIEWS)/osb_port_$(corner).lib)
+
+$(PORT_VIEWS)/views.sdc: constraints/osb_port.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PORT_VIEWS)/osb_port_%.lib: $(PORT_DETAILED) $(PORT_VIEWS)/views.sdc
+	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lib=.log),VIEW_ODB=$< VIEW_SDC=$(PORT_VIEWS)/views.sdc \
+	  VIEW_LIBS="$(call view_libs,$*)" VIEW_RC=$(ASAP7_RC) VIEW_LIBERTY=$@)
+
+$(PORT_VIEWS)/osb_port.lef: $(PORT_DETAILED)
+	@mkdir -p $(@D)
+	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lef=_lef.log),VIEW_ODB=$< VIEW_LEF=$@)
+
+# top, with the partition as its abstract
+TOP_WORK := $(BUILD)/osb_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/osb_top/base
+TOP_PLACED := $(TOP_RESULTS)/3_place.odb
+PORT_SLOW_VIEW := $(PORT_VIEWS)/osb_port_slow.lib
+place-top.inputs = flow/osb_top.mk flow/floorplan.mk $(wildcard flow/scripts/*.tcl) \
+  constraints/osb_top.func.sdc tools/tools.mk
+place-top.options = $(FLOW_CELLS_BARRED)
+
+place-top: $(TOP_WORK)/placed.def $(TOP_WORK)/placed-timing.rpt
+
+$(TOP_PLACED): $(BUILD)/osb_top/synth.v $(PORT_VIEWS)/osb_port.lef $(PORT_SLOW_VIEW) $(STAMPS)/place-top.sum
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+	mkdir -p $(TOP_RESULTS)
+	cp $(BUILD)/osb_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/osb_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow,flow/osb_top.mk,$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
+	  -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' $(abspath $@)) \
+	  > $(TOP_WORK)/flow.log 2>&1 || { tail -n 30 $(TOP_WORK)/flow.log; exit 1; }
+
+$(TOP_WORK)/placed.def: $(TOP_PLACED)
+	$(call layout_to_def,$<,$@)
+
+$(TOP_WORK)/placed-timing.rpt: $(TOP_PLACED)
+	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_top.func.sdc,$(PORT_SLOW_VIEW)))
+
+# layout pictures for the documents
+# They are drawn fine enough to show the cells and then scaled down, so that
+# each stays under a few hundred kB.
+layout_picture = mkdir -p $(BUILD)/pictures && \
+  PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICTURE_RESOLUTION=$(3) PICTURE_PNG=$(BUILD)/pictures/$(@F) \
+  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/pictures/$(@F:.png=.log) 2>&1 && \
+  magick $(BUILD)/pictures/$(@F) -resize $(4)x -colors 32 $@
+
+.PHONY: pictures
+pictures: doc/images/osb_port_placed.png doc/images/osb_top_placed.png
+
+doc/images/osb_port_placed.png: $(PORT_WORK)/detailed.def
+	@mkdir -p $(@D)
+	$(call layout_picture,$<,$(KIT_LEFS),0.12,600)
+
+doc/images/osb_top_placed.png: $(TOP_WORK)/placed.def $(PORT_VIEWS)/osb_port.lef
+	@mkdir -p $(@D)
+	$(call layout_picture,$<,$(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef,0.25,900)
 
 # equivalence
 eq-port.inputs = $(PORT_RTL) tools/prove.sh tools/tools.mk
@@ -147,9 +228,15 @@ signoff:
 	@exit 1
 
 # floorplan and scan targets
-.PHONY: floorplan-check
-floorplan-check: $(PORT_WORK)/placed.def
+.PHONY: floorplan-check floorplan-check-port floorplan-check-top
+floorplan-check:
+	$(MAKE) -k floorplan-check-port floorplan-check-top
+
+floorplan-check-port: $(PORT_WORK)/placed.def
 	python3 scripts/check_floorplan.py osb_port $< flow/osb_port.mk
+
+floorplan-check-top: $(TOP_WORK)/placed.def
+	python3 scripts/check_floorplan.py osb_top $< flow/osb_top.mk $(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef
 
 # scan shift
 # The chains are traced in the stitched netlist and shifted in the simulator,

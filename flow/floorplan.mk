@@ -1,5 +1,5 @@
-# sizes in um, with the partition's pin channel and height set from the cell
-# area of the first synthesis and the rest following from them
+# sizes in um, with the partition's pin channel and height set from the placed
+# cell area and the rest following from them
 
 SRAM_WIDE_WIDTH = 16.72
 SRAM_WIDE_HEIGHT = 84
@@ -13,9 +13,11 @@ WIDTH_GRID = 0.432
 
 # partition
 # three back-to-back pairs of 256x128 macros with a pin channel beside every pair,
-# each channel at least PORT_PIN_CHANNEL wide
-export PORT_PIN_CHANNEL = 3.672
-export PORT_HEIGHT = 126.09
+# each channel at least PORT_PIN_CHANNEL wide. The channels are wider than routing
+# needs because the partition is then short enough for a 1.4:1 die, and the
+# height gives 54% with the filler netlist.
+export PORT_PIN_CHANNEL = 5.268
+export PORT_HEIGHT = 140.4
 export PORT_WIDTH := $(shell awk 'BEGIN { w = 6 * $(SRAM_WIDE_WIDTH) + 4 * $(PORT_PIN_CHANNEL); \
 	printf "%.3f", int(w / $(WIDTH_GRID) + 0.999) * $(WIDTH_GRID) }')
 export PORT_DIE_AREA = 0 0 $(PORT_WIDTH) $(PORT_HEIGHT)

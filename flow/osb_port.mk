@@ -33,6 +33,7 @@ export PDN_TCL = $(FLOW_DIR)/scripts/osb_port_pdn.tcl
 # and the chains are stitched after the one global placement.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_repair.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

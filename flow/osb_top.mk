@@ -12,15 +12,28 @@ export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/osb_top.func.sdc
 
 # libraries
+# the partition comes as its abstract and its slow timing view
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PROJECT_DIR)/build/osb_port/views/osb_port.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/build/osb_port/views/osb_port_slow.lib
+PORT_VIEWS = $(PROJECT_DIR)/build/osb_port/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PORT_VIEWS)/osb_port.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PORT_VIEWS)/osb_port_slow.lib
 
 # floorplan
 export DIE_AREA = $(TOP_DIE_AREA)
 export CORE_AREA = $(TOP_CORE_AREA)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/osb_top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/osb_top_pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/osb_top_pdn.tcl
+
+# placement
+# The top's own logic is small against its region, so the density only
+# keeps it from spreading over the whole region.
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_repair.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
