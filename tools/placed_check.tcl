@@ -8,6 +8,11 @@ if {$::env(CHECK_SDC) ne ""} {
 set block [ord::get_db_block]
 
 # macros
+# the top also mirrors a partition about the x axis
+set orientations {R0 MY}
+if {[info exists ::env(CHECK_ORIENTATIONS)]} {
+  set orientations $::env(CHECK_ORIENTATIONS)
+}
 set core [$block getCoreArea]
 set macros {}
 set problems {}
@@ -20,7 +25,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend problems "$name is [$inst getPlacementStatus], not fixed"
   }
-  if {[$inst getOrient] ni {R0 MY}} {
+  if {[$inst getOrient] ni $orientations} {
     lappend problems "$name is turned [$inst getOrient]"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
