@@ -153,7 +153,7 @@ place-top.inputs = flow/osb_top.mk flow/floorplan.mk $(wildcard flow/scripts/*.t
   constraints/osb_top.func.sdc tools/tools.mk
 place-top.options = $(FLOW_CELLS_BARRED)
 
-place-top: $(TOP_WORK)/placed.def $(TOP_WORK)/placed-timing.rpt
+place-top: $(TOP_WORK)/placed.check $(TOP_WORK)/placed.def $(TOP_WORK)/placed-timing.rpt
 
 $(TOP_PLACED): $(BUILD)/osb_top/synth.v $(PORT_VIEWS)/osb_port.lef $(PORT_SLOW_VIEW) $(STAMPS)/place-top.sum
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
@@ -163,6 +163,11 @@ $(TOP_PLACED): $(BUILD)/osb_top/synth.v $(PORT_VIEWS)/osb_port.lef $(PORT_SLOW_V
 	$(call flow,flow/osb_top.mk,$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
 	  -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' $(abspath $@)) \
 	  > $(TOP_WORK)/flow.log 2>&1 || { tail -n 30 $(TOP_WORK)/flow.log; exit 1; }
+
+# the grid joins the partitions' M6 straps from M7, and is judged where it is built
+$(TOP_WORK)/placed.check: $(TOP_PLACED)
+	CHECK_ORIENTATIONS="R0 MY MX" $(call check_layout,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,,power_grid,$(TOP_WORK)/grid-check.json)
+	touch $@
 
 $(TOP_WORK)/placed.def: $(TOP_PLACED)
 	$(call layout_to_def,$<,$@)
