@@ -567,10 +567,10 @@ channels over the macros on M5 and M6, which the macro views leave free.
 Partition size
 --------------
 
-The partition is sized from the standard-cell area of the first synthesis.
-Its width is set by the macro row with the narrowest pin channels that
-route. With macro width :math:`w_M = 16.72` um and four pin channels of
-width :math:`c_p` (one at each end of the row and two between pairs):
+The partition is sized from the placed standard-cell area of the ``base``
+netlist. Its width is set by the macro row and four pin channels of width
+:math:`c_p`, one at each end of the row and two between pairs. With macro
+width :math:`w_M = 16.72` um:
 
 .. math::
 
@@ -581,25 +581,33 @@ cannot fall below the macro row plus the profile-zone macro:
 
 .. math::
 
-   H_p = \max\left(84 + 42,\ \frac{A_{std}/0.54 + A_{mac} + A_{blk}}{W_p}\right)\ \mathrm{um}
+   H_p = \max\left(84 + 42,\ \frac{A_{std}/0.54 + A_{mac}}{W_p}\right)\ \mathrm{um}
 
    A_{mac} = 6 \times 16.72 \times 84 + 16.72 \times 42 = 9129.1\ \mathrm{um^2}
 
-:math:`A_{std}` is the standard-cell area on which the rule is applied: the
-synthesized ``base`` area with taps, plus the area of the ``filler`` cells
-(about 2,000 per partition), plus the hold buffers that the SRAM inputs
-(about 900 per partition) will need. :math:`A_{blk}` covers macro halos and
-any placement blockage inside the partition. If the cells are too few for
-54% at the smallest size that the macros allow, the shortfall is reported and
-no cells are added.
+:math:`A_{std}` is the placed ``base`` area, taps included, plus an estimate
+of the ``filler`` cells: 2,000 cells at the average area of the placed
+``base`` cells. This allowance is an estimate, and it is replaced by the
+placed ``filler`` area once that netlist exists. The partition holds no
+placement blockage, and the macro halos keep their rows, so no other area is
+taken from the free area. The hold buffers of the SRAM inputs (about 900
+inputs) are inserted with the clock tree, after the placement at which 54% is
+held, and take part of the remaining free area.
+
+Pin channels of 3.672 um would leave room for the memories' drivers, but at
+the height that 54% then needs, two partition rows and the channel between
+them are taller than a 1.4:1 die three partitions wide can be. The width is
+therefore the smallest on its grid for which the die reaches 1.4:1 with
+every channel at most 12 um (next section), and the pin channels take the
+extra width. If the cells are too few for 54% at the smallest size that the
+macros allow, the shortfall is reported and no cells are added.
 
 Die size
 --------
 
 The die width is three partition widths and four vertical channels, and its
 height is two partition heights, the channel between the rows and the two
-edge channels. The channel widths, each at most 12 um, are chosen so that
-the ratio is 1.4:
+edge channels:
 
 .. math::
 
@@ -607,48 +615,64 @@ the ratio is 1.4:
    H_{die} = 2\,H_p + c_{row} + c_{north} + c_{south}, \qquad
    W_{die} = 1.4\,H_{die}
 
-As an example, partitions of 115 x 126 um, with pin channels of 3.672 um,
-12 um channels at the east and west edges, between the south-row partitions
-and between the rows, and 8.4 um channels at the north and south edges, give
-:math:`W_{die} = 3 \times 115 + 4 \times 12 = 393` um and
-:math:`H_{die} = 2 \times 126 + 12 + 2 \times 8.4 = 280.8` um. The free area
-of such a partition is 14,490 um² less 9,129 um² of macros, or 5,361 um²,
-which holds 2,895 um² of standard cells at 54%.
+The channels at the east and west edges, between the south-row partitions
+and between the rows are 12 um. With :math:`H_p = A/W_p`, where
+:math:`A = A_{std}/0.54 + A_{mac}` is the partition area, the north and
+south channels are not negative only when
 
-Every size is rounded to the placement grid, the partition width up to the
-site width of 0.054 um and the die height to an even number of 0.27 um rows.
+.. math::
+
+   3\,W_p + 48 \ge 1.4\,(2\,A/W_p + 12)
+
+which for :math:`A = 17{,}005` um² needs :math:`W_p \ge 120.9` um. The
+north and south channels then take what remains of the height.
+
+The partition width is rounded up to a multiple of 0.432 um, which is both a
+whole number of sites (0.054 um) and of M5 tracks (0.048 um), so that the
+copies sit on the top's tracks. The partition height is rounded up to an even
+number of 0.27 um rows, and the die height to the nearest even number of
+rows.
 
 Sizing figures
 --------------
 
-The figures are set by the rules above from the first synthesis and fixed
-at RTL freeze, when the outline joins the sign-off limits.
+The figures come from the placement of the ``base`` netlist at eight
+contexts, and are fixed at RTL freeze, when the outline joins the sign-off
+limits. The runs are recorded in ``runs/``.
 
-==================================================================  ================  ================
-figure                                                              value             run
-==================================================================  ================  ================
-synthesized cells, ``osb_port`` ``base``                            not yet measured  not yet measured
-synthesized cell area with taps, ``osb_port`` ``base``              not yet measured  not yet measured
-``filler`` and hold-buffer allowance                                not yet measured  not yet measured
-:math:`A_{std}` used for sizing                                     not yet measured  not yet measured
-pin channel :math:`c_p`                                             not yet measured  not yet measured
-partition :math:`W_p \times H_p`                                    not yet measured  not yet measured
-channels at the east and west edges, between columns, between rows  not yet measured  not yet measured
-channels at the north and south edges                               not yet measured  not yet measured
-die :math:`W_{die} \times H_{die}` and ratio                        not yet measured  not yet measured
-free-area utilization, ``base`` and ``filler``                      not yet measured  not yet measured
-sign-off ``utilisation_pct``, ``osb_port``                          not yet measured  not yet measured
-synthesized cells, ``osb_top``                                      not yet measured  not yet measured
-==================================================================  ================  ================
+==================================================================  ===================================================  ==================
+figure                                                              value                                                run
+==================================================================  ===================================================  ==================
+synthesized cells, ``osb_port`` ``base``                            22,494 (5,465 flops), 3,315.4 um² of cells           ``synth-channels``
+placed cells with taps, ``osb_port`` ``base``                       27,732 cells, 3,967 um² (0.1430 um² a cell)          ``place-size``
+``filler`` allowance (estimate)                                     2,000 x 0.1430 = 286 um²                             ``place-size``
+hold buffers                                                        inserted with the clock tree, not yet measured
+:math:`A_{std}` used for sizing                                     4,253 um²                                            ``place-size``
+partition area :math:`A`                                            4,253 / 0.54 + 9,129.1 = 17,005 um²                  ``place-size``
+pin channel :math:`c_p`                                             5.268 um                                             ``place-size``
+partition :math:`W_p \times H_p`                                    121.392 x 140.4 um                                   ``place-size``
+channels at the east and west edges, between columns, between rows  12, 12 and 12 um (11.93 um between rows as placed)   ``place-top``
+channels at the north and south edges                               0.75 um (0.82 and 0.76 um as placed)                 ``place-top``
+die :math:`W_{die} \times H_{die}` and ratio                        412.176 x 294.3 um, 1.4005                           ``place-top``
+free-area utilization, ``base`` and ``filler``                      50.2% placed, 53.8% with the ``filler`` estimate     ``place-repair``
+macros counted as used area, ``osb_port``                           76.9% (floorplan check)                              ``place-repair``
+synthesized cells, ``osb_top``                                      13,098 (3,564 flops)                                 ``place-top``
+==================================================================  ===================================================  ==================
+
+The placed rows of the partitions and the die differ from the nominal
+channels by the half track that the top's placement script aims the rows
+apart, and by the snapping of each copy to the routing tracks. The sign-off
+command's own ``utilisation_pct`` has not been read from a full run yet. The
+``filler`` figure rests on the estimate above.
 
 Keep-out
 --------
 
 The keep-out is 35 x 35 um, centred 40% of the die width from the west edge
 and 35% of the die height from the north edge. It holds a placement blockage
-and routing blockages on M1 to M4. In the example die its centre stands
-157.2 um from the west edge and 98.3 um from the north edge, inside the top
-region. The keep-out lies in the top region when:
+and routing blockages on M1 to M4. In the die of 412.176 x 294.3 um its
+centre stands 164.9 um from the west edge and 103.0 um from the north edge,
+inside the top region. The keep-out lies in the top region when:
 
 .. math::
 

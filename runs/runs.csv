@@ -7,3 +7,9 @@ place-first,osb_port,6,global placement,,5307,,0.030,0.000,0.019,0.099,,13007,sy
 synth-channels,osb_port,6,synthesis,22153,5387,,0.003,,,,,12205.5,synth-first-count.rst
 synth-channels,osb_port,7,synthesis,22366,5426,,0.003,,,,,12231.7,synth-first-count.rst
 synth-channels,osb_port,8,synthesis,22494,5465,,0.001,,,,,12259.0,synth-first-count.rst
+place-size,osb_port,8,detailed placement,27732,5465,,-0.0129,-0.0319,-0.0022,0.0994,,13096,place-size.rst
+place-outline,osb_port,8,detailed placement,28046,5465,,-0.0591,-0.1218,0.0186,,,13111,place-repair.rst
+place-repair-barred,osb_port,8,detailed placement,28046,5465,5.1,0.0446,0.000,0.0186,,,13009,place-repair.rst
+place-repair,osb_port,8,detailed placement,27883,5465,4.4,0.0388,0.000,0.0101,0.0988,,13104,place-repair.rst
+place-top-barred,osb_top,8,detailed placement,26749,3564,7.7,0.0501,0.000,0.0192,,,74432,place-top.rst
+place-top,osb_top,8,detailed placement,26585,3564,4.2,0.0285,0.000,0.0187,0.0981,,74435,place-top.rst
