@@ -11,7 +11,8 @@ module osb_port_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entry [2];
+  logic [WIDTH-2:0] entry [2];
+  logic [1:0]       entry_last;
   logic             write_index;
   logic             read_index;
   logic [1:0]       fill;
@@ -22,14 +23,23 @@ module osb_port_slice #(
   // ready pin reaches only the pointer and the fill count
   assign in_ready = ~fill[1];
   assign out_valid = (fill != 2'd0);
-  assign out_data = entry[read_index];
+  assign out_data = {entry_last[read_index], entry[read_index]};
 
   assign push = in_valid & ~fill[1];
   assign pop = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_index] <= in_data;
+      entry[write_index] <= in_data[WIDTH-2:0];
+    end
+  end
+
+  // the top bit is the stream's last flag, which must be defined on the pin from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_last <= 2'b00;
+    end else if (push) begin
+      entry_last[write_index] <= in_data[WIDTH-1];
     end
   end
 
