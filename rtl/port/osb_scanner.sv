@@ -63,8 +63,17 @@ module osb_scanner (
   assign step = current_valid && !walk_done && (!stage_valid || stage_take);
   assign last_in_word = position[4:0] == 5'd31;
 
+  // idle from reset until the first context, so that no pair is formed from an unwritten map
   always_ff @(posedge clk) begin
-    if (!rst_n || ctx_begin) begin
+    if (!rst_n) begin
+      request_word <= 7'h40;
+      in_flight <= 1'b0;
+      next_valid <= 1'b0;
+      current_valid <= 1'b0;
+      position <= '0;
+      walk_done <= 1'b0;
+      plc_count <= '0;
+    end else if (ctx_begin) begin
       request_word <= '0;
       in_flight <= 1'b0;
       next_valid <= 1'b0;
