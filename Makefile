@@ -175,6 +175,19 @@ $(TOP_WORK)/placed.def: $(TOP_PLACED)
 $(TOP_WORK)/placed-timing.rpt: $(TOP_PLACED)
 	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_top.func.sdc,$(PORT_SLOW_VIEW)))
 
+# global routing of the placed levels, for congestion in the pin channels and
+# the channel between the rows
+.PHONY: route-estimate
+route-estimate: $(PORT_WORK)/global-route.rpt $(TOP_WORK)/global-route.rpt
+
+$(PORT_WORK)/global-route.rpt: $(PORT_DETAILED)
+	$(call layout_script,flow/scripts/global_route_check.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_port.func.sdc) \
+	  ROUTE_LAYERS=M2-M6 ROUTE_CONGESTION=$(@:.rpt=-congestion.rpt))
+
+$(TOP_WORK)/global-route.rpt: $(TOP_PLACED)
+	$(call layout_script,flow/scripts/global_route_check.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_top.func.sdc,$(PORT_SLOW_VIEW)) \
+	  ROUTE_LAYERS=M2-M7 ROUTE_CONGESTION=$(@:.rpt=-congestion.rpt))
+
 # layout pictures for the documents
 # They are drawn fine enough to show the cells and then scaled down, so that
 # each stays under a few hundred kB.

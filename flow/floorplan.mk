@@ -13,7 +13,7 @@ WIDTH_GRID = 0.432
 
 # partition
 # three back-to-back pairs of 256x128 macros with a pin channel beside every pair,
-# each channel at least PORT_PIN_CHANNEL wide. The channels are wider than routing
+# the channels PORT_PIN_CHANNEL wide on average. They are wider than routing
 # needs because the partition is then short enough for a 1.4:1 die, and the
 # height gives 54% with the filler netlist.
 export PORT_PIN_CHANNEL = 5.268

@@ -22,12 +22,16 @@ if {[llength $class_maps] != 2 || [llength $symbol_buffers] != 4} {
 }
 
 set macro_width [expr {[[[$block findInst [lindex $class_maps 0]] getMaster] getWidth] / double([$block getDbUnitsPerMicron])}]
-set channel [expr {($width - 6 * $macro_width) / 4}]
-set pair_pitch [expr {2 * $macro_width + $channel}]
+
+# The two inner pin channels each face the pins of two macros and the end
+# channels those of one, so the inner ones take twice the width.
+set end_channel [expr {($width - 6 * $macro_width) / 6}]
+set inner_channel [expr {2 * $end_channel}]
+set pair_pitch [expr {2 * $macro_width + $inner_channel}]
 set position 0
 foreach macro [concat $class_maps $symbol_buffers] {
   set pair [expr {$position / 2}]
-  set x [expr {$channel + $pair * $pair_pitch}]
+  set x [expr {$end_channel + $pair * $pair_pitch}]
   if {$position % 2 == 0} {
     place_macro -macro_name $macro -location [list $x 0] -orientation R0
   } else {
@@ -45,7 +49,7 @@ if {[llength $zone] != 1} {
 }
 set zone [sta::sta_to_db_inst $zone]
 set zone_height [expr {[[$zone getMaster] getHeight] / double([$block getDbUnitsPerMicron])}]
-place_macro -macro_name [$zone getName] -location [list [expr {$channel + $macro_width}] [expr {$height - $zone_height}]] -orientation MY
+place_macro -macro_name [$zone getName] -location [list [expr {$end_channel + $macro_width}] [expr {$height - $zone_height}]] -orientation MY
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

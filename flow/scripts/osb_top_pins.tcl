@@ -25,12 +25,31 @@ foreach port {0 1 2 3} {
 place_side east $streams [list [list $east_low $east_high]] M4
 
 # axi4-lite, plc, strobe, clocks and resets, south
-# centred on the channel between u_port1 and u_port2, which leads north to
-# the top region
-set channel_centre [expr {$edge + $port_width + $::env(TOP_PORT_CHANNEL) / 2.0}]
+# Only the width of the channel between u_port1 and u_port2 takes them,
+# because the south-row partitions close M2 to M6 and the south channel is
+# too narrow to carry wires along the edge to it.
+set channel_west [expr {$edge + $port_width + 0.5}]
+set channel_east [expr {$edge + $port_width + $::env(TOP_PORT_CHANNEL) - 0.5}]
+
+# The pins stand 0.2 um clear of the grid's M5 strap pairs (0.312 um wide,
+# every 5.4 um from 0.3 um, as osb_top_pdn.tcl draws them), which must reach
+# the rails of the short rows at the foot of the channel.
+set spans {}
+set low $channel_west
+for {set strap 0.3} {$strap < $channel_east} {set strap [expr {$strap + 5.4}]} {
+  if {$strap + 0.512 < $channel_west} {
+    continue
+  }
+  if {$strap - 0.2 > $low} {
+    lappend spans [list $low [expr {$strap - 0.2}]]
+  }
+  set low [expr {$strap + 0.512}]
+}
+if {$channel_east > $low} {
+  lappend spans [list $low $channel_east]
+}
 set south [ports_in_order {clk axi_clk rst_n axi_rst_n plc_* sym_strobe s_axi_*}]
-set half_span [expr {max(20.0, 0.3 * [llength $south])}]
-place_side south $south [list [list [expr {$channel_centre - $half_span}] [expr {$channel_centre + $half_span}]]] M5
+place_side south $south $spans M5
 
 # scan and test, north
 place_side north [ports_in_order {scan_* test_mode}] [list [list 1.0 [expr {$width - 1.0}]]] M5
