@@ -11,7 +11,6 @@ module osb_drain (
   // buffer reads
   output logic         read_enable,
   output logic [8:0]   read_addr,
-  output logic         read_bank,
   input  logic [127:0] read_data,
 
   // beats to the output buffer
@@ -71,12 +70,6 @@ module osb_drain (
       end else if (word_free) begin
         held <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      read_bank <= read_count[8];
     end
   end
 

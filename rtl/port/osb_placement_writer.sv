@@ -22,7 +22,6 @@ module osb_placement_writer (
   input  logic         drain_done,
   input  logic         read_enable,
   input  logic [8:0]   read_addr,
-  input  logic         read_bank,
   output logic [127:0] read_data
 );
 
@@ -73,6 +72,9 @@ module osb_placement_writer (
   logic [3:0]   macro_write;
   logic [7:0]   macro_addr [4];
   logic [127:0] macro_rdata [4];
+
+  // macro select of the drain's read
+  logic [3:0]   read_select [4];
 
   assign buf_free = ~filling & ~busy[fill_buf];
 
@@ -264,6 +266,27 @@ module osb_placement_writer (
     );
   end
 
-  assign read_data = macro_rdata[{drain_buf, read_bank}];
+  // the select is decoded with the read and kept one-hot, one copy per 32-bit lane, so the buffer
+  // and bank state stay off the read word's path and no select drives more than 32 gates
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int j = 0; j < 4; j++) begin
+          read_select[lane][j] <= drain_buf == 1'(j/2) && read_addr[8] == 1'(j%2);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (read_select[lane][j]) begin
+          read_data[32*lane +: 32] = read_data[32*lane +: 32] | macro_rdata[j][32*lane +: 32];
+        end
+      end
+    end
+  end
 
 endmodule

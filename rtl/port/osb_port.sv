@@ -119,7 +119,6 @@ module osb_port
   logic         drain_done;
   logic         read_enable;
   logic [8:0]   read_addr;
-  logic         read_bank;
   logic [127:0] read_data;
   logic         beat_valid;
   logic         beat_ready;
@@ -200,7 +199,6 @@ module osb_port
     .drain_done   (drain_done),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
-    .read_bank    (read_bank),
     .read_data    (read_data)
   );
 
@@ -213,7 +211,6 @@ module osb_port
     .drain_done   (drain_done),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
-    .read_bank    (read_bank),
     .read_data    (read_data),
     .beat_valid   (beat_valid),
     .beat_ready   (beat_ready),
