@@ -47,6 +47,9 @@ module osb_class_reader (
   logic         count_returned_side;
   logic [63:0]  data_flags;
   logic         data_flags_valid;
+  logic [3:0]   group_sum [8];
+  logic [3:0]   group_ones [8];
+  logic         groups_valid;
   logic [6:0]   words_counted;
   logic [6:0]   word_ones;
   logic [6:0]   counted_ones;
@@ -196,14 +199,21 @@ module osb_class_reader (
     end
   end
 
+  // the population count takes two stages, groups of eight first
   always_comb begin
-    logic [3:0] group_ones [8];
     for (int g = 0; g < 8; g++) begin
-      group_ones[g] = '0;
+      group_sum[g] = '0;
       for (int j = 0; j < 8; j++) begin
-        group_ones[g] = group_ones[g] + 4'(data_flags[8*g+j]);
+        group_sum[g] = group_sum[g] + 4'(data_flags[8*g+j]);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    group_ones <= group_sum;
+  end
+
+  always_comb begin
     word_ones = '0;
     for (int g = 0; g < 8; g++) begin
       word_ones = word_ones + 7'(group_ones[g]);
@@ -213,17 +223,20 @@ module osb_class_reader (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_flags_valid <= 1'b0;
+      groups_valid <= 1'b0;
       counted_valid <= 1'b0;
       words_counted <= '0;
       data_count <= '0;
     end else if (prep_start) begin
       data_flags_valid <= 1'b0;
+      groups_valid <= 1'b0;
       counted_valid <= 1'b0;
       words_counted <= '0;
       data_count <= '0;
     end else begin
       data_flags_valid <= count_returned;
-      counted_valid <= data_flags_valid;
+      groups_valid <= data_flags_valid;
+      counted_valid <= groups_valid;
       if (counted_valid) begin
         words_counted <= words_counted + 7'd1;
         data_count <= data_count + 12'(counted_ones);
