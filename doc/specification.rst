@@ -599,7 +599,10 @@ the height that 54% then needs, two partition rows and the channel between
 them are taller than a 1.4:1 die three partitions wide can be. The width is
 therefore the smallest on its grid for which the die reaches 1.4:1 with
 every channel at most 12 um (next section), and the pin channels take the
-extra width. If the cells are too few for 54% at the smallest size that the
+extra width. The two inner channels each face the pins of two macros and the
+end channels those of one, so the inner ones are twice as wide: with
+:math:`c_p = 5.268` um on average, the end channels are 3.512 um and the
+inner ones 7.024 um. If the cells are too few for 54% at the smallest size that the
 macros allow, the shortfall is reported and no cells are added.
 
 Die size
@@ -638,7 +641,9 @@ Sizing figures
 
 The figures come from the placement of the ``base`` netlist at eight
 contexts, and are fixed at RTL freeze, when the outline joins the sign-off
-limits. The runs are recorded in ``runs/``.
+limits. The runs are recorded in ``runs/``. The sizing run placed the netlist
+of commit 68e71b2 (22,494 cells), and the runs ``place-channels`` and
+``place-top-final`` that of commit 7ad6e47 (22,441 cells in the partition).
 
 ==================================================================  ===================================================  ==================
 figure                                                              value                                                run
@@ -649,14 +654,14 @@ placed cells with taps, ``osb_port`` ``base``                       27,732 cells
 hold buffers                                                        inserted with the clock tree, not yet measured
 :math:`A_{std}` used for sizing                                     4,253 um²                                            ``place-size``
 partition area :math:`A`                                            4,253 / 0.54 + 9,129.1 = 17,005 um²                  ``place-size``
-pin channel :math:`c_p`                                             5.268 um                                             ``place-size``
+pin channel :math:`c_p`, mean, ends and inner                       5.268, 3.512 and 7.024 um                            ``place-channels``
 partition :math:`W_p \times H_p`                                    121.392 x 140.4 um                                   ``place-size``
-channels at the east and west edges, between columns, between rows  12, 12 and 12 um (11.93 um between rows as placed)   ``place-top``
-channels at the north and south edges                               0.75 um (0.82 and 0.76 um as placed)                 ``place-top``
-die :math:`W_{die} \times H_{die}` and ratio                        412.176 x 294.3 um, 1.4005                           ``place-top``
-free-area utilization, ``base`` and ``filler``                      50.2% placed, 53.8% with the ``filler`` estimate     ``place-repair``
-macros counted as used area, ``osb_port``                           76.9% (floorplan check)                              ``place-repair``
-synthesized cells, ``osb_top``                                      13,098 (3,564 flops)                                 ``place-top``
+channels at the east and west edges, between columns, between rows  12, 12 and 12 um (11.93 um between rows as placed)   ``place-top-final``
+channels at the north and south edges                               0.75 um (0.82 and 0.76 um as placed)                 ``place-top-final``
+die :math:`W_{die} \times H_{die}` and ratio                        412.176 x 294.3 um, 1.4005                           ``place-top-final``
+free-area utilization, ``base`` and ``filler``                      50.3% placed, 53.9% with the ``filler`` estimate     ``place-channels``
+macros counted as used area, ``osb_port``                           76.9% (floorplan check)                              ``place-channels``
+synthesized cells, ``osb_top``                                      13,122 (3,564 flops)                                 ``place-top-final``
 ==================================================================  ===================================================  ==================
 
 The placed rows of the partitions and the die differ from the nominal

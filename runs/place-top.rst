@@ -43,24 +43,52 @@ barred hold buffers (``HB1xp67``) on the chain links, which the check does not
 trace through. The same fault showed in the partition (record
 ``place-repair``), and the repair now bars those cells again.
 
+South pins
+==========
+
+Global routing of that placement (``make route-estimate``, M2 to M7) ended
+congested, with 1,213 tracks of overflow on about 800 gcell edges::
+
+    [INFO GRT-9011] Tightest area (145.9, 0.0) (148.2, 2.3) um: 146% of what
+    detailed routing can fill
+
+The AXI4-Lite, PLC, strobe, clock and reset pins (154) had been spread over
+92 um of the south edge, centred on the channel between ``u_port1`` and
+``u_port2``. The south-row partitions close M2 to M6 in their abstract and
+the south channel is 0.75 um, so the wires of every pin in front of a
+partition had to run along the edge to the column channel, with no
+horizontal track over the partitions. The pins now stand only across that
+12 um channel, and clear of the grid's M5 strap pairs (a first try without
+that gap stopped the grid with ``PDN-0179``, since the short rows at the
+foot of the channel lost their straps). Global routing then left no
+overflow, and the tightest area is 92% at (278.2, 150.5) um, at the corner of
+``u_port0`` beside the channel between the rows.
+
 Results
 =======
 
-=====================================  ====================  ==============
-figure                                 ``place-top-barred``  ``place-top``
-=====================================  ====================  ==============
-worst setup slack                      +50.1 ps              +28.5 ps
-total negative slack                   0                     0
-worst hold slack (ideal clocks)        +19.2 ps              +18.7 ps
-top cells, taps included               26,749                26,585
-top cell area                          2,736 um²             2,750 um²
-SLVT share of logic cells              7.7%                  4.2%
-scan chains traced                     0 of 8                8 of 8
-final overflow of global placement     not read              0.0981
-=====================================  ====================  ==============
+The last column comes from a clean export of commit 7ad6e47, with the
+partition of ``place-channels``.
 
-The worst path runs from ``u_port0``'s ``scan_out[0]`` to the top's
-``scan_out[0]`` pin::
+=====================================  ====================  ==============  ===================
+figure                                 ``place-top-barred``  ``place-top``   ``place-top-final``
+=====================================  ====================  ==============  ===================
+worst setup slack, placement           +50.1 ps              +28.5 ps        +47.3 ps
+worst hold slack, placement            +19.2 ps              +18.7 ps        +18.7 ps
+worst setup slack, global route        not run               not routable    +52.9 ps
+worst hold slack, global route         not run               not routable    +18.8 ps
+global-route overflow                  not run               1,213 tracks    0
+top cells, taps included               26,749                26,585          26,451
+top cell area                          2,736 um²             2,750 um²       2,738 um²
+SLVT share of logic cells              7.7%                  4.2%            5.8%
+scan chains traced                     0 of 8                8 of 8          8 of 8
+final overflow of global placement     not read              0.0981          0.1000
+=====================================  ====================  ==============  ===================
+
+Total negative slack was 0 in every run that timed.
+
+In ``place-top`` the worst path ran from ``u_port0``'s ``scan_out[0]`` to
+the top's ``scan_out[0]`` pin::
 
     u_port0/scan_out[0] (osb_port)       29.7 fF   slew 256.6   386.7   386.7
     wire5194/Y (BUFx6f_ASAP7_75t_SL)                             57.5   444.2
@@ -69,15 +97,15 @@ The worst path runs from ``u_port0``'s ``scan_out[0]`` to the top's
     slack                                                               +28.5
 
 The partition's scan-out buffer sees the top's first wire as its load, so the
-arc out of the view is long. The worst register path of ``clk`` ends at
-``u_plc.block[31]`` (+49.6 ps), and the worst of ``axi_clk`` at
-``u_regs_axi.s_axi_rdata[2]`` (+338.4 ps).
+arc out of the view is long. In ``place-top-final`` the worst endpoints are
+``plc_ready`` (+47.3 ps) and ``u_plc.block[31]`` (+51.9 ps), and the worst
+of ``axi_clk`` has over 300 ps to spare.
 
 Not checked
 ===========
 
 The partition is timed through its view of a placed layout with ideal
 clocks, so paths inside it and the clock latency of the copies are not seen
-here. Global routing of the top, and with it the track budget of the channel
-between the rows, was not run. The memories' timing rests on their
+here. Detailed routing was not run, so the track budget of the channel between
+the rows rests on global routing alone. The memories' timing rests on their
 typical-only view, so the slacks are estimates.

@@ -13,3 +13,6 @@ place-repair-barred,osb_port,8,detailed placement,28046,5465,5.1,0.0446,0.000,0.
 place-repair,osb_port,8,detailed placement,27883,5465,4.4,0.0388,0.000,0.0101,0.0988,,13104,place-repair.rst
 place-top-barred,osb_top,8,detailed placement,26749,3564,7.7,0.0501,0.000,0.0192,,,74432,place-top.rst
 place-top,osb_top,8,detailed placement,26585,3564,4.2,0.0285,0.000,0.0187,0.0981,,74435,place-top.rst
+place-top-south-pins,osb_top,8,global route (congested),26585,3564,4.2,,,,1213,,74435,place-top.rst
+place-channels,osb_port,8,global route,27841,5465,4.9,0.0083,0.000,0.0181,3,,13106,place-channels.rst
+place-top-final,osb_top,8,global route,26451,3564,5.8,0.0529,0.000,0.0188,0,,74423,place-top.rst
