@@ -290,12 +290,19 @@ module osb_top
     .cell_data  (plc_cell_data)
   );
 
-  // port streams: port 0 and port 3 reach the east edge directly
-  assign tx0_valid = tx_valid[0];
-  assign tx_ready[0] = tx0_ready;
-  assign tx0_data = tx_data[0];
-  assign tx0_chan = tx_chan[0];
-  assign tx0_last = tx_last[0];
+  // port streams, each through a slice at the east pins
+  osb_port_slice #(
+    .WIDTH (36)
+  ) u_slice0 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (tx_valid[0]),
+    .in_ready  (tx_ready[0]),
+    .in_data   ({tx_last[0], tx_chan[0], tx_data[0]}),
+    .out_valid (tx0_valid),
+    .out_ready (tx0_ready),
+    .out_data  ({tx0_last, tx0_chan, tx0_data})
+  );
 
   osb_port_slice #(
     .WIDTH (36)
@@ -323,11 +330,18 @@ module osb_top
     .out_data  ({tx2_last, tx2_chan, tx2_data})
   );
 
-  assign tx3_valid = tx_valid[3];
-  assign tx_ready[3] = tx3_ready;
-  assign tx3_data = tx_data[3];
-  assign tx3_chan = tx_chan[3];
-  assign tx3_last = tx_last[3];
+  osb_port_slice #(
+    .WIDTH (36)
+  ) u_slice3 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (tx_valid[3]),
+    .in_ready  (tx_ready[3]),
+    .in_data   ({tx_last[3], tx_chan[3], tx_data[3]}),
+    .out_valid (tx3_valid),
+    .out_ready (tx3_ready),
+    .out_data  ({tx3_last, tx3_chan, tx3_data})
+  );
 
   // the top's own chains are stitched after synthesis
   assign scan_out[4*PORT_SCAN +: TOP_SCAN] = '0;
