@@ -38,6 +38,8 @@ module osb_plc
   logic [4:0]  msg_chan;
   logic        msg_drop;
   logic [3:0]  msg_words;
+  logic [4:0]  msg_chan_next;
+  logic [3:0]  words_next [PORTS][CHANNELS];
   logic [2:0]  msg_write_ptr;
   logic        msg_full;
   logic        stage_valid;
@@ -81,7 +83,6 @@ module osb_plc
 
   // lookups by channel
   always_comb begin
-    msg_words = '0;
     msg_write_ptr = '0;
     cur_words = '0;
     cur_read_ptr = '0;
@@ -91,7 +92,6 @@ module osb_plc
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (msg_chan == {p[1:0], c[2:0]}) begin
-          msg_words = words[p][c];
           msg_write_ptr = write_ptr[p][c];
         end
         if (cur_port == p[1:0] && cur_ctx == c[2:0]) begin
@@ -114,6 +114,25 @@ module osb_plc
   end
 
   // message ingress
+  // msg_words is the fill of the message's region, loaded from the next state so that
+  // plc_ready comes from registers through a few gates
+  assign msg_chan_next = (accept && expect_header) ? plc_data[4:0] : msg_chan;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      msg_words <= '0;
+    end else begin
+      msg_words <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (msg_chan_next == {p[1:0], c[2:0]}) begin
+            msg_words <= words_next[p][c];
+          end
+        end
+      end
+    end
+  end
+
   assign msg_drop = (int'(msg_chan[2:0]) >= CHANNELS);
   assign msg_full = msg_words[3] | ((msg_words == 4'd7) & stage_valid);
   assign plc_ready = rst_n & (expect_header | msg_drop | ~msg_full);
@@ -145,6 +164,16 @@ module osb_plc
   assign write_fire = stage_valid & ~msg_drop;
 
   // queue state
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        words_next[p][c] = words[p][c]
+                           + {3'd0, write_fire && msg_chan == {p[1:0], c[2:0]}}
+                           - {3'd0, read_fire && cur_port == p[1:0] && cur_ctx == c[2:0] && upper_half[p][c]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -163,9 +192,7 @@ module osb_plc
               read_ptr[p][c] <= read_ptr[p][c] + 1'b1;
             end
           end
-          words[p][c] <= words[p][c]
-                         + {3'd0, write_fire && msg_chan == {p[1:0], c[2:0]}}
-                         - {3'd0, read_fire && cur_port == p[1:0] && cur_ctx == c[2:0] && upper_half[p][c]};
+          words[p][c] <= words_next[p][c];
         end
       end
     end
