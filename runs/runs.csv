@@ -16,3 +16,5 @@ place-top,osb_top,8,detailed placement,26585,3564,4.2,0.0285,0.000,0.0187,0.0981
 place-top-south-pins,osb_top,8,global route (congested),26585,3564,4.2,,,,1213,,74435,place-top.rst
 place-channels,osb_port,8,global route,27841,5465,4.9,0.0083,0.000,0.0181,3,,13106,place-channels.rst
 place-top-final,osb_top,8,global route,26451,3564,5.8,0.0529,0.000,0.0188,0,,74423,place-top.rst
+place-pipelined,osb_port,8,global route,27763,5513,3.9,0.0084,0.000,0.0044,4,,13103,place-pipelined.rst
+place-pipelined,osb_top,8,global route,26415,3564,5.4,0.0396,0.000,0.0187,0,,74419,place-pipelined.rst
