@@ -59,6 +59,32 @@ The hold slacks are taken with ideal clocks before any hold repair, so they
 say little until the clock tree is built. The top's worst endpoints are in
 the PLC path (``u_plc.words[1][2][3]``, +38.7 ps).
 
+Port slices at the east pins
+============================
+
+The top was rebuilt once more from a clean export of commit 2bffb8c, after
+the streams of ports 0 and 3 gained slices at the east pins (commit f973249)
+and the PLC message fill was registered (commit 7b12bb7). The top netlist
+grew to 13,685 cells and 3,720 flops; the partition was unchanged.
+
+=============================  =====================  ======================
+figure                         ``place-pipelined``    ``place-top-slices``
+=============================  =====================  ======================
+top setup slack, placement     +38.7 ps               +32.1 ps
+top hold slack, placement      +18.7 ps               +22.1 ps
+top setup slack, global route  +39.6 ps               +22.2 ps
+top hold slack, global route   +18.7 ps               +21.6 ps
+top global-route overflow      0                      1 track
+tightest area                  89% at (279.3, 151.6)  106% at (184.7, 144.8)
+top cells, taps included       26,415                 28,169
+=============================  =====================  ======================
+
+The one track of overflow lies in the channel between the rows, at
+(129.4, 143.1) um, on local nets of the top's logic. It is the first sign of
+the track budget that the channel must keep, and detailed routing will tell
+whether it stands. The worst top endpoints are in the PLC message buffer
+(``u_plc.msg_words[0]``, +32.1 ps at placement).
+
 Not checked
 ===========
 

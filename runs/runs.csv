@@ -18,3 +18,4 @@ place-channels,osb_port,8,global route,27841,5465,4.9,0.0083,0.000,0.0181,3,,131
 place-top-final,osb_top,8,global route,26451,3564,5.8,0.0529,0.000,0.0188,0,,74423,place-top.rst
 place-pipelined,osb_port,8,global route,27763,5513,3.9,0.0084,0.000,0.0044,4,,13103,place-pipelined.rst
 place-pipelined,osb_top,8,global route,26415,3564,5.4,0.0396,0.000,0.0187,0,,74419,place-pipelined.rst
+place-top-slices,osb_top,8,global route,28169,3720,4.6,0.0222,0.000,0.0216,1,,74636,place-pipelined.rst
