@@ -415,10 +415,13 @@ requests.
 Port slices
 -----------
 
-``u_port0`` and ``u_port3`` drive the east edge directly. The streams of
-``u_port1`` and ``u_port2`` run through the channel between the rows and
-pass register slices (skid buffers that keep one beat per clock) on the way,
-with the last slice next to the east pins.
+Every port stream leaves through a register slice next to the east pins, a
+two-entry buffer that keeps one beat per clock and lets ``txN_ready`` reach
+only its pointer and fill count. ``u_port0`` and ``u_port3`` abut the east
+edge, and their slices take the partition's output register to the pin,
+which alone missed the clock by 2 ps in synthesis. The streams of
+``u_port1`` and ``u_port2`` run through the channel between the rows to
+their slices.
 
 Memories
 ========
@@ -537,9 +540,9 @@ north side of every partition faces the channel between the rows. That
 channel carries the clock spine, the strobe, the reset, the configuration
 and PLC buses, the fetch buses of ``u_port2`` and ``u_port3``, and the port
 streams of ``u_port1`` and ``u_port2``. It carries 300 to 360 signals and is
-budgeted track by track at its full 12 um. ``u_port0`` and ``u_port3`` drive
-the east edge directly, and the port streams leave the east edge in port
-order with port 0 northmost.
+budgeted track by track at its full 12 um. ``u_port0`` and ``u_port3`` abut
+the east edge, and the port streams leave the east edge in port order with
+port 0 northmost.
 
 A 2 x 2 grid of partitions was rejected. With two partitions per row, the
 north-west partition spans the die from its west edge to about half its
