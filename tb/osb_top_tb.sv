@@ -979,13 +979,18 @@ module osb_top_tb;
         setup[p][c].active = c < (p == 1 ? 4 : 2);
       end
     end
+    ready_share[0] = 80;
     ready_share[1] = 45;
+    ready_share[2] = 70;
+    ready_share[3] = 90;
     power_up();
     configure_all();
     source_on = 1'b1;
     start_credits(used_lanes());
     run_symbols(3, 60000);
-    if (stall_cycles[1] < 1000) fail($sformatf("port 1 stalled only %0d cycles", stall_cycles[1]));
+    for (int p = 0; p < 4; p++) begin
+      if (stall_cycles[p] < 200) fail($sformatf("port %0d stalled only %0d cycles", p, stall_cycles[p]));
+    end
     finish_run();
   endtask
 
@@ -1280,6 +1285,23 @@ module osb_top_tb;
     trickle(dry, 300);
     wait_done(60000);
     run_symbols(2, 60000);
+
+    // every port dry at its second context
+    for (int p = 0; p < 4; p++) budget[lane_of(p, 1)] = 40 + 20 * p;
+    strobe();
+    for (int p = 0; p < 4; p++) wait_stalled(lane_of(p, 1), 30000);
+    for (int p = 0; p < 4; p++) expect_reg(part_addr(p, R_STATUS), 32'h5, 32'h7);
+    expect_reg(ADDR_STATUS, 32'h0f, 32'hff);
+    fork
+      trickle(lane_of(0, 1), 200);
+      trickle(lane_of(1, 1), 200);
+      trickle(lane_of(2, 1), 200);
+      trickle(lane_of(3, 1), 200);
+    join
+    wait_done(60000);
+    repeat (500) @(negedge clk);
+    for (int p = 0; p < 4; p++) expect_reg(part_addr(p, R_STATUS), 32'h0, 32'h7);
+    expect_reg(ADDR_STATUS, 32'h0, 32'hff);
     finish_run();
   endtask
 
@@ -1399,8 +1421,8 @@ module osb_top_tb;
       for (int c = 0; c < 8; c++) read_reg(part_addr(p, c), data);
     end
 
-    // one PLC word for each channel
-    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) plc_message(p, c, 1 + (c == high));
+    // two PLC words for each channel, so that every region holds more than its first entry
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) plc_message(p, c, 2 + (c == high));
     wait_plc_sent(400);
     check_plc_free();
 
@@ -1615,11 +1637,11 @@ module osb_top_tb;
 
   // test list, one plusargs entry each
   //   workload      throughput figure with six channels a port, every cell compared
-  //   backpressure  random and bursty tx1_ready: stable beats, txN_last, content
+  //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
   //   core_reset    core reset mid-traffic (stalled port, full region) and idle (all full), first-cycle transfers, late CREDIT_START
   //   axi_reset     AXI reset during an outstanding partition read and while idle, traffic unaffected
   //   content       pair phases of codeword ends, pointer region and meeting point, pad, covered and compared
-  //   flow          context switches with words in flight, a dry queue refilled by a trickle
+  //   flow          context switches with words in flight, one dry queue and then one per port, refilled by a trickle
   //   plc           one port stalled at its first context while the others pass their PLC bands, full PLC regions
   //   overrun       strobes during a stalled symbol, one remembered
   //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
