@@ -87,7 +87,11 @@ module osb_cfg_regs
     if (!rst_n) begin
       stage <= '0;
     end else if (write_access && stage_hit) begin
-      stage[32*cfg_addr[1:0] +: 32] <= cfg_wdata;
+      for (int word = 0; word < 4; word++) begin
+        if (cfg_addr[1:0] == word[1:0]) begin
+          stage[32*word +: 32] <= cfg_wdata;
+        end
+      end
     end else if (mem_ack && !mem_write) begin
       stage[63:0] <= mem_rdata[63:0];
       if (!mem_zone) begin

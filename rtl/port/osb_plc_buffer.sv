@@ -30,8 +30,10 @@ module osb_plc_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      plc_cells[32*beats[1:0] +: 32] <= plc_cell_data;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (take && beats[1:0] == beat[1:0]) begin
+        plc_cells[32*beat +: 32] <= plc_cell_data;
+      end
     end
   end
 
