@@ -328,12 +328,37 @@ reset-check-fault:
 
 # continuous integration
 # Every step runs, so that one report shows all that failed.
-CI_STEPS := function-port function-top place-port equiv-port-placed early-port early-top floorplan-check
+# Three lanes run side by side: the two function checks, whose mutant runs
+# take most of the time, and the layout lane, whose steps follow each other.
+# Every step runs, so that one report shows all that failed.
+CI_LANES := function-port function-top layout
+CI_LAYOUT_STEPS := place-port equiv-port-placed early-port early-top floorplan-check
 
-.PHONY: ci
+.PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout
 ci:
+	@mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); \
+	pids=""; \
+	for lane in $(CI_LANES); do \
+	  $(MAKE) --no-print-directory ci-lane-$$lane > $(BUILD)/ci/$$lane.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(addprefix $(BUILD)/ci/,$(addsuffix .log,$(CI_LANES))); \
+	echo "== ci: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-lane-function-port ci-lane-function-top:
+	@$(MAKE) --no-print-directory ci-steps STEPS=$(@:ci-lane-%=%)
+
+ci-lane-layout:
+	@$(MAKE) --no-print-directory ci-steps STEPS="$(CI_LAYOUT_STEPS)"
+
+.PHONY: ci-steps
+ci-steps:
 	@failed=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(STEPS); do \
 	  echo "== $$step"; \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
