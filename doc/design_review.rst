@@ -8,7 +8,7 @@ budgets across boundaries and corners, clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case
 were kept. The tables below hold the result, with the fix now in the
 specification and the test or run that covers each fault. A cover marked
-planned does not exist yet and is filled in when it lands.
+planned does not exist yet.
 
 First review
 ============
@@ -36,10 +36,10 @@ First review
        the context and word offset, answers in flight are discarded at a
        switch, and the next symbol fetches again from the first word not
        consumed.
-     - Bench run ``switch`` with every switch taken while words are in
-       flight, all cells compared with the model over at least three symbols,
-       and a check in every run that credits returned equal words released
-       (planned).
+     - Bench run ``flow``: four symbols of context switches at full load with
+       words in flight, all cells compared with the model. Every run checks at
+       its end that the credits returned equal 32 plus the words released.
+       The fetch protocol model checks the discard and refetch rules.
    * - DR2
      - Two banks cannot serve a pair that spans a codeword end.
      - A codeword of 16,200 bits is 253 words and 8 bits. At 12 bits per
@@ -50,10 +50,10 @@ First review
      - serious
      - A three-word window, descriptors decoded on arrival, a flag for a
        remainder under 32 bits, and at least seven words fetched ahead.
-     - Bench run ``content`` with codeword ends at every bit phase of a pair
-       at loadings 12, 11, 8 and 2 and a profile change at the end (planned).
-       Placed slow-corner timing of the advance loop, recorded with the runs
-       (planned).
+     - Bench run ``content``, which fails unless codeword ends with a profile
+       change fall at every bit phase of a pair at loadings 12, 11, 8 and 2.
+       Slow-corner timing of the advance loop at placement and global route
+       in the runs ``place-pipelined`` and ``place-channels``.
    * - DR3
      - The ``filler`` revision would put PRBS in place of data under ordinary
        load.
@@ -68,7 +68,8 @@ First review
        service gap. The ``base`` revision stalls.
      - Bench run ``workload`` on the ``filler`` revision places no filler
        cell, and a directed case in which the upstream stops mid-symbol fills
-       PRBS after the wait and closes with the filler entry (planned).
+       PRBS after the wait and closes with the filler entry (planned, with
+       the ``filler`` revision).
    * - DR4
      - Nothing classified the pointer region.
      - Excluded subcarriers 3,968 to 4,095 of a 192 MHz channel would take the
@@ -82,7 +83,7 @@ First review
      - Every bench run compares all 4,096 cells of every symbol with the
        model. Bench run ``content`` with excluded bands at both ends and
        scattered pilots in the pointer region, over consecutive symbols of
-       different content (planned).
+       different content: bench run ``content``.
    * - DR5
      - The word where data and pointers meet is written twice, and the SRAMs
        have no bit mask.
@@ -92,7 +93,8 @@ First review
      - serious
      - The two partial words are merged and written once.
      - Bench run ``content`` with the meeting point at each of the eight
-       positions of a word (planned).
+       positions of a word: bench run ``content``, which fails unless all
+       eight positions occur.
    * - DR6
      - A core reset alone deadlocks the credit loop.
      - A region is full and the upstream holds no credit. ``rst_n`` clears
@@ -105,7 +107,7 @@ First review
        never credited.
      - Bench run ``core_reset`` in mid-traffic with full and with empty
        regions, traffic to completion, and a transfer in the first cycle after
-       the reset ends (planned).
+       the reset ends: bench run ``core_reset``.
    * - DR7
      - Choosing ``CHANNELS`` by cell count can cut a channel or add idle
        contexts.
@@ -117,8 +119,9 @@ First review
        channel and is tested as one. If the count is still off the estimate,
        the planned size is corrected.
      - Cell counts of the first synthesis at each ``CHANNELS`` value,
-       recorded with the runs (planned). With ``CHANNELS`` above 6, a bench
-       run that uses every context (planned).
+       recorded in the run ``synth-first-count`` (``CHANNELS`` is 8). Bench
+       run ``contexts``, in which every context of every port carries a
+       channel.
    * - DR8
      - The partition size was fixed by the geometry, so 54% could not be
        reached.
@@ -131,9 +134,9 @@ First review
        54%, with room for SRAM hold buffers. Channel widths of at most 12 um
        hold the aspect. A shortfall at the smallest size the macros allow is
        reported, not padded.
-     - Floorplan check in CI, reporting the utilization of each level
-       (planned). Sizing at RTL freeze recorded with the runs, with the
-       figures it rests on (planned).
+     - Floorplan check in CI, reporting the utilization of each level.
+       Sizing from the placed area in the run ``place-size``. Sizing at RTL
+       freeze with the ``filler`` netlist (planned).
    * - DR9
      - The utilization of the floorplan is not the figure that sign-off
        reports.
@@ -142,8 +145,7 @@ First review
      - moderate
      - The floorplan check reports both figures and holds the free-area figure
        to 54%.
-     - Floorplan check in CI and the table of results in the README
-       (planned).
+     - Floorplan check in CI and the table of results in the README.
    * - DR10
      - The throughput limit was looser than the shortest symbol.
      - 6 x 4,096 / 1.04 gives 23,630 cycles, but the shortest 4K symbol
@@ -152,7 +154,7 @@ First review
      - minor
      - The limit is 23,554 cycles.
      - Bench run ``workload``, its ``symbol_cycles`` figure against the top's
-       limit (planned).
+       limit.
    * - DR11
      - A PLC bus served in a fixed order lets a stalled port hold the others.
      - A port stalled on an empty codeword queue holds the bus, and the other
@@ -161,15 +163,15 @@ First review
      - Partitions request the PLC block of a context ahead of the band, and
        the encoder answers the requests in turn.
      - Bench run ``plc`` with one port stalled while the others pass their
-       PLC bands (planned).
+       PLC bands.
    * - DR12
      - The ``filler`` flops must fit the ``base`` scan chains.
      - Chains of 600 flops in ``base`` leave no room for the ``filler`` flops
        without a new scan port.
      - moderate
      - The ``base`` chains hold at most 540 flops.
-     - Scan shift simulation through every chain of both revisions, and the
-       chain check in CI (planned).
+     - Chain check in CI and the scan shift simulation of the partition
+       (``make scan-shift-port``). Both revisions and the top (planned).
    * - DR13
      - A 128-bit configuration bus crowds the channel between the rows.
      - The channel carries 300 to 360 signals in 12 um, and a 128-bit bus
@@ -178,13 +180,15 @@ First review
      - A 32-bit bus with a staging register in each partition, and the channel
        kept at 12 um.
      - Global-route overflow and congestion of the top in that channel,
-       recorded with the runs (planned).
+       recorded in the runs ``place-top`` and ``place-pipelined`` (one track
+       over at global route). Detailed routing (planned).
    * - DR14
      - The cell estimate leaves out the hold buffers of the SRAM inputs.
      - About 900 SRAM inputs per partition will take hold buffers.
      - moderate
      - The partition area allows for them.
-     - Placed cell count after hold repair, recorded with the runs (planned).
+     - Placed cell count after hold repair, recorded with the runs (planned,
+       with the clock tree).
    * - DR15
      - Two outcomes were unstated.
      - An AXI reset during an outstanding configuration read, and a strobe
@@ -192,7 +196,7 @@ First review
      - serious
      - The interface specification states both, in sections Resets and
        Partition registers.
-     - Bench runs ``axi_reset`` and ``overrun`` (planned).
+     - Bench runs ``axi_reset`` and ``overrun``.
    * - DR16
      - The keep-out may miss the block's hot spot.
      - The keep-out stands in the top region, whose power density (about
@@ -201,8 +205,8 @@ First review
      - minor
      - No change, because the position is the chip's requirement. The
        integration notes give the power density around the keep-out.
-     - Floorplan check of the keep-out in CI (planned). Power run with the
-       activity of the workload run (planned).
+     - Floorplan check of the keep-out in CI. Power run with the activity of
+       the workload run (planned).
 
 Second review
 =============
@@ -232,7 +236,7 @@ specification. All five held, and their fixes are part of the specification
      - A codeword may start in a cell of rank ``r`` only if
        ``r < D-(k+2)*C``. Otherwise it waits for the next symbol, the cells up
        to the bound are pad, and the closing entry gives the first pad bit.
-     - Bench run ``content``, case A (planned).
+     - Bench run ``content``, which fails unless a symbol with pad occurs.
    * - B
      - A context tag cannot tell a stale fetch answer from a new one.
      - Requests for words 5, 6 and 7 of one context are in flight, and word 5
@@ -243,7 +247,8 @@ specification. All five held, and their fixes are part of the specification
      - The top answers every request in request order. At every restart the
        partition discards as many answers as it has requests outstanding, then
        requests again from the first word it needs.
-     - Bench run ``switch`` with dry answers and refill, case B (planned).
+     - Bench run ``flow`` with dry answers and refill. The fetch protocol
+       model, which finds this case when answers are discarded by tag.
    * - C
      - Initial credits are lost when the encoders leave reset after the
        block.
@@ -254,7 +259,8 @@ specification. All five held, and their fixes are part of the specification
      - A channel's 32 initial credits are held until software sets its
        ``CREDIT_START`` bit, which is written once the upstream is out of
        reset with its counts cleared.
-     - Bench runs ``core_reset`` and ``registers`` (planned).
+     - Bench runs ``core_reset`` (one port started 500 cycles late must get
+       no credit before it) and ``registers``.
    * - D
      - The data limit ignored skipped subcarriers.
      - The limit was the downward front less the cells owed to pointers, a
@@ -264,7 +270,8 @@ specification. All five held, and their fixes are part of the specification
      - serious
      - A count pass gives ``D`` for each context and symbol, and both regions
        are bounded by data-subcarrier rank.
-     - Bench run ``content``, case D (planned).
+     - Bench run ``content``, which fails unless a skipped subcarrier lies
+       just below the pointer region.
    * - E
      - One PLC queue lets a stalled port block the PLC messages of all
        others.
@@ -275,4 +282,4 @@ specification. All five held, and their fixes are part of the specification
      - The header names the channel, each channel has its own region, and
        ``PLC_FREE`` reads each region, so a stalled port holds only its own
        messages.
-     - Bench run ``plc``, case E (planned).
+     - Bench runs ``plc`` and ``contexts``.
