@@ -461,3 +461,131 @@ resets are inactive. With ``scan_en`` also 1, each chain shifts one flop
 per clock of ``clk`` or ``axi_clk``. Chains do not mix the two clocks. The
 top's highest chain holds its ``axi_clk`` flops, and all other chains hold
 ``clk`` flops.
+
+Revision filler
+===============
+
+The revision ``filler`` builds the same symbols as the base revision as long
+as every channel's words arrive in time. When a context's codeword queue runs
+dry in the middle of a symbol, the partition no longer holds the symbol back.
+After a wait set by a register, the rest of the symbol's data region takes
+PRBS cells and the pointer list closes with a filler entry. The pins, the
+budgets and every rule that this section does not name are those of the base
+revision. ``ID`` reads ``32'h4F53_4202``, whose low byte gives the revision.
+
+Dry wait
+--------
+
+A partition places the data cells of a symbol by pairs of subcarriers ``2i``
+and ``2i+1``, in increasing ``i``. A pair is complete when every codeword bit
+and descriptor that its data cells take has arrived. A pair takes nothing
+before it is complete, and the symbol waits for it. In this revision a symbol
+waits only for data that it places, so the descriptor of a codeword that may
+not start in the symbol is never waited for.
+
+While a symbol waits for a pair, the partition counts the cycles of the wait.
+The count starts again from 0 whenever a pair is placed or a word of the
+context's region reaches the partition. Cycles in which the symbol is held
+only by the writing of its own cells do not count. When the count reaches
+``DRY_WAIT``, the context goes dry in that symbol.
+
+The reset value of ``DRY_WAIT`` is 1,024 cycles, because the longest wait for
+a word seen under full load in the testbench is below 300 cycles, with the
+credit loop and the stream's service gap in it, and four dry contexts then
+still fit into the symbol period of 23,554 cycles. A ``DRY_WAIT`` of 0 turns
+the filler off, and a symbol then waits as long as in the base revision.
+
+If the upstream sends no further word of a channel, the context goes dry at
+the first pair whose data cells need a bit or a descriptor that was not sent.
+The content of a symbol depends on the timing of the traffic only where a
+channel's words stop for ``DRY_WAIT`` cycles or more.
+
+Filler cells
+------------
+
+The filler begins at bit 0 of the lowest data subcarrier of the pair that
+went dry. That pair takes no codeword bit and no entry. A codeword that would
+have started in it does not start, and the bits of the codeword in progress
+that it would have taken are kept. With ``k`` the number of codewords that
+started in the symbol before the pair, every data subcarrier from the first
+filler subcarrier up to rank ``D-(k+1)*C-1`` carries a filler cell.
+
+=====================  ======================================  =============
+subcarrier             cell                                    loading field
+=====================  ======================================  =============
+data, filler           ``{L, 0..., p[L-1:0]}``                 1 to 12
+=====================  ======================================  =============
+
+``L`` is the loading of the subcarrier under the profile of the codeword in
+progress. When no codeword is in progress, the profile is that of the last
+codeword that started in the context, or profile 0 if none has started since
+the core reset. A filler cell takes exactly ``L`` bits of the PRBS, the first
+of them in bit 0, and the cells take the bits in rank order.
+
+The PRBS has the generator ``x^23 + x^18 + 1``. Its bits ``p_n`` are 1 for
+``n`` from 0 to 22, and ``p_n = p_(n-18) ^ p_(n-23)`` after that. The
+sequence restarts at ``p_0`` in the first filler cell of every symbol that
+goes dry.
+
+Filler entry
+------------
+
+The filler entry takes the place of the closing entry. It is the last entry
+of the list and follows the ``k`` entries of the codewords that started
+before the pair, so the pointer region lies where the base revision puts it
+for that ``k``. Its fields are as follows.
+
+========  ==========  =====================================================
+bits      field       filler entry
+========  ==========  =====================================================
+[11:0]    subcarrier  lowest data subcarrier of the pair that went dry
+[15:12]   bit         0
+[17:16]   profile     0
+[18]      last        1
+[19]      filler      1, and 0 in every other entry
+[23:20]   reserved    0
+========  ==========  =====================================================
+
+Codeword in progress
+--------------------
+
+A codeword in progress when the context goes dry continues at rank 0 of the
+context's next symbol with no entry, as does a codeword that reaches the
+bound of the data region. Its words stay in the region and are released, and
+their credits returned, only once all their bits are placed. A codeword whose
+descriptor had arrived but that had not started keeps its descriptor in the
+region and starts in a later symbol with an entry. A context that is still
+dry in its next symbol fills from rank 0, or from the first pair that the
+bits already in its region do not complete.
+
+Registers
+---------
+
+=========  ================  ======  ==========================================
+index      name              access  content
+=========  ================  ======  ==========================================
+0x18       ``STATUS``        mixed   as in the base revision, and [3] filler,
+                                     set when a symbol of the partition goes
+                                     dry (W1C)
+0x1A       ``DRY_WAIT``      RW      [15:0] wait in cycles of ``clk``, 1,024
+                                     after a core reset, 0 for no filler
+=========  ================  ======  ==========================================
+
+A symbol that goes dry in the cycle of a write that clears ``STATUS.filler``
+leaves the bit set. The top's ``STATUS`` register is the same as in the base
+revision, because the status levels that the partitions pass to the top are
+unchanged, so the filler flag is read in the partition registers only.
+
+Strobes during a stalled symbol
+-------------------------------
+
+In both revisions a strobe that arrives while a partition is still building
+sets ``STATUS.overrun``, at most one such strobe is remembered, and the next
+symbol starts as soon as the current one has finished. In the base revision,
+and in this one with a ``DRY_WAIT`` of 0, a symbol that waits for codeword
+data finishes only when the data has arrived. In this revision the waiting
+context goes dry after ``DRY_WAIT`` cycles and closes its symbol with filler,
+the remaining contexts of the strobe follow, and then the remembered strobe
+starts. A context whose queue is still dry in that symbol goes dry again
+after a wait of its own. No symbol is dropped, and the symbols of a port keep
+their order.
