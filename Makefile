@@ -326,6 +326,40 @@ reset-check-fault:
 	@grep -q 's_axi_bvalid unknown' $(RESET_FAULT)/reset.log \
 	  || { echo "reset check did not name s_axi_bvalid"; exit 1; }
 
+# revision filler
+# The revision's patches apply to a copy of the RTL and testbench, in which
+# every bench run and the revision's own run pass and the partition is
+# synthesized. A hunk that no longer fits exactly stops the copy.
+FILLER := $(BUILD)/filler
+FILLER_PATCHES := eco/filler/rtl.patch eco/filler/test.patch
+FILLER_RUNS := $(BENCH_RUNS) test_filler
+filler_plusargs = $(if $(filter test_filler,$(1)),+test=filler,$(call design_field,osb_top,[p for p in d["bench"]["plusargs"] if run_name(p) == "$(1)"]))
+filler-copy.inputs = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.f tb/*/*.sv)) $(FILLER_PATCHES)
+filler-synth.inputs = constraints/osb_port.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+
+.PHONY: filler
+filler: $(addprefix $(FILLER)/bench/,$(addsuffix .pass,$(FILLER_RUNS))) $(FILLER)/synth/synth.v
+	@echo "bench runs passed on the filler revision: $(FILLER_RUNS)"
+	@cat $(FILLER)/synth/results.rpt
+
+$(FILLER)/patched: $(STAMPS)/filler-copy.sum
+	rm -rf $(FILLER)/rtl $(FILLER)/tb $@
+	mkdir -p $(FILLER)
+	cp -r rtl tb $(FILLER)/
+	$(foreach patch,$(FILLER_PATCHES),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FILLER) -i $(abspath $(patch)) && ) true
+	touch $@
+
+$(FILLER)/bench/%.pass: $(FILLER)/patched
+	@mkdir -p $(@D)
+	$(call simulate,$(BENCH_TOP),$(addprefix $(FILLER)/,$(CELL_MODELS) $(TOP_RTL) $(BENCH_FILES)),$(call filler_plusargs,$*) +period_ns=$(CLOCK_PERIOD),$(@:.pass=.log)) \
+	  || { tail -n 5 $(@:.pass=.log); exit 1; }
+	@tail -n 1 $(@:.pass=.log) | grep -qx 'BENCH PASS' || { echo "filler bench run $* failed, see $(@:.pass=.log)"; exit 1; }
+	touch $@
+
+$(FILLER)/synth/synth.v: $(FILLER)/patched $(STAMPS)/filler-synth.sum
+	@mkdir -p $(@D)
+	$(call synthesize,osb_port,$(@D),constraints/osb_port.func.sdc,$(addprefix $(FILLER)/,$(PORT_RTL)),)
+
 # continuous integration
 # Every step runs, so that one report shows all that failed.
 # Three lanes run side by side: the two function checks, whose mutant runs
