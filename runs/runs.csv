@@ -19,3 +19,4 @@ place-top-final,osb_top,8,global route,26451,3564,5.8,0.0529,0.000,0.0188,0,,744
 place-pipelined,osb_port,8,global route,27763,5513,3.9,0.0084,0.000,0.0044,4,,13103,place-pipelined.rst
 place-pipelined,osb_top,8,global route,26415,3564,5.4,0.0396,0.000,0.0187,0,,74419,place-pipelined.rst
 place-top-slices,osb_top,8,global route,28169,3720,4.6,0.0222,0.000,0.0216,1,,74636,place-pipelined.rst
+filler-synth,osb_port,8,synthesis,22807,5589,6.4,0.000,,,,,12312.7,filler-synth.rst
