@@ -194,18 +194,18 @@ Each codeword whose first bit lies in the symbol gets one pointer entry, in
 the order in which the codewords start. The list ends with a closing entry.
 An entry is 24 information bits, encoded to 48 bits as below.
 
-========  =========  ======================================================
-bits      field      meaning
-========  =========  ======================================================
-[11:0]    subcarrier subcarrier of the codeword's first bit; in the closing
-                     entry, subcarrier of the first bit after the last
-                     codeword bit of the symbol
-[15:12]   bit        position of that bit in its cell (0 to 11)
-[17:16]   profile    the codeword's profile; 0 in the closing entry
-[18]      last       1 in the closing entry only
-[19]      filler     0 in this revision
-[23:20]   reserved   0
-========  =========  ======================================================
+========  ==========  ======================================================
+bits      field       meaning
+========  ==========  ======================================================
+[11:0]    subcarrier  subcarrier of the codeword's first bit; in the closing
+                      entry, subcarrier of the first bit after the last
+                      codeword bit of the symbol
+[15:12]   bit         position of that bit in its cell (0 to 11)
+[17:16]   profile     the codeword's profile; 0 in the closing entry
+[18]      last        1 in the closing entry only
+[19]      filler      0 in this revision
+[23:20]   reserved    0
+========  ==========  ======================================================
 
 In the closing entry, the first bit after the last codeword bit is the first
 pad bit where the symbol has pad, and otherwise bit 0 of the lowest
@@ -344,24 +344,24 @@ takes the value 0 at a core reset, except ``ID`` and ``CONFIG``.
 Top registers
 -------------
 
-============  ==============  ======  ===============================================
-address       name            access  content
-============  ==============  ======  ===============================================
-``0x0000``    ``ID``          RO      ``32'h4F53_4201``
-``0x0004``    ``CONFIG``      RO      [3:0] ``CHANNELS``, [7:4] number of ports (4)
-``0x0008``    ``STATUS``      mixed   [3:0] building, per port (RO); [7:4] overrun, per
-                                      port (RO, cleared in the partition); [11:8]
-                                      ``cw_overflow``, per port (W1C); [12] ``plc_drop``
-                                      (W1C)
-``0x0010``    ``CREDIT_START``  W1S   one bit per channel at ``CHANNELS*port+context``;
-                                      reads show the channels started since the last
-                                      core reset
-``0x0100``    ``PLC_FREE[c]``  RO      at ``0x0100 + 4*c`` for channel number ``c``
-                                      (``8*port + context``): free payload entries, 0
-                                      to 8; 0 for contexts of ``CHANNELS`` and above
-``0x1000``    partition       --      port ``N``'s register ``R`` at
-                                      ``0x1000 + 0x400*N + 4*R``
-============  ==============  ======  ===============================================
+============  ================  ======  ===============================================
+address       name              access  content
+============  ================  ======  ===============================================
+``0x0000``    ``ID``            RO      ``32'h4F53_4201``
+``0x0004``    ``CONFIG``        RO      [3:0] ``CHANNELS``, [7:4] number of ports (4)
+``0x0008``    ``STATUS``        mixed   [3:0] building, per port (RO); [7:4] overrun, per
+                                        port (RO, cleared in the partition); [11:8]
+                                        ``cw_overflow``, per port (W1C); [12] ``plc_drop``
+                                        (W1C)
+``0x0010``    ``CREDIT_START``  W1S     one bit per channel at ``CHANNELS*port+context``;
+                                        reads show the channels started since the last
+                                        core reset
+``0x0100``    ``PLC_FREE[c]``   RO      at ``0x0100 + 4*c`` for channel number ``c``
+                                        (``8*port + context``): free payload entries, 0
+                                        to 8; 0 for contexts of ``CHANNELS`` and above
+``0x1000``    partition         --      port ``N``'s register ``R`` at
+                                        ``0x1000 + 0x400*N + 4*R``
+============  ================  ======  ===============================================
 
 Partition registers
 -------------------
