@@ -360,6 +360,39 @@ $(FILLER)/synth/synth.v: $(FILLER)/patched $(STAMPS)/filler-synth.sum
 	@mkdir -p $(@D)
 	$(call synthesize,osb_port,$(@D),constraints/osb_port.func.sdc,$(addprefix $(FILLER)/,$(PORT_RTL)),)
 
+# The revision goes through the partition's own flow and floorplan, in a work
+# folder of its own, through detailed placement with the chains stitched.
+FILLER_WORK := $(FILLER)/osb_port
+FILLER_RESULTS := $(FILLER_WORK)/results/asap7/osb_port/filler
+FILLER_DETAILED := $(FILLER_RESULTS)/3_place.odb
+
+.PHONY: place-filler route-estimate-filler floorplan-check-filler
+place-filler: $(FILLER_WORK)/detailed.def $(FILLER_WORK)/detailed-timing.rpt
+route-estimate-filler: $(FILLER_WORK)/global-route.rpt
+
+$(FILLER_DETAILED): $(FILLER)/synth/synth.v $(STAMPS)/place-port.sum
+	rm -rf $(FILLER_WORK)/results $(FILLER_WORK)/logs $(FILLER_WORK)/reports $(FILLER_WORK)/objects
+	mkdir -p $(FILLER_RESULTS)
+	cp $< $(FILLER_RESULTS)/1_2_yosys.v
+	cp constraints/osb_port.func.sdc $(FILLER_RESULTS)/1_2_yosys.sdc
+	$(call flow,flow/osb_port.mk,$(FILLER_WORK),FLOW_VARIANT=filler VERILOG_FILES=$(abspath $<) \
+	  -o $(abspath $(FILLER_RESULTS)/1_2_yosys.v) -o $(abspath $(FILLER_RESULTS)/1_2_yosys.sdc) \
+	  'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' $(abspath $@)) \
+	  > $(FILLER_WORK)/flow.log 2>&1 || { tail -n 30 $(FILLER_WORK)/flow.log; exit 1; }
+
+$(FILLER_WORK)/detailed.def: $(FILLER_DETAILED)
+	$(call layout_to_def,$<,$@)
+
+$(FILLER_WORK)/detailed-timing.rpt: $(FILLER_DETAILED)
+	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_port.func.sdc))
+
+$(FILLER_WORK)/global-route.rpt: $(FILLER_DETAILED)
+	$(call layout_script,flow/scripts/global_route_check.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_port.func.sdc) \
+	  ROUTE_LAYERS=M2-M6 ROUTE_CONGESTION=$(@:.rpt=-congestion.rpt))
+
+floorplan-check-filler: $(FILLER_WORK)/detailed.def
+	python3 scripts/check_floorplan.py osb_port $< flow/osb_port.mk
+
 # continuous integration
 # Every step runs, so that one report shows all that failed.
 # Three lanes run side by side: the two function checks, whose mutant runs
