@@ -570,7 +570,7 @@ channels over the macros on M5 and M6, which the macro views leave free.
 Partition size
 --------------
 
-The partition is sized from the placed standard-cell area of the ``base``
+The partition is sized from the placed standard-cell area of the ``filler``
 netlist. Its width is set by the macro row and four pin channels of width
 :math:`c_p`, one at each end of the row and two between pairs. With macro
 width :math:`w_M = 16.72` um:
@@ -588,25 +588,29 @@ cannot fall below the macro row plus the profile-zone macro:
 
    A_{mac} = 6 \times 16.72 \times 84 + 16.72 \times 42 = 9129.1\ \mathrm{um^2}
 
-:math:`A_{std}` is the placed ``base`` area, taps included, plus an estimate
-of the ``filler`` cells: 2,000 cells at the average area of the placed
-``base`` cells. This allowance is an estimate, and it is replaced by the
-placed ``filler`` area once that netlist exists. The partition holds no
-placement blockage, and the macro halos keep their rows, so no other area is
-taken from the free area. The hold buffers of the SRAM inputs (about 900
-inputs) are inserted with the clock tree, after the placement at which 54% is
-held, and take part of the remaining free area.
+:math:`A_{std}` is the standard-cell area of the ``filler`` netlist, taps
+included, after detailed placement with the chains stitched and the setup
+repair. It was measured in the outline that was in force before the freeze
+(121.392 x 140.4 um), and the frozen outline was then placed again to confirm
+it. The partition holds no placement blockage, and the macro halos keep their
+rows, so no other area is taken from the free area. The hold buffers of the
+SRAM inputs (about 900 inputs) are inserted with the clock tree, after the
+placement at which 54% is held, and take part of the remaining free area.
 
-Pin channels of 3.672 um would leave room for the memories' drivers, but at
-the height that 54% then needs, two partition rows and the channel between
-them are taller than a 1.4:1 die three partitions wide can be. The width is
-therefore the smallest on its grid for which the die reaches 1.4:1 with
-every channel at most 12 um (next section), and the pin channels take the
-extra width. The two inner channels each face the pins of two macros and the
-end channels those of one, so the inner ones are twice as wide: with
-:math:`c_p = 5.268` um on average, the end channels are 3.512 um and the
-inner ones 7.024 um. If the cells are too few for 54% at the smallest size that the
-macros allow, the shortfall is reported and no cells are added.
+The width was chosen before the freeze, when the ``filler`` area was still an
+allowance of 2,000 cells. It was then the smallest width on its grid for
+which the die reaches 1.4:1 with every channel at most 12 um (next section),
+and the pin channels took the extra width. The two inner channels each face
+the pins of two macros and the end channels those of one, so the inner ones
+are twice as wide: with :math:`c_p = 5.268` um on average, the end channels
+are 3.512 um and the inner ones 7.024 um.
+
+The width is kept at the freeze. The measured area would allow a 1.4:1 die
+down to a width of 119.664 um (pin channels of 4.836 um on average), but the
+present channels still leave a few tracks of overflow at global route, and
+narrower ones would take tracks from the memories' pins. If the cells are too
+few for 54% at the smallest size that the macros allow, the shortfall is
+reported and no cells are added.
 
 Die size
 --------
@@ -630,8 +634,10 @@ south channels are not negative only when
 
    3\,W_p + 48 \ge 1.4\,(2\,A/W_p + 12)
 
-which for :math:`A = 17{,}005` um² needs :math:`W_p \ge 120.9` um. The
-north and south channels then take what remains of the height.
+which for :math:`A = 16{,}600.6` um² needs :math:`W_p \ge 119.4` um. The
+north and south channels then take what remains of the height. The die
+width depends on the partition width alone, and the die height follows from
+it, so a shorter partition only widens the north and south channels.
 
 The partition width is rounded up to a multiple of 0.432 um, which is both a
 whole number of sites (0.054 um) and of M5 tracks (0.048 um), so that the
@@ -642,36 +648,43 @@ rows.
 Sizing figures
 --------------
 
-The figures come from the placement of the ``base`` netlist at eight
-contexts, and are fixed at RTL freeze, when the outline joins the sign-off
-limits. The runs are recorded in ``runs/``. The sizing run placed the netlist
-of commit 68e71b2 (22,494 cells), and the runs ``place-channels`` and
-``place-top-final`` that of commit 7ad6e47 (22,441 cells in the partition).
+The figures are fixed at RTL freeze, when the outline joins the sign-off
+limits. Both netlists were synthesized from commit 2ee7d3a, the ``filler``
+one with the revision's patches applied. The run ``freeze-size`` placed the
+``filler`` netlist in the outline before the freeze. The runs
+``freeze-outline`` (``base`` and the top) and ``freeze-outline-filler``
+placed both levels in the frozen outline.
 
-==================================================================  ===================================================  ==================
-figure                                                              value                                                run
-==================================================================  ===================================================  ==================
-synthesized cells, ``osb_port`` ``base``                            22,494 (5,465 flops), 3,315.4 um² of cells           ``synth-channels``
-placed cells with taps, ``osb_port`` ``base``                       27,732 cells, 3,967 um² (0.1430 um² a cell)          ``place-size``
-``filler`` allowance (estimate)                                     2,000 x 0.1430 = 286 um²                             ``place-size``
-hold buffers                                                        inserted with the clock tree, not yet measured
-:math:`A_{std}` used for sizing                                     4,253 um²                                            ``place-size``
-partition area :math:`A`                                            4,253 / 0.54 + 9,129.1 = 17,005 um²                  ``place-size``
-pin channel :math:`c_p`, mean, ends and inner                       5.268, 3.512 and 7.024 um                            ``place-channels``
-partition :math:`W_p \times H_p`                                    121.392 x 140.4 um                                   ``place-size``
-channels at the east and west edges, between columns, between rows  12, 12 and 12 um (11.93 um between rows as placed)   ``place-top-final``
-channels at the north and south edges                               0.75 um (0.82 and 0.76 um as placed)                 ``place-top-final``
-die :math:`W_{die} \times H_{die}` and ratio                        412.176 x 294.3 um, 1.4005                           ``place-top-final``
-free-area utilization, ``base`` and ``filler``                      50.3% placed, 53.9% with the ``filler`` estimate     ``place-channels``
-macros counted as used area, ``osb_port``                           76.9% (floorplan check)                              ``place-channels``
-synthesized cells, ``osb_top``                                      13,122 (3,564 flops)                                 ``place-top-final``
-==================================================================  ===================================================  ==================
+=====================================================================  ==================================================  =========================
+figure                                                                 value                                               run
+=====================================================================  ==================================================  =========================
+synthesized cells, ``osb_port`` ``base``                               22,555 (5,513 flops), 3,321.3 um² of cells          ``freeze-outline``
+synthesized cells, ``osb_port`` ``filler``                             22,807 (5,589 flops), 3,369.1 um² of cells          ``freeze-outline-filler``
+placed cells with taps, ``filler``, in 121.392 x 140.4 um              28,231 cells, 4,034.6 um²                           ``freeze-size``
+hold buffers                                                           inserted with the clock tree, not yet measured
+:math:`A_{std}` used for sizing                                        4,034.6 um²                                         ``freeze-size``
+partition area :math:`A`                                               4,034.6 / 0.54 + 9,129.1 = 16,600.6 um²             ``freeze-size``
+pin channel :math:`c_p`, mean, ends and inner                          5.268, 3.512 and 7.024 um                           ``place-channels``
+partition :math:`W_p \times H_p`                                       121.392 x 137.16 um (508 rows)                      ``freeze-outline``
+channels at the east and west edges, between columns, between rows     12, 12 and 12 um (11.98 um between rows as placed)  ``freeze-outline``
+channels at the north and south edges                                  3.99 um (3.97 and 4.03 um as placed)                ``freeze-outline``
+die :math:`W_{die} \times H_{die}` and ratio                           412.176 x 294.3 um, 1.4005                          ``freeze-outline``
+placed cells with taps, ``base``                                       27,748 cells, 3,974.7 um²                           ``freeze-outline``
+placed cells with taps, ``filler``                                     28,040 cells, 4,035.5 um²                           ``freeze-outline-filler``
+free-area utilization, ``base``                                        52.8%                                               ``freeze-outline``
+free-area utilization, ``filler``                                      53.7%                                               ``freeze-outline-filler``
+macros counted as used area, ``base``                                  78.7%                                               ``freeze-outline``
+macros counted as used area, ``filler``                                79.1%                                               ``freeze-outline-filler``
+synthesized cells, ``osb_top``                                         13,685 (3,720 flops)                                ``freeze-outline``
+=====================================================================  ==================================================  =========================
 
-The placed rows of the partitions and the die differ from the nominal
-channels by the half track that the top's placement script aims the rows
-apart, and by the snapping of each copy to the routing tracks. The sign-off
-command's own ``utilisation_pct`` has not been read from a full run yet. The
-``filler`` figure rests on the estimate above.
+The free-area utilization is the floorplan check's figure on the detailed
+placement. The figure with macros counted is the sign-off command's
+``utilisation_pct``, read from its placement check alone on the same
+placement and not from a whole run. The placed rows of the partitions and
+the die differ from the nominal channels by the half track that the top's
+placement script aims the rows apart, and by the snapping of each copy to
+the routing tracks.
 
 Keep-out
 --------
@@ -711,8 +724,8 @@ excluded, over the core area less macros and blockages:
 
    U = \frac{A_{std}}{A_{core} - A_{mac} - A_{blk}}
 
-This is the figure held to 54% with the ``filler`` netlist after placement,
-so the ``base`` netlist, about 2,000 cells smaller, starts near 50%. The
+This is the figure held to 54% with the ``filler`` netlist after placement.
+The ``base`` netlist is only slightly smaller and places just below it. The
 sign-off command's ``utilisation_pct`` counts the macros as used area and
 reads much higher for the same partition. The floorplan check reports both.
 

@@ -13,11 +13,10 @@ WIDTH_GRID = 0.432
 
 # partition
 # three back-to-back pairs of 256x128 macros with a pin channel beside every pair,
-# the channels PORT_PIN_CHANNEL wide on average. They are wider than routing
-# needs because the partition is then short enough for a 1.4:1 die, and the
-# height gives 54% with the filler netlist.
+# the channels PORT_PIN_CHANNEL wide on average. The height is frozen for 54%
+# with the placed filler netlist, on an even number of rows.
 export PORT_PIN_CHANNEL = 5.268
-export PORT_HEIGHT = 140.4
+export PORT_HEIGHT = 137.16
 export PORT_WIDTH := $(shell awk 'BEGIN { w = 6 * $(SRAM_WIDE_WIDTH) + 4 * $(PORT_PIN_CHANNEL); \
 	printf "%.3f", int(w / $(WIDTH_GRID) + 0.999) * $(WIDTH_GRID) }')
 export PORT_DIE_AREA = 0 0 $(PORT_WIDTH) $(PORT_HEIGHT)

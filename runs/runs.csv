@@ -20,3 +20,7 @@ place-pipelined,osb_port,8,global route,27763,5513,3.9,0.0084,0.000,0.0044,4,,13
 place-pipelined,osb_top,8,global route,26415,3564,5.4,0.0396,0.000,0.0187,0,,74419,place-pipelined.rst
 place-top-slices,osb_top,8,global route,28169,3720,4.6,0.0222,0.000,0.0216,1,,74636,place-pipelined.rst
 filler-synth,osb_port,8,synthesis,22807,5589,6.4,0.000,,,,,12312.7,filler-synth.rst
+freeze-size,osb_port,8,global route,28231,5589,4.2,0.0144,0.000,0.0032,12,,13164,freeze-outline.rst
+freeze-outline,osb_port,8,global route,27748,5513,5.7,0.0164,0.000,-0.0091,8,,13104,freeze-outline.rst
+freeze-outline-filler,osb_port,8,global route,28040,5589,4.2,0.0209,0.000,0.0047,11,,13165,freeze-outline.rst
+freeze-outline,osb_top,8,global route,28065,3720,4.8,0.0380,0.000,0.0216,14,,73050,freeze-outline.rst
