@@ -256,6 +256,22 @@ floorplan-check-port: $(PORT_WORK)/placed.def
 floorplan-check-top: $(TOP_WORK)/placed.def
 	python3 scripts/check_floorplan.py osb_top $< flow/osb_top.mk $(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef
 
+# the check must reject a mirrored macro and a pin on the wrong side
+FLOORPLAN_FAULTS := $(BUILD)/floorplan-faults
+.PHONY: floorplan-check-faults
+floorplan-check-faults: $(PORT_WORK)/placed.def
+	python3 scripts/floorplan_faults.py $< $(FLOORPLAN_FAULTS)
+	@for fault in macro_flipped:macro_orientation pin_moved:pins_west; do \
+	  copy=$${fault%%:*}; item=$${fault##*:}; \
+	  if python3 scripts/check_floorplan.py osb_port $(FLOORPLAN_FAULTS)/$$copy.def flow/osb_port.mk \
+	      > $(FLOORPLAN_FAULTS)/$$copy.log 2>&1; then \
+	    echo "$$copy.def: passed the floorplan check"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL  $${item/_/ }" $(FLOORPLAN_FAULTS)/$$copy.log \
+	    || { echo "$$copy.def: rejected, but not for $${item/_/ }"; exit 1; }; \
+	  echo "$$copy.def: rejected for $${item/_/ }"; \
+	done
+
 # scan shift
 # The chains are traced in the stitched netlist and shifted in the simulator,
 # with cell models written from the Liberty into the check's own folder.
@@ -366,7 +382,7 @@ $(FILLER)/synth/synth.v: $(FILLER)/patched $(STAMPS)/filler-synth.sum
 # take most of the time, and the layout lane, whose steps follow each other.
 # Every step runs, so that one report shows all that failed.
 CI_LANES := function-port function-top layout
-CI_LAYOUT_STEPS := place-port equiv-port-placed early-port early-top floorplan-check
+CI_LAYOUT_STEPS := place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults
 
 .PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout
 ci:
