@@ -68,8 +68,9 @@ First review
        service gap. The ``base`` revision stalls.
      - Bench run ``workload`` on the ``filler`` revision places no filler
        cell, and a directed case in which the upstream stops mid-symbol fills
-       PRBS after the wait and closes with the filler entry (planned, with
-       the ``filler`` revision).
+       PRBS after the wait and closes with the filler entry: the bench of
+       the ``filler`` revision (``make filler``), whose every run but the
+       directed ``filler`` run must end with no filler symbol.
    * - DR4
      - Nothing classified the pointer region.
      - Excluded subcarriers 3,968 to 4,095 of a 192 MHz channel would take the
