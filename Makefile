@@ -72,7 +72,8 @@ PORT_WORK := $(BUILD)/osb_port
 PORT_RESULTS := $(PORT_WORK)/results/asap7/osb_port/base
 PORT_PLACED := $(PORT_RESULTS)/3_3_place_gp.odb
 FLOW_CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
-place-port.inputs = flow/osb_port.mk flow/floorplan.mk $(wildcard flow/scripts/*.tcl) \
+PORT_BACK_END_SCRIPTS := $(wildcard flow/scripts/osb_port_tree*.tcl flow/scripts/osb_port_route*.tcl) flow/scripts/partition_views.tcl
+place-port.inputs = flow/osb_port.mk flow/floorplan.mk $(filter-out $(PORT_BACK_END_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
   constraints/osb_port.func.sdc tools/tools.mk tools/placed_check.tcl
 place-port.options = $(FLOW_CELLS_BARRED)
 
@@ -122,6 +123,50 @@ $(PORT_WORK)/detailed.def: $(PORT_DETAILED)
 $(PORT_WORK)/detailed-timing.rpt: $(PORT_DETAILED)
 	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_port.func.sdc))
 
+# clock tree, routing and finish of the partition
+# The flow goes by dates, so each stage removes its own results before the
+# flow runs it, and a later stage follows from the newer database.
+PORT_CTS := $(PORT_RESULTS)/4_cts.odb
+PORT_GLOBAL := $(PORT_RESULTS)/5_1_grt.odb
+PORT_ROUTED := $(PORT_RESULTS)/5_route.odb
+PORT_FINAL := $(PORT_RESULTS)/6_final.odb
+PORT_TREE_SKEW := 30
+port_flow = $(call flow,flow/osb_port.mk,$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
+  -o $(abspath $(PORT_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' \
+  'CTS_ARGS=$(call tree_options,$(PORT_TREE_SKEW))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+cts-port.inputs = $(wildcard flow/scripts/osb_port_tree*.tcl)
+cts-port.options = $(PORT_TREE_SKEW)
+grt-port.inputs = $(wildcard flow/scripts/osb_port_route*.tcl)
+
+.PHONY: cts-port grt-port route-port finish-port
+cts-port: $(PORT_CTS)
+grt-port: $(PORT_GLOBAL)
+route-port: $(PORT_ROUTED)
+finish-port: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
+
+$(PORT_CTS): $(PORT_DETAILED) $(STAMPS)/cts-port.sum
+	rm -f $(PORT_RESULTS)/4_*
+	$(call port_flow,$@,$(PORT_WORK)/flow-cts.log)
+
+$(PORT_GLOBAL): $(PORT_CTS) $(STAMPS)/grt-port.sum
+	rm -f $(PORT_RESULTS)/5_* $(PORT_RESULTS)/route.guide
+	$(call port_flow,$@,$(PORT_WORK)/flow-grt.log)
+
+# detailed routing, antenna repair and filler cells
+$(PORT_ROUTED): $(PORT_GLOBAL)
+	rm -f $(PORT_RESULTS)/5_2_* $(PORT_RESULTS)/5_3_* $(PORT_RESULTS)/5_route.*
+	$(call port_flow,$@,$(PORT_WORK)/flow-route.log)
+
+$(PORT_FINAL): $(PORT_ROUTED)
+	rm -f $(PORT_RESULTS)/6_*
+	$(call port_flow,$(PORT_RESULTS)/6_final.gds,$(PORT_WORK)/flow-finish.log)
+
+$(PORT_WORK)/final.def: $(PORT_FINAL)
+	cp $(PORT_RESULTS)/6_final.def $@
+
+$(PORT_WORK)/final.gds: $(PORT_FINAL)
+	cp $(PORT_RESULTS)/6_final.gds $@
+
 # partition views
 # Each corner is written in a session of its own, from constraints without
 # the driving cell, because a loaded slow corner or the port driver would
@@ -136,11 +181,11 @@ $(PORT_VIEWS)/views.sdc: constraints/osb_port.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PORT_VIEWS)/osb_port_%.lib: $(PORT_DETAILED) $(PORT_VIEWS)/views.sdc
+$(PORT_VIEWS)/osb_port_%.lib: $(PORT_FINAL) $(PORT_VIEWS)/views.sdc
 	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lib=.log),VIEW_ODB=$< VIEW_SDC=$(PORT_VIEWS)/views.sdc \
-	  VIEW_LIBS="$(call view_libs,$*)" VIEW_RC=$(ASAP7_RC) VIEW_LIBERTY=$@)
+	  VIEW_LIBS="$(call view_libs,$*)" VIEW_RC=$(ASAP7_RC) VIEW_RCX=$(ASAP7)/rcx_patterns.rules VIEW_LIBERTY=$@)
 
-$(PORT_VIEWS)/osb_port.lef: $(PORT_DETAILED)
+$(PORT_VIEWS)/osb_port.lef: $(PORT_FINAL)
 	@mkdir -p $(@D)
 	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lef=_lef.log),VIEW_ODB=$< VIEW_LEF=$@)
 
@@ -192,16 +237,16 @@ $(TOP_WORK)/global-route.rpt: $(TOP_PLACED)
 # They are drawn fine enough to show the cells and then scaled down, so that
 # each stays under a few hundred kB.
 layout_picture = mkdir -p $(BUILD)/pictures && \
-  PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICTURE_RESOLUTION=$(3) PICTURE_PNG=$(BUILD)/pictures/$(@F) \
+  $(5) PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICTURE_RESOLUTION=$(3) PICTURE_PNG=$(BUILD)/pictures/$(@F) \
   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/pictures/$(@F:.png=.log) 2>&1 && \
   magick $(BUILD)/pictures/$(@F) -resize $(4)x -colors 32 $@
 
 .PHONY: pictures
-pictures: doc/images/osb_port_placed.png doc/images/osb_top_placed.png
+pictures: doc/images/osb_port_routed.png doc/images/osb_top_placed.png
 
-doc/images/osb_port_placed.png: $(PORT_WORK)/detailed.def
+doc/images/osb_port_routed.png: $(PORT_WORK)/final.def
 	@mkdir -p $(@D)
-	$(call layout_picture,$<,$(KIT_LEFS),0.12,600)
+	$(call layout_picture,$<,$(KIT_LEFS),0.12,600,PICTURE_WIRES=1)
 
 doc/images/osb_top_placed.png: $(TOP_WORK)/placed.def $(PORT_VIEWS)/osb_port.lef
 	@mkdir -p $(@D)
@@ -244,6 +289,14 @@ early-top: $(BUILD)/osb_top/synth.v
 signoff:
 	@echo "signoff: the flow does not reach a routed database yet"
 	@exit 1
+
+# the partition's routed layout, in part between layouts and whole at the end
+.PHONY: signoff-port signoff-port-slack
+signoff-port-slack: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
+	signoff run signoff/osb_port.toml --only slack,electrical --out $(BUILD)/signoff-port-slack
+
+signoff-port: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
+	signoff run signoff/osb_port.toml --record --out $(BUILD)/signoff/osb_port
 
 # floorplan and scan targets
 .PHONY: floorplan-check floorplan-check-port floorplan-check-top

@@ -19,6 +19,12 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Setup is repaired at the slow corner and hold at the fast one. The memories
+# have only their typical view, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
 export DIE_AREA = $(PORT_DIE_AREA)
 export CORE_AREA = $(PORT_CORE_AREA)
@@ -34,6 +40,18 @@ export PDN_TCL = $(FLOW_DIR)/scripts/osb_port_pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_repair.tcl
+
+# clock tree
+# The tree's own timing repair is skipped, and the repair after it runs in
+# the hook with the port budgets taken again from the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/osb_port_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/osb_port_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_SDC = $(SDC_FILE)
+
+# Hold is kept 10 ps clear, because flat timing at the top reads hold inside
+# a partition some 5 ps worse than the partition alone.
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

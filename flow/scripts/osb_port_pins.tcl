@@ -17,6 +17,27 @@ set strip [list [list $strip_bottom [expr {$height - 1.0}]]]
 # fetch, west
 place_side west [ports_in_order fetch_*] $strip M4
 
+# The first M5 strap stands 0.24 um inside the west edge, where these pins
+# end, and drops a via stack to every VSS rail (every 0.54 um). A pin that
+# lands within 0.075 um of such a via breaks the M4 corner and end-of-line
+# spacing, so it moves by whole tracks until it is two tracks clear.
+set track 0.048
+foreach name [ports_in_order fetch_*] {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  foreach shift {0 1 -1 2 -2 3 -3} {
+    set moved [expr {$y + $shift * $track}]
+    set offset [expr {fmod($moved, 0.54)}]
+    if {min($offset, 0.54 - $offset) >= 2 * $track - 0.001} {
+      break
+    }
+  }
+  if {$shift != 0} {
+    place_pin -pin_name $name -layer M4 -location [list 0 $moved] -pin_size {0.24 0.024} -force_to_die_boundary
+    puts [format "west pin %s moved %+d tracks, clear of the strap's vias" $name $shift]
+  }
+}
+
 # port stream, east
 place_side east [ports_in_order tx_*] $strip M4
 
