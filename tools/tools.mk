@@ -53,6 +53,11 @@ prove = tools/prove.sh $(1) $(2) $(4) $(5) "$(SLOW_LIBS) $(MEMORY_LIBS)" $(THREA
 # place and route through the flow
 PNR_EXE := $(shell command -v laypnr)
 FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) NUM_CORES=$(THREADS)
+
+# The tree builder spends skew on the data paths unless a bound is given.
+# $(call tree_options,MAX_SKEW_PS)
+tree_options = -sink_clustering_enable -repair_clock_nets -max_skew $(1)
+
 # $(call flow,CONFIG,WORK,TARGETS)
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(abspath $(2)) $(FLOW_TOOL_VARS) $(3)
