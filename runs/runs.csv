@@ -20,3 +20,6 @@ place-pipelined,osb_port,8,global route,27763,5513,3.9,0.0084,0.000,0.0044,4,,13
 place-pipelined,osb_top,8,global route,26415,3564,5.4,0.0396,0.000,0.0187,0,,74419,place-pipelined.rst
 place-top-slices,osb_top,8,global route,28169,3720,4.6,0.0222,0.000,0.0216,1,,74636,place-pipelined.rst
 filler-synth,osb_port,8,synthesis,22807,5589,6.4,0.000,,,,,12312.7,filler-synth.rst
+route-leaf,osb_port,8,global route,,5513,,0.0133,0.000,0.0100,6,,,route-memory-clocks.rst
+route-lead,osb_port,8,detailed route,,5513,,0.0128,0.000,0.0090,3,2,,route-memory-clocks.rst
+route-final,osb_port,8,GDS and sign-off,29879,5513,1.9,0.0208,0.000,0.0086,3,0,13313,route-final.rst
