@@ -24,3 +24,6 @@ freeze-size,osb_port,8,global route,28231,5589,4.2,0.0144,0.000,0.0032,12,,13164
 freeze-outline,osb_port,8,global route,27748,5513,5.7,0.0164,0.000,-0.0091,8,,13104,freeze-outline.rst
 freeze-outline-filler,osb_port,8,global route,28040,5589,4.2,0.0209,0.000,0.0047,11,,13165,freeze-outline.rst
 freeze-outline,osb_top,8,global route,28065,3720,4.8,0.0380,0.000,0.0216,14,,73050,freeze-outline.rst
+route-leaf,osb_port,8,global route,,5513,,0.0133,0.000,0.0100,6,,,route-memory-clocks.rst
+route-lead,osb_port,8,detailed route,,5513,,0.0128,0.000,0.0090,3,2,,route-memory-clocks.rst
+route-final,osb_port,8,GDS and sign-off,29879,5513,1.9,0.0208,0.000,0.0086,3,0,13313,route-final.rst
