@@ -64,3 +64,8 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = "sym_strobe"
 input_ns = [0.0, 0.6]
+
+[[allow]]
+what = "unread_input"
+names = ["fetch_rsp_chan"]
+reason = "fetch answers are matched to their requests by order, as the interface specification says under Where requests meet, so the context tag beside them has no use inside the partition and its pin registers are removed in synthesis"
