@@ -272,10 +272,10 @@ $(BUILD)/eq-port-placed/pass: $(PORT_WORK)/placed.v $(STAMPS)/eq-port.sum
 # Every run has its own output folder, and whole runs go one at a time.
 .PHONY: function-port function-top early early-port early-top signoff
 function-port:
-	signoff run signoff/osb_port.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-port-function
+	signoff run signoff/osb_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-port-function
 
 function-top:
-	signoff run signoff/osb_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-top-function
+	signoff run signoff/osb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-top-function
 
 early:
 	$(MAKE) -k early-port early-top

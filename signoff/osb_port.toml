@@ -65,6 +65,11 @@ input_ns = [0.0, 0.6]
 name = "sym_strobe"
 input_ns = [0.0, 0.6]
 
+[[coverage.exclude]]
+module = "osb_sequencer"
+text = ["default: begin"]
+reason = "state codes 6 and 7 are never assigned, so no input reaches the default arm that returns them to IDLE"
+
 [[allow]]
 what = "unread_input"
 names = ["fetch_rsp_chan"]

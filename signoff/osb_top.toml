@@ -85,3 +85,8 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
+
+[[coverage.exclude]]
+module = "osb_sequencer"
+text = ["default: begin"]
+reason = "state codes 6 and 7 are never assigned, so no input reaches the default arm that returns them to IDLE"

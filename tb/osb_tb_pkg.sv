@@ -24,6 +24,7 @@ package osb_tb_pkg;
     int random_share;
     int length_min;
     int length_max;
+    int planned_lengths[$];
     bit [3:0] profile_mask;
 
     bit [63:0] pending[$];
@@ -98,6 +99,7 @@ package osb_tb_pkg;
     endfunction
 
     function int pick_length();
+      if (planned_lengths.size() > 0) return planned_lengths.pop_front();
       if (fixed_lengths.size() > 0 && $urandom_range(99) >= random_share) begin
         return fixed_lengths[$urandom_range(fixed_lengths.size() - 1)];
       end

@@ -232,6 +232,30 @@ module osb_top_tb;
   int skipped_below_symbols = 0;
   int top_excluded_symbols = 0;
 
+  // planned ends of the data region
+  localparam int EDGE_CASES = 7;
+  localparam int EDGE_FILL_TO_PAIR = 0;
+  localparam int EDGE_END_AT_SPLIT = 1;
+  localparam int EDGE_END_IN_SPLIT = 2;
+  localparam int EDGE_START_BEFORE_SPLIT = 3;
+  localparam int EDGE_PAD_OVER_GAP = 4;
+  localparam int EDGE_START_IN_SPLIT = 5;
+  localparam int EDGE_START_AT_SPLIT = 6;
+  typedef struct {
+    int port;
+    int ctx;
+    int symbol;
+    int kind;
+    int starts;
+    int second_sc;
+    int second_bit;
+    int closing_sc;
+    int closing_bit;
+  } edge_plan_t;
+  edge_plan_t edge_plans[$];
+  bit edge_seen[4][EDGE_CASES];
+  int context_symbols[4][CHANNELS];
+
   function automatic int lane_of(int port, int ctx);
     return CHANNELS * port + ctx;
   endfunction
@@ -312,6 +336,35 @@ module osb_top_tb;
       if (view.start_profile[e] != view.start_profile[e - 1] && view.end_position(e, expected[p], load, parity, bit_index)) begin
         if (load >= 1 && load <= 12) phase_hit[load][parity * load + bit_index] = 1'b1;
       end
+    end
+    foreach (edge_plans[i]) begin
+      if (edge_plans[i].port == p && edge_plans[i].ctx == ctx && edge_plans[i].symbol == context_symbols[p][ctx]) check_edge(edge_plans[i]);
+    end
+    context_symbols[p][ctx]++;
+  endfunction
+
+  function automatic string edge_name(int edge_case);
+    case (edge_case)
+      EDGE_FILL_TO_PAIR: return "codeword filling the data region up to a pair boundary";
+      EDGE_END_AT_SPLIT: return "codeword ending with the first cell of a split pair";
+      EDGE_END_IN_SPLIT: return "codeword ending inside the first cell of a split pair";
+      EDGE_START_BEFORE_SPLIT: return "codeword ending just below a split pair";
+      EDGE_PAD_OVER_GAP: return "pad over a pair without data";
+      EDGE_START_IN_SPLIT: return "codeword starting inside the first cell of a split pair";
+      default: return "codeword starting at the first cell of a split pair";
+    endcase
+  endfunction
+
+  // the model's pointer list must show the planned case
+  function automatic void check_edge(edge_plan_t plan);
+    bit match = view.start_sc.size() == plan.starts && view.start_bit[0] == 0 && view.start_sc[0] == view.data_sc[0]
+                && view.closing_sc == plan.closing_sc && view.closing_bit == plan.closing_bit;
+    if (match && plan.starts == 2) match = view.start_sc[1] == plan.second_sc && view.start_bit[1] == plan.second_bit;
+    if (match) begin
+      edge_seen[plan.port][plan.kind] = 1'b1;
+    end else begin
+      fail($sformatf("port %0d context %0d symbol %0d was planned as a %s, but has %0d entries closing at %0d.%0d",
+                     plan.port, plan.ctx, plan.symbol, edge_name(plan.kind), view.start_sc.size(), view.closing_sc, view.closing_bit));
     end
   endfunction
 
@@ -899,6 +952,98 @@ module osb_top_tb;
     for (int p = 0; p < 4; p++) s.random_profile(p, load_min, load_max);
   endfunction
 
+  // data subcarriers of a context in the symbol of count n
+  function automatic bit data_cell(channel_setup s, int count, int k);
+    return s.class_map[k] == CLASS_DATA && k % 128 != 8 * (count % 16);
+  endfunction
+
+  function automatic void data_layout(channel_setup s, int count, ref int data_sc[$]);
+    data_sc.delete();
+    for (int k = 0; k < SUBCARRIERS; k++) if (data_cell(s, count, k)) data_sc.push_back(k);
+  endfunction
+
+  // a data cell opening a pair whose second cell is data too
+  function automatic bit split_at(int data_sc[$], int r);
+    return data_sc[r] % 2 == 0 && data_sc[r + 1] == data_sc[r] + 1;
+  endfunction
+
+  function automatic bit gap_between(channel_setup s, int count, int low, int high);
+    for (int k = low + 1; k + 1 < high; k++) begin
+      if (k % 2 == 0 && !data_cell(s, count, k) && !data_cell(s, count, k + 1)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit edge_fits(channel_setup s, int count, int kind);
+    int per_entry = 48 / (2 * (int'(s.pointer_code) + 1));
+    int data_sc[$];
+    int bound;
+    data_layout(s, count, data_sc);
+    bound = data_sc.size() - 2 * per_entry;
+    case (kind)
+      EDGE_FILL_TO_PAIR: return !split_at(data_sc, bound - 1);
+      EDGE_PAD_OVER_GAP: return gap_between(s, count, data_sc[bound - per_entry], data_sc[bound - 1]);
+      EDGE_START_IN_SPLIT, EDGE_START_AT_SPLIT: return split_at(data_sc, bound - per_entry - 1);
+      default: return split_at(data_sc, bound - 1);
+    endcase
+  endfunction
+
+  // Codeword lengths at a uniform loading of 4 that end the data region of the context's first
+  // symbols in the given ways, one a symbol. The upper band edge is lowered until every case fits.
+  // Only a start may leave a codeword in progress, so it can only come last.
+  function automatic void plan_edges(channel_setup s, int first_count, int kinds[$]);
+    int per_entry = 48 / (2 * (int'(s.pointer_code) + 1));
+    int top = SUBCARRIERS - 64;
+    bit fits = 1'b0;
+    for (int p = 0; p < 4; p++) s.uniform_profile(p, 4);
+    while (!fits && top > SUBCARRIERS - 80) begin
+      s.mark(top, SUBCARRIERS - 1, CLASS_EXCLUDED);
+      fits = 1'b1;
+      foreach (kinds[i]) fits &= edge_fits(s, first_count + i, kinds[i]);
+      top--;
+    end
+    if (!fits) return;
+
+    foreach (kinds[i]) begin
+      int data_sc[$];
+      int bound;
+      int start_bound;
+      int length;
+      edge_plan_t plan;
+      data_layout(s, first_count + i, data_sc);
+      bound = data_sc.size() - 2 * per_entry;
+      start_bound = bound - per_entry;
+      plan = '{port: s.port, ctx: s.ctx, symbol: i, kind: kinds[i], starts: 1, second_sc: 0, second_bit: 0,
+               closing_sc: data_sc[bound], closing_bit: 0};
+      case (kinds[i])
+        EDGE_FILL_TO_PAIR, EDGE_END_AT_SPLIT: length = bound * 4;
+        EDGE_END_IN_SPLIT: begin
+          length = (bound - 1) * 4 + 1;
+          plan.closing_sc = data_sc[bound - 1];
+          plan.closing_bit = 1;
+        end
+        EDGE_START_BEFORE_SPLIT: begin
+          length = (bound - 1) * 4;
+          plan.closing_sc = data_sc[bound - 1];
+        end
+        EDGE_PAD_OVER_GAP: begin
+          length = start_bound * 4 + 1;
+          plan.closing_sc = data_sc[start_bound];
+          plan.closing_bit = 1;
+        end
+        default: begin
+          length = (start_bound - 1) * 4 + (kinds[i] == EDGE_START_IN_SPLIT ? 1 : 0);
+          plan.starts = 2;
+          plan.second_sc = data_sc[start_bound - 1];
+          plan.second_bit = kinds[i] == EDGE_START_IN_SPLIT ? 1 : 0;
+          plan.closing_sc = data_sc[start_bound];
+        end
+      endcase
+      s.planned_lengths.push_back(length);
+      edge_plans.push_back(plan);
+    end
+  endfunction
+
   // end of a run
   task automatic check_credits();
     for (int p = 0; p < 4; p++) begin
@@ -1075,7 +1220,25 @@ module osb_top_tb;
       end
     end
     repeat (50) @(negedge clk);
-    core_reset_begin();
+
+    // write and read waiting together at the reset, the read behind the write
+    begin
+      bit [1:0] write_resp;
+      axi_ar_taken = 1'b0;
+      fork
+        axi_write(part_addr(1, 'h1f), 32'h1, write_resp);
+        axi_read(part_addr(2, R_SYMBOL_COUNT), data, resp);
+        begin
+          while (!axi_ar_taken) @(posedge axi_clk);
+          core_reset_begin();
+        end
+      join
+      $display("write and read in progress at the core reset: answered %0d and %0d", write_resp, resp);
+      if (write_resp == NO_RESPONSE) fail("the write in progress at the core reset got no response");
+      if (resp == NO_RESPONSE || (resp == SLVERR && data != 0)) begin
+        fail($sformatf("the read waiting at the core reset answered %0d with %08h", resp, data));
+      end
+    end
     repeat (30) @(negedge clk);
     core_reset_end();
     expect_reg(ADDR_CREDIT_START, 0);
@@ -1224,6 +1387,24 @@ module osb_top_tb;
       setup[3][c] = s;
     end
 
+    // ends of the data region on the last two contexts of ports 2 and 0, below a narrow band edge
+    begin
+      int data_sc[$];
+      int gap;
+      setup[2][CHANNELS - 2].pointer_code = 2'd3;
+      setup[2][CHANNELS - 1].pointer_code = 2'd1;
+      setup[0][CHANNELS - 2].pointer_code = 2'd2;
+      setup[0][CHANNELS - 1].pointer_code = 2'd0;
+      setup[0][CHANNELS - 1].mark(SUBCARRIERS - 64, SUBCARRIERS - 1, CLASS_EXCLUDED);
+      data_layout(setup[0][CHANNELS - 1], 0, data_sc);
+      gap = data_sc[data_sc.size() - 66] & ~1;
+      setup[0][CHANNELS - 1].mark(gap, gap + 1, CLASS_EXCLUDED);
+      plan_edges(setup[2][CHANNELS - 2], 14, '{EDGE_FILL_TO_PAIR});
+      plan_edges(setup[2][CHANNELS - 1], 14, '{EDGE_END_AT_SPLIT, EDGE_END_IN_SPLIT, EDGE_START_IN_SPLIT});
+      plan_edges(setup[0][CHANNELS - 2], 0, '{EDGE_START_BEFORE_SPLIT, EDGE_START_AT_SPLIT});
+      plan_edges(setup[0][CHANNELS - 1], 0, '{EDGE_PAD_OVER_GAP});
+    end
+
     power_up();
     configure_all();
     write_reg(part_addr(2, R_SYMBOL_COUNT), 14);
@@ -1253,6 +1434,10 @@ module osb_top_tb;
     if (pilot_inside_symbols == 0) fail("no scattered pilot inside a pointer region");
     if (skipped_below_symbols == 0) fail("no skipped subcarrier just below a pointer region");
     if (top_excluded_symbols == 0) fail("no symbol with excluded bands at both ends");
+    for (int e = 0; e < EDGE_CASES; e++) begin
+      if (!edge_seen[0][e] && !edge_seen[2][e]) fail($sformatf("no symbol with a %s", edge_name(e)));
+    end
+    if (!edge_seen[2][EDGE_FILL_TO_PAIR]) fail($sformatf("no symbol of port 2 with a %s", edge_name(EDGE_FILL_TO_PAIR)));
     finish_run();
   endtask
 
@@ -1355,6 +1540,26 @@ module osb_top_tb;
       read_reg(ADDR_PLC_FREE + 16'(4 * c), data);
       if (data > 8) fail($sformatf("PLC_FREE[%0d] reads %0d", c, data));
     end
+
+    // Payload for the second contexts is staged while the first contexts' blocks are read, from
+    // a later cycle each time. Their own blocks are asked for only once the first contexts are built.
+    for (int delay = 0; delay < 4; delay++) begin
+      for (int p = 0; p < 4; p++) if (model.plc_free(p, 0) > 1) plc_message(p, 0, 1);
+      wait_plc_sent(100);
+      fork
+        strobe();
+        begin
+          repeat (4 * delay) @(negedge clk);
+          for (int p = 0; p < 4; p++) begin
+            int room = model.plc_free(p, 1) - 1;
+            if (room > 0) plc_message(p, 1, room > 3 ? 3 : room);
+          end
+        end
+      join
+      wait_done(40000);
+    end
+    wait_plc_sent(100);
+    check_plc_free();
     finish_run();
   endtask
 
@@ -1638,11 +1843,11 @@ module osb_top_tb;
   // test list, one plusargs entry each
   //   workload      throughput figure with six channels a port, every cell compared
   //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-  //   core_reset    core reset mid-traffic (stalled port, full region) and idle (all full), first-cycle transfers, late CREDIT_START
+  //   core_reset    core reset mid-traffic (stalled port, full region, write and read waiting) and idle (all full), first-cycle transfers, late CREDIT_START
   //   axi_reset     AXI reset during an outstanding partition read and while idle, traffic unaffected
-  //   content       pair phases of codeword ends, pointer region and meeting point, pad, covered and compared
+  //   content       pair phases of codeword ends, pointer region and meeting point, pad, planned ends of the data region, covered and compared
   //   flow          context switches with words in flight, one dry queue and then one per port, refilled by a trickle
-  //   plc           one port stalled at its first context while the others pass their PLC bands, full PLC regions
+  //   plc           one port stalled at its first context while the others pass their PLC bands, full PLC regions, payload staged during block reads
   //   overrun       strobes during a stalled symbol, one remembered
   //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
   //   contexts      every context of every port as a channel, then odd contexts and the highest alone
@@ -1678,6 +1883,8 @@ module osb_top_tb;
     end
     foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
     foreach (meet_hit[m]) meet_hit[m] = 0;
+    foreach (edge_seen[p, e]) edge_seen[p][e] = 1'b0;
+    foreach (context_symbols[p, c]) context_symbols[p][c] = 0;
 
     case (test_name)
       "workload": test_workload();
