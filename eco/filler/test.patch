@@ -232,10 +232,10 @@ index 0a3031f..04db34d 100644
      endfunction
  
 diff --git a/tb/osb_tb_pkg.sv b/tb/osb_tb_pkg.sv
-index 29e24ac..6d602c8 100644
+index 55211c8..f7bd29e 100644
 --- a/tb/osb_tb_pkg.sv
 +++ b/tb/osb_tb_pkg.sv
-@@ -145,6 +145,7 @@ package osb_tb_pkg;
+@@ -147,6 +147,7 @@ package osb_tb_pkg;
      int highest_pointer;
      int closing_sc;
      int closing_bit;
@@ -243,7 +243,7 @@ index 29e24ac..6d602c8 100644
      bit has_pad;
      bit pilot_inside;
      bit skipped_below;
-@@ -166,6 +167,7 @@ package osb_tb_pkg;
+@@ -168,6 +169,7 @@ package osb_tb_pkg;
        entries = 0;
        problem = "";
        has_pad = 1'b0;
@@ -251,7 +251,7 @@ index 29e24ac..6d602c8 100644
        pilot_inside = 1'b0;
        skipped_below = 1'b0;
  
-@@ -201,6 +203,7 @@ package osb_tb_pkg;
+@@ -203,6 +205,7 @@ package osb_tb_pkg;
          if (info[18]) begin
            closing_sc = int'(info[11:0]);
            closing_bit = int'(info[15:12]);
@@ -259,7 +259,7 @@ index 29e24ac..6d602c8 100644
            done = 1'b1;
          end else begin
            start_sc.push_back(int'(info[11:0]));
-@@ -209,7 +212,7 @@ package osb_tb_pkg;
+@@ -211,7 +214,7 @@ package osb_tb_pkg;
          end
        end
  
@@ -269,7 +269,7 @@ index 29e24ac..6d602c8 100644
          if (cells[k] == CELL_SCATTERED) pilot_inside = 1'b1;
        end
 diff --git a/tb/osb_top_tb.sv b/tb/osb_top_tb.sv
-index e5434ca..5136c96 100644
+index 6bd5d42..eeae9b1 100644
 --- a/tb/osb_top_tb.sv
 +++ b/tb/osb_top_tb.sv
 @@ -31,6 +31,9 @@ module osb_top_tb;
@@ -300,7 +300,7 @@ index e5434ca..5136c96 100644
    // coverage of the directed content cases
    bit phase_hit[13][24];
    int meet_hit[8];
-@@ -315,6 +329,23 @@ module osb_top_tb;
+@@ -368,6 +382,23 @@ module osb_top_tb;
      end
    endfunction
  
@@ -324,7 +324,7 @@ index e5434ca..5136c96 100644
    // expected and received pointer lists
    function automatic void explain_mismatch(int p, int ctx);
      symbol_view got = new();
-@@ -358,6 +389,8 @@ module osb_top_tb;
+@@ -411,6 +442,8 @@ module osb_top_tb;
        expected[p] = model_cells;
        symbol_ctx[p] = ctx;
        symbol_errors[p] = 0;
@@ -333,7 +333,7 @@ index e5434ca..5136c96 100644
        if (int'(tx_chan[p]) != ctx) begin
          fail($sformatf("port %0d symbol %0d: txN_chan %0d, model expects context %0d", p, symbols_done[p], tx_chan[p], ctx));
        end
-@@ -391,6 +424,7 @@ module osb_top_tb;
+@@ -444,6 +477,7 @@ module osb_top_tb;
        end
        symbols_done[p]++;
        last_beat_cycle[p] = cycle;
@@ -341,7 +341,7 @@ index e5434ca..5136c96 100644
        if (!lost[p]) note_coverage(p, symbol_ctx[p]);
      end
    endfunction
-@@ -498,6 +532,7 @@ module osb_top_tb;
+@@ -551,6 +585,7 @@ module osb_top_tb;
      cw_chan = chan_of(p, c);
      cw_data = word;
      words_out[l]++;
@@ -349,7 +349,7 @@ index e5434ca..5136c96 100644
      if (budget[l] > 0) budget[l]--;
      model.cw_word(cw_chan, word);
    endfunction
-@@ -733,6 +768,7 @@ module osb_top_tb;
+@@ -786,6 +821,7 @@ module osb_top_tb;
        end
      end
  
@@ -357,7 +357,7 @@ index e5434ca..5136c96 100644
      for (int c = 0; c < CHANNELS; c++) begin
        write_reg(part_addr(port, c), {29'd0, setup[port][c].pointer_code, setup[port][c].active});
      end
-@@ -779,6 +815,7 @@ module osb_top_tb;
+@@ -832,6 +868,7 @@ module osb_top_tb;
      for (int p = 0; p < 4; p++) begin
        symbols_expected[p] = 0;
        symbols_done[p] = 0;
@@ -365,7 +365,7 @@ index e5434ca..5136c96 100644
        lost[p] = 1'b0;
        for (int i = 0; i < 4; i++) stage_valid[p][i] = 1'b0;
        for (int c = 0; c < CHANNELS; c++) setup[p][c].restart();
-@@ -822,7 +859,11 @@ module osb_top_tb;
+@@ -875,7 +912,11 @@ module osb_top_tb;
      @(negedge clk);
      sym_strobe = 1'b1;
      strobe_cycle = cycle + 1;
@@ -378,7 +378,7 @@ index e5434ca..5136c96 100644
      @(negedge clk);
      sym_strobe = 1'b0;
    endtask
-@@ -913,6 +954,15 @@ module osb_top_tb;
+@@ -1058,6 +1099,15 @@ module osb_top_tb;
      end
    endtask
  
@@ -394,7 +394,7 @@ index e5434ca..5136c96 100644
    // free PLC entries of every channel number, with no symbol in progress
    task automatic check_plc_free();
      for (int n = 0; n < 32; n++) expect_reg(ADDR_PLC_FREE + 16'(4 * n), model.plc_free(n / 8, n % 8));
-@@ -926,6 +976,7 @@ module osb_top_tb;
+@@ -1071,6 +1121,7 @@ module osb_top_tb;
      check_credits();
      read_reg(ADDR_STATUS, status);
      if (status[11:8] != 4'h0) fail($sformatf("STATUS.cw_overflow is %b at the end", status[11:8]));
@@ -402,7 +402,7 @@ index e5434ca..5136c96 100644
      for (int p = 0; p < 4; p++) begin
        $display("port %0d: %0d symbols checked, %0d stalled cycles", p, symbols_done[p], stall_cycles[p]);
      end
-@@ -1007,6 +1058,9 @@ module osb_top_tb;
+@@ -1152,6 +1203,9 @@ module osb_top_tb;
        end
      end
      lane_fill[lane_of(1, 5)] = 1'b1;
@@ -412,7 +412,7 @@ index e5434ca..5136c96 100644
      power_up();
      configure_all();
      budget[lane_of(3, 0)] = 0;
-@@ -1118,7 +1172,7 @@ module osb_top_tb;
+@@ -1281,7 +1335,7 @@ module osb_top_tb;
        axi_rst_n = 1'b1;
        write_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
        expect_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
@@ -421,7 +421,7 @@ index e5434ca..5136c96 100644
        if (round == 0) wait_done(40000);
      end
      stage_valid[3][0] = 1'b0;
-@@ -1259,6 +1313,9 @@ module osb_top_tb;
+@@ -1444,6 +1498,9 @@ module osb_top_tb;
    // context switches and a dry queue
    task automatic test_flow();
      int dry = lane_of(2, 1);
@@ -431,7 +431,7 @@ index e5434ca..5136c96 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1309,6 +1366,9 @@ module osb_top_tb;
+@@ -1494,6 +1551,9 @@ module osb_top_tb;
    task automatic test_plc();
      bit [31:0] data;
      int stuck = lane_of(1, 0);
@@ -441,7 +441,7 @@ index e5434ca..5136c96 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1361,6 +1421,9 @@ module osb_top_tb;
+@@ -1566,6 +1626,9 @@ module osb_top_tb;
    // strobes during a stalled symbol
    task automatic test_overrun();
      int stuck = lane_of(2, 1);
@@ -451,7 +451,7 @@ index e5434ca..5136c96 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1468,7 +1531,7 @@ module osb_top_tb;
+@@ -1673,7 +1736,7 @@ module osb_top_tb;
      power_up();
  
      // reset values
@@ -460,7 +460,7 @@ index e5434ca..5136c96 100644
      expect_reg(ADDR_CONFIG, {24'd0, 4'd4, 4'(CHANNELS)});
      expect_reg(ADDR_STATUS, 0);
      expect_reg(ADDR_CREDIT_START, 0);
-@@ -1478,7 +1541,8 @@ module osb_top_tb;
+@@ -1683,7 +1746,8 @@ module osb_top_tb;
        for (int r = 'h10; r < 'h18; r++) read_reg(part_addr(p, r), data);
        expect_reg(part_addr(p, R_STATUS), 0);
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 0);
@@ -470,7 +470,7 @@ index e5434ca..5136c96 100644
      end
  
      // read-back in every AW and W order
-@@ -1496,8 +1560,11 @@ module osb_top_tb;
+@@ -1701,8 +1765,11 @@ module osb_top_tb;
        end
        write_reg(part_addr(p, R_SYMBOL_COUNT), 32'h1234_0000 | 32'(p));
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 32'(p), 32'hffff);
@@ -483,7 +483,7 @@ index e5434ca..5136c96 100644
      write_reg(part_addr(1, 2) | 16'h2, 32'h5);
      expect_reg(part_addr(1, 2), 32'h5, 32'h7);
  
-@@ -1635,6 +1702,121 @@ module osb_top_tb;
+@@ -1840,6 +1907,121 @@ module osb_top_tb;
      finish_run();
    endtask
  
@@ -605,7 +605,7 @@ index e5434ca..5136c96 100644
    // test list, one plusargs entry each
    //   workload      throughput figure with six channels a port, every cell compared
    //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-@@ -1646,6 +1828,7 @@ module osb_top_tb;
+@@ -1851,6 +2033,7 @@ module osb_top_tb;
    //   overrun       strobes during a stalled symbol, one remembered
    //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
    //   contexts      every context of every port as a channel, then odd contexts and the highest alone
@@ -613,7 +613,7 @@ index e5434ca..5136c96 100644
    initial begin
      int max_cycles;
      max_cycles = 400000;
-@@ -1660,6 +1843,7 @@ module osb_top_tb;
+@@ -1865,6 +2048,7 @@ module osb_top_tb;
      void'($urandom(seed));
      model = new();
      view = new();
@@ -621,7 +621,7 @@ index e5434ca..5136c96 100644
      // every variable is set here, since a gate-level run starts the bench from random values
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
-@@ -1668,6 +1852,9 @@ module osb_top_tb;
+@@ -1873,6 +2057,9 @@ module osb_top_tb;
        stall_cycles[p] = 0;
        port_reports[p] = 0;
        last_beat_cycle[p] = 0;
@@ -631,7 +631,7 @@ index e5434ca..5136c96 100644
      end
      for (int l = 0; l < LANES; l++) begin
        budget[l] = -1;
-@@ -1675,6 +1862,7 @@ module osb_top_tb;
+@@ -1880,6 +2067,7 @@ module osb_top_tb;
        credit_unknown[l] = 1'b0;
        credits_in[l] = 0;
        words_out[l] = 0;
@@ -639,7 +639,7 @@ index e5434ca..5136c96 100644
      end
      foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
      foreach (meet_hit[m]) meet_hit[m] = 0;
-@@ -1690,6 +1878,7 @@ module osb_top_tb;
+@@ -1897,6 +2085,7 @@ module osb_top_tb;
        "overrun": test_overrun();
        "registers": test_registers();
        "contexts": test_contexts();
