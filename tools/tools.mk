@@ -58,6 +58,12 @@ FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) NU
 # $(call tree_options,MAX_SKEW_PS)
 tree_options = -sink_clustering_enable -repair_clock_nets -max_skew $(1)
 
+# The top's trees are built only from the nets that its tree hook names, and
+# none of them waits for another (-no_tree_balance), because the hook sets
+# the trunks between them itself.
+# $(call top_tree_options,MAX_SKEW_PS,NETS)
+top_tree_options = $(call tree_options,$(1)) -no_tree_balance -clk_nets {$(2)}
+
 # $(call flow,CONFIG,WORK,TARGETS)
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(abspath $(2)) $(FLOW_TOOL_VARS) $(3)
