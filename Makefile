@@ -194,13 +194,22 @@ TOP_WORK := $(BUILD)/osb_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/osb_top/base
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 PORT_SLOW_VIEW := $(PORT_VIEWS)/osb_port_slow.lib
-place-top.inputs = flow/osb_top.mk flow/floorplan.mk $(wildcard flow/scripts/*.tcl) \
+PORT_FAST_VIEW := $(PORT_VIEWS)/osb_port_fast.lib
+TOP_BACK_END_SCRIPTS := $(wildcard flow/scripts/osb_top_tree*.tcl flow/scripts/osb_top_route*.tcl)
+
+# The top follows the partition's views and GDS. PORT_FROZEN=1 takes them as
+# they stand, so that the top can be built while the partition is rebuilt.
+port_input = $(if $(PORT_FROZEN),,$(1))
+
+place-top.inputs = flow/osb_top.mk flow/floorplan.mk \
+  $(filter-out $(PORT_BACK_END_SCRIPTS) $(TOP_BACK_END_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
   constraints/osb_top.func.sdc tools/tools.mk
 place-top.options = $(FLOW_CELLS_BARRED)
 
 place-top: $(TOP_WORK)/placed.check $(TOP_WORK)/placed.def $(TOP_WORK)/placed-timing.rpt
 
-$(TOP_PLACED): $(BUILD)/osb_top/synth.v $(PORT_VIEWS)/osb_port.lef $(PORT_SLOW_VIEW) $(STAMPS)/place-top.sum
+$(TOP_PLACED): $(BUILD)/osb_top/synth.v $(call port_input,$(PORT_VIEWS)/osb_port.lef $(PORT_SLOW_VIEW) $(PORT_FAST_VIEW)) \
+  $(STAMPS)/place-top.sum
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	mkdir -p $(TOP_RESULTS)
 	cp $(BUILD)/osb_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
@@ -219,6 +228,86 @@ $(TOP_WORK)/placed.def: $(TOP_PLACED)
 
 $(TOP_WORK)/placed-timing.rpt: $(TOP_PLACED)
 	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_top.func.sdc,$(PORT_SLOW_VIEW)))
+
+# clock tree, routing and finish of the top
+# As at the partition, each stage removes its own results before the flow
+# runs it, and a later stage follows from the newer database.
+TOP_CTS := $(TOP_RESULTS)/4_cts.odb
+TOP_GLOBAL := $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
+TOP_FINAL := $(TOP_RESULTS)/6_final.odb
+TOP_TREE_SKEW := 30
+TOP_TREE_NETS := clk_partitions clk_registers axi_clk_spine
+top_flow = $(call flow,flow/osb_top.mk,$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
+  -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' \
+  'CTS_ARGS=$(call top_tree_options,$(TOP_TREE_SKEW),$(TOP_TREE_NETS))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+cts-top.inputs = $(wildcard flow/scripts/osb_top_tree*.tcl)
+cts-top.options = $(TOP_TREE_SKEW) $(TOP_TREE_NETS)
+grt-top.inputs = $(wildcard flow/scripts/osb_top_route*.tcl)
+
+.PHONY: cts-top grt-top route-top finish-top
+cts-top: $(TOP_CTS) $(TOP_WORK)/clock-slow.rpt $(TOP_WORK)/clock-fast.rpt
+grt-top: $(TOP_GLOBAL)
+route-top: $(TOP_ROUTED)
+finish-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(TOP_WORK)/final.v
+
+$(TOP_CTS): $(TOP_PLACED) $(STAMPS)/cts-top.sum
+	rm -f $(TOP_RESULTS)/4_*
+	$(call top_flow,$@,$(TOP_WORK)/flow-cts.log)
+
+$(TOP_GLOBAL): $(TOP_CTS) $(STAMPS)/grt-top.sum
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
+	$(call top_flow,$@,$(TOP_WORK)/flow-grt.log)
+
+# detailed routing, antenna repair and filler cells
+$(TOP_ROUTED): $(TOP_GLOBAL)
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
+	$(call top_flow,$@,$(TOP_WORK)/flow-route.log)
+
+# the GDS takes in the partition's own, once for each of the four copies
+$(TOP_FINAL): $(TOP_ROUTED) $(call port_input,$(PORT_WORK)/final.gds)
+	rm -f $(TOP_RESULTS)/6_*
+	$(call top_flow,$(TOP_RESULTS)/6_final.gds,$(TOP_WORK)/flow-finish.log)
+
+$(TOP_WORK)/final.def: $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_WORK)/final.gds: $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# netlists without taps, fillers and decaps, which have no timing view
+physical_cells := TAPCELL* FILLER* DECAP*
+logical_netlist = echo 'read_db $(1); write_verilog -remove_cells {$(physical_cells)} $(2)' > $(2).tcl && \
+  $(PNR_EXE) -no_init -exit $(2).tcl > $(2).log 2>&1
+
+$(TOP_WORK)/final.v: $(TOP_FINAL)
+	$(call logical_netlist,$<,$@)
+
+$(TOP_WORK)/osb_port.v: $(call port_input,$(PORT_FINAL))
+	$(call logical_netlist,$(PORT_FINAL),$@)
+
+# clock tree figures, one corner a session, since the partition's views
+# give each corner's insertion delay only when read alone
+TOP_CLOCK_ODB ?= $(TOP_CTS)
+$(TOP_WORK)/clock-%.rpt: $(TOP_CLOCK_ODB) scripts/clock_report.tcl
+	$(call layout_script,scripts/clock_report.tcl,$(@:.rpt=.log),CLOCK_ODB=$< CLOCK_SDC=constraints/osb_top.func.sdc \
+	  CLOCK_LIBS="$(call view_libs,$*) $(PORT_VIEWS)/osb_port_$*.lib" CLOCK_RC=$(ASAP7_RC) CLOCK_REPORT=$@)
+
+# flat timing across both levels
+# Each level's final netlist and parasitics are read, the partition's once for
+# every copy, at the slow and fast corners in sessions of their own.
+FLAT := $(BUILD)/flat
+PORT_PARASITICS := $(PORT_RESULTS)/6_final.spef
+TOP_PARASITICS := $(TOP_RESULTS)/6_final.spef
+
+.PHONY: flat-timing
+flat-timing: $(FLAT)/flat-slow.rpt $(FLAT)/flat-fast.rpt
+
+$(FLAT)/flat-%.rpt: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,scripts/flat_timing.tcl,$(@:.rpt=.log),FLAT_LIBS="$(call view_libs,$*)" \
+	  FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=constraints/osb_top.func.sdc \
+	  FLAT_TOP_SPEF=$(TOP_PARASITICS) FLAT_PORT_SPEF=$(PORT_PARASITICS) FLAT_REPORT=$@)
 
 # global routing of the placed levels, for congestion in the pin channels and
 # the channel between the rows
@@ -242,13 +331,17 @@ layout_picture = mkdir -p $(BUILD)/pictures && \
   magick $(BUILD)/pictures/$(@F) -resize $(4)x -colors 32 $@
 
 .PHONY: pictures
-pictures: doc/images/osb_port_routed.png doc/images/osb_top_placed.png
+pictures: doc/images/osb_port_routed.png doc/images/osb_top_placed.png doc/images/osb_top_routed.png
 
 doc/images/osb_port_routed.png: $(PORT_WORK)/final.def
 	@mkdir -p $(@D)
 	$(call layout_picture,$<,$(KIT_LEFS),0.12,600,PICTURE_WIRES=1)
 
 doc/images/osb_top_placed.png: $(TOP_WORK)/placed.def $(PORT_VIEWS)/osb_port.lef
+	@mkdir -p $(@D)
+	$(call layout_picture,$<,$(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef,0.25,900)
+
+doc/images/osb_top_routed.png: $(TOP_WORK)/final.def $(PORT_VIEWS)/osb_port.lef
 	@mkdir -p $(@D)
 	$(call layout_picture,$<,$(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef,0.25,900)
 
@@ -298,6 +391,14 @@ signoff-port-slack: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
 signoff-port: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
 	signoff run signoff/osb_port.toml --record --out $(BUILD)/signoff/osb_port
 
+# the top's routed layout, in part between layouts and whole at the end
+.PHONY: signoff-top signoff-top-slack
+signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
+	signoff run signoff/osb_top.toml --only slack,electrical --out $(BUILD)/signoff-top-slack
+
+signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
+	signoff run signoff/osb_top.toml --out $(BUILD)/signoff/osb_top
+
 # floorplan and scan targets
 .PHONY: floorplan-check floorplan-check-port floorplan-check-top
 floorplan-check:
@@ -336,9 +437,9 @@ SCAN_FAULTS := swapped cut held joined
 scan-shift-port: $(PORT_WORK)/placed.v
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_port SCAN_OUT=$(SCAN_CHECK)/osb_port SCAN_NETLISTS=$<
 
-scan-shift-top:
-	@echo "scan-shift-top: the top has no placed netlist yet"
-	@exit 1
+# the top's netlist comes first, and the partition's copies are traced in its own
+scan-shift-top: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_top SCAN_OUT=$(SCAN_CHECK)/osb_top SCAN_NETLISTS="$^"
 
 scan-shift-case:
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=case_top SCAN_OUT=$(SCAN_CHECK)/case \

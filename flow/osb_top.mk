@@ -16,8 +16,17 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/osb_top.func.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 PORT_VIEWS = $(PROJECT_DIR)/build/osb_port/views
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PORT_VIEWS)/osb_port.lef
+PORT_LEF ?= $(PORT_VIEWS)/osb_port.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PORT_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PORT_VIEWS)/osb_port_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/osb_port/final.gds
+
+# Setup is repaired at the slow corner and hold at the fast one, each corner
+# with the partition's view of its own. The queues have only their typical
+# view, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PORT_VIEWS)/osb_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PORT_VIEWS)/osb_port_fast.lib
 
 # floorplan
 export DIE_AREA = $(TOP_DIE_AREA)
@@ -34,6 +43,15 @@ export PDN_TCL = $(FLOW_DIR)/scripts/osb_top_pdn.tcl
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_repair.tcl
+
+# clock tree
+# The tree's own timing repair is skipped, and the repair after it runs in
+# the hook with the port budgets taken again from the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/osb_top_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/osb_top_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

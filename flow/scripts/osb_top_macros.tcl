@@ -51,9 +51,13 @@ set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
 set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
 set top_region $north_row
 
+# The pins at the ends of a column stand within 0.05 um of the macro's edge,
+# so the two queues of a column are kept four rows apart. Abutted, the wire
+# to the upper end pin of the lower queue ran into the queue above it.
+set queue_gap [expr {4 * 0.27}]
 set index 0
 foreach queue $queues {
-  set y [expr {$top_region + ($index / 2) * $queue_height}]
+  set y [expr {$top_region + ($index / 2) * ($queue_height + $queue_gap)}]
   if {$index % 2 == 0} {
     place_macro -macro_name $queue -location [list $edge $y] -orientation R0
   } else {
@@ -71,6 +75,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# mouth of the channel between u_port0 and u_port3
+# Both sides of this channel are partitions, which close M2 to M6, so all of
+# its wires run inside it. The slices of the streams of u_port1 and u_port2
+# gathered at its west end and took the tracks of the wires passing there,
+# so cells are held to 40% over its first 24 um. A cap over the whole
+# channel left no room for the repeaters of the streams to the east pins.
+set channel_low [expr {$north_south + $port_height}]
+set channel_high [expr {$north_row - 0.05}]
+set channel_west [expr {$width - $edge - $port_width}]
+create_blockage -region [list $channel_west $channel_low [expr {$channel_west + 24.0}] $channel_high] -max_density 40
 
 # keep-out
 set half [expr {$::env(KEEPOUT_SIZE) / 2.0}]
