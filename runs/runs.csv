@@ -27,3 +27,7 @@ freeze-outline,osb_top,8,global route,28065,3720,4.8,0.0380,0.000,0.0216,14,,730
 route-leaf,osb_port,8,global route,,5513,,0.0133,0.000,0.0100,6,,,route-memory-clocks.rst
 route-lead,osb_port,8,detailed route,,5513,,0.0128,0.000,0.0090,3,2,,route-memory-clocks.rst
 route-final,osb_port,8,GDS and sign-off,29879,5513,1.9,0.0208,0.000,0.0086,3,0,13313,route-final.rst
+route-top-first,osb_top,8,detailed route,,3720,,0.0294,0.000,0.0099,9,24,74925,route-top.rst
+route-top,osb_top,8,GDS,32690,3720,8.1,0.0373,0.000,0.0007,1528,192,75015,route-top.rst
+route-top-flat-SS,osb_top,8,GDS,,,,0.0176,0.000,-0.0108,,,,route-top.rst
+route-top-flat-FF,osb_top,8,GDS,,,,0.1905,0.000,0.0065,,,,route-top.rst
