@@ -341,7 +341,7 @@ doc/images/osb_top_placed.png: $(TOP_WORK)/placed.def $(PORT_VIEWS)/osb_port.lef
 	@mkdir -p $(@D)
 	$(call layout_picture,$<,$(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef,0.25,900)
 
-doc/images/osb_top_routed.png: $(TOP_WORK)/final.def $(PORT_VIEWS)/osb_port.lef
+doc/images/osb_top_routed.png: $(TOP_WORK)/final.def $(call port_input,$(PORT_VIEWS)/osb_port.lef)
 	@mkdir -p $(@D)
 	$(call layout_picture,$<,$(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef,0.25,900)
 

@@ -3,20 +3,27 @@ Top clock tree, routing and flat timing
 =======================================
 
 The top was taken from detailed placement through the clock tree, global
-and detailed routing, filler cells and the GDS with the routed partition of
-``route-memory-clocks`` (views of 19:46, 121.392 x 140.4 um). The back-end
-stages run as make targets that each restart from their own stage::
+and detailed routing, filler cells and the GDS. The back-end stages run as
+make targets that each restart from their own stage::
 
     make place-top cts-top grt-top route-top finish-top PORT_FROZEN=1 \
-      PORT_LEF=build/pd-top/osb_port_dev.lef
-    make flat-timing scan-shift-top doc/images/osb_top_routed.png PORT_FROZEN=1
-    signoff run signoff/osb_top.toml --only slack,electrical --out build/signoff-top-slack
+      PORT_VIEWS=build/pd-top/views \
+      ADDITIONAL_GDS=build/osb_port/results/asap7/osb_port/base/6_final.gds
+    make flat-timing scan-shift-top PORT_FROZEN=1 PORT_VIEWS=build/pd-top/views
+    signoff run signoff/osb_top.toml --only slack,electrical --out build/signoff-top-slack2
 
 ``PORT_FROZEN=1`` takes the partition's views and GDS as they stand, so that
-the top does not rebuild a partition that is being worked on. ``PORT_LEF``
-names the abstract that the top is placed and routed with. Two runs are
-recorded: ``route-top-first`` (before the outline was frozen) and
-``route-top``.
+the top does not rebuild a partition that is being worked on.
+``PORT_VIEWS`` and ``PORT_LEF`` name the views and abstract that the top is
+built with. Three runs are recorded:
+
+=====================  ==========================================================
+run                    partition
+=====================  ==========================================================
+``route-top-first``    121.392 x 140.4 um layout of 19:46, before the outline froze
+``route-top``          the same layout in the frozen floorplan, channels 5.5 um
+``route-top-frozen``   121.392 x 137.16 um layout of 20:48, views written from it
+=====================  ==========================================================
 
 Clock tree
 ==========
@@ -27,10 +34,10 @@ it meets the channel between the rows. There ``clk`` splits into two
 branches. The first runs along the channel between the rows to the four
 partition clock pins. The second drives the tree of the top's 3,612
 registers, behind a trunk of ``BUFx2`` cells that makes up for the
-partitions' own trees (309 ps at SS by their views). ``axi_clk`` gets a
-trunk of the same cell until its 108 registers meet the ``clk`` registers.
-Both trunks are sized in the hook after the tree is built, one buffer at a
-time, against the mean arrival at the slow corner.
+partitions' own trees (309 ps at SS by the views of the 140.4 um layout).
+``axi_clk`` gets a trunk of the same cell until its 108 registers meet the
+``clk`` registers. Both trunks are sized in the hook after the tree is
+built, one buffer at a time, against the mean arrival at the slow corner.
 
 The first tree put that delay into every branch, twelve ``BUFx16f`` deep,
 and OCV then counted most of it against every path between two branches.
@@ -47,30 +54,34 @@ one corner a session. Latencies are the latest arrival from the clock pin,
 derates included. The partition flops are the pin arrival plus the view's
 ``max_clock_tree_path`` at the pin's slew.
 
-==========================  ==============  ==============
-``route-top``, at the tree  SS              FF
-==========================  ==============  ==============
-clk registers, mean         698.3 ps        369.6 ps
-clk registers, skew         21.7 ps         18.2 ps
-axi_clk registers, mean     694.1 ps        352.8 ps
-axi_clk registers, skew     0.7 ps          2.4 ps
-queue clock pins, mean      679.1 ps        355.7 ps
-partition clock pins        376.1-376.4 ps  210.2-217.2 ps
-partition flops, mean       684.4 ps        384.8 ps
-==========================  ==============  ==============
+=================================  ==============  ==============
+``route-top-frozen``, at the tree  SS              FF
+=================================  ==============  ==============
+clk registers, mean                743.8 ps        398.5 ps
+clk registers, skew                21.2 ps         21.0 ps
+axi_clk registers, mean            746.9 ps        379.0 ps
+axi_clk registers, skew            0.8 ps          1.0 ps
+queue clock pins, mean             732.1 ps        391.6 ps
+partition clock pins               373.8-374.0 ps  205.3-214.2 ps
+partition flops, mean              734.6 ps        404.9 ps
+=================================  ==============  ==============
 
-``scan_en`` reaches 3,722 pins through 192 buffers in 11 levels, with a
-fanout of 42 at most and a slowest edge of 120.7 ps at SS.
+The partition's own tree takes 361 ps at SS by its new view, which the
+``clk`` trunk makes up with seven ``BUFx2`` and the ``axi_clk`` trunk with
+fourteen.
+
+``scan_en`` reaches 3,722 pins through 218 buffers in 15 levels, with a
+fanout of 38 at most and a slowest edge of 126.2 ps at SS.
 
 The trunks were sized at SS, and the ``BUFx2`` trunks speed up more than the
-partitions' trees at FF. There ``axi_clk`` comes 17 ps before ``clk`` and
-the partition flops 15 ps after the top's registers, which the hold repair
-covers.
+partitions' trees at FF. There ``axi_clk`` comes 19.5 ps before ``clk``
+and the partition flops 6 ps after the top's registers, which the hold
+repair covers.
 
 Placement changes
 =================
 
-Four faults of the first detailed route were mended in the top's scripts:
+The first runs led to four changes in the top's scripts:
 
 - The scan ports of each partition now stand on the north edge right above
   that partition's own scan pins. Spread over the whole edge, ``u_port0``'s
@@ -91,80 +102,93 @@ Four faults of the first detailed route were mended in the top's scripts:
 Results
 =======
 
-=================================  ===================  ===================
-figure                             ``route-top-first``  ``route-top``
-=================================  ===================  ===================
-setup after the tree, SS           +1.9 ps              -16.1 ps
-hold after the tree                +9.9 ps              +10.1 ps
-setup at global route              +29.4 ps             -25.3 ps
-global-route edges over reserve    9                    1,528
-hold buffers after global route    1,792                2,038
-router violations                  24                   192
-setup at the final report          not reached          +31.9 ps
-sign-off setup, SS                 not reached          +37.3 ps
-sign-off hold, SS / FF             not reached          +2.2 ps / +0.7 ps
-flat setup, SS / FF                not reached          +17.6 ps / +190.5 ps
-flat hold, SS / FF                 not reached          -10.8 ps / +6.5 ps
-=================================  ===================  ===================
+=================================  ===================  ===============  ====================
+figure                             ``route-top-first``  ``route-top``    ``route-top-frozen``
+=================================  ===================  ===============  ====================
+setup after the tree, SS           +1.9 ps              -16.1 ps         -25.4 ps
+hold after the tree                +9.9 ps              +10.1 ps         +9.9 ps
+setup at global route              +29.4 ps             -25.3 ps         +21.9 ps
+global-route edges over reserve    9                    1,528            9
+tightest area at global route      108%                 117%             105%
+hold buffers in the final netlist  1,792                2,038            3,179
+router violations                  24                   192              203
+setup at the final report          not reached          +31.9 ps         +7.5 ps
+sign-off setup, SS                 not reached          +37.3 ps         -27.8 ps
+sign-off hold, SS / FF             not reached          +2.2 / +0.7 ps   +13.5 / +10.0 ps
+flat setup, SS / FF                not reached          +17.6 / +190.5   +7.7 / +193.0 ps
+flat hold, SS / FF                 not reached          -10.8 / +6.5     +13.2 / +9.9 ps
+=================================  ===================  ===============  ====================
 
-The sign-off figures come from ``--only slack,electrical``, which passed
-both checks at SS, TT and FF in both modes. Every edge over the reserve at
-global route still had free tracks. The worst setup path at every stage is
-``plc_valid`` into ``u_plc.msg_words``, an input with 400 ps outside and ten
-levels of logic. Input budgets count from the mean register arrival, and
-OCV takes about 10% of that 700 ps latency from such a path.
+The sign-off figures come from ``--only slack,electrical``. Electrical
+passed in every run. In ``route-top-frozen`` two endpoints miss setup at SS
+by 32.2 ps in all::
 
-Of the 192 router violations, 184 are V6 cut spacing on ``VDD`` at
-x = 133.0 um (the east edge of ``u_port1``), between the M6 to M7 vias of
-the core grid and of the partitions' grid. The other 8 are M4
-spacing at the same two pins of every copy, 91.4 and 94.6 um up the
-partition's west edge, against the abstract's blockage.
+    setup/func/SS  fail -0.027816 ns, scan_in[35] to u_port2/scan_in[11];
+                   2 of 8409 endpoints miss, by 0.0322 ns in all
+
+Sign-off reads the partition's official slow view, which was still that of
+the 140.4 um layout, while the top was built and flat-timed on the 137.16
+um layout, where the same port passes. Every edge over the reserve at global
+route still had free tracks. Input budgets count from the mean register
+arrival, and OCV takes about 10% of that latency of over 700 ps from every
+port path, which is why ``plc_valid`` into ``u_plc.msg_words`` (400 ps
+outside, ten levels of logic) is the worst path at most stages.
+
+Of the 203 router violations of ``route-top-frozen``, 200 are V6 cut
+spacing on ``VDD`` at the east edge of ``u_port1`` (x = 133.2 um) and near
+its west edge (x = 13 to 14 um), where an M7 strap pair of the core grid
+crosses the partition's edge and the M6 to M7 vias of the core grid and of
+the partitions' grid come too close. The other 3 are M5 spacing at
+``plc_cell_data[1]`` of the three south-row copies, against the abstract's
+blockage. In ``route-top`` the same V6 markers stood at 133.0 um, with 8 M4
+markers at two west-edge pins of every copy.
 
 Flat timing
 ===========
 
 ``make flat-timing`` reads the partition's final netlist and parasitics for
 each of the four copies (``read_spef -path``) with the top's, one corner a
-session, with ``scripts/flat_timing.tcl``::
+session, with ``scripts/flat_timing.tcl``. For ``route-top-frozen``::
 
-    setup_slack_ps 17.6          (SS)     setup_slack_ps 190.5   (FF)
-    hold_slack_ps -10.8                   hold_slack_ps 6.5
-    max u_port0 17.6 u_port0/u_builder.u_bit_extractor.remaining_small$_DFFE_PP_/D
-    min top    -10.8 u_plc.msg_chan[2]$_DFF_P_/D
+    SS  setup_slack_ps 7.7    hold_slack_ps 13.2
+        max top      7.7 u_slice3.entry[0][10]$_DFFE_PP_/D
+        max u_port0 32.3 u_port0/u_builder.u_bit_extractor.fill[7]$_DFF_P_/D
+    FF  setup_slack_ps 193.0  hold_slack_ps 9.9
+        min u_port0  9.9 u_port0/u_builder.u_context_store.g_context[7].release_bank[4]$_DFF_P_/SI
 
-The paths inside the copies match the partition's own run. The SS hold
-miss lies on the input ``plc_data[2]``, which sign-off passes by +2.2 ps.
-In the flat run the mean clock arrival that the input delays count from
-takes in the partitions' 22,000 flops, which come later than the top's
-registers, so the port budgets are not the ones that sign-off applies.
+The paths inside the four copies agree within 1.3 ps. In the flat run the
+mean clock arrival that the input delays count from takes in the
+partitions' 22,000 flops, so the port budgets are not exactly those of
+sign-off. In ``route-top`` the flat SS hold missed by 10.8 ps on
+``plc_data[2]``, which sign-off passed by 2.2 ps.
 
 Scan shift
 ==========
 
-``make scan-shift-top`` traced and shifted all 56 chains (48 through the
-partitions, 8 of the top) with no mismatch and ``SCAN SHIFT PASS``, but the
-target failed because the simulator's last line was a warning: the spine
-buffers and their nets shared names (``axi_clk_column`` and others). Sign-off
-stops at the same names (structure, crossings, rtl, equiv, power). The tree
-hooks now give the buffers a ``_buffer`` suffix, which no recorded run has
-used yet.
+``make scan-shift-top`` traced and shifted all 56 chains of
+``route-top-frozen`` (48 through the partition copies, 8 of the top) with no
+mismatch and passed. In ``route-top`` the same shift passed, but the target
+failed on the simulator's last line, a warning that the spine buffers and
+their nets shared names. The tree hooks now name the buffers with a
+``_buffer`` suffix.
 
 Not checked
 ===========
 
 - The partition's own abstract closes M1 to M6 over the whole frame, its
   pins included, so pin access fails on all 584 pin instances and the top
-  cannot be routed with it. Both runs used a copy in ``build/pd-top``,
+  cannot be routed with it. Every run used a copy in ``build/pd-top``,
   written from the partition's routed database with the real shapes kept
-  within 1 um of its edges and cut open above ``plc_cell_data[1]``, which
-  even then had no access point. The layout therefore does not match the
+  within 1 um of its edges, and cut open above the pins that still had no
+  access (``plc_cell_data[1]`` of the 140.4 um layout, ``fetch_rsp_data[42]``
+  to ``[54]`` of the 137.16 um one). The layout therefore does not match the
   abstract that sign-off reads.
-- The outline was frozen at 121.392 x 137.16 um during ``route-top``, whose
-  floorplan took the new channel widths from ``flow/floorplan.mk`` with the
-  old 140.4 um abstract. Its channel between the rows is 5.5 um, not 12,
-  which is the cause of the congestion against ``route-top-first``.
+- ``route-top-frozen`` was built on views written from the partition's
+  database of 20:48 into ``build/pd-top/views``, since the official views
+  still held the Liberty of the earlier layout.
 - The whole sign-off was started on ``route-top`` and stopped after 80 s,
-  since the partition's views were being rewritten for the new outline and
-  the netlist names above failed ten checks. DRC and LVS did not run.
+  when the partition's views were found being rewritten (see the sign-off
+  record). It has not been run on ``route-top-frozen``, so DRC, LVS, grid,
+  power, drop, equivalence and levels are unchecked.
 - The memories' timing rests on their typical-only view, so every slack is
   an estimate.

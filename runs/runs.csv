@@ -31,3 +31,6 @@ route-top-first,osb_top,8,detailed route,,3720,,0.0294,0.000,0.0099,9,24,74925,r
 route-top,osb_top,8,GDS,32690,3720,8.1,0.0373,0.000,0.0007,1528,192,75015,route-top.rst
 route-top-flat-SS,osb_top,8,GDS,,,,0.0176,0.000,-0.0108,,,,route-top.rst
 route-top-flat-FF,osb_top,8,GDS,,,,0.1905,0.000,0.0065,,,,route-top.rst
+route-top-frozen,osb_top,8,GDS,33604,3720,4.4,-0.0278,-0.0322,0.0100,9,203,73509,route-top.rst
+route-top-frozen-flat-SS,osb_top,8,GDS,,,,0.0077,0.000,0.0132,,,,route-top.rst
+route-top-frozen-flat-FF,osb_top,8,GDS,,,,0.1930,0.000,0.0099,,,,route-top.rst

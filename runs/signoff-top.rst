@@ -2,33 +2,35 @@
 Top sign-off
 ============
 
-The routed top of ``route-top`` (see that record) was taken through the
-sign-off's timing and electrical checks, and a whole run was started and
-stopped. The layout was made with a copy of the partition's abstract and
-before the frozen outline, so neither run is a sign-off of the design as it
-now stands.
+The routed top was taken through the sign-off's timing and electrical
+checks twice, and a whole run was started on ``route-top`` and stopped.
+Both layouts were made with a copy of the partition's abstract (see the
+record ``route-top``), so neither run signs off the design.
 
 Timing and electrical
 =====================
 
-Command::
+Commands::
 
     signoff run signoff/osb_top.toml --only slack,electrical --out build/signoff-top-slack
+    signoff run signoff/osb_top.toml --only slack,electrical --out build/signoff-top-slack2
 
-Both checks passed, in both modes and at all three corners (2 minutes).
-The worst items of the functional mode::
+The first, on ``route-top``, passed both checks in both modes and at all
+three corners (2 minutes). The second, on ``route-top-frozen``, failed
+setup at SS, timed with the partition's official slow view, which was still
+that of the 140.4 um layout::
 
-    setup/func/SS         pass 0.037286 ns, plc_valid to u_plc.msg_words[2]$_DFF_P_/D
-    hold/func/SS          pass 0.002214 ns, plc_data[2] to u_plc.msg_chan[2]$_DFF_P_/D
-    output_setup/func/SS  pass 0.068195 ns, u_port1/scan_out[2] to scan_out[14]
-    hold/func/FF          pass 0.00074 ns, scan_in[46] to u_port3/scan_in[10]
-    output_hold/func/FF   pass 0.0538 ns, u_regs_axi.s_axi_bresp[0]$_DFFE_PP_/QN to s_axi_bresp[0]
-    slew/func/SS          pass 0 pins over; worst load_slew9485/A 0.1842 ns (at most 0.32)
-    capacitance/func/FF   pass 0 pins over; worst _21696_/Y 6.105 fF (at most 23.04)
-    port_buffers          pass 0 ports meet logic with no buffer or pad between
+    setup/func/SS         fail -0.027816 ns, scan_in[35] to u_port2/scan_in[11];
+                          2 of 8409 endpoints miss, by 0.0322 ns in all
+    hold/func/SS          pass 0.01349 ns, cw_chan[2] to u_cw_ingress.pin_chan[2]$_DFF_P_/D
+    setup/func/TT         pass 0.13728 ns, plc_valid to u_plc.msg_words[0]$_DFF_P_/D
+    hold/func/FF          pass 0.009965 ns, cw_chan[2] to u_cw_ingress.pin_chan[2]$_DFF_P_/D
+    output_hold/func/FF   pass 0.054415 ns, u_port3/scan_out[10] to scan_out[46]
+    slew/func/SS          pass 0 pins over; worst load_slew8362/A 0.1884 ns (at most 0.32)
+    capacitance/func/SS   pass 0 pins over; worst _21741_/Y 6.352 fF (at most 23.04)
 
-The hold slacks of 0.7 and 2.2 ps are thin, and flat timing finds the SS
-hold of ``plc_data[2]`` 10.8 ps short.
+In ``route-top`` the thinnest hold was 0.7 ps at FF (``scan_in[46]`` to
+``u_port3/scan_in[10]``) and the worst setup +37.3 ps at SS.
 
 Whole run
 =========
@@ -52,9 +54,10 @@ the new height, its Liberty and GDS not yet). By then::
     ERROR parasitics, slack, clocks, electrical, sdc, constrained,
           exceptions   [ERROR STA-1670] parasitics/SS.spef line 386695, syntax error
 
-The name clash comes from the tree hooks, which gave the spine and trunk
-buffers their nets' names. They now give them a ``_buffer`` suffix. The SPEF
-fault was read against the new abstract, which no longer fits the layout.
-The checks for grid, routing, power, drop, DRC, LVS, levels and the rest did
-not run, so the items under ``osb_top`` in ``signoff/pending`` stand for
-what is known to fail.
+The name clash came from the tree hooks, which gave the spine and trunk
+buffers their nets' names. They now give them a ``_buffer`` suffix, and the
+netlist of ``route-top-frozen`` passes the scan shift without a warning. The
+SPEF fault was read against the new abstract, which no longer fitted that
+layout. No whole run has been made on ``route-top-frozen``, and the items
+under ``osb_top`` in ``signoff/pending`` stand for every check that is known
+to fail or has not run.
