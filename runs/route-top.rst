@@ -188,7 +188,8 @@ Not checked
   still held the Liberty of the earlier layout.
 - The whole sign-off was started on ``route-top`` and stopped after 80 s,
   when the partition's views were found being rewritten (see the sign-off
-  record). It has not been run on ``route-top-frozen``, so DRC, LVS, grid,
-  power, drop, equivalence and levels are unchecked.
+  record). It has not been run on ``route-top-frozen``, since the
+  partition's own whole run held the machine, so DRC, LVS, grid, power,
+  drop, equivalence and levels are unchecked.
 - The memories' timing rests on their typical-only view, so every slack is
   an estimate.
