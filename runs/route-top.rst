@@ -134,14 +134,17 @@ arrival, and OCV takes about 10% of that latency of over 700 ps from every
 port path, which is why ``plc_valid`` into ``u_plc.msg_words`` (400 ps
 outside, ten levels of logic) is the worst path at most stages.
 
-Of the 203 router violations of ``route-top-frozen``, 200 are V6 cut
-spacing on ``VDD`` at the east edge of ``u_port1`` (x = 133.2 um) and near
-its west edge (x = 13 to 14 um), where an M7 strap pair of the core grid
-crosses the partition's edge and the M6 to M7 vias of the core grid and of
-the partitions' grid come too close. The other 3 are M5 spacing at
-``plc_cell_data[1]`` of the three south-row copies, against the abstract's
-blockage. In ``route-top`` the same V6 markers stood at 133.0 um, with 8 M4
-markers at two west-edge pins of every copy.
+Of the 203 router violations of ``route-top-frozen``, 200 are V6 cut spacing
+on ``VDD`` at the east edge of ``u_port1`` (x = 133.2 um) and near its west
+edge (x = 13 to 14 um), where an M7 strap pair of the core grid lies just
+inside the partition. A core M6 strap runs 0.43 um into the partition there,
+and the M6 to M7 via arrays of the core grid (4 x 3 cuts) and of the
+partitions' grid (4 x 1) overlap out of step. An M7 offset that keeps the
+strap pairs clear of every partition edge (2.16 um in place of 2.7 would
+leave 0.69 um) is the likely cure, and was not tried. The other 3 are M5
+spacing at ``plc_cell_data[1]`` of the three south-row copies, against the
+abstract's blockage. In ``route-top`` the same V6 markers stood at 133.0 um,
+with 8 M4 markers at two west-edge pins of every copy.
 
 Flat timing
 ===========
