@@ -10,12 +10,12 @@ make targets that each restart from their own stage::
       PORT_VIEWS=build/pd-top/views \
       ADDITIONAL_GDS=build/osb_port/results/asap7/osb_port/base/6_final.gds
     make flat-timing scan-shift-top PORT_FROZEN=1 PORT_VIEWS=build/pd-top/views
-    signoff run signoff/osb_top.toml --only slack,electrical --out build/signoff-top-slack2
+    signoff run signoff/osb_top.toml --only slack,electrical --out build/signoff-top-slack3
 
 ``PORT_FROZEN=1`` takes the partition's views and GDS as they stand, so that
 the top does not rebuild a partition that is being worked on.
 ``PORT_VIEWS`` and ``PORT_LEF`` name the views and abstract that the top is
-built with. Three runs are recorded:
+built with. Four runs are recorded:
 
 =====================  ==========================================================
 run                    partition
@@ -23,6 +23,7 @@ run                    partition
 ``route-top-first``    121.392 x 140.4 um layout of 19:46, before the outline froze
 ``route-top``          the same layout in the frozen floorplan, channels 5.5 um
 ``route-top-frozen``   121.392 x 137.16 um layout of 20:48, views written from it
+``route-top-straps``   as ``route-top-frozen``, with the M7 straps moved
 =====================  ==========================================================
 
 Clock tree
@@ -55,27 +56,27 @@ derates included. The partition flops are the pin arrival plus the view's
 ``max_clock_tree_path`` at the pin's slew.
 
 =================================  ==============  ==============
-``route-top-frozen``, at the tree  SS              FF
+``route-top-straps``, at the tree  SS              FF
 =================================  ==============  ==============
-clk registers, mean                743.8 ps        398.5 ps
-clk registers, skew                21.2 ps         21.0 ps
-axi_clk registers, mean            746.9 ps        379.0 ps
-axi_clk registers, skew            0.8 ps          1.0 ps
-queue clock pins, mean             732.1 ps        391.6 ps
-partition clock pins               373.8-374.0 ps  205.3-214.2 ps
-partition flops, mean              734.6 ps        404.9 ps
+clk registers, mean                671.8 ps        350.9 ps
+clk registers, skew                35.2 ps         24.8 ps
+axi_clk registers, mean            667.4 ps        338.2 ps
+axi_clk registers, skew            1.5 ps          2.5 ps
+queue clock pins, mean             664.6 ps        342.9 ps
+partition clock pins               310.4-311.1 ps  162.8-174.9 ps
+partition flops, mean              673.1 ps        365.1 ps
 =================================  ==============  ==============
 
-The partition's own tree takes 361 ps at SS by its new view, which the
+The partition's own tree takes 362 ps at SS by its new view, which the
 ``clk`` trunk makes up with seven ``BUFx2`` and the ``axi_clk`` trunk with
-fourteen.
+twelve.
 
-``scan_en`` reaches 3,722 pins through 218 buffers in 15 levels, with a
-fanout of 38 at most and a slowest edge of 126.2 ps at SS.
+``scan_en`` reaches 3,722 pins through 215 buffers in 11 levels, with a
+fanout of 36 at most and a slowest edge of 126.3 ps at SS.
 
 The trunks were sized at SS, and the ``BUFx2`` trunks speed up more than the
-partitions' trees at FF. There ``axi_clk`` comes 19.5 ps before ``clk``
-and the partition flops 6 ps after the top's registers, which the hold
+partitions' trees at FF. There ``axi_clk`` comes 12.7 ps before ``clk``
+and the partition flops 14.2 ps after the top's registers, which the hold
 repair covers.
 
 Placement changes
@@ -102,39 +103,47 @@ The first runs led to four changes in the top's scripts:
 Results
 =======
 
-=================================  ===================  ===============  ====================
-figure                             ``route-top-first``  ``route-top``    ``route-top-frozen``
-=================================  ===================  ===============  ====================
-setup after the tree, SS           +1.9 ps              -16.1 ps         -25.4 ps
-hold after the tree                +9.9 ps              +10.1 ps         +9.9 ps
-setup at global route              +29.4 ps             -25.3 ps         +21.9 ps
-global-route edges over reserve    9                    1,528            9
-tightest area at global route      108%                 117%             105%
-hold buffers in the final netlist  1,792                2,038            3,179
-router violations                  24                   192              203
-setup at the final report          not reached          +31.9 ps         +7.5 ps
-sign-off setup, SS                 not reached          +37.3 ps         -27.8 ps
-sign-off hold, SS / FF             not reached          +2.2 / +0.7 ps   +13.5 / +10.0 ps
-flat setup, SS / FF                not reached          +17.6 / +190.5   +7.7 / +193.0 ps
-flat hold, SS / FF                 not reached          -10.8 / +6.5     +13.2 / +9.9 ps
-=================================  ===================  ===============  ====================
+=================================  ==========  ==============  =============  =============
+figure                             ``-first``  ``route-top``   ``-frozen``    ``-straps``
+=================================  ==========  ==============  =============  =============
+setup after the tree, SS           +1.9 ps     -16.1 ps        -25.4 ps       -15.7 ps
+hold after the tree                +9.9 ps     +10.1 ps        +9.9 ps        +10.0 ps
+setup at global route              +29.4 ps    -25.3 ps        +21.9 ps       +22.3 ps
+global-route edges over reserve    9           1,528           9              12
+tightest area at global route      108%        117%            105%           107%
+hold buffers in the final netlist  1,792       2,038           3,179          2,257
+router violations                  24          192             203            3
+setup at the final report          --          +31.9 ps        +7.5 ps        +10.4 ps
+sign-off setup, SS                 --          +37.3 ps        -27.8 ps       -34.4 ps
+sign-off hold, SS / FF             --          +2.2 / +0.7 ps  +13.5 / +10.0  +29.7 / +9.8
+flat setup, SS / FF                --          +17.6 / +190.5  +7.7 / +193.0  +8.4 / +174.1
+flat hold, SS / FF                 --          -10.8 / +6.5    +13.2 / +9.9   +20.6 / +4.7
+=================================  ==========  ==============  =============  =============
+
+Runs are named without their ``route-top`` prefix in the heads. A dash
+marks a stage that the run did not reach.
 
 The sign-off figures come from ``--only slack,electrical``. Electrical
-passed in every run. In ``route-top-frozen`` two endpoints miss setup at SS
-by 32.2 ps in all::
+passed in every run. In ``route-top-straps`` two endpoints miss setup at SS
+by 48.9 ps in all, and the check stands open::
 
-    setup/func/SS  fail -0.027816 ns, scan_in[35] to u_port2/scan_in[11];
-                   2 of 8409 endpoints miss, by 0.0322 ns in all
+    setup/func/SS  fail -0.034387 ns, scan_in[35] to u_port2/scan_in[11];
+                   2 of 8409 endpoints miss, by 0.04893 ns in all
 
 Sign-off reads the partition's official slow view, which was still that of
-the 140.4 um layout, while the top was built and flat-timed on the 137.16
-um layout, where the same port passes. Every edge over the reserve at global
-route still had free tracks. Input budgets count from the mean register
-arrival, and OCV takes about 10% of that latency of over 700 ps from every
-port path, which is why ``plc_valid`` into ``u_plc.msg_words`` (400 ps
-outside, ten levels of logic) is the worst path at most stages.
+the 140.4 um layout, while the top was built on the 137.16 um layout. Flat
+timing of that layout finds every endpoint inside ``u_port2`` with +32.3 ps
+or more at SS. Every edge over the reserve at global route still had free
+tracks. Input budgets count from the mean register arrival, and OCV takes
+about 10% of that latency of some 700 ps from every port path, which is why
+``plc_valid`` into ``u_plc.msg_words`` (400 ps outside, ten levels of logic)
+is the worst path at most stages.
 
-Of the 203 router violations of ``route-top-frozen``, 200 are V6 cut spacing
+The 3 router violations of ``route-top-straps`` are M5 spacing at
+``plc_cell_data[1]`` of the three south-row copies, against the abstract's
+blockage.
+
+In ``route-top-frozen`` 200 of the 203 router violations were V6 cut spacing
 on ``VDD`` at the east edge of ``u_port1`` (x = 133.2 um) and near its west
 edge (x = 13 to 14 um), where an M7 strap pair of the core grid lies just
 inside the partition. A core M6 strap runs 0.43 um into the partition there,
@@ -151,15 +160,16 @@ Flat timing
 
 ``make flat-timing`` reads the partition's final netlist and parasitics for
 each of the four copies (``read_spef -path``) with the top's, one corner a
-session, with ``scripts/flat_timing.tcl``. For ``route-top-frozen``::
+session, with ``scripts/flat_timing.tcl``. For ``route-top-straps``::
 
-    SS  setup_slack_ps 7.7    hold_slack_ps 13.2
-        max top      7.7 u_slice3.entry[0][10]$_DFFE_PP_/D
+    SS  setup_slack_ps 8.4    hold_slack_ps 20.6
+        max top      8.4 u_slice3.fill[1]$_DFF_P_/D
         max u_port0 32.3 u_port0/u_builder.u_bit_extractor.fill[7]$_DFF_P_/D
-    FF  setup_slack_ps 193.0  hold_slack_ps 9.9
+    FF  setup_slack_ps 174.1  hold_slack_ps 4.7
+        min top      4.7 cw_credit[2]
         min u_port0  9.9 u_port0/u_builder.u_context_store.g_context[7].release_bank[4]$_DFF_P_/SI
 
-The paths inside the four copies agree within 1.3 ps. In the flat run the
+The worst paths inside the four copies agree within 17 ps. In the flat run the
 mean clock arrival that the input delays count from takes in the
 partitions' 22,000 flops, so the port budgets are not exactly those of
 sign-off. In ``route-top`` the flat SS hold missed by 10.8 ps on
@@ -169,7 +179,7 @@ Scan shift
 ==========
 
 ``make scan-shift-top`` traced and shifted all 56 chains of
-``route-top-frozen`` (48 through the partition copies, 8 of the top) with no
+``route-top-frozen`` and ``route-top-straps`` (48 through the partition copies, 8 of the top) with no
 mismatch and passed. In ``route-top`` the same shift passed, but the target
 failed on the simulator's last line, a warning that the spine buffers and
 their nets shared names. The tree hooks now name the buffers with a
@@ -186,12 +196,12 @@ Not checked
   access (``plc_cell_data[1]`` of the 140.4 um layout, ``fetch_rsp_data[42]``
   to ``[54]`` of the 137.16 um one). The layout therefore does not match the
   abstract that sign-off reads.
-- ``route-top-frozen`` was built on views written from the partition's
+- ``route-top-frozen`` and ``route-top-straps`` were built on views written from the partition's
   database of 20:48 into ``build/pd-top/views``, since the official views
   still held the Liberty of the earlier layout.
 - The whole sign-off was started on ``route-top`` and stopped after 80 s,
   when the partition's views were found being rewritten (see the sign-off
-  record). It has not been run on ``route-top-frozen``, since the
+  record). It has not been run on the later runs, since the
   partition's own whole run held the machine, so DRC, LVS, grid, power,
   drop, equivalence and levels are unchecked.
 - The memories' timing rests on their typical-only view, so every slack is

@@ -34,3 +34,6 @@ route-top-flat-FF,osb_top,8,GDS,,,,0.1905,0.000,0.0065,,,,route-top.rst
 route-top-frozen,osb_top,8,GDS,33604,3720,4.4,-0.0278,-0.0322,0.0100,9,203,73509,route-top.rst
 route-top-frozen-flat-SS,osb_top,8,GDS,,,,0.0077,0.000,0.0132,,,,route-top.rst
 route-top-frozen-flat-FF,osb_top,8,GDS,,,,0.1930,0.000,0.0099,,,,route-top.rst
+route-top-straps,osb_top,8,GDS,32245,3720,5.5,-0.0344,-0.0489,0.0098,12,3,73374,route-top.rst
+route-top-straps-flat-SS,osb_top,8,GDS,,,,0.0084,0.000,0.0206,,,,route-top.rst
+route-top-straps-flat-FF,osb_top,8,GDS,,,,0.1741,0.000,0.0047,,,,route-top.rst
