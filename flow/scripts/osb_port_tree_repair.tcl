@@ -1,84 +1,43 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a leaf behind a context clock gate would stop the memory with its context
-proc ungated {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
+# memory clock pins onto the register tree
+# Each memory is hung, through a clock buffer of its own, on the trunk net
+# where the register tree first branches. A clock pin of 25 fF and its wire
+# there load every branch alike. Hung on branch nets instead, the memories
+# slowed the branches that carried them by about 100 ps at the slow corner
+# after the tree had been balanced, and left the other branch early. The early
+# edge gives the memories' inputs their 50 ps of hold with few buffers in the
+# pin channels, and the paths into the memories have the setup slack to pay
+# for it.
+set trunk [[$block findBTerm clk] getNet]
+set trunk_driver ""
+while 1 {
+  set loads {}
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set trunk_driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
     }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-          return 0
-        }
-        set next [[$inst findITerm A] getNet]
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
-      return 0
-    }
-    set net $next
   }
-  return 0
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] findITerm Y] eq "NULL"} {
+    break
+  }
+  set trunk [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+if {[llength $loads] < 2 || $trunk_driver eq ""} {
+  error "no branching net found on the clock tree"
 }
 
-# memory clock pins onto the register tree
-# Each memory is hung two levels above the ungated leaf whose driver stands
-# nearest its clock pin. The earlier edge gives the memories' inputs their
-# 50 ps of hold with far fewer buffers in the pin channels, and the paths
-# into the memories have over 100 ps of setup slack to pay for it.
-set levels_above_leaf 2
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
-    continue
-  }
-  set driver ""
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
-    }
-  }
-  if {$driver ne "" && $sinks > 0 && [ungated $net]} {
-    lassign [$driver getLocation] x y
-    lappend leaves [list $net $x $y]
-  }
-}
-if {[llength $leaves] == 0} {
-  error "no leaf nets of the clock tree found"
-}
+lassign [$trunk_driver getLocation] x y
+set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 foreach name $::memory_clocks {
   set pin [[$block findInst $name] findITerm clk]
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set nearest 1e18
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set best $net
-    }
-  }
-  set net $best
-  for {set level 0} {$level < $levels_above_leaf && [llength [$net getBTerms]] == 0} {incr level} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [[[$iterm getInst] findITerm A] getNet]
-        break
-      }
-    }
-  }
-  $pin connect $net
-  puts [format "memory %s on %s, above leaf %s %.1f um from its pin" $name [$net getName] [$best getName] [expr {$nearest / double($dbu)}]]
+  $pin connect $trunk
+  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell BUFx6f_ASAP7_75t_R \
+    -location $location -buffer_name memory_clock -net_name memory_clock
+  puts "memory $name on [$trunk getName] through [[$pin getNet] getName]"
 }
 
 # port buffers
