@@ -27,3 +27,4 @@ freeze-outline,osb_top,8,global route,28065,3720,4.8,0.0380,0.000,0.0216,14,,730
 route-leaf,osb_port,8,global route,,5513,,0.0133,0.000,0.0100,6,,,route-memory-clocks.rst
 route-lead,osb_port,8,detailed route,,5513,,0.0128,0.000,0.0090,3,2,,route-memory-clocks.rst
 route-final,osb_port,8,GDS and sign-off,29879,5513,1.9,0.0208,0.000,0.0086,3,0,13313,route-final.rst
+route-skew,osb_port,8,GDS and sign-off,28785,5513,3.5,0.0116,0.000,0.0092,13,0,13248,route-skew.rst

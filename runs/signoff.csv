@@ -1,14 +1,14 @@
 name,figure,value
 osb_port,bench_symbol_cycles,18917
-osb_port,cell_area_um2,4079.79
-osb_port,core_area_um2,17043.4
-osb_port,die_area_um2,17043.4
+osb_port,cell_area_um2,4015.54
+osb_port,core_area_um2,16650.1
+osb_port,die_area_um2,16650.1
 osb_port,excepted_endpoints,0
 osb_port,exceptions,4
-osb_port,hold_slack_ns,0.008642
+osb_port,hold_slack_ns,0.009215
 osb_port,period_ns,0.888889
-osb_port,power_mw,66.5648
-osb_port,setup_slack_ns,0.020826
+osb_port,power_mw,66.6259
+osb_port,setup_slack_ns,0.011582
 osb_port,synth_cells,22548
 osb_port,timed_endpoints,24072
-osb_port,wire_length_um,209538
+osb_port,wire_length_um,207892
