@@ -37,3 +37,4 @@ route-top-frozen-flat-FF,osb_top,8,GDS,,,,0.1930,0.000,0.0099,,,,route-top.rst
 route-top-straps,osb_top,8,GDS,32245,3720,5.5,-0.0344,-0.0489,0.0098,12,3,73374,route-top.rst
 route-top-straps-flat-SS,osb_top,8,GDS,,,,0.0084,0.000,0.0206,,,,route-top.rst
 route-top-straps-flat-FF,osb_top,8,GDS,,,,0.1741,0.000,0.0047,,,,route-top.rst
+route-skew,osb_port,8,GDS and sign-off,28785,5513,3.5,0.0116,0.000,0.0092,13,0,13248,route-skew.rst
