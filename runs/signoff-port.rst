@@ -3,7 +3,7 @@ Partition sign-off
 ==================
 
 The partition of ``route-skew``, routed in the frozen outline of 121.392 x
-137.16 um from the filler netlist (22,548 cells), was signed off whole with
+137.16 um from the ``base`` netlist (22,548 cells), was signed off whole with
 ``signoff run signoff/osb_port.toml --record -j 6``, the command of ``make
 signoff-port`` on six cores. It read the DEF ``build/osb_port/final.def``
 and the GDS ``build/osb_port/final.gds``, and took 26.5 minutes. Its

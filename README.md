@@ -28,31 +28,41 @@ and is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 1.125 GHz (888.9 ps) | partition +36.6 ps setup at placement, +8.4 ps at global route; top +32.1 ps and +22.2 ps | `place-pipelined`, `place-top-slices`, b50d771 |
-| hold (ideal clocks) | 8 ps uncertainty | partition +4.4 ps, top +21.6 ps at global route, slow corner only | as above |
-| cells, `osb_port` | 24,000 planned, 48,000 ceiling | 22,555 synthesized, 27,763 placed with taps and scan | `place-pipelined`, b50d771 |
-| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,685 synthesized | `synth`, b50d771 |
-| symbol period, six channels | at most 23,554 cycles | 18,917 cycles | bench run `workload` in the function check, a500f2a |
-| testbench mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | function checks `signoff-port-mutants2`, `signoff-top-mutants2`, a500f2a |
-| utilization, partition | 54% with the `filler` netlist | 50.2% of the free area placed (`base`), 53.8% with the estimated `filler` cells; 76.9% with the macros counted | `place-pipelined` |
-| outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 140.4 um | `place-size`, `place-top-slices` |
-| SLVT share | at most 28% per level | partition 3.9%, top 4.6% | `place-pipelined`, `place-top-slices` |
-| scan chains | at most 600 flops (540 in `base`) | 12 chains of at most 460 flops per partition, 8 at the top | floorplan check, `place-pipelined` |
-| static IR drop | 1.5% per level and rail | not yet measured | |
-| DRC, LVS, antennas | as a stock block | not yet routed | |
+| clock, partition | 1.125 GHz (888.9 ps); setup at SS, hold at SS and FF | SIGNOFF PASS: setup +11.6 ps (SS), hold +9.2 ps (FF), in both modes | `signoff-port` on `route-skew`, 2d7969e |
+| clock, top | as above | routed: flat timing of both levels +8.4 ps setup at SS, +4.7 ps hold at FF; the sign-off's slack check, with the partition's slow view of the earlier outline, misses by 34.4 ps on two scan inputs | `route-top-straps`, 123a62f |
+| cells, `osb_port` | 24,000 planned, 48,000 ceiling | 22,548 synthesized; 25,247 placed without taps and fill | `signoff-port`, 2d7969e |
+| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,685 synthesized | `synth`, a500f2a |
+| symbol period, six channels | at most 23,554 cycles | 18,917 cycles | bench run `workload`, a500f2a |
+| testbench coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-port-coverage2`, `signoff-top-final-coverage2`, bc1079a |
+| testbench mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | `signoff-port-mutants3`, `signoff-top-mutants3`, bc1079a |
+| utilization, partition | 54% with the `filler` netlist | frozen outline: `base` 52.8%, `filler` 53.7% of the free area; sign-off's `utilisation_pct` 78.70% and 79.07% | `freeze-outline`, `freeze-outline-filler`, 99aec98 |
+| outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um, channels of 12 um and 3.99 um at the north and south edges | `freeze-outline`, 99aec98 |
+| SLVT share | at most 28% per level | partition 5.7%, top 4.8% at placement | `freeze-outline` |
+| scan chains | at most 600 flops (540 in `base`) | partition 12 chains of at most 460, top 8 of at most 516; all 56 chains shift through the routed top | floorplan check; `make scan-shift-top` on `route-top-straps` |
+| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 5.8 ps at SS, 9.6 ps at FF (44.4 ps allowed) | `signoff-port`, 2d7969e |
+| static IR drop | 1.5% per level and rail | partition 0.86% VDD, 1.03% VSS (estimate: the SRAM power is estimated); top not yet run | `signoff-port`, 2d7969e |
+| DRC, LVS | as a stock block | partition: 0 router violations, 0 judged deck markers, LVS passes; top: 3 router markers, deck not yet run | `signoff-port`, 2d7969e; `route-top-straps`, 123a62f |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of both levels at
-full size (33 SRAMs), the self-checking testbench, constraints of both modes
-and levels, synthesis, floorplan, power grid, scan insertion and placement
-of both levels with positive setup slack at the slow corner, the partition's
-LEF and Liberty views, and CI.
+full size (33 SRAMs), the self-checking testbench with mutants and coverage,
+constraints of both modes and levels, synthesis, floorplan, power grid, scan
+insertion, placement of both levels, the partition's clock tree, routing and
+GDS, and CI. The RTL is frozen at a500f2a (the last change to `rtl/`), and
+the outline at 99aec98 (partition 121.392 x 137.16 um, die 412.176 x
+294.3 um). The `filler` revision stands as RTL and test patches in
+`eco/filler/`, which `make filler` applies to a copy, tests and synthesizes
+(22,807 cells, 252 more than `base`).
 
-Open: the clock trees, routing, GDS and the whole sign-off of both levels,
-flat timing across the hierarchy, coverage in CI, the `filler` revision and
-the RTL freeze. The design is not signed off. `signoff/pending` lists what
-the sign-off command still finds failing, with its figure.
+The partition signs off: its whole sign-off in the frozen outline gives
+SIGNOFF PASS (record `signoff-port`).
+
+Open: the design is not signed off, because the top is not. The top is
+routed, but it was laid out with a copy of the partition's abstract, since
+the abstract that the flow writes closes every layer over the pins, and its
+whole sign-off has not run on that layout. `signoff/pending` lists every open item with its
+figure, and `runs/` holds the records.
 
 ## Building and testing
 
