@@ -206,3 +206,15 @@ Not checked
   drop, equivalence and levels are unchecked.
 - The memories' timing rests on their typical-only view, so every slack is
   an estimate.
+
+Scan ports after these runs
+===========================
+
+The grouping of each partition's scan ports above its own scan pins broke
+the port order that the floorplan check holds on the north edge, and in a
+clean build (the CI run at 3f9afb8) the flow placed 96 of those ports on
+other edges. The scan and test ports are therefore back in port order along
+the north edge (172a2c3), and the floorplan check of the placed top passes.
+The routed runs above used the grouping, so the scan input paths into
+``u_port2`` (``osb_top:slack:setup/func/SS``) must be timed again on the
+next layout.
