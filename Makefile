@@ -185,9 +185,22 @@ $(PORT_VIEWS)/osb_port_%.lib: $(PORT_FINAL) $(PORT_VIEWS)/views.sdc
 	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lib=.log),VIEW_ODB=$< VIEW_SDC=$(PORT_VIEWS)/views.sdc \
 	  VIEW_LIBS="$(call view_libs,$*)" VIEW_RC=$(ASAP7_RC) VIEW_RCX=$(ASAP7)/rcx_patterns.rules VIEW_LIBERTY=$@)
 
-$(PORT_VIEWS)/osb_port.lef: $(PORT_FINAL)
+# The abstract closes every layer up to M6 over the partition, its pins too;
+# the pins are then cut open in the plane of their layer, out to the edge.
+$(PORT_VIEWS)/osb_port.lef: $(PORT_FINAL) scripts/abstract_pins.py
 	@mkdir -p $(@D)
-	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lef=_lef.log),VIEW_ODB=$< VIEW_LEF=$@)
+	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lef=_lef.log),VIEW_ODB=$< VIEW_LEF=$(@:.lef=_closed.lef))
+	python3 scripts/abstract_pins.py $(@:.lef=_closed.lef) $@
+
+# the cut must be checked: a clearance below zero leaves every pin covered
+.PHONY: abstract-pins-fault
+abstract-pins-fault: $(PORT_VIEWS)/osb_port.lef
+	@if python3 scripts/abstract_pins.py $(PORT_VIEWS)/osb_port_closed.lef $(BUILD)/abstract-fault.lef --side -0.05 \
+	    > $(BUILD)/abstract-fault.log 2>&1; then \
+	  echo "abstract_pins.py passed an abstract with covered pins"; exit 1; fi
+	@grep -q '^abstract_pins: still covered: ' $(BUILD)/abstract-fault.log \
+	  || { echo "abstract_pins.py failed, but not for covered pins"; cat $(BUILD)/abstract-fault.log; exit 1; }
+	@echo "abstract with covered pins: rejected"
 
 # top, with the partition as its abstract
 TOP_WORK := $(BUILD)/osb_top
@@ -569,7 +582,8 @@ floorplan-check-filler: $(FILLER_WORK)/detailed.def
 # take most of the time, and the layout lane, whose steps follow each other.
 # Every step runs, so that one report shows all that failed.
 CI_LANES := function-port function-top layout
-CI_LAYOUT_STEPS := place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults
+CI_LAYOUT_STEPS := place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults \
+  abstract-pins-fault
 
 .PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout
 ci:

@@ -1,6 +1,7 @@
 # abstract
 # every layer up to M6 is closed over the partition, so the top crosses it
-# on M7 alone and reaches the pins from the sides
+# on M7 alone and reaches the pins from the sides (the Makefile cuts the
+# blockage open above each pin with scripts/abstract_pins.py)
 if {[info exists ::env(VIEW_LEF)]} {
   read_db $::env(VIEW_ODB)
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
