@@ -73,7 +73,8 @@ PORT_RESULTS := $(PORT_WORK)/results/asap7/osb_port/base
 PORT_PLACED := $(PORT_RESULTS)/3_3_place_gp.odb
 FLOW_CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
 PORT_BACK_END_SCRIPTS := $(wildcard flow/scripts/osb_port_tree*.tcl flow/scripts/osb_port_route*.tcl) flow/scripts/partition_views.tcl
-place-port.inputs = flow/osb_port.mk flow/floorplan.mk $(filter-out $(PORT_BACK_END_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
+place-port.inputs = flow/osb_port.mk flow/floorplan.mk \
+  $(filter-out $(PORT_BACK_END_SCRIPTS) $(wildcard flow/scripts/osb_top_*.tcl),$(wildcard flow/scripts/*.tcl)) \
   constraints/osb_port.func.sdc tools/tools.mk tools/placed_check.tcl
 place-port.options = $(FLOW_CELLS_BARRED)
 
