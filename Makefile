@@ -393,9 +393,10 @@ early-port: $(PORT_WORK)/placed.def
 early-top: $(BUILD)/osb_top/synth.v
 	signoff run signoff/osb_top.toml --early $< --out $(BUILD)/signoff-top-early
 
+# the partition first, since the top's run reads the partition's report
 signoff:
-	@echo "signoff: the flow does not reach a routed database yet"
-	@exit 1
+	$(MAKE) --no-print-directory signoff-port
+	$(MAKE) --no-print-directory signoff-top
 
 # the partition's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-port signoff-port-slack
@@ -411,7 +412,7 @@ signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
 	signoff run signoff/osb_top.toml --only slack,electrical --out $(BUILD)/signoff-top-slack
 
 signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
-	signoff run signoff/osb_top.toml --out $(BUILD)/signoff/osb_top
+	signoff run signoff/osb_top.toml --record --out $(BUILD)/signoff/osb_top
 
 # floorplan and scan targets
 .PHONY: floorplan-check floorplan-check-port floorplan-check-top
