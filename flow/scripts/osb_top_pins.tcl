@@ -67,5 +67,47 @@ set south [ports_in_order {clk axi_clk rst_n axi_rst_n plc_* sym_strobe s_axi_*}
 place_side south $south [clear_of_straps $channel_west $channel_east] M5
 
 # scan and test, north
-# in port order along the whole edge, clear of the grid's M5 strap pairs
-place_side north [ports_in_order {scan_* test_mode}] [clear_of_straps 1.0 [expr {$width - 1.0}]] M5
+# In port order, at a pitch of 0.6 um clear of the grid's M5 strap pairs,
+# centred midway between the westmost and the eastmost partition's scan
+# pins. The port order runs u_port0 (north-east) to u_port3 (south-east)
+# twice, once for the inputs and once for the outputs, so no ordered
+# placement comes nearer to every partition than that midpoint. Spread over
+# the whole edge, scan_in[0] stood 390 um west of its pin on u_port0, and
+# the path missed setup by 76 ps after the tree.
+set scan_ports [ports_in_order {scan_* test_mode}]
+set scan_pitch 0.6
+set pin_centres {}
+foreach partition {u_port0 u_port1 u_port2 u_port3} {
+  set total 0.0
+  set count 0
+  foreach iterm [[$block findInst $partition] getITerms] {
+    if {[string match scan_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set total [expr {$total + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "osb_top_pins: $partition has no scan pins"
+  }
+  lappend pin_centres [expr {$total / $count}]
+}
+set centre [expr {([tcl::mathfunc::min {*}$pin_centres] + [tcl::mathfunc::max {*}$pin_centres]) / 2.0}]
+
+proc span_length {spans} {
+  set length 0.0
+  foreach span $spans {
+    set length [expr {$length + [lindex $span 1] - [lindex $span 0]}]
+  }
+  return $length
+}
+set needed [expr {[llength $scan_ports] * $scan_pitch}]
+set half [expr {$needed / 2.0}]
+while {[span_length [clear_of_straps [expr {$centre - $half}] [expr {$centre + $half}]]] < $needed} {
+  set half [expr {$half + 0.5}]
+}
+if {$centre - $half < 1.0 || $centre + $half > $width - 1.0} {
+  error "osb_top_pins: the scan ports do not fit around $centre um"
+}
+puts "scan and test ports: [llength $scan_ports] from [format %.1f [expr {$centre - $half}]] to [format %.1f [expr {$centre + $half}]] um"
+place_side north $scan_ports [clear_of_straps [expr {$centre - $half}] [expr {$centre + $half}]] M5
