@@ -31,6 +31,43 @@ puts $report "hold_slack_ps [ps [sta::worst_slack_cmd min]]"
 puts $report "setup_tns_ps [ps [sta::total_negative_slack_cmd max]]"
 puts $report "hold_tns_ps [ps [sta::total_negative_slack_cmd min]]"
 
+# Port paths count their budgets from the mean register arrival, which here
+# takes in the partitions' registers too, so paths between two registers or
+# memories are given apart: they have no budget to shift.
+# a path's pins include its launching clock's, so clock ports are no sign
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+proc is_data_port {pin} {
+  set name [get_full_name $pin]
+  return [expr {[string first / $name] < 0 && [llength [get_ports -quiet $name]] > 0 && $name ni $::clock_ports}]
+}
+foreach check {max min} name {setup hold} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 3] {
+    set through_port 0
+    foreach pin [concat [[$path_end path] pins] [list [$path_end pin]]] {
+      if {[is_data_port $pin]} {
+        set through_port 1
+        break
+      }
+    }
+    if {$through_port} {
+      continue
+    }
+    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+      set worst $path_end
+    }
+  }
+  if {$worst eq ""} {
+    error "flat_timing: no internal path among the worst for $name"
+  }
+  puts $report "internal_${name}_slack_ps [ps [$worst slack]] [get_full_name [$worst pin]]"
+}
+
 # worst endpoint of each level, from the worst endpoints of the whole
 foreach check {max min} {
   set worst [dict create]
