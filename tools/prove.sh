@@ -1,5 +1,9 @@
 #!/bin/bash
 # usage: prove.sh TOP FOLDER NETLIST STAGES LIBS THREADS SOURCES...
+# PROVE_CLOCKS names the clock ports (default clk); with several, the
+# control rule is off, so crossings between them are left to their own check.
+# SOURCES may begin with --blackbox MODULE, for a hardened block that the
+# netlist holds as an instance.
 set -euo pipefail
 
 top=$1
@@ -53,6 +57,14 @@ EOF
 
 cp -r "$stages" "$work/in/stages"
 
+clocks=${PROVE_CLOCKS:-clk}
+clock_list=$(printf "'%s', " $clocks)
+clock_list=${clock_list%, }
+control_rule=""
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+  control_rule="control_rule: off"
+fi
+
 dont_care=""
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
   dont_care="golden_x: dont_care"
@@ -68,7 +80,8 @@ liberty_files: [$lib_list]
 mode: replace
 ${dont_care:-golden_x: free}
 coarse_cells: true
-clock: ['clk']
+clock: [$clock_list]
+$control_rule
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $threads
