@@ -375,6 +375,17 @@ $(BUILD)/eq-port-placed/pass: $(PORT_WORK)/placed.v $(STAMPS)/eq-port.sum
 	$(call prove,osb_port,$(@D),$(PORT_RTL),$<,$(BUILD)/synth-port/stages)
 	touch $@
 
+# The top's routed netlist against its RTL, with the partition as a black box
+# at its pins and both clocks listed
+eq-top.inputs = $(TOP_RTL) tools/prove.sh tools/tools.mk
+
+.PHONY: equiv-top-final
+equiv-top-final: $(BUILD)/eq-top-final/pass
+
+$(BUILD)/eq-top-final/pass: $(TOP_WORK)/final.v $(STAMPS)/eq-top.sum
+	PROVE_CLOCKS="clk axi_clk" $(call prove,osb_top,$(@D),--blackbox osb_port $(TOP_RTL),$<,$(BUILD)/synth-top/stages)
+	touch $@
+
 # sign-off
 # Every run has its own output folder, and whole runs go one at a time.
 .PHONY: function-port function-top early early-port early-top signoff
