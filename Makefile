@@ -51,7 +51,13 @@ $(BUILD)/bench/%.pass: FORCE
 
 # synthesis
 synth-port.inputs = $(PORT_RTL) constraints/osb_port.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
-synth-top.inputs = $(TOP_RTL) constraints/osb_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+synth-top.inputs = $(TOP_RTL) constraints/osb_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk scripts/rtl_register_names.py
+
+# Register arrays of the PLC queue that the sign-off's rtl check reads as
+# stores of whole words, with the inner index reversed; their registers get
+# the names that the check gives them (scripts/rtl_register_names.py).
+# Without this it paired none of them and failed 53 registers of u_plc.
+TOP_RTL_ARRAYS := u_plc.words:8:4 u_plc.read_ptr:8:3 u_plc.upper_half:8:1
 
 .PHONY: synth
 synth: $(BUILD)/osb_port/synth.v $(BUILD)/osb_top/synth.v
@@ -65,7 +71,7 @@ $(BUILD)/osb_port/synth.v: $(STAMPS)/synth-port.sum
 $(BUILD)/osb_top/synth.v: $(STAMPS)/synth-top.sum
 	@mkdir -p $(BUILD)/synth-top $(@D)
 	$(call synthesize,osb_top,$(BUILD)/synth-top,constraints/osb_top.func.sdc,$(TOP_RTL),osb_port)
-	cp $(BUILD)/synth-top/synth.v $@
+	python3 scripts/rtl_register_names.py $(BUILD)/synth-top/synth.v $@ $(TOP_RTL_ARRAYS)
 
 # place through global placement
 PORT_WORK := $(BUILD)/osb_port
