@@ -30,6 +30,13 @@ model = ["tb/cells/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/cells/fakeram_256x64.sv"]
 
+# The register file decodes whole 32-bit words, and the interface
+# specification (Registers) says that address bits [1:0] are ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are whole 32-bit words, and the interface specification (Registers) says that address bits [1:0] are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
