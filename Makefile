@@ -73,6 +73,16 @@ $(BUILD)/osb_top/synth.v: $(STAMPS)/synth-top.sum
 	$(call synthesize,osb_top,$(BUILD)/synth-top,constraints/osb_top.func.sdc,$(TOP_RTL),osb_port)
 	python3 scripts/rtl_register_names.py $(BUILD)/synth-top/synth.v $@ $(TOP_RTL_ARRAYS)
 
+# the renaming must refuse an array that it cannot find whole
+.PHONY: rtl-names-fault
+rtl-names-fault: $(BUILD)/osb_top/synth.v
+	@if python3 scripts/rtl_register_names.py $(BUILD)/synth-top/synth.v $(BUILD)/rtl-names-fault.v u_plc.words:7:4 \
+	    > $(BUILD)/rtl-names-fault.log 2>&1; then \
+	  echo "rtl_register_names.py renamed an array with the wrong inner count"; exit 1; fi
+	@grep -q 'out of range' $(BUILD)/rtl-names-fault.log \
+	  || { echo "rtl_register_names.py failed, but not for the range"; cat $(BUILD)/rtl-names-fault.log; exit 1; }
+	@echo "array with the wrong inner count: rejected"
+
 # place through global placement
 PORT_WORK := $(BUILD)/osb_port
 PORT_RESULTS := $(PORT_WORK)/results/asap7/osb_port/base
@@ -602,7 +612,7 @@ floorplan-check-filler: $(FILLER_WORK)/detailed.def
 # Every step runs, so that one report shows all that failed.
 CI_LANES := function-port function-top layout
 CI_LAYOUT_STEPS := place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults \
-  abstract-pins-fault
+  abstract-pins-fault rtl-names-fault
 
 .PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout
 ci:
