@@ -18,6 +18,18 @@ Verdict
     SIGNOFF PASS osb_port: 26 passed; not applicable: lock, frozen, antenna,
     rebuilt, levels, goals, faults, record
 
+The run was repeated on main at d6745e9 with ``make signoff-port`` (17.1
+minutes). The partition had been rebuilt from synthesis there: its DEF and
+views were bit for bit those above, but its GDS differed in the dates of
+its library and structure records, and the bench had gained runs since, so
+the earlier report no longer matched the files that the top's ``levels``
+check compares. The repeat gave the same figures::
+
+    SIGNOFF PASS osb_port: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.011582 hold_slack_ns=0.009215 power_mw=66.626
+    ir: ir_drop_pct=1.031
+
 Two earlier sign-offs of the partition failed one check each. That of
 ``route-final``, in the taller outline, failed ``structure`` on the unread
 ``fetch_rsp_chan`` inputs, which are now listed with their reason in

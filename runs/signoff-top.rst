@@ -2,13 +2,82 @@
 Top sign-off
 ============
 
-The routed top was taken through the sign-off's timing and electrical
-checks three times, and a whole run was started on ``route-top`` and stopped.
-Both layouts were made with a copy of the partition's abstract (see the
-record ``route-top``), so neither run signs off the design.
+The top was signed off whole twice on layouts built with the partition's
+own abstract and views (record ``route-top-final``). The last whole run, on
+``route-top-final``, ends OPEN: every check passes except power and IR
+drop, which stop on a power limit that the top's locked limits give for a
+memory that the top does not hold, and stand in ``signoff/pending``.
+Earlier layouts, built with a hand-cut copy of the abstract, were taken
+through the timing and electrical checks only.
 
-Timing and electrical
-=====================
+Whole runs
+==========
+
+Command (``make signoff-top``)::
+
+    signoff run signoff/osb_top.toml --record --out build/signoff/osb_top
+
+``route-top-centred`` (37.7 minutes)::
+
+    FAIL  structure  unread_input: s_axi_araddr[0], s_axi_araddr[1],
+                     s_axi_awaddr[0], s_axi_awaddr[1]
+    FAIL  rtl        53 of 3496 registers' next states differ from the RTL:
+                     u_plc.read_upper, u_plc.fill, u_plc.free_count[0] ...;
+                     4 of 1035 macro inputs differ: u_plc.u_sram.u_macro/addr_in[0] ...
+    ERROR power, ir  power.macro_mw: fakeram_256x128 must be a macro of the
+                     layout, with a power above zero
+    FAIL  levels     osb_port: no run of its own has judged this GDS
+    PASS  the other 24 checks; setup +21.2 ps SS, hold +10.7 ps FF
+
+The low address bits are ignored by the interface specification
+(Registers) and are now listed under ``[[allow]]``. The ``rtl`` failure was
+one of names: the check paired none of the PLC queue's array registers
+(record ``route-top-final``, Register names), and the top was laid out
+again with them renamed; ``make equiv-top-final`` proved the routed netlist
+equal to the RTL before and after. ``levels`` failed because the partition's
+report had been made before its GDS was written again and before the
+bench's latest runs; the partition's whole run was repeated (record
+``signoff-port``).
+
+``route-top-final`` (35.4 minutes)::
+
+    SIGNOFF OPEN osb_top (not signed off): 27 passed; open: power, ir;
+    not applicable: frozen, antenna, rebuilt, faults, record
+    OPEN  power  error run: power.macro_mw: fakeram_256x128 must be a macro of
+                 the layout, with a power above zero [open: ...]
+    OPEN  ir     the same
+    PASS  rtl 7 of 7, structure 7 of 7, equiv 6 of 6, slack 42 of 42,
+          electrical 13 of 13, clocks 16 of 16, routing 6 of 6, drc 3 of 3,
+          lvs 7 of 7, levels 1 of 1, gatesim 20 of 20, crossings 4 of 4
+    figures: setup_slack_ns=0.039896 hold_slack_ns=0.008685
+             synth_cells=13676 cell_area_um2=2997.1 wire_length_um=2.9011e+05
+
+==============================  ===============================================
+figure (``route-top-final``)    value
+==============================  ===============================================
+setup slack, func               +39.9 ps SS, +154.1 ps TT, +210.2 ps FF
+hold slack, func and shift      +16.2 ps SS, +12.5 ps TT, +8.7 ps FF
+setup slack, shift              +359.1 ps SS
+clock latency, SS               492.2 ps
+clock skew, top's registers     26.2 ps; at port registers 13.8 ps
+clock slew                      26.7 ps
+placed cells, utilisation       22,062 cells, 60.5% (with the partitions)
+router violations, DRC          0; 0 judged deck markers (95,299 stock)
+wire length                     290,112 um, 198,845 vias
+cells of all levels             103,806
+==============================  ===============================================
+
+The power limit: the locked limits of ``osb_top`` give
+``power.macro_mw.fakeram_256x128 = 5.0`` beside the entry for the 256x64
+queues. The top holds the 24 256x128 memories only inside the four
+partitions, whose power the sign-off takes from the partition's own run, and
+the command stops on an entry for a memory that is not a macro of the
+layout. The limit belongs to ``osb_port`` alone, so the top's power and IR
+drop are unmeasured; the rows ``osb_top:power:run`` and ``osb_top:ir:run``
+stand in ``signoff/pending`` with that reason.
+
+Timing and electrical, earlier layouts
+======================================
 
 Commands::
 
@@ -42,8 +111,8 @@ endpoints, now 34.4 ps short and 48.9 ps in all, and passed electrical::
 In ``route-top`` the thinnest hold was 0.7 ps at FF (``scan_in[46]`` to
 ``u_port3/scan_in[10]``) and the worst setup +37.3 ps at SS.
 
-Whole run
-=========
+Stopped whole run
+=================
 
 Command::
 
@@ -68,6 +137,5 @@ The name clash came from the tree hooks, which gave the spine and trunk
 buffers their nets' names. They now give them a ``_buffer`` suffix, and the
 netlist of ``route-top-frozen`` passes the scan shift without a warning. The
 SPEF fault was read against the new abstract, which no longer fitted that
-layout. No whole run has been made on the later runs, and the items
-under ``osb_top`` in ``signoff/pending`` stand for every check that is known
-to fail or has not run.
+layout. The layouts of that time were not signed off whole; their items stood in
+``signoff/pending`` until the runs above.
