@@ -125,16 +125,24 @@ partition of port 0. Routing of the block passes over it on M5 to M7.
 
 The keep-out lies in the top region, which has a far lower power density than
 the partitions, so the monitor may read below the block's hottest point. The
-power density around the keep-out and in the partitions will be taken from
-the power run with the activity of the sustained workload.
+power figures come from the sign-off's power run with the activity of the
+sustained workload; the memories' power is the specification's estimate
+(5 mW a 256x128 macro, 3 mW a 256x64), so every figure below is an estimate.
 
-====================================  ================  ================
-figure                                value             run
-====================================  ================  ================
-power density around the keep-out     not yet measured  not yet measured
-power density of a partition          not yet measured  not yet measured
-static IR drop, partition and top     not yet measured  not yet measured
-====================================  ================  ================
+=====================================  ===================================  ==================
+figure                                 value                                run
+=====================================  ===================================  ==================
+power of a partition                   66.6 mW, 55.1 mW of it in memories   ``signoff-port``
+power density of a partition           4.0 W/mm² over 121.392 x 137.16 um   ``signoff-port``
+static IR drop of a partition          1.03% (worst rail)                   ``signoff-port``
+power density around the keep-out      not measured: the top's power run    ``signoff-top``
+                                       does not run (see below)
+static IR drop of the top              not measured, as above               ``signoff-top``
+=====================================  ===================================  ==================
+
+The top's power and drop checks stop on the limits' power entry for the
+256x128 memory, which the top does not hold at its own level (all 24 stand
+inside the partitions); the item is open in the project's pending list.
 
 The block's static IR drop is at most 3% per rail from its M7 supply pins,
 shared equally between the partitions and the top. The drop of the chip's
