@@ -116,11 +116,10 @@ each of 8 gcell edges on M3, M5 and M6: at the foot of the western inner pin
 channel (x = 43.3 to 44.5 um, y = 1.7 to 8.6 um), at the east edge of the
 middle macro pair (76.4, 2.9), inside the eastern inner channel (78.7 to
 82.7 um, y = 27.4 to 29.1 um) and where the western inner channel enters the
-logic strip (38.2, 77.5). 0.3% of the partition is above 100%::
-
-    [INFO GRT-9038] Overflow: 8 tracks on 8 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (82.1, 27.4) (84.4, 29.6) um: 108% of what
-    detailed routing can fill; 0.3% of the die is above 100%.
+logic strip (38.2, 77.5). 0.3% of the partition is above 100%: 8 tracks
+over on 8 gcell edges, none short of tracks, and the tightest area, from
+(82.1, 27.4) to (84.4, 29.6) um, at 108% of what detailed routing can fill
+(the router's lines are in ``tools/excerpts/global-route.txt``).
 
 The ``filler`` netlist, placed differently, went from 12 to 11 tracks, so the
 change is of the size that one placement differs from another. The top's

@@ -6,10 +6,9 @@ The partition of ``place-repair`` was routed globally on M2 to M6
 (``make route-estimate``) to see whether its pin channels carry the memories'
 pins. With four channels of 5.268 um, global routing left 6 tracks of
 overflow, and the tightest area was the channel between the two
-symbol-buffer pairs::
-
-    [INFO GRT-9011] Tightest area (78.7, 31.9) (80.9, 34.2) um: 104% of what
-    detailed routing can fill; 0.1% of the die is above 100%.
+symbol-buffer pairs, from (78.7, 31.9) to (80.9, 34.2) um, at 104% of what
+detailed routing can fill, with 0.1% of the partition above 100% (the
+router's line is in ``tools/excerpts/global-route.txt``).
 
 Cause and fix
 =============

@@ -47,10 +47,10 @@ South pins
 ==========
 
 Global routing of that placement (``make route-estimate``, M2 to M7) ended
-congested, with 1,213 tracks of overflow on about 800 gcell edges::
-
-    [INFO GRT-9011] Tightest area (145.9, 0.0) (148.2, 2.3) um: 146% of what
-    detailed routing can fill
+congested, with 1,213 tracks of overflow on about 800 gcell edges, and the
+tightest area, from (145.9, 0.0) to (148.2, 2.3) um, at 146% of what
+detailed routing can fill (the router's line is in
+``tools/excerpts/global-route.txt``).
 
 The AXI4-Lite, PLC, strobe, clock and reset pins (154) had been spread over
 92 um of the south edge, centred on the channel between ``u_port1`` and

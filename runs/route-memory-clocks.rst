@@ -14,10 +14,9 @@ the registers' mean clock arrival, and setup and hold are repaired.
 In the first run (``route-leaf``) each memory was hung on the leaf net whose
 driver stood nearest its clock pin. Its global route left 6 tracks of
 overflow after repair, and the tightest area was the top of the western
-inner pin channel, as at placement::
-
-    [INFO GRT-9011] Tightest area (38.8, 70.7) (41.0, 73.0) um: 106% of what
-    detailed routing can fill; 0.3% of the die is above 100%.
+inner pin channel, as at placement: from (38.8, 70.7) to (41.0, 73.0) um,
+at 106% of what detailed routing can fill, with 0.3% of the partition above
+100% (the router's line is in ``tools/excerpts/global-route.txt``).
 
 Cause
 =====

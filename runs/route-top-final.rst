@@ -38,10 +38,11 @@ closes M1 to M6 over the whole partition, its 267 signal pins included, and
 the top's pin access found no access point on 584 pin instances (all the M5
 pins of the four copies). ``scripts/abstract_pins.py`` now cuts the blockage
 of each pin's own layer open from the edge to 0.1 um past the pin, with
-0.1 um at each side, and fails if a pin is still covered. With the cut
-abstract the pin access of the placed top found an access point on every
-pin (0 DRT-0074 against 584 with the uncut one), and both routed layouts
-have no router violation. The abstract of the layout is now the one that
+0.1 um at each side, and fails if a pin is still covered. A pin-access
+session on the placed top of ``route-top-straps``, read from its DEF, found
+an access point on every pin with the cut abstract, and left 584 pins
+without one with the uncut abstract; both routed layouts below have no
+router violation. The abstract of the layout is now the one that
 sign-off reads; the hand-cut copies of the earlier runs are gone.
 
 Scan ports
@@ -84,7 +85,7 @@ setup after placement, SS          +41.5 ps         +30.4 ps         +27.6 ps
 setup after the tree (flow)        -76.4 ps         -11.0 ps         -2.6 ps
 hold after the tree (flow)         +10.2 ps         +9.7 ps          +10.0 ps
 setup at global route              --               +20.3 ps         +16.8 ps
-edges over reserve, global route   --               18, free tracks  8, free tracks
+edges over reserve, global route   --               18, free tracks  11, free tracks
 tightest area at global route      --               103%             105%
 router violations                  --               0                0
 setup / hold, final report         --               +28.6 / +10.4    +31.8 / +9.5
@@ -153,8 +154,9 @@ Scan shift and equivalence
 ``make scan-shift-top`` traced and shifted all 56 chains of
 ``route-top-final`` (48 through the partition copies, 8 of the top) with no
 mismatch. ``make equiv-top-final`` proved the routed netlist equal to the
-top's RTL, ``osb_port`` as a black box: EQUIVALENT, 222 outputs and 1,035
-box pins compared, with ``scan_en`` at 0.
+top's RTL, ``osb_port`` as a black box: equal at all 222 outputs and 1,035
+box pins, with ``scan_en`` at 0 (the verdict line is in
+``tools/excerpts/route-top-final.txt``).
 
 Not checked
 ===========

@@ -40,6 +40,6 @@ route-top-straps-flat-FF,osb_top,8,GDS,,,,0.1741,0.000,0.0047,,,,route-top.rst
 route-skew,osb_port,8,GDS and sign-off,28785,5513,3.5,0.0116,0.000,0.0092,13,0,13248,route-skew.rst
 route-top-order,osb_top,8,clock tree,,3720,,-0.0764,,0.0102,,,,route-top-final.rst
 route-top-centred,osb_top,8,GDS and sign-off,,3720,,0.0212,0.000,0.0107,18,0,,route-top-final.rst
-route-top-final,osb_top,8,GDS and sign-off,22062,3720,8.3,0.0399,0.000,0.0087,8,0,,route-top-final.rst
+route-top-final,osb_top,8,GDS and sign-off,22062,3720,8.3,0.0399,0.000,0.0087,11,0,,route-top-final.rst
 route-top-final-flat-SS,osb_top,8,GDS,,,,0.0133,0.000,0.0132,,,,route-top-final.rst
 route-top-final-flat-FF,osb_top,8,GDS,,,,0.1850,0.000,0.0092,,,,route-top-final.rst
