@@ -27,7 +27,7 @@ Results
 Cells count every instance, memories and black boxes included. Area is the
 Liberty area, of which the seven memories of a partition take 8,943.6 um2 and
 the five of the top 3,439.9 um2. Slack is the synthesis estimate of the
-layout at 889 ps (``FLOW-040``).
+layout at 889 ps, from the synthesis log.
 
 =========  ========  ======  =====  ==========  =========  ======  =========
 level      channels  cells   flops  cell area   SLVT       slack   area
@@ -38,13 +38,11 @@ osb_port   8         22,614  5,385  3,285.8     7.9%       0 ps    12,229.4
 osb_top    6         11,534  3,268  1,691.6     1.9%       -2 ps   5,131.4
 =========  ========  ======  =====  ==========  =========  ======  =========
 
-Some lines of the partition's log at 6 channels::
-
-    Note: [FLOW-040] 22348 cells, 5307 of them registers, area 12208.3; the clock
-    of 889 ps is met with 1 ps to spare, by an estimate of the layout
-    Note: [FLOW-046] the latest path runs from
-    u_builder.u_bit_extractor.skip_bits[0]$_DFFE_PP_/QN to
-    u_builder.u_bit_extractor.buffer[0]$_DFF_P_/D
+At 6 channels the synthesis log gave 22,348 cells, 5,307 of them registers,
+and the clock of 889 ps met with 1 ps to spare by its estimate of the
+layout, on the path from ``u_builder.u_bit_extractor.skip_bits[0]`` to
+``u_builder.u_bit_extractor.buffer[0]`` (the log's lines are in
+``tools/excerpts/synth-first-count.txt``).
 
 Each further context adds 39 flops and about 130 cells, because the class maps
 and codeword regions are already sized for eight contexts and only the
