@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline frozen for the filler netlist at 54%: 121.392 x 137.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 16651

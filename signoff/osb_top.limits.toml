@@ -13,9 +13,9 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# estimated macro power
+# estimated power of the top's own memories; the 256x128 memories stand
+# only inside osb_port, whose own run gives their power
 [power]
-macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram_256x64 = 3.0
 
 [[timing.clock]]
@@ -79,3 +79,9 @@ output_ns = [0.0, 0.800]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 23554
+
+# outline frozen for the filler netlist at 54% in the partitions:
+# 412.176 x 294.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 121304
