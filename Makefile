@@ -420,10 +420,13 @@ early-port: $(PORT_WORK)/placed.def
 early-top: $(BUILD)/osb_top/synth.v
 	signoff run signoff/osb_top.toml --early $< --out $(BUILD)/signoff-top-early
 
-# the partition first, since the top's run reads the partition's report
+# The partition goes first, since the top's run reads the partition's report.
+# The project's own checks of both levels follow, and every step runs, so
+# that one log shows all that failed.
+SIGNOFF_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-top reset-check flat-timing-check \
+  floorplan-check clock-final power-density equiv-top-final
 signoff:
-	$(MAKE) --no-print-directory signoff-port
-	$(MAKE) --no-print-directory signoff-top
+	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_STEPS)"
 
 # the partition's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-port signoff-port-slack
@@ -440,6 +443,49 @@ signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
 
 signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
 	signoff run signoff/osb_top.toml --record --out $(BUILD)/signoff/osb_top
+
+# flat timing must close at both corners
+flat_verdict = awk '/^(setup|hold)_slack_ps / {seen++; if ($$2 !~ /^-?[0-9.]+$$/ || $$2 + 0 < 0) bad++} \
+  END {exit !(seen == 2 && !bad)}' $(1)
+
+.PHONY: flat-timing-check flat-timing-fault
+flat-timing-check: $(FLAT)/flat-slow.rpt $(FLAT)/flat-fast.rpt
+	@for report in $^; do \
+	  grep -E '^(setup|hold)_slack_ps ' $$report; \
+	  $(call flat_verdict,$$report) || { echo "$$report: negative or unread slack"; exit 1; }; \
+	done
+
+flat-timing-fault:
+	@if $(call flat_verdict,tests/cases/flat_timing_negative.rpt); then \
+	  echo "flat timing verdict passed a negative hold slack"; exit 1; fi
+	@echo "flat timing report with negative hold slack: rejected"
+
+# clock arrivals of the routed top, with its parasitics, one corner a session
+.PHONY: clock-final
+clock-final: $(TOP_WORK)/clock-final-slow.rpt $(TOP_WORK)/clock-final-fast.rpt
+	@grep -hv '^#' $^
+
+$(TOP_WORK)/clock-final-%.rpt: $(TOP_FINAL) scripts/clock_report.tcl
+	$(call layout_script,scripts/clock_report.tcl,$(@:.rpt=.log),CLOCK_ODB=$< CLOCK_SDC=constraints/osb_top.func.sdc \
+	  CLOCK_LIBS="$(call view_libs,$*) $(PORT_VIEWS)/osb_port_$*.lib" CLOCK_RC=$(ASAP7_RC) \
+	  CLOCK_SPEF=$(TOP_PARASITICS) CLOCK_REPORT=$@)
+
+# power density around the keep-out, from the top's last whole sign-off run
+TOP_POWER_RUN := $(BUILD)/signoff/osb_top/power/instances.tsv
+PORT_REPORT := $(BUILD)/signoff/osb_port/report.json
+power_density = python3 scripts/power_density.py $(TOP_WORK)/final.def $(1) $(PORT_REPORT) $(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef
+
+.PHONY: power-density power-density-fault
+power-density:
+	$(call power_density,$(TOP_POWER_RUN)) > $(BUILD)/power-density.rpt
+	@cat $(BUILD)/power-density.rpt
+
+# an instance that the layout does not hold must stop it
+power-density-fault:
+	{ cat $(TOP_POWER_RUN); printf 'u_missing\tBUFx2_ASAP7_75t_R\t0.001\t0.0\t0.0\t0.001\n'; } > $(BUILD)/power-density-fault.tsv
+	@if $(call power_density,$(BUILD)/power-density-fault.tsv) > $(BUILD)/power-density-fault.log 2>&1; then \
+	  echo "power_density.py passed an instance that is not in the layout"; exit 1; fi
+	@grep 'not in the layout' $(BUILD)/power-density-fault.log
 
 # floorplan and scan targets
 .PHONY: floorplan-check floorplan-check-port floorplan-check-top
@@ -475,13 +521,17 @@ SCAN_CHECK := $(BUILD)/scan-check
 MACRO_MODELS := tb/cells/fakeram_256x128.sv tb/cells/fakeram_256x64.sv
 SCAN_FAULTS := swapped cut held joined
 
-.PHONY: scan-shift scan-shift-port scan-shift-top scan-shift-case scan-shift-faults
+.PHONY: scan-shift scan-shift-port scan-shift-port-final scan-shift-top scan-shift-case scan-shift-faults
 scan-shift-port: $(PORT_WORK)/placed.v
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_port SCAN_OUT=$(SCAN_CHECK)/osb_port SCAN_NETLISTS=$<
 
 # the top's netlist comes first, and the partition's copies are traced in its own
 scan-shift-top: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_top SCAN_OUT=$(SCAN_CHECK)/osb_top SCAN_NETLISTS="$^"
+
+# the partition's routed netlist alone
+scan-shift-port-final: $(TOP_WORK)/osb_port.v
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_port SCAN_OUT=$(SCAN_CHECK)/osb_port-final SCAN_NETLISTS=$<
 
 scan-shift-case:
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=case_top SCAN_OUT=$(SCAN_CHECK)/case \
@@ -604,6 +654,8 @@ $(FILLER_WORK)/global-route.rpt: $(FILLER_DETAILED)
 
 floorplan-check-filler: $(FILLER_WORK)/detailed.def
 	python3 scripts/check_floorplan.py osb_port $< flow/osb_port.mk
+
+
 
 # continuous integration
 # Every step runs, so that one report shows all that failed.
