@@ -735,7 +735,7 @@ Budgets
 =======================================  =============================================
 item                                     figure
 =======================================  =============================================
-cells, ``osb_port``                      24,000 in ``base``, about 26,000 in ``filler``
+cells, ``osb_port``                      22,548 in ``base``, 22,800 in ``filler``
 cells, ``osb_top`` without partitions    12,000
 symbol period for six channels           23,554 cycles
 codeword fetch, uncontended              8 cycles
@@ -743,6 +743,15 @@ SLVT cells                               at most 28% per level
 scan chain                               at most 600 flops, 540 in ``base``
 static IR drop per rail                  1.5% per level
 =======================================  =============================================
+
+The partition's counts are standard cells after synthesis, without the
+seven memories, as the sign-off command counts them (``synth_cells`` of run
+``signoff-port``). The synthesis tool's own count includes the memories and
+reads 22,555 and 22,807 (runs ``freeze-outline`` and ``filler-synth``). The
+plan first gave 24,000 for ``base`` and about 26,000 for ``filler``. The
+``base`` figure was corrected when ``CHANNELS`` was chosen, and the
+``filler`` figure once the revision was synthesized: it adds 252 cells, not
+the 2,000 that were allowed (section The ``filler`` revision).
 
 The symbol period is the shortest 4K symbol (4,288 samples at 204.8 MHz) in
 cycles of 1.125 GHz, rounded down. The workload run of the top testbench
@@ -801,8 +810,15 @@ stream that carries one, so regions empty briefly in ordinary operation. The
 ``base`` revision stalls instead.
 
 The revision changes the one-clock advance, which must still close at the
-same period, and adds about 2,000 cells per partition. It changes no pin,
-macro, partition position or power grid. The ``base`` revision already
+same period. It was planned at about 2,000 cells per partition and adds 252
+(22,800 standard cells against 22,548, run ``filler-synth``). The logic is
+small because the bit extractor serves one context at a time and restarts
+the PRBS from all ones at every filler. One 23-bit generator and one 16-bit
+dry-wait counter therefore serve all eight contexts, and the context store
+saves no filler state. The filler entry uses the existing entry queue, one
+bit wider, and the register block gains one 16-bit register and one status
+flag. The revision adds 76 flops in all. It changes no pin, macro,
+partition position or power grid. The ``base`` revision already
 carries ``fetch_rsp_dry``, leaves room in the bit extractor and the pointer
 encoder for the PRBS source and the filler entry, reserves their placement
 area, and keeps its chains at 540 flops.
