@@ -657,6 +657,8 @@ floorplan-check-filler: $(FILLER_WORK)/detailed.def
 
 
 
+include flow/handoff.mk
+
 # continuous integration
 # Every step runs, so that one report shows all that failed.
 # Three lanes run side by side: the two function checks, whose mutant runs

@@ -1,0 +1,156 @@
+# filler sources, as the revision's ECO stages leave them
+FILLER_PORT_WORK := $(BUILD)/filler/port
+FILLER_TOP_WORK := $(BUILD)/filler/top
+FILLER_PORT_ODB := $(FILLER_PORT_WORK)/6_final.odb
+FILLER_PORT_GDS := $(FILLER_PORT_WORK)/final.gds
+FILLER_PORT_VIEWS := $(FILLER_PORT_WORK)/views
+FILLER_TOP_ODB := $(FILLER_TOP_WORK)/6_final.odb
+FILLER_TOP_GDS := $(FILLER_TOP_WORK)/final.gds
+
+# hand-off views
+# Each revision's views go to build/handoff/REVISION/LEVEL, and the logs and
+# intermediate files of their sessions to build/handoff-dev.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_DEV := $(BUILD)/handoff-dev
+HANDOFF_CORNERS := slow typical fast
+PYTHON_EXE ?= python3
+
+base.osb_port.odb := $(PORT_FINAL)
+base.osb_port.gds := $(PORT_WORK)/final.gds
+base.osb_port.views := $(PORT_VIEWS)
+base.osb_top.odb := $(TOP_FINAL)
+base.osb_top.gds := $(TOP_WORK)/final.gds
+filler.osb_port.odb := $(FILLER_PORT_ODB)
+filler.osb_port.gds := $(FILLER_PORT_GDS)
+filler.osb_port.views := $(FILLER_PORT_VIEWS)
+filler.osb_top.odb := $(FILLER_TOP_ODB)
+filler.osb_top.gds := $(FILLER_TOP_GDS)
+
+# The partition's abstract is the same in both revisions, which share its
+# outline, pins and grid.
+HANDOFF_PORT_LEF := $(PORT_VIEWS)/osb_port.lef
+
+# $(call handoff_level_files,REVISION,LEVEL)
+handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).gds $(2).lef $(2).v $(2)_physical.v \
+  $(2).func.sdc $(2).shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef))
+# $(call handoff_files,REVISION)
+handoff_files = $(call handoff_level_files,$(1),osb_port) $(call handoff_level_files,$(1),osb_top)
+
+# source stamps
+# The hand-off reads the routed databases and never builds them. A stamp of
+# their content stands in for the stages, because make -n cannot prove the
+# stages' own content stamps unchanged and would list the whole flow.
+handoff_sources = $($(1).$(2).odb) $($(1).$(2).gds) \
+  $(foreach corner,$(HANDOFF_CORNERS),$($(1).osb_port.views)/osb_port_$(corner).lib)
+handoff_port_sources = $(call handoff_sources,$(1),osb_port) $(HANDOFF_PORT_LEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),$($(1).osb_port.views)/osb_port_$(corner).spef)
+
+$(HANDOFF_DEV)/stamps/%-osb_port.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(call handoff_port_sources,$*) || { echo "hand-off of $* osb_port: a source is missing" >&2; exit 1; }; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DEV)/stamps/%-osb_top.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(call handoff_sources,$*,osb_top) || { echo "hand-off of $* osb_top: a source is missing" >&2; exit 1; }; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Make takes a stamp whose recipe ran as newer than every target but the
+# first that it checks, so each stamp has exactly one dependent.
+$(HANDOFF_DEV)/stamps/%.ready: $(HANDOFF_DEV)/stamps/%.sum
+	touch $@
+
+# both levels
+define handoff_level
+$$(HANDOFF)/%/$(1)/$(1).gds: $$(HANDOFF_DEV)/stamps/%-$(1).ready
+	@mkdir -p $$(@D)
+	cp $$($$*.$(1).gds) $$@
+
+$$(HANDOFF)/%/$(1)/$(1).v $$(HANDOFF)/%/$(1)/$(1)_physical.v: $$(HANDOFF_DEV)/stamps/%-$(1).ready scripts/handoff_netlists.tcl
+	@mkdir -p $$(@D) $$(HANDOFF_DEV)/$$*
+	$$(call layout_script,scripts/handoff_netlists.tcl,$$(HANDOFF_DEV)/$$*/$(1)_netlists.log,NETLIST_ODB=$$($$*.$(1).odb) \
+	  NETLIST_PHYSICAL=$$(HANDOFF)/$$*/$(1)/$(1)_physical.v NETLIST_LOGICAL=$$(HANDOFF)/$$*/$(1)/$(1).v \
+	  NETLIST_PHYSICAL_CELLS="$$(physical_cells)")
+
+$$(HANDOFF)/%/$(1)/$(1).func.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF)/%/$(1)/$(1).shift.sdc: constraints/$(1).shift.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,osb_port osb_top,$(eval $(call handoff_level,$(level))))
+
+# partition: the views that the partition's own rules write
+$(HANDOFF)/%/osb_port/osb_port.lef: $(HANDOFF_DEV)/stamps/%-osb_port.ready
+	@mkdir -p $(@D)
+	cp $(HANDOFF_PORT_LEF) $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%/osb_port/osb_port_$(corner).lib $(HANDOFF)/%/osb_port/osb_port_$(corner).spef): \
+  $(HANDOFF_DEV)/stamps/%-osb_port.ready
+	@mkdir -p $(@D)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $($*.osb_port.views)/osb_port_$(corner).lib $($*.osb_port.views)/osb_port_$(corner).spef $(@D)/ && ) true
+
+# top: abstract, cut open at its pins as the partition's is
+$(HANDOFF)/%/osb_top/osb_top.lef: $(HANDOFF_DEV)/stamps/%-osb_top.ready flow/scripts/partition_views.tcl scripts/abstract_pins.py
+	@mkdir -p $(@D) $(HANDOFF_DEV)/$*
+	$(call layout_script,flow/scripts/partition_views.tcl,$(HANDOFF_DEV)/$*/osb_top_lef.log,VIEW_ODB=$($*.osb_top.odb) \
+	  VIEW_LEF=$(HANDOFF_DEV)/$*/osb_top_closed.lef)
+	python3 scripts/abstract_pins.py $(HANDOFF_DEV)/$*/osb_top_closed.lef $@
+
+# top: timing views and parasitics, one corner a session, with the
+# partition's view of the same corner
+$(HANDOFF_DEV)/osb_top.views.sdc: constraints/osb_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+define handoff_top_corner
+$$(HANDOFF)/%/osb_top/osb_top_$(1).lib $$(HANDOFF)/%/osb_top/osb_top_$(1).spef: $$(HANDOFF_DEV)/stamps/%-osb_top.ready \
+  $$(HANDOFF_DEV)/osb_top.views.sdc flow/scripts/partition_views.tcl
+	@mkdir -p $$(@D) $$(HANDOFF_DEV)/$$*
+	$$(call layout_script,flow/scripts/partition_views.tcl,$$(HANDOFF_DEV)/$$*/osb_top_$(1).log,VIEW_ODB=$$($$*.osb_top.odb) \
+	  VIEW_SDC=$$(HANDOFF_DEV)/osb_top.views.sdc VIEW_LIBS="$$(call view_libs,$(1)) $$($$*.osb_port.views)/osb_port_$(1).lib" \
+	  VIEW_RC=$$(ASAP7_RC) VIEW_RCX=$$(ASAP7)/rcx_patterns.rules VIEW_LIBERTY=$$(HANDOFF)/$$*/osb_top/osb_top_$(1).lib)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_corner,$(corner))))
+
+# the views of a revision, checked together
+.PHONY: handoff handoff-base handoff-filler handoff-check-fault
+handoff: handoff-base handoff-filler
+
+handoff-base handoff-filler: handoff-%: $(call handoff_files,%) scripts/check_handoff.py
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)/$*
+
+# The check must reject a view set with one file missing and one with a pin
+# taken out of the partition's abstract. Both are copies of the base views,
+# linked but for the file that is changed. The cut of the top's abstract
+# must refuse a clearance below zero, as the partition's does.
+HANDOFF_FAULT := $(HANDOFF_DEV)/fault
+HANDOFF_FAULT_PIN := tx_valid
+
+handoff-check-fault: $(call handoff_files,base) scripts/check_handoff.py
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)/missing $(HANDOFF_FAULT)/pin
+	cp -rs $(abspath $(HANDOFF)/base)/. $(HANDOFF_FAULT)/missing/
+	rm $(HANDOFF_FAULT)/missing/osb_port/osb_port_typical.spef
+	cp -rs $(abspath $(HANDOFF)/base)/. $(HANDOFF_FAULT)/pin/
+	rm $(HANDOFF_FAULT)/pin/osb_port/osb_port.lef
+	awk '$$0 == "  PIN $(HANDOFF_FAULT_PIN)" { skip = 1 } !skip { print } $$0 == "  END $(HANDOFF_FAULT_PIN)" { skip = 0 }' \
+	  $(HANDOFF)/base/osb_port/osb_port.lef > $(HANDOFF_FAULT)/pin/osb_port/osb_port.lef
+	@for fault in missing:osb_port_typical.spef pin:$(HANDOFF_FAULT_PIN); do \
+	  copy=$${fault%%:*}; item=$${fault##*:}; \
+	  if $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_FAULT)/$$copy > $(HANDOFF_FAULT)/$$copy.log 2>&1; then \
+	    echo "$$copy: passed the hand-off check"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(HANDOFF_FAULT)/$$copy.log; \
+	  grep -q "^FAIL .*$$item" $(HANDOFF_FAULT)/$$copy.log \
+	    || { echo "$$copy: rejected, but not for $$item"; exit 1; }; \
+	  echo "$$copy: rejected for $$item"; \
+	done
+	@if python3 scripts/abstract_pins.py $(HANDOFF_DEV)/base/osb_top_closed.lef $(HANDOFF_FAULT)/covered.lef --side -0.05 \
+	    > $(HANDOFF_FAULT)/covered.log 2>&1; then \
+	  echo "abstract_pins.py passed the top's abstract with covered pins"; exit 1; fi
+	@grep -q '^abstract_pins: still covered: ' $(HANDOFF_FAULT)/covered.log \
+	  || { echo "abstract_pins.py failed on the top, but not for covered pins"; cat $(HANDOFF_FAULT)/covered.log; exit 1; }
+	@echo "top abstract with covered pins: rejected"

@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+"""Check one revision's hand-off views at their most basic level.
+
+Usage: check_handoff.py REVISION_FOLDER
+
+The folder holds osb_port/ and osb_top/. Every expected file must exist, be
+non-empty and parse: the Liberty has the cell and every port of the
+netlist's module, the LEF has the macro, those ports and its supply pins,
+the SPEF has a header and nets, the GDS opens and has the level as a top
+cell, and the SDC creates a clock. A file that cannot be read fails.
+"""
+import os
+import re
+import sys
+
+LEVELS = ("osb_port", "osb_top")
+CORNERS = ("slow", "typical", "fast")
+PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s", re.M)
+
+
+class Unread(Exception):
+    pass
+
+
+def expected_files(level):
+    names = [level + ".gds", level + ".lef", level + ".v", level + "_physical.v",
+             level + ".func.sdc", level + ".shift.sdc"]
+    for corner in CORNERS:
+        names += ["%s_%s.lib" % (level, corner), "%s_%s.spef" % (level, corner)]
+    return names
+
+
+def module_text(text, level):
+    match = re.search(r"^module\s+%s\s*\((.*?)^endmodule" % re.escape(level), text, re.S | re.M)
+    if not match:
+        raise ValueError("no module " + level)
+    return match.group(1)
+
+
+def port_bits(body):
+    bits = []
+    for match in re.finditer(r"^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([^;\s]+)\s*;", body, re.M):
+        name = match.group(5)
+        if match.group(2):
+            high, low = int(match.group(3)), int(match.group(4))
+            step = 1 if high >= low else -1
+            bits += ["%s[%d]" % (name, i) for i in range(low, high + step, step)]
+        else:
+            bits.append(name)
+    if not bits:
+        raise ValueError("no ports in the module")
+    return bits
+
+
+def check_netlists(folder, level):
+    logical = module_text(open(os.path.join(folder, level + ".v")).read(), level)
+    physical = module_text(open(os.path.join(folder, level + "_physical.v")).read(), level)
+    ports = port_bits(logical)
+    if port_bits(physical) != ports:
+        raise ValueError("the two netlists' port lists differ")
+    if PHYSICAL.search(logical):
+        raise ValueError("%s.v holds physical cells" % level)
+    count = len(PHYSICAL.findall(physical))
+    if not count:
+        raise ValueError("%s_physical.v holds no tap, filler or decap cell" % level)
+    return ports, "%d ports; %d physical cells in %s_physical.v only" % (len(ports), count, level)
+
+
+def check_liberty(path, level, ports):
+    text = open(path).read()
+    if not re.search(r"^\s*library\s*\(", text, re.M):
+        raise ValueError("no library group")
+    cell = re.search(r"^\s*cell\s*\(\s*\"?%s\"?\s*\)" % re.escape(level), text, re.M)
+    if not cell:
+        raise ValueError("no cell " + level)
+    pins = set(re.findall(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", text[cell.end():], re.M))
+    missing = [p for p in ports if p not in pins]
+    if missing:
+        raise ValueError("pins missing: " + " ".join(missing))
+    return "cell %s, %d pins" % (level, len(pins))
+
+
+def check_lef(path, level, ports):
+    text = open(path).read()
+    macro = re.search(r"^MACRO\s+%s\s*$(.*?)^END\s+%s\s*$" % (re.escape(level), re.escape(level)), text, re.S | re.M)
+    if not macro:
+        raise ValueError("no macro " + level)
+    body = macro.group(1)
+    pins = {}
+    for match in re.finditer(r"^  PIN\s+(\S+)\s*$(.*?)^  END\s+\1\s*$", body, re.S | re.M):
+        use = re.search(r"USE\s+(\w+)", match.group(2))
+        if "RECT" not in match.group(2) and "POLYGON" not in match.group(2):
+            raise ValueError("pin %s has no shape" % match.group(1))
+        pins[match.group(1)] = use.group(1) if use else "SIGNAL"
+    missing = [p for p in ports if p not in pins]
+    if missing:
+        raise ValueError("pins missing: " + " ".join(missing))
+    for use in ("POWER", "GROUND"):
+        if use not in pins.values():
+            raise ValueError("no %s pin" % use.lower())
+    return "macro %s, %d pins" % (level, len(pins))
+
+
+def check_spef(path, level):
+    head = []
+    nets = 0
+    with open(path) as spef:
+        for line in spef:
+            if len(head) < 20:
+                head.append(line)
+            if line.startswith("*D_NET"):
+                nets += 1
+    if not head or not head[0].startswith("*SPEF"):
+        raise ValueError("no *SPEF header")
+    if not any(re.match(r'\*DESIGN\s+"?%s"?\s*$' % re.escape(level), line) for line in head):
+        raise ValueError("no *DESIGN %s in the header" % level)
+    if not nets:
+        raise ValueError("no *D_NET")
+    return "%d nets" % nets
+
+
+def check_gds(path, level):
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    if level not in tops:
+        raise ValueError("top cells %s, not %s" % (" ".join(tops) or "none", level))
+    return "top cell %s, %d cells" % (level, layout.cells())
+
+
+def check_sdc(path):
+    text = open(path).read()
+    clocks = re.findall(r"^\s*create_clock\s.*-name\s+(\S+)", text, re.M)
+    if not clocks:
+        raise ValueError("no create_clock")
+    return "clocks " + " ".join(clocks)
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit(__doc__)
+    root = sys.argv[1]
+    failures = 0
+    count = 0
+
+    def report(name, check):
+        nonlocal failures
+        try:
+            text = check()
+            print("ok    %s: %s" % (name, text))
+        except Unread:
+            pass
+        except Exception as error:
+            failures += 1
+            print("FAIL  %s: %s" % (name, error))
+
+    for level in LEVELS:
+        folder = os.path.join(root, level)
+        present = set()
+        for name in expected_files(level):
+            count += 1
+            path = os.path.join(folder, name)
+            if not os.path.isfile(path):
+                failures += 1
+                print("FAIL  %s/%s: missing" % (level, name))
+            elif os.path.getsize(path) == 0:
+                failures += 1
+                print("FAIL  %s/%s: empty" % (level, name))
+            else:
+                present.add(name)
+
+        def path_of(name):
+            if name not in present:
+                raise Unread()
+            return os.path.join(folder, name)
+
+        ports = []
+
+        def netlists():
+            nonlocal ports
+            path_of(level + ".v")
+            path_of(level + "_physical.v")
+            ports, text = check_netlists(folder, level)
+            return text
+
+        def with_ports(check, name):
+            if not ports:
+                raise ValueError("not compared, the netlist gives no port list")
+            return check(path_of(name), level, ports)
+
+        report("%s/%s.v" % (level, level), netlists)
+        report("%s/%s.lef" % (level, level), lambda: with_ports(check_lef, level + ".lef"))
+        for corner in CORNERS:
+            lib = "%s_%s.lib" % (level, corner)
+            spef = "%s_%s.spef" % (level, corner)
+            report("%s/%s" % (level, lib), lambda lib=lib: with_ports(check_liberty, lib))
+            report("%s/%s" % (level, spef), lambda spef=spef: check_spef(path_of(spef), level))
+        report("%s/%s.gds" % (level, level), lambda: check_gds(path_of(level + ".gds"), level))
+        for mode in ("func", "shift"):
+            sdc = "%s.%s.sdc" % (level, mode)
+            report("%s/%s" % (level, sdc), lambda sdc=sdc: check_sdc(path_of(sdc)))
+
+    print("hand-off check of %s: %d files, %d failures" % (root, count, failures))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
