@@ -424,7 +424,7 @@ early-top: $(BUILD)/osb_top/synth.v
 # The project's own checks of both levels follow, and every step runs, so
 # that one log shows all that failed.
 SIGNOFF_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-top reset-check flat-timing-check \
-  floorplan-check clock-final power-density equiv-top-final
+  floorplan-check clock-final power-density ir-worst equiv-top-final
 signoff:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_STEPS)"
 
@@ -479,6 +479,12 @@ power_density = python3 scripts/power_density.py $(TOP_WORK)/final.def $(1) $(PO
 power-density:
 	$(call power_density,$(TOP_POWER_RUN)) > $(BUILD)/power-density.rpt
 	@cat $(BUILD)/power-density.rpt
+
+# worst static drop of each rail, overall, at the top's own cells and beside the keep-out
+.PHONY: ir-worst
+ir-worst: power-density
+	python3 scripts/ir_worst.py $(dir $(TOP_POWER_RUN))../ir \
+	  --keepout $$(sed -n 's/^keep-out \(.*\) um$$/\1/p' $(BUILD)/power-density.rpt) | tee $(BUILD)/ir-worst.rpt
 
 # an instance that the layout does not hold must stop it
 power-density-fault:
@@ -656,8 +662,6 @@ floorplan-check-filler: $(FILLER_WORK)/detailed.def
 	python3 scripts/check_floorplan.py osb_port $< flow/osb_port.mk
 
 
-
-include flow/handoff.mk
 
 # continuous integration
 # Every step runs, so that one report shows all that failed.
