@@ -663,6 +663,8 @@ floorplan-check-filler: $(FILLER_WORK)/detailed.def
 
 
 
+include flow/compare.mk
+
 # continuous integration
 # Every step runs, so that one report shows all that failed.
 # Three lanes run side by side: the two function checks, whose mutant runs

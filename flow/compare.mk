@@ -1,0 +1,44 @@
+# layout comparison of the filler revision with the base
+# The DEFs are not prerequisites, so that a comparison never rebuilds a
+# level; a missing DEF stops the script with exit 2.
+COMPARE := $(BUILD)/compare
+COMPARE_PORT_BASE := $(PORT_WORK)/final.def
+COMPARE_TOP_BASE := $(TOP_WORK)/final.def
+COMPARE_PORT_REVISION := $(BUILD)/filler/port/final.def
+COMPARE_TOP_REVISION := $(BUILD)/filler/top/final.def
+
+# $(call compare_layouts,BASE,REVISION,NAME)
+compare_layouts = mkdir -p $(COMPARE) && \
+  python3 scripts/compare_layouts.py $(1) $(2) --json $(COMPARE)/$(3).json | tee $(COMPARE)/$(3).txt
+
+.PHONY: compare-layouts-port compare-layouts-top compare-layouts-fault
+compare-layouts-port:
+	@$(call compare_layouts,$(COMPARE_PORT_BASE),$(COMPARE_PORT_REVISION),osb_port)
+
+compare-layouts-top:
+	@$(call compare_layouts,$(COMPARE_TOP_BASE),$(COMPARE_TOP_REVISION),osb_top)
+
+# The comparison must reject a macro moved by one site and a missing stripe
+# of the grid, naming each, and must stop on a DEF that is cut short.
+COMPARE_FAULTS := $(COMPARE)/faults
+compare_fault = python3 scripts/compare_layouts.py $(COMPARE_PORT_BASE) $(COMPARE_FAULTS)/$(1).def \
+  --json $(COMPARE_FAULTS)/$(1).json > $(COMPARE_FAULTS)/$(1).log 2>&1
+
+compare-layouts-fault:
+	python3 scripts/layout_faults.py $(COMPARE_PORT_BASE) $(COMPARE_FAULTS)
+	head -n 70000 $(COMPARE_PORT_BASE) > $(COMPARE_FAULTS)/cut.def
+	@for fault in macro_moved:1 grid_shape_removed:1 cut:2; do \
+	  copy=$${fault%%:*}; expected=$${fault##*:}; status=0; \
+	  $(call compare_fault,$$copy) || status=$$?; \
+	  if [ $$status -ne $$expected ]; then \
+	    echo "$$copy.def: exit $$status where $$expected was due"; cat $(COMPARE_FAULTS)/$$copy.log; exit 1; \
+	  fi; \
+	done
+	@grep -q '^FAIL  macros' $(COMPARE_FAULTS)/macro_moved.log && grep -qF -f $(COMPARE_FAULTS)/macro_moved.name $(COMPARE_FAULTS)/macro_moved.log \
+	  || { echo "macro_moved.def: rejected, but the macro is not named"; exit 1; }
+	@echo "macro_moved.def: rejected for macros: $$(grep -A1 '^FAIL  macros' $(COMPARE_FAULTS)/macro_moved.log | tail -n 1 | sed 's/^ *//')"
+	@grep -q '^FAIL  power grid' $(COMPARE_FAULTS)/grid_shape_removed.log \
+	  && grep -qF "missing from the revision: $$(cat $(COMPARE_FAULTS)/grid_shape_removed.shape)" $(COMPARE_FAULTS)/grid_shape_removed.log \
+	  || { echo "grid_shape_removed.def: rejected, but the shape is not named"; exit 1; }
+	@echo "grid_shape_removed.def: rejected for the power grid: $$(grep -A1 '^FAIL  power grid' $(COMPARE_FAULTS)/grid_shape_removed.log | tail -n 1 | sed 's/^ *//')"
+	@echo "cut.def: stopped, $$(cat $(COMPARE_FAULTS)/cut.log)"
