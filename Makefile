@@ -664,6 +664,7 @@ floorplan-check-filler: $(FILLER_WORK)/detailed.def
 
 
 include flow/compare.mk
+include flow/hold.mk
 
 # continuous integration
 # Every step runs, so that one report shows all that failed.
