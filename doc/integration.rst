@@ -18,9 +18,23 @@ of ``clk``, and is delivered to the block's own ``axi_clk`` pin. The block has
 no synchronizer between the two, and every path between them is timed at one
 ``clk`` period, so the chip must balance the two clocks at the block's pins as
 it would two branches of one tree. The insertion delay of each clock pin is
-given in the block's Liberty views.
+given in the block's Liberty views. At an input transition of 20 ps they
+are as follows (``make handoff-base``, 7baf1c9, on the layouts of
+``route-top-final``):
 
-In the scan shift mode both clock pins run at 100 MHz.
+=========  ===========  ===============  =============
+corner     clock        earliest (ps)    latest (ps)
+=========  ===========  ===============  =============
+SS         ``clk``      322.9            463.6
+SS         ``axi_clk``  421.0            440.1
+TT         ``clk``      230.4            332.0
+TT         ``axi_clk``  295.4            308.4
+FF         ``clk``      175.4            265.2
+FF         ``axi_clk``  221.8            231.7
+=========  ===========  ===============  =============
+
+In the scan shift mode both clock pins run at 100 MHz from one tester
+source, in phase.
 
 Both clocks must run while their resets are asserted, because every flop
 except the synchronizers' first stages has a synchronous reset.
@@ -29,7 +43,11 @@ Reset and bring-up
 ==================
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
-synchronized inside the block in its own domain. The upstream's credit
+synchronized inside the block in its own domain and must stay low for at
+least four cycles of its clock. A reset pin reaches only the first stage of
+its synchronizer, so the chip need not time its release. The block's
+constraints bound the wire inside by one ``clk`` period and leave hold
+unchecked. The upstream's credit
 counts must be clear before the block returns credits, so the bring-up runs
 in this order:
 
@@ -114,6 +132,38 @@ at the channel between the partition rows. The budgets of every port are
 given in the interface specification, section Ports. The block routes on M1
 to M7 and carries its supply pins on M7 straps.
 
+Port budgets
+============
+
+Every port of the functional mode is constrained by an external delay at
+the block's pin, counted from the mean clock arrival at the top's own
+registers of the port's clock. An input budget is the time that the chip
+may take from its launching edge to the pin, and an output budget the time
+from the pin to the chip's capturing register, its setup included. The
+minimum external delay is 0 on every port, so the block meets hold with no
+delay outside. The shift mode keeps the same budgets.
+
+============================  ===========  ========  ======
+ports                         clock        budget    edge
+============================  ===========  ========  ======
+``cw_*``                      ``clk``      450 ps    west
+``txN_*``                     ``clk``      330 ps    east
+``plc_*``, ``sym_strobe``     ``clk``      400 ps    south
+``s_axi_*``                   ``axi_clk``  800 ps    south
+``scan_in``, ``scan_out``     ``clk``      200 ps    north
+``rst_n``, ``axi_rst_n``      none         none      south
+``scan_en``, ``test_mode``    none         none      north
+============================  ===========  ========  ======
+
+The resets are asynchronous (see Reset and bring-up), and the test controls
+are constant in each mode.
+
+At SS the top's registers on port paths stand within 13.8 ps of the mean
+arrival (``signoff-top``, a3e22aa). The constraints load every output with
+4 fF and drive every input from a ``BUFx2_ASAP7_75t_R``. The Liberty views
+are written without that driving cell, so the chip's own driver is timed
+with them.
+
 Keep-out
 ========
 
@@ -122,6 +172,12 @@ M4 for the chip's process and thermal monitor. Its centre stands 40% of the
 block width from the west edge and 35% of the block height from the north
 edge, in the top region of the block between the codeword queues and the
 partition of port 0. Routing of the block passes over it on M5 to M7.
+
+From the block's south-west corner the keep-out spans 147.37 to 182.37 um
+in x and 173.795 to 208.795 um in y, where the block's DEF holds its
+placement blockage. The abstract does not show it, because it closes M1 to
+M7 over the whole block. The chip must open the square on M1 to M4 in its
+own copy of the abstract before it places the monitor there.
 
 The keep-out lies in the top region, which has a far lower power density than
 the partitions, so the monitor may read below the block's hottest point. The
@@ -144,9 +200,19 @@ The top's power and drop checks stop on the limits' power entry for the
 256x128 memory, which the top does not hold at its own level (all 24 stand
 inside the partitions); the item is open in the project's pending list.
 
+Power pins and IR drop
+======================
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are M7
+straps over the full height of the block, 38 of each net, 0.544 um wide and
+10.8 um apart within a net, and the chip's grid reaches them from above.
+The abstract also lists the supply shapes below M7, which lie under its
+blockages.
+
 The block's static IR drop is at most 3% per rail from its M7 supply pins,
-shared equally between the partitions and the top. The drop of the chip's
-grid down to those pins comes on top of it.
+shared equally between the partitions and the top, so each level takes
+1.5%. The drop of the chip's grid down to those pins comes on top of it.
+The measured drops are given under Keep-out.
 
 Hand-off views
 ==============
