@@ -1,5 +1,7 @@
 # hold buffers of the routed top by path class, one corner a session
-HOLD_WORK := $(BUILD)/hold-dev
+# An empty HOLD_SPEF times the layout on placement estimates, as for the
+# databases of the tree and global route.
+HOLD_WORK ?= $(BUILD)/hold-dev
 HOLD_ODB ?= $(TOP_FINAL)
 HOLD_SPEF ?= $(TOP_PARASITICS)
 HOLD_VIEWS ?= $(PORT_VIEWS)

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 source $::env(HOLD_RC)
-if {[info exists ::env(HOLD_SPEF)]} {
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
   read_spef $::env(HOLD_SPEF)
 } else {
   estimate_parasitics -placement
