@@ -214,26 +214,6 @@ shared equally between the partitions and the top, so each level takes
 1.5%. The drop of the chip's grid down to those pins comes on top of it.
 The measured drops are given under Keep-out.
 
-Hand-off views
-==============
-
-The Makefile builds every view from the routed database of each revision.
-
-===========  ==================================================  ================
-view         content                                             status
-===========  ==================================================  ================
-GDS          merged layout of the block with its macros          not yet built
-LEF          abstract with pins, supply pins and obstructions    not yet built
-Liberty      timing model, SS 0.63 V 100 C and FF                not yet built
-netlist      Verilog netlist with scan chains                    not yet built
-SPEF         extracted parasitics, one file per corner           not yet built
-SDC          constraints of the modes ``func`` and ``shift``     not yet built
-===========  ==================================================  ================
-
-The revisions ``base`` and ``filler`` are both delivered. They share the
-outline, pins, macros, partition positions and power grid, so the chip's
-floorplan does not change between them.
-
 Scan
 ====
 
@@ -243,12 +223,125 @@ port           dir    width        use
 ``scan_en``    in     1            1 in the shift mode
 ``test_mode``  in     1            1 in the shift mode, opens every clock gate and
                                    holds the synchronized resets inactive
-``scan_in``    in     48           chain inputs
-``scan_out``   out    48           chain outputs
+``scan_in``    in     56           chain inputs
+``scan_out``   out    56           chain outputs
 =============  =====  ===========  ==================================================
 
-Chain ``10*N + k`` is chain ``k`` of port ``N``, for ``N`` from 0 to 3 and
-``k`` from 0 to 9, and chains 40 to 47 belong to the top. Each chain shifts
-on one clock, ``clk`` or ``axi_clk``, and holds at most 600 flops. The clock
-of each top chain is fixed at scan insertion and is listed with the hand-off
-views. In the functional mode ``scan_en`` and ``test_mode`` must be 0.
+Chain ``12*N + k`` is chain ``k`` of port ``N``, for ``N`` from 0 to 3 and
+``k`` from 0 to 11, and chains 48 to 55 belong to the top. Each chain runs
+from ``scan_in`` to ``scan_out`` of the same index, shifts on one clock and
+holds at most 600 flops (540 in ``base``). In the functional mode
+``scan_en`` and ``test_mode`` must be 0.
+
+The chains of the delivered netlists are as follows (traced by
+``scripts/scan_shift.py`` in the hand-off netlists of ``base``, and shifted
+in the routed top by ``make scan-shift-top`` on ``route-top-final``):
+
+==========================  ======  ===========  ==============
+chains                      flops   clock        ``scan_out``
+==========================  ======  ===========  ==============
+``12*N`` to ``12*N + 10``   460     ``clk``      as shifted in
+``12*N + 11``               453     ``clk``      inverted
+48                          107     ``axi_clk``  inverted
+49 to 54                    516     ``clk``      as shifted in
+55                          515     ``clk``      inverted
+==========================  ======  ===========  ==============
+
+That is 25,770 scan flops. Only the first stages of the two reset
+synchronizers are off the chains. Note that the interface specification,
+section Test mode, places the top's ``axi_clk`` flops on its highest chain,
+whereas the routed netlist holds them on chain 48, the top's lowest.
+
+In the shift mode ``clk`` and ``axi_clk`` run at 100 MHz, and ``scan_in``
+and ``scan_out`` keep their 200 ps budgets. ``scan_en`` and ``test_mode``
+are held constant in each mode's constraints, so their own transitions are
+not timed. Only the shift mode is constrained, and no capture mode, at
+speed or slow, is timed or signed off.
+
+Estimates
+=========
+
+The block's 33 SRAMs (``fakeram_256x128`` and ``fakeram_256x64``) have only
+a typical Liberty view. Every corner reads that view, with the memories'
+own arcs derated by 10% in the constraints, and the memories' power is the
+specification's estimate (5 mW a 256x128 macro, 3 mW a 256x64). The
+following rest on it and are estimates:
+
+- the sign-off slacks of both levels and the flat timing across them
+- the slow, typical and fast Liberty views of both levels, on every arc
+  whose path inside the block passes a memory
+- the power, power density and IR-drop figures under Keep-out
+
+The layout views (GDS, LEF, SPEF), the netlists and the constraints do not
+depend on it.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both revisions, and
+``make handoff-base`` those of ``base`` alone. Each revision's views stand in
+``build/handoff/REVISION/osb_top`` and ``build/handoff/REVISION/osb_port``,
+written from the routed layout of that level and revision, and
+``scripts/check_handoff.py`` then checks that every file is present and
+parses. ``LEVEL`` below is ``osb_top`` or ``osb_port``.
+
+==========================  ==============================================================
+file                        content
+==========================  ==============================================================
+``LEVEL.gds``               merged layout with the kit's cells and the memories (the top's
+                            with its four partitions)
+``LEVEL.lef``               abstract with the outline, pins, supply pins and a blockage on
+                            every layer that the level uses, cut open above each signal pin
+``LEVEL_slow.lib``          timing model at SS, 0.63 V, 100 C
+``LEVEL_typical.lib``       timing model at TT, 0.70 V, 25 C
+``LEVEL_fast.lib``          timing model at FF, 0.77 V, 0 C
+``LEVEL.v``                 routed netlist without taps, fill and decap
+``LEVEL_physical.v``        routed netlist with taps, fill and decap
+``LEVEL_CORNER.spef``       parasitics of the level's own wires, for each ``CORNER`` of
+                            ``slow``, ``typical`` and ``fast``
+``LEVEL.func.sdc``          constraints of the functional mode
+``LEVEL.shift.sdc``         constraints of the scan shift mode
+==========================  ==============================================================
+
+Each Liberty view is written in a session of its own with that corner's
+libraries alone, from the functional constraints without their driving
+cell, with propagated clocks and a source latency of 0. The top's views read
+the partition's view of the same corner. There is no view of the shift
+mode. The top's netlists instantiate ``osb_port`` four times as a cell,
+whose netlists stand in ``osb_port/``. The partition's abstract is the same
+file in both revisions.
+
+The kit has one extraction model, because its OpenRCX rules hold a single
+corner, and the sign-off extracts ASAP7 with that one set too. The three SPEF files
+of a level therefore come from the same model and agree to rounding, and
+the corners differ only in their cell libraries.
+
+Both constraint files source the sign-off's SDC helper (``sdc.tcl``) for
+``at_mean_arrival``, which places the port budgets at the mean clock
+arrival, so the helper must be present where they are read.
+
+=========  =========================================================================
+revision   status
+=========  =========================================================================
+base       built from the layouts of ``route-top-final`` and the partition's final
+           views. All 24 files pass the check (``make handoff-base``, 7baf1c9).
+filler     not built, because the revision's routed layouts do not exist yet
+=========  =========================================================================
+
+The check of ``base`` read the following:
+
+============  ======  ========  =========  =================================
+level         ports   LEF pins  SPEF nets  taps, fill and decap (physical)
+============  ======  ========  =========  =================================
+``osb_port``  267     269       26,395     32,246
+``osb_top``   522     524       23,365     174,091
+============  ======  ========  =========  =================================
+
+Each abstract holds the netlist's ports and the two supply pins. The check
+is shown to reject a view set with one file missing and one with a pin
+taken out of the partition's abstract (``make handoff-check-fault``), and
+the cut of the top's abstract to reject a clearance below zero.
+
+The revisions ``base`` and ``filler`` are both delivered. They share the
+outline, pins, macros, partition positions and power grid, so the chip's
+floorplan does not change between them.
