@@ -19,14 +19,16 @@ compare-layouts-top:
 	@$(call compare_layouts,$(COMPARE_TOP_BASE),$(COMPARE_TOP_REVISION),osb_top)
 
 # The comparison must reject a macro moved by one site and a missing stripe
-# of the grid, naming each, and must stop on a DEF that is cut short.
+# of the grid, naming each, and must stop on a DEF that is cut short. The
+# placed DEF serves as well as the final one, since both hold the grid.
+COMPARE_FAULT_BASE := $(COMPARE_PORT_BASE)
 COMPARE_FAULTS := $(COMPARE)/faults
-compare_fault = python3 scripts/compare_layouts.py $(COMPARE_PORT_BASE) $(COMPARE_FAULTS)/$(1).def \
+compare_fault = python3 scripts/compare_layouts.py $(COMPARE_FAULT_BASE) $(COMPARE_FAULTS)/$(1).def \
   --json $(COMPARE_FAULTS)/$(1).json > $(COMPARE_FAULTS)/$(1).log 2>&1
 
 compare-layouts-fault:
-	python3 scripts/layout_faults.py $(COMPARE_PORT_BASE) $(COMPARE_FAULTS)
-	head -n 70000 $(COMPARE_PORT_BASE) > $(COMPARE_FAULTS)/cut.def
+	python3 scripts/layout_faults.py $(COMPARE_FAULT_BASE) $(COMPARE_FAULTS)
+	head -n $$(( $$(wc -l < $(COMPARE_FAULT_BASE)) / 2 )) $(COMPARE_FAULT_BASE) > $(COMPARE_FAULTS)/cut.def
 	@for fault in macro_moved:1 grid_shape_removed:1 cut:2; do \
 	  copy=$${fault%%:*}; expected=$${fault##*:}; status=0; \
 	  $(call compare_fault,$$copy) || status=$$?; \
