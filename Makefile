@@ -662,6 +662,7 @@ floorplan-check-filler: $(FILLER_WORK)/detailed.def
 	python3 scripts/check_floorplan.py osb_port $< flow/osb_port.mk
 
 
+include flow/handoff.mk
 
 include flow/compare.mk
 include flow/hold.mk
