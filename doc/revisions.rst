@@ -73,9 +73,9 @@ removed. Both exit with 1 and name what changed::
     grid_shape_removed.def: rejected for the power grid: VDD shape missing from the revision: M6 288 + SHAPE STRIPE ( 0 135897 ) ( 121392 135897 )
 
 A third copy, cut off at half its length, stops the comparison with exit 2
-at the statement left open (a net at line 337,902). The placed DEF holds the
-same macros and grid and gives the same result, with
-``COMPARE_FAULT_BASE=build/osb_port/placed.def``.
+at the statement left open (a net at line 337,902). A DEF of the partition's
+detailed placement holds the same macros and grid and, given as
+``COMPARE_FAULT_BASE``, gives the same result.
 
 Each ``base`` DEF compared with itself gives every cell and net unchanged
 and exit 0. The partition's detailed placement, written from its database
