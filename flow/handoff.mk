@@ -1,10 +1,11 @@
 # filler sources, as the revision's ECO stages leave them
+# The top's ECO is taken to finish in the flow as the partition's does.
 FILLER_PORT_WORK := $(BUILD)/filler/port
 FILLER_TOP_WORK := $(BUILD)/filler/top
-FILLER_PORT_ODB := $(FILLER_PORT_WORK)/6_final.odb
+FILLER_PORT_ODB := $(FILLER_PORT_WORK)/flow/results/asap7/osb_port/eco/6_final.odb
 FILLER_PORT_GDS := $(FILLER_PORT_WORK)/final.gds
-FILLER_PORT_VIEWS := $(FILLER_PORT_WORK)/views
-FILLER_TOP_ODB := $(FILLER_TOP_WORK)/6_final.odb
+FILLER_PORT_VIEWS ?= $(FILLER_PORT_WORK)/views
+FILLER_TOP_ODB := $(FILLER_TOP_WORK)/flow/results/asap7/osb_top/eco/6_final.odb
 FILLER_TOP_GDS := $(FILLER_TOP_WORK)/final.gds
 
 # hand-off views
