@@ -5,15 +5,17 @@ HOLD_WORK ?= $(BUILD)/hold-dev
 HOLD_ODB ?= $(TOP_FINAL)
 HOLD_SPEF ?= $(TOP_PARASITICS)
 HOLD_VIEWS ?= $(PORT_VIEWS)
+HOLD_SDC ?= constraints/osb_top.func.sdc
 
 .PHONY: hold-buffers hold-buffers-fault
 hold-buffers: $(HOLD_WORK)/hold-slow.rpt $(HOLD_WORK)/hold-fast.rpt
 
 # scan_en is left free as in the flow's repair, so that shift paths are traced
+# in the function mode too
 $(HOLD_WORK)/hold-%.rpt: $(HOLD_ODB) scripts/hold_buffers.tcl
 	@mkdir -p $(@D)
 	$(call layout_script,scripts/hold_buffers.tcl,$(@:.rpt=.log),HOLD_LIBS="$(call view_libs,$*) $(HOLD_VIEWS)/osb_port_$*.lib" \
-	  HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=constraints/osb_top.func.sdc HOLD_SCAN_FREE=1 \
+	  HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) HOLD_SCAN_FREE=1 \
 	  HOLD_RC=$(ASAP7_RC) HOLD_THREADS=$(THREADS) HOLD_REPORT=$@)
 
 # the synthesized top has no hold buffers, and the script must refuse it
