@@ -131,8 +131,8 @@ def wire_parts(tokens, begin, written_out=True):
 
 
 def read_def(path, macros, physical):
-    layout = {"path": str(path), "design": None, "units": None, "die": None, "rows": {}, "vias": {},
-              "cells": {}, "pins": {}, "supplies": {}, "nets": {}, "nets_supply": 0}
+    layout = {"design": None, "units": None, "die": None, "rows": {}, "vias": {},
+              "cells": {}, "pins": {}, "supplies": {}, "nets": {}}
     for number, section, tokens in statements(path):
         try:
             if section is None:
@@ -154,8 +154,7 @@ def read_def(path, macros, physical):
             elif section == "SPECIALNETS":
                 name = tokens[1]
                 plus = tokens.index("+") if "+" in tokens else len(tokens)
-                layout["supplies"][name] = {"head": " ".join(tokens[2:plus]), "shapes": Counter(wire_parts(tokens, plus)),
-                                            "use": use_of(tokens)}
+                layout["supplies"][name] = {"head": " ".join(tokens[2:plus]), "shapes": Counter(wire_parts(tokens, plus))}
             elif section == "NETS":
                 read_net(layout, tokens)
         except (IndexError, ValueError, DefError) as error:
@@ -175,10 +174,9 @@ def read_def(path, macros, physical):
 
 def read_component(layout, tokens):
     name, master = tokens[1], tokens[2]
-    cell = {"master": master, "status": "UNPLACED", "at": None, "orient": None}
+    cell = {"master": master, "at": None, "orient": None}
     for index in range(3, len(tokens) - 1):
         if tokens[index] == "+" and tokens[index + 1] in ("PLACED", "FIXED", "COVER"):
-            cell["status"] = tokens[index + 1]
             if tokens[index + 2] != "(" or tokens[index + 5] != ")":
                 raise DefError("bad placement")
             cell["at"] = (int(tokens[index + 3]), int(tokens[index + 4]))
@@ -199,7 +197,6 @@ def use_of(tokens):
 def read_net(layout, tokens):
     name = tokens[1]
     if use_of(tokens) in ("POWER", "GROUND"):
-        layout["nets_supply"] += 1
         return
     plus = tokens.index("+") if "+" in tokens else len(tokens)
     connections = " ".join(sorted(" ".join(tokens[i:i + 4]) for i in range(2, plus) if tokens[i] == "("))
@@ -286,7 +283,8 @@ def fmt(value):
 
 
 def compare_grid(base, revision):
-    differences = []
+    differences = [f"special net {name} only in the {'base' if name in base['supplies'] else 'revision'}"
+                   for name in sorted(base["supplies"].keys() ^ revision["supplies"].keys())]
     shapes = 0
     wires = vias = 0
     for name in SUPPLIES:
