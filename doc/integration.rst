@@ -316,9 +316,9 @@ corner, and the sign-off extracts ASAP7 with that one set too. The three SPEF fi
 of a level therefore come from the same model and agree to rounding, and
 the corners differ only in their cell libraries.
 
-Both constraint files source the sign-off's SDC helper (``sdc.tcl``) for
+Both constraint files source the sign-off's ``sdc.tcl`` for
 ``at_mean_arrival``, which places the port budgets at the mean clock
-arrival, so the helper must be present where they are read.
+arrival, so that file must be present where they are read.
 
 =========  =========================================================================
 revision   status
