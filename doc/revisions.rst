@@ -50,7 +50,7 @@ pins                               compared without failing; the sign-off's froz
 standard cells                     added, removed, resized (Vt swaps apart), moved, unchanged
 taps, fill and decaps              the same counts, apart from the standard cells
 place of added and moved cells     bounding box, and counts on a 4 x 4 grid over the die
-signal nets                        added, removed, routing changed, connections changed
+signal nets                        added, removed, routing changed, connections changed, left unrouted
 =================================  ==========================================================================
 
 A cell is resized when it keeps its name and takes another master, and moved

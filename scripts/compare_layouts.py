@@ -199,7 +199,8 @@ def read_net(layout, tokens):
     if use_of(tokens) in ("POWER", "GROUND"):
         return
     plus = tokens.index("+") if "+" in tokens else len(tokens)
-    connections = " ".join(sorted(" ".join(tokens[i:i + 4]) for i in range(2, plus) if tokens[i] == "("))
+    pins = sorted(" ".join(tokens[i:i + 4]) for i in range(2, plus) if tokens[i] == "(")
+    connections = " ".join(pins)
     # Signal wires are compared as written, which is three times quicker; a
     # writer that spelt a repeated coordinate out in one file and as '*' in
     # the other would show the net as rerouted.
@@ -207,7 +208,7 @@ def read_net(layout, tokens):
     digest = hashlib.blake2b("\n".join(shapes).encode(), digest_size=12).hexdigest() if shapes else None
     if name in layout["nets"]:
         raise DefError(f"net {name} given twice")
-    layout["nets"][name] = (hashlib.blake2b(connections.encode(), digest_size=12).hexdigest(), digest)
+    layout["nets"][name] = (hashlib.blake2b(connections.encode(), digest_size=12).hexdigest(), digest, len(pins))
 
 
 def die_box(die):
@@ -336,8 +337,10 @@ def compare_nets(base, revision):
             "added": sorted(new.keys() - old.keys()), "removed": sorted(old.keys() - new.keys()),
             "rerouted": sum(old[n][1] != new[n][1] for n in common),
             "reconnected": sum(old[n][0] != new[n][0] for n in common),
-            "unrouted_base": sum(v[1] is None for v in old.values()),
-            "unrouted_revision": sum(v[1] is None for v in new.values())}
+            "unrouted_base": sum(v[1] is None and v[2] > 1 for v in old.values()),
+            "unrouted_revision": sum(v[1] is None and v[2] > 1 for v in new.values()),
+            "unrouted_new": sorted(n for n, v in new.items()
+                                   if v[1] is None and v[2] > 1 and (n not in old or old[n][1] is not None))}
 
 
 def grid_lines(counts):
@@ -397,7 +400,9 @@ def report(result, grid):
     lines.append(f"signal nets: {nets['base']} -> {nets['revision']}, added {len(nets['added'])}, "
                  f"removed {len(nets['removed'])}, routing differs {nets['rerouted']}, "
                  f"connections differ {nets['reconnected']}")
-    lines.append(f"  unrouted: {nets['unrouted_base']} in the base, {nets['unrouted_revision']} in the revision")
+    lines.append(f"  unrouted with two or more pins: {nets['unrouted_base']} in the base, "
+                 f"{nets['unrouted_revision']} in the revision"
+                 + (f", newly: {listing(nets['unrouted_new'])}" if nets["unrouted_new"] else ""))
     lines.append("")
     failed = [name for name, passed in result["verdict"].items() if not passed]
     lines.append("frozen items differ: " + ", ".join(failed) if failed else "frozen items unchanged")
