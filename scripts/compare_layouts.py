@@ -6,6 +6,7 @@ import hashlib
 import json
 import re
 import sys
+import traceback
 from collections import Counter
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
@@ -163,6 +164,9 @@ def read_def(path, macros, physical):
     for item, value in (("DESIGN", layout["design"]), ("UNITS", layout["units"]), ("DIEAREA", layout["die"])):
         if value is None:
             raise DefError(f"no {item} statement")
+    x0, y0, x1, y1 = die_box(layout["die"])
+    if x1 <= x0 or y1 <= y0:
+        raise DefError(f"empty die area {layout['die']}")
     if not layout["cells"]:
         raise DefError("no COMPONENTS")
     for name, cell in layout["cells"].items():
@@ -475,4 +479,10 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # a crash must not read as exit 1, which means a frozen item differs
+    try:
+        status = main()
+    except Exception:
+        traceback.print_exc()
+        status = 2
+    sys.exit(status)
