@@ -56,7 +56,7 @@ signal nets                        added, removed, routing changed, connections 
 A cell is resized when it keeps its name and takes another master, and moved
 when it keeps its master and takes another position or orientation. Signal
 wires are compared as the layout tool wrote them. Both DEFs are read side by
-side, the partition in 7 s and the top in 16 s.
+side, the partition's in 4 to 7 s and the top's in 9 to 16 s.
 
 The targets are ``make compare-layouts-port`` and ``make
 compare-layouts-top``. They compare ``build/osb_port/final.def`` with
@@ -230,7 +230,7 @@ Runs and what is open
 =====================
 
 ``compare-base`` is each level's ``base`` DEF compared with itself by
-``scripts/compare_layouts.py`` at 1c2a0d5. The figures of ``signoff-port``
+``scripts/compare_layouts.py`` at 77b7255. The figures of ``signoff-port``
 and ``signoff-top`` are those of the whole sign-off runs of ``base``, on
 ``route-skew`` at d6745e9 and on ``route-top-final`` at a3e22aa; the
 partition's 79.6% is read from that run's report. Every figure that touches
