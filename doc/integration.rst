@@ -328,6 +328,11 @@ base       built from the layouts of ``route-top-final`` and the partition's fin
 filler     not built, because the revision's routed layouts do not exist yet
 =========  =========================================================================
 
+The rules of ``filler`` were run once with the base's layouts in place of
+the revision's, into a scratch folder, and all 24 files passed the check.
+The revision's own views are built once its routed layouts exist, and
+``make handoff`` does not build those layouts itself.
+
 The check of ``base`` read the following:
 
 ============  ======  ========  =========  =================================
