@@ -1,13 +1,10 @@
 #!/usr/bin/env python3
-"""Check one revision's hand-off views at their most basic level.
+"""Check a revision's hand-off views, as make handoff writes them.
 
 Usage: check_handoff.py REVISION_FOLDER
 
-The folder holds osb_port/ and osb_top/. Every expected file must exist, be
-non-empty and parse: the Liberty has the cell and every port of the
-netlist's module, the LEF has the macro, those ports and its supply pins,
-the SPEF has a header and nets, the GDS opens and has the level as a top
-cell, and the SDC creates a clock. A file that cannot be read fails.
+A view that is missing, empty or unreadable fails, and so does a LEF or
+Liberty view that lacks a port of the routed netlist.
 """
 import os
 import re
