@@ -661,6 +661,7 @@ $(FILLER_WORK)/global-route.rpt: $(FILLER_DETAILED)
 floorplan-check-filler: $(FILLER_WORK)/detailed.def
 	python3 scripts/check_floorplan.py osb_port $< flow/osb_port.mk
 
+include eco/filler/filler.mk
 
 include flow/handoff.mk
 

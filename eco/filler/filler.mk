@@ -1,0 +1,110 @@
+# ECO of the filler revision
+# The revision goes into the routed base databases as a patch: the fan-in
+# cones of its new and changed registers are copied from its netlist, placed
+# and routed around the base cells, which stay where they are.
+ECO_CELL_PREFIX := eco_filler
+ECO_HOLD_MARGIN := 10
+ECO_SETUP_MARGIN := 10
+eco_settings = ECO_THREADS=$(THREADS) ECO_SLOW_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS) $(MEMORY_LIBS)" \
+  ECO_RC=$(ASAP7_RC) ECO_RCX=$(ASAP7)/rcx_patterns.rules ECO_DONT_USE="$(FLOW_CELLS_BARRED)" \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+eco_route_layers = ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 ECO_MIN_CLOCK_LAYER=M4
+ECO_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# The ECO follows the revision's patched copy and netlist. FILLER_FROZEN=1
+# takes them as they stand, so that the ECO can run while they are rebuilt.
+filler_input = $(if $(FILLER_FROZEN),,$(1))
+
+# partition
+FILLER_PORT := $(FILLER)/port
+FILLER_PORT_FLOW := $(FILLER_PORT)/flow
+FILLER_PORT_RESULTS := $(FILLER_PORT_FLOW)/results/asap7/osb_port/eco
+FILLER_PORT_FINAL := $(FILLER_PORT_RESULTS)/6_final.odb
+FILLER_PORT_VIEWS := $(FILLER_PORT)/views
+# The routed base stands as the content of its database, so that no rule of
+# the base's is ever a prerequisite here.
+eco-port-base.inputs = $(PORT_FINAL) $(PORT_RESULTS)/6_1_fill.sdc $(PORT_VIEWS)/osb_port.lef
+eco-port-cones.inputs = eco/filler/cones.py
+eco-port-edit.inputs = eco/filler/port_eco.tcl constraints/osb_port.func.sdc
+eco-port-edit.options = $(ECO_HOLD_MARGIN) $(FLOW_CELLS_BARRED)
+eco-port-route.inputs = eco/filler/port_route.tcl
+eco-port-route.options = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)
+eq-port-filler.inputs = tools/prove.sh tools/tools.mk
+
+.PHONY: eco-port eco-port-timing equiv-port-filler
+eco-port: $(addprefix $(FILLER_PORT)/,final.def final.gds final.v final.spef) \
+  $(FILLER_PORT_VIEWS)/osb_port.lef $(foreach corner,slow typical fast,$(FILLER_PORT_VIEWS)/osb_port_$(corner).lib)
+eco-port-timing: $(FILLER_PORT)/timing-slow.rpt $(FILLER_PORT)/timing-fast.rpt
+
+$(FILLER_PORT)/base.v: $(STAMPS)/eco-port-base.sum
+	@mkdir -p $(@D)
+	$(call logical_netlist,$(PORT_FINAL),$@)
+
+$(FILLER_PORT)/patch.txt: $(FILLER_PORT)/base.v $(call filler_input,$(FILLER)/synth/synth.v) $(STAMPS)/eco-port-cones.sum
+	python3 eco/filler/cones.py --top osb_port $(addprefix --liberty ,$(SLOW_LIBS)) --prefix $(ECO_CELL_PREFIX) \
+	  --base $< --new $(FILLER)/synth/synth.v --patch $@ --report $(@D)/cones.rpt
+
+# edit, placement of the new cells and their repair, with the base held
+$(FILLER_PORT)/1_edit.odb: $(FILLER_PORT)/patch.txt $(STAMPS)/eco-port-base.sum $(STAMPS)/eco-port-edit.sum
+	$(call layout_script,eco/filler/port_eco.tcl,$(@D)/edit.log,$(eco_settings) ECO_ODB=$(PORT_FINAL) \
+	  ECO_SDC=constraints/osb_port.func.sdc ECO_PATCH=$< ECO_NETS=$(@D)/nets.txt ECO_CELLS=$(@D)/cells.txt \
+	  ECO_SPEF=$(@D)/base.spef ECO_OUT=$@)
+
+# the changed nets routed again, repaired on extracted wires, and filled
+$(FILLER_PORT)/2_route.odb: $(FILLER_PORT)/1_edit.odb $(STAMPS)/eco-port-route.sum
+	@mkdir -p $(@D)/reports
+	$(call layout_script,eco/filler/port_route.tcl,$(@D)/route.log,$(eco_settings) $(eco_route_layers) ECO_ODB=$< \
+	  ECO_SDC=constraints/osb_port.func.sdc ECO_NETS=$(@D)/nets.txt ECO_CELLS=$(@D)/cells.txt \
+	  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_REPORTS=$(@D)/reports ECO_SPEF=$(@D)/route.spef ECO_OUT=$@)
+
+# The flow's own final report and GDS merge take the routed database as the
+# fill stage of a variant of their own.
+$(FILLER_PORT_FINAL): $(FILLER_PORT)/2_route.odb
+	rm -rf $(FILLER_PORT_FLOW)
+	mkdir -p $(FILLER_PORT_RESULTS)
+	cp $< $(FILLER_PORT_RESULTS)/6_1_fill.odb
+	cp $(PORT_RESULTS)/6_1_fill.sdc $(FILLER_PORT_RESULTS)/6_1_fill.sdc
+	$(call flow,flow/osb_port.mk,$(FILLER_PORT_FLOW),FLOW_VARIANT=eco do-6_report do-gds) \
+	  > $(FILLER_PORT)/finish.log 2>&1 || { tail -n 30 $(FILLER_PORT)/finish.log; exit 1; }
+
+$(FILLER_PORT)/final.def: $(FILLER_PORT_FINAL)
+	cp $(FILLER_PORT_RESULTS)/6_final.def $@
+
+$(FILLER_PORT)/final.gds: $(FILLER_PORT_FINAL)
+	cp $(FILLER_PORT_RESULTS)/6_final.gds $@
+
+$(FILLER_PORT)/final.spef: $(FILLER_PORT_FINAL)
+	cp $(FILLER_PORT_RESULTS)/6_final.spef $@
+
+$(FILLER_PORT)/final.v: $(FILLER_PORT_FINAL)
+	$(call logical_netlist,$<,$@)
+
+$(FILLER_PORT)/timing-%.rpt: $(FILLER_PORT_FINAL) eco/filler/eco_timing.tcl
+	$(call layout_script,eco/filler/eco_timing.tcl,$@,REPORT_LIBS="$(call view_libs,$*)" REPORT_ODB=$< \
+	  REPORT_SDC=constraints/osb_port.func.sdc REPORT_RC=$(ASAP7_RC) REPORT_RCX=$(ASAP7)/rcx_patterns.rules \
+	  REPORT_SPEF=$(@:.rpt=.spef))
+
+# views, as the base's, one corner a session
+$(FILLER_PORT_VIEWS)/views.sdc: constraints/osb_port.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(FILLER_PORT_VIEWS)/osb_port_%.lib: $(FILLER_PORT_FINAL) $(FILLER_PORT_VIEWS)/views.sdc
+	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lib=.log),VIEW_ODB=$< VIEW_SDC=$(FILLER_PORT_VIEWS)/views.sdc \
+	  VIEW_LIBS="$(call view_libs,$*)" VIEW_RC=$(ASAP7_RC) VIEW_RCX=$(ASAP7)/rcx_patterns.rules VIEW_LIBERTY=$@)
+
+# the abstract must come out exactly as the base's, so that the top keeps it
+$(FILLER_PORT_VIEWS)/osb_port.lef: $(FILLER_PORT_FINAL) scripts/abstract_pins.py
+	@mkdir -p $(@D)
+	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lef=_lef.log),VIEW_ODB=$< VIEW_LEF=$(@:.lef=_closed.lef))
+	python3 scripts/abstract_pins.py $(@:.lef=_closed.lef) $(@:.lef=_new.lef)
+	cmp $(@:.lef=_new.lef) $(PORT_VIEWS)/osb_port.lef || { echo "the ECO's abstract differs from the base's"; exit 1; }
+	cp $(@:.lef=_new.lef) $@
+
+# equivalence of the routed partition with the revision's RTL
+$(FILLER_PORT)/equiv/pass: $(FILLER_PORT)/final.v $(call filler_input,$(FILLER)/patched) $(STAMPS)/eq-port-filler.sum
+	$(call prove,osb_port,$(@D),$(addprefix $(FILLER)/,$(PORT_RTL)),$<,$(FILLER)/synth/stages)
+	touch $@
+
+equiv-port-filler: $(FILLER_PORT)/equiv/pass
