@@ -27,6 +27,11 @@ MASK = (1 << PATTERN_BITS) - 1
 LEAST_ONES = 16
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
+MACROS = set()
+
+
+def is_boundary(master):
+    return bool(SEQUENTIAL.match(master)) or master in MACROS
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -68,6 +73,28 @@ def compile_function(expression):
         return [], lambda values: constant
     body = compile(code, "<liberty>", "eval")
     return names, lambda values: eval(body, {}, values) & MASK
+
+
+def read_lef_pins(paths, directions):
+    macros = set()
+    for path in paths:
+        macro = pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    macros.add(macro)
+                    directions.setdefault(macro, {})
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].lower()
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
+    return macros
 
 
 # verilog
@@ -278,7 +305,7 @@ class Simulation:
                 self.values[current] = state if pin == "Q" else ~state & MASK
                 stack.pop()
                 continue
-            if SEQUENTIAL.match(master):
+            if is_boundary(master):
                 self.values[current] = self.source(("macro", cell, pin))
                 stack.pop()
                 continue
@@ -302,9 +329,10 @@ def endpoints(netlist):
             for pin in ("ENA", "SE"):
                 if pin in pins:
                     points[("gate", name, pin)] = pins[pin]
-        elif master.startswith("fakeram"):
+        elif master.startswith("fakeram") or master in MACROS:
+            # a block's clock and scan pins are no functional endpoints
             for pin, net in pins.items():
-                if netlist.direction(master, pin) == "input" and not pin.startswith("clk"):
+                if netlist.direction(master, pin) == "input" and not pin.startswith(("clk", "scan_in", "scan_en")):
                     points[("macro", name, pin)] = net
     for port, direction in netlist.ports.items():
         if direction == "output" and not port.startswith("scan_out"):
@@ -320,6 +348,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--lef", action="append", default=[], help="abstract of a block that the netlists hold")
     parser.add_argument("--base", required=True, help="netlist written from the routed database")
     parser.add_argument("--new", required=True, help="synthesized netlist of the revision")
     parser.add_argument("--patch", required=True)
@@ -330,6 +359,7 @@ def main():
     random.seed(options.seed)
 
     functions, directions = read_liberty(options.liberty)
+    MACROS.update(read_lef_pins(options.lef, directions))
     table = cell_function_table(functions)
     base = Netlist(options.base, options.top, directions)
     new = Netlist(options.new, options.top, directions)
@@ -361,7 +391,7 @@ def main():
         fresh_nets.add(net)
         for cell, pin in new.loads.get(net, []):
             master, pins = new.cells[cell]
-            if SEQUENTIAL.match(master) or is_register(master):
+            if is_boundary(master) or is_register(master):
                 continue
             frontier += [pin_net for pin_name, pin_net in pins.items() if new.direction(master, pin_name) == "output"]
 
@@ -464,7 +494,7 @@ def main():
                     place_new_flop(register)
                 stack.pop()
                 continue
-            if SEQUENTIAL.match(master):
+            if is_boundary(master):
                 mapped[current] = base_output_net(cell, pin)
                 stack.pop()
                 continue
@@ -559,7 +589,7 @@ def main():
             continue
         cell = driver[0]
         master, pins = base.cells[cell]
-        if SEQUENTIAL.match(master) or is_register(master) or cell in swept:
+        if is_boundary(master) or is_register(master) or cell in swept:
             continue
         outputs = [pin_net for pin, pin_net in pins.items() if base.direction(master, pin) == "output"]
         if any(load_count[output] > 0 for output in outputs):

@@ -14,10 +14,12 @@ read_spef $::env(REPORT_SPEF)
 # the advance loop of the bit extractor
 set loop_ends {}
 foreach pattern {mode remaining fill} {
-  lappend loop_ends {*}[get_pins -hierarchical u_builder.u_bit_extractor.${pattern}*/D]
+  lappend loop_ends {*}[get_pins -quiet -hierarchical u_builder.u_bit_extractor.${pattern}*/D]
 }
-report_checks -path_delay max -to [get_pins -hierarchical u_builder.u_bit_extractor.mode*/D] -digits 1
-report_checks -path_delay max -to $loop_ends -group_path_count 8 -format end -digits 1
+if {[llength $loop_ends] > 0} {
+  report_checks -path_delay max -to [get_pins -hierarchical u_builder.u_bit_extractor.mode*/D] -digits 1
+  report_checks -path_delay max -to $loop_ends -group_path_count 8 -format end -digits 1
+}
 
 # the whole block
 report_checks -path_delay max -group_path_count 8 -format end -digits 1

@@ -8,7 +8,6 @@ ECO_SETUP_MARGIN := 10
 eco_settings = ECO_THREADS=$(THREADS) ECO_SLOW_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS) $(MEMORY_LIBS)" \
   ECO_RC=$(ASAP7_RC) ECO_RCX=$(ASAP7)/rcx_patterns.rules ECO_DONT_USE="$(FLOW_CELLS_BARRED)" \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-eco_route_layers = ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 ECO_MIN_CLOCK_LAYER=M4
 ECO_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
@@ -26,9 +25,9 @@ FILLER_PORT_VIEWS := $(FILLER_PORT)/views
 # the base's is ever a prerequisite here.
 eco-port-base.inputs = $(PORT_FINAL) $(PORT_RESULTS)/6_1_fill.sdc $(PORT_VIEWS)/osb_port.lef
 eco-port-cones.inputs = eco/filler/cones.py
-eco-port-edit.inputs = eco/filler/port_eco.tcl constraints/osb_port.func.sdc
+eco-port-edit.inputs = eco/filler/eco_edit.tcl constraints/osb_port.func.sdc
 eco-port-edit.options = $(ECO_HOLD_MARGIN) $(FLOW_CELLS_BARRED)
-eco-port-route.inputs = eco/filler/port_route.tcl
+eco-port-route.inputs = eco/filler/eco_route.tcl
 eco-port-route.options = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)
 eq-port-filler.inputs = tools/prove.sh tools/tools.mk
 
@@ -47,14 +46,15 @@ $(FILLER_PORT)/patch.txt: $(FILLER_PORT)/base.v $(call filler_input,$(FILLER)/sy
 
 # edit, placement of the new cells and their repair, with the base held
 $(FILLER_PORT)/1_edit.odb: $(FILLER_PORT)/patch.txt $(STAMPS)/eco-port-base.sum $(STAMPS)/eco-port-edit.sum
-	$(call layout_script,eco/filler/port_eco.tcl,$(@D)/edit.log,$(eco_settings) ECO_ODB=$(PORT_FINAL) \
+	$(call layout_script,eco/filler/eco_edit.tcl,$(@D)/edit.log,$(eco_settings) ECO_ODB=$(PORT_FINAL) \
 	  ECO_SDC=constraints/osb_port.func.sdc ECO_PATCH=$< ECO_NETS=$(@D)/nets.txt ECO_CELLS=$(@D)/cells.txt \
 	  ECO_SPEF=$(@D)/base.spef ECO_OUT=$@)
 
 # the changed nets routed again, repaired on extracted wires, and filled
 $(FILLER_PORT)/2_route.odb: $(FILLER_PORT)/1_edit.odb $(STAMPS)/eco-port-route.sum
 	@mkdir -p $(@D)/reports
-	$(call layout_script,eco/filler/port_route.tcl,$(@D)/route.log,$(eco_settings) $(eco_route_layers) ECO_ODB=$< \
+	$(call layout_script,eco/filler/eco_route.tcl,$(@D)/route.log,$(eco_settings) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 \
+	  ECO_MIN_CLOCK_LAYER=M4 ECO_ODB=$< \
 	  ECO_SDC=constraints/osb_port.func.sdc ECO_NETS=$(@D)/nets.txt ECO_CELLS=$(@D)/cells.txt \
 	  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_REPORTS=$(@D)/reports ECO_SPEF=$(@D)/route.spef ECO_OUT=$@)
 
@@ -108,3 +108,103 @@ $(FILLER_PORT)/equiv/pass: $(FILLER_PORT)/final.v $(call filler_input,$(FILLER)/
 	touch $@
 
 equiv-port-filler: $(FILLER_PORT)/equiv/pass
+
+# top
+# The top takes the partition's ECO views and GDS in place of the base's.
+# Its own change is the BLOCK_ID constant in the register block.
+FILLER_TOP := $(FILLER)/top
+FILLER_TOP_FLOW := $(FILLER_TOP)/flow
+FILLER_TOP_RESULTS := $(FILLER_TOP_FLOW)/results/asap7/osb_top/eco
+FILLER_TOP_FINAL := $(FILLER_TOP_RESULTS)/6_final.odb
+FILLER_PORT_SLOW_VIEW := $(FILLER_PORT_VIEWS)/osb_port_slow.lib
+FILLER_PORT_FAST_VIEW := $(FILLER_PORT_VIEWS)/osb_port_fast.lib
+eco-top-base.inputs = $(TOP_FINAL) $(TOP_RESULTS)/6_1_fill.sdc
+eco-top-synth.inputs = constraints/osb_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk scripts/rtl_register_names.py
+eco-top-synth.options = $(TOP_RTL_ARRAYS)
+eco-top-cones.inputs = eco/filler/cones.py
+eco-top-edit.inputs = eco/filler/eco_edit.tcl constraints/osb_top.func.sdc
+eco-top-edit.options = $(ECO_HOLD_MARGIN) $(FLOW_CELLS_BARRED)
+eco-top-route.inputs = eco/filler/eco_route.tcl
+eco-top-route.options = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)
+eq-top-filler.inputs = tools/prove.sh tools/tools.mk
+eco_top_libs = ECO_SLOW_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS) $(FILLER_PORT_SLOW_VIEW)" \
+  ECO_FAST_LIBS="$(FAST_LIBS) $(MEMORY_LIBS) $(FILLER_PORT_FAST_VIEW)"
+
+.PHONY: eco-top eco-top-timing equiv-top-filler
+eco-top: $(addprefix $(FILLER_TOP)/,final.def final.gds final.v)
+eco-top-timing: $(FILLER_TOP)/timing-slow.rpt $(FILLER_TOP)/timing-fast.rpt
+
+# the revision's top, synthesized as the base's, with the partition as a black box
+$(FILLER_TOP)/synth.v: $(call filler_input,$(FILLER)/patched) $(STAMPS)/eco-top-synth.sum
+	@mkdir -p $(FILLER_TOP)/synth
+	$(call synthesize,osb_top,$(FILLER_TOP)/synth,constraints/osb_top.func.sdc,$(addprefix $(FILLER)/,$(TOP_RTL)),osb_port)
+	python3 scripts/rtl_register_names.py $(FILLER_TOP)/synth/synth.v $@ $(TOP_RTL_ARRAYS)
+
+$(FILLER_TOP)/base.v: $(STAMPS)/eco-top-base.sum
+	@mkdir -p $(@D)
+	$(call logical_netlist,$(TOP_FINAL),$@)
+
+$(FILLER_TOP)/patch.txt: $(FILLER_TOP)/base.v $(FILLER_TOP)/synth.v $(FILLER_PORT_VIEWS)/osb_port.lef $(STAMPS)/eco-top-cones.sum
+	python3 eco/filler/cones.py --top osb_top $(addprefix --liberty ,$(SLOW_LIBS)) --lef $(FILLER_PORT_VIEWS)/osb_port.lef \
+	  --prefix $(ECO_CELL_PREFIX) --base $< --new $(FILLER_TOP)/synth.v --patch $@ --report $(@D)/cones.rpt
+
+$(FILLER_TOP)/1_edit.odb: $(FILLER_TOP)/patch.txt $(FILLER_PORT_SLOW_VIEW) $(FILLER_PORT_FAST_VIEW) \
+  $(STAMPS)/eco-top-base.sum $(STAMPS)/eco-top-edit.sum
+	$(call layout_script,eco/filler/eco_edit.tcl,$(@D)/edit.log,$(eco_settings) $(eco_top_libs) ECO_ODB=$(TOP_FINAL) \
+	  ECO_SDC=constraints/osb_top.func.sdc ECO_PATCH=$< ECO_NETS=$(@D)/nets.txt ECO_CELLS=$(@D)/cells.txt \
+	  ECO_SPEF=$(@D)/base.spef ECO_OUT=$@)
+
+$(FILLER_TOP)/2_route.odb: $(FILLER_TOP)/1_edit.odb $(STAMPS)/eco-top-route.sum
+	@mkdir -p $(@D)/reports
+	$(call layout_script,eco/filler/eco_route.tcl,$(@D)/route.log,$(eco_settings) $(eco_top_libs) ECO_MIN_LAYER=M2 \
+	  ECO_MAX_LAYER=M7 ECO_MIN_CLOCK_LAYER=M4 ECO_ODB=$< ECO_SDC=constraints/osb_top.func.sdc ECO_NETS=$(@D)/nets.txt \
+	  ECO_CELLS=$(@D)/cells.txt ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_REPORTS=$(@D)/reports ECO_SPEF=$(@D)/route.spef \
+	  ECO_OUT=$@)
+
+# the flow's report and GDS merge, with the partition's ECO views and GDS
+$(FILLER_TOP_FINAL): $(FILLER_TOP)/2_route.odb $(FILLER_PORT)/final.gds
+	rm -rf $(FILLER_TOP_FLOW)
+	mkdir -p $(FILLER_TOP_RESULTS)
+	cp $< $(FILLER_TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(FILLER_TOP_RESULTS)/6_1_fill.sdc
+	$(call flow,flow/osb_top.mk,$(FILLER_TOP_FLOW),FLOW_VARIANT=eco PORT_VIEWS=$(abspath $(FILLER_PORT_VIEWS)) \
+	  ADDITIONAL_GDS=$(abspath $(FILLER_PORT)/final.gds) do-6_report do-gds) \
+	  > $(FILLER_TOP)/finish.log 2>&1 || { tail -n 30 $(FILLER_TOP)/finish.log; exit 1; }
+
+$(FILLER_TOP)/final.def: $(FILLER_TOP_FINAL)
+	cp $(FILLER_TOP_RESULTS)/6_final.def $@
+
+$(FILLER_TOP)/final.gds: $(FILLER_TOP_FINAL)
+	cp $(FILLER_TOP_RESULTS)/6_final.gds $@
+
+$(FILLER_TOP)/final.v: $(FILLER_TOP_FINAL)
+	$(call logical_netlist,$<,$@)
+
+$(FILLER_TOP)/timing-%.rpt: $(FILLER_TOP_FINAL) eco/filler/eco_timing.tcl
+	$(call layout_script,eco/filler/eco_timing.tcl,$@,REPORT_LIBS="$(call view_libs,$*) $(FILLER_PORT_VIEWS)/osb_port_$*.lib" \
+	  REPORT_ODB=$< REPORT_SDC=constraints/osb_top.func.sdc REPORT_RC=$(ASAP7_RC) REPORT_RCX=$(ASAP7)/rcx_patterns.rules \
+	  REPORT_SPEF=$(@:.rpt=.spef))
+
+# equivalence of the routed top with the revision's RTL, the partition a black box
+$(FILLER_TOP)/equiv/pass: $(FILLER_TOP)/final.v $(FILLER_TOP)/synth.v $(STAMPS)/eq-top-filler.sum
+	PROVE_CLOCKS="clk axi_clk" $(call prove,osb_top,$(@D),--blackbox osb_port $(addprefix $(FILLER)/,$(TOP_RTL)),$<,$(FILLER_TOP)/synth/stages)
+	touch $@
+
+equiv-top-filler: $(FILLER_TOP)/equiv/pass
+
+# sign-off of the revision, the partition first, since the top's run reads
+# the partition's report; whole runs go one at a time
+.PHONY: signoff-port-filler signoff-top-filler signoff-port-filler-layout signoff-top-filler-layout
+FILLER_LAYOUT_CHECKS := equiv,rtl,frozen,slack,electrical,routing
+
+signoff-port-filler-layout: $(FILLER_PORT)/final.def $(FILLER_PORT)/final.gds
+	signoff run signoff/osb_port_filler.toml --only $(FILLER_LAYOUT_CHECKS) --out $(BUILD)/signoff-port-filler-layout
+
+signoff-port-filler: $(FILLER_PORT)/final.def $(FILLER_PORT)/final.gds
+	signoff run signoff/osb_port_filler.toml --record --out $(BUILD)/signoff/osb_port_filler
+
+signoff-top-filler-layout: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
+	signoff run signoff/osb_top_filler.toml --only $(FILLER_LAYOUT_CHECKS) --out $(BUILD)/signoff-top-filler-layout
+
+signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
+	signoff run signoff/osb_top_filler.toml --record --out $(BUILD)/signoff/osb_top_filler

@@ -43,6 +43,9 @@ proc find_net {name} {
 }
 
 proc loop_paths {title} {
+  if {[llength [get_pins -quiet -hierarchical u_builder.u_bit_extractor.mode*/D]] == 0} {
+    return
+  }
   puts "loop paths $title"
   report_checks -path_delay max -corner slow -through [get_pins -hierarchical u_builder.u_bit_extractor.mode*/D] \
     -group_path_count 3 -format end
