@@ -459,8 +459,8 @@ Test mode
 When ``test_mode`` is 1, every clock gate is open and the synchronized
 resets are inactive. With ``scan_en`` also 1, each chain shifts one flop
 per clock of ``clk`` or ``axi_clk``. Chains do not mix the two clocks. The
-top's highest chain holds its ``axi_clk`` flops, and all other chains hold
-``clk`` flops.
+top's lowest chain, ``scan_in[4*PORT_SCAN]`` to ``scan_out[4*PORT_SCAN]``,
+holds its ``axi_clk`` flops, and all other chains hold ``clk`` flops.
 
 Revision filler
 ===============
