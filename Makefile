@@ -273,7 +273,7 @@ top_flow = $(call flow,flow/osb_top.mk,$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1
   'CTS_ARGS=$(call top_tree_options,$(TOP_TREE_SKEW),$(TOP_TREE_NETS))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 cts-top.inputs = $(wildcard flow/scripts/osb_top_tree*.tcl)
 cts-top.options = $(TOP_TREE_SKEW) $(TOP_TREE_NETS)
-grt-top.inputs = $(wildcard flow/scripts/osb_top_route*.tcl)
+grt-top.inputs = $(wildcard flow/scripts/osb_top_route*.tcl) tools/global_route_repair.tcl
 
 .PHONY: cts-top grt-top route-top finish-top
 cts-top: $(TOP_CTS) $(TOP_WORK)/clock-slow.rpt $(TOP_WORK)/clock-fast.rpt

@@ -44,11 +44,11 @@ proc leaf_nets {block clock_root} {
 
 # queue clock pins onto the register tree
 # Each queue is driven by a buffer of its own, hung two levels above the leaf
-# whose driver stands nearest its clock pin, so that it is clocked about one
-# level ahead of the registers. The earlier edge gives the queue inputs their
-# 50 ps of hold without a row of hold buffers at the west-edge pins. Hung
-# there without the buffer, the queue's pin and wire slowed every register
-# below that net by up to 200 ps.
+# whose driver stands nearest its clock pin. The buffer's own delay brings
+# the queues to within about 10 ps of the registers, so their inputs' 50 ps
+# of hold still takes hold buffers (148 on route-top-final). Hung there
+# without the buffer, the queue's pin and wire slowed every register below
+# that net by up to 200 ps.
 set levels_above_leaf 2
 set ::queue_buffers {}
 foreach queue $::queue_clocks {
