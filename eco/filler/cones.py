@@ -11,8 +11,10 @@ the database's gates that then drive nothing are swept.
 
 import argparse
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -28,6 +30,9 @@ LEAST_ONES = 16
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 MACROS = set()
+
+# ports that the comparison holds, as functional operation does
+HELD_PORTS = {"scan_en": 0}
 
 
 def is_boundary(master):
@@ -344,6 +349,127 @@ def cell_function_table(functions):
     return {cell: {pin: compile_function(text) for pin, text in pins.items()} for cell, pins in functions.items()}
 
 
+
+# exact check of what the patterns suggest
+# Every reuse of a database net and every endpoint taken as unchanged is
+# proved by a SAT sweep in ABC, since random patterns miss a difference that
+# only a wide compare at its boundary shows. What is not proved is copied.
+def truth_rows(table, master, pin):
+    names, function = table[master][pin]
+    size = 1 << len(names)
+    values = {}
+    for position, name in enumerate(names):
+        pattern = 0
+        for row in range(size):
+            if row >> position & 1:
+                pattern |= 1 << row
+        values[name] = pattern
+    result = function(values) & ((1 << size) - 1)
+    ones = [row for row in range(size) if result >> row & 1]
+    zeros = [row for row in range(size) if not result >> row & 1]
+    if len(ones) <= len(zeros):
+        return names, ones, "1"
+    return names, zeros, "0"
+
+
+class Miter:
+    def __init__(self, table, netlists, held):
+        self.table = table
+        self.held = held
+        self.netlists = netlists
+        self.lines = []
+        self.inputs = {}
+        self.nodes = {}
+        self.rows = {}
+
+    def node(self, side, net):
+        netlist = self.netlists[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (side, current) in self.nodes:
+                stack.pop()
+                continue
+            name = f"{side}{len(self.nodes)}"
+            driver = netlist.driver.get(current)
+            if current in ("1'b0", "1'b1") or driver is None:
+                self.lines.append(f".names {name}" + ("\n1" if current == "1'b1" else ""))
+            elif driver[0] == "" and current in self.held:
+                self.lines.append(f".names {name}" + ("\n1" if self.held[current] else ""))
+            elif driver[0] == "":
+                self.lines.append(f".names {self.input(('port', current))} {name}\n1 1")
+            else:
+                cell, pin = driver
+                master, pins = netlist.cells[cell]
+                if is_register(master):
+                    state = self.input(("register", register_name(cell)))
+                    self.lines.append(f".names {state} {name}\n{'1 1' if pin == 'Q' else '0 1'}")
+                elif is_boundary(master):
+                    self.lines.append(f".names {self.input(('macro', cell, pin))} {name}\n1 1")
+                else:
+                    key = (master, pin)
+                    if key not in self.rows:
+                        self.rows[key] = truth_rows(self.table, master, pin)
+                    names, rows, polarity = self.rows[key]
+                    missing = [pins.get(input_name, "1'b0") for input_name in names
+                               if (side, pins.get(input_name, "1'b0")) not in self.nodes]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    operands = " ".join(self.nodes[(side, pins.get(input_name, "1'b0"))] for input_name in names)
+                    body = "".join("\n" + "".join(str(row >> bit & 1) for bit in range(len(names))) + " " + polarity
+                                   for row in rows)
+                    if not rows:
+                        body = "\n1" if polarity == "0" else ""
+                        operands = ""
+                    self.lines.append(f".names {operands} {name}{body}".replace("  ", " "))
+            self.nodes[(side, current)] = name
+            stack.pop()
+        return self.nodes[(side, net)]
+
+    def input(self, key):
+        if key not in self.inputs:
+            self.inputs[key] = f"i{len(self.inputs)}"
+        return self.inputs[key]
+
+
+def prove_pairs(table, new, base, pairs, folder):
+    """Indices of the pairs (new net, base net, inverted) that are not proved equal."""
+    if not pairs:
+        return set()
+    miter = Miter(table, {"n": new, "d": base}, HELD_PORTS)
+    outputs = []
+    for index, (new_net, base_net, inverted) in enumerate(pairs):
+        left = miter.node("n", new_net)
+        right = miter.node("d", base_net)
+        output = f"o{index}"
+        miter.lines.append(f".names {left} {right} {output}\n" + ("11 1\n00 1" if inverted else "10 1\n01 1"))
+        outputs.append(output)
+    os.makedirs(folder, exist_ok=True)
+    source = os.path.join(folder, "miter.blif")
+    result = os.path.join(folder, "proved.blif")
+    with open(source, "w") as stream:
+        stream.write(".model miter\n")
+        stream.write(".inputs " + " ".join(miter.inputs.values()) + "\n")
+        stream.write(".outputs " + " ".join(outputs) + "\n")
+        stream.write("\n".join(miter.lines) + "\n.end\n")
+    script = f"read_blif {source}; strash; &get; &fraig -x -C 1000; &sat -a -z -C 20000; &put; write_blif {result}"
+    run = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
+    if run.returncode != 0 or not os.path.exists(result):
+        sys.exit(f"cones: the SAT sweep failed: {run.stdout[-500:]} {run.stderr[-500:]}")
+    with open(result) as stream:
+        text = stream.read().replace("\\\n", " ")
+    outputs_line = re.search(r"^\.outputs (.*)$", text, re.M).group(1).split()
+    proved = set()
+    for block in re.finditer(r"^\.names ([^\n]*)\n((?:[01 -]+\n)*)", text, re.M):
+        words = block.group(1).split()
+        rows = block.group(2).strip()
+        if len(words) == 1 and rows in ("", "0"):
+            proved.add(words[0])
+    os.remove(result)
+    return {index for index, name in enumerate(outputs_line) if name not in proved}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -364,7 +490,7 @@ def main():
     base = Netlist(options.base, options.top, directions)
     new = Netlist(options.new, options.top, directions)
 
-    stimulus = {("port", "scan_en"): 0}
+    stimulus = {("port", port): MASK if value else 0 for port, value in HELD_PORTS.items()}
     base_sim = Simulation(base, table, stimulus)
     new_sim = Simulation(new, table, stimulus)
 
@@ -417,157 +543,185 @@ def main():
         if value not in by_value or (plain and not by_value[value][1]):
             by_value[value] = (net, plain)
 
-    commands = []
-    added_loads = []
-    mapped = {}
-    copied = []
-    counter = [0]
+    def plan(changed, banned):
+        commands = []
+        added_loads = []
+        mapped = {}
+        copied = []
+        counter = [0]
 
-    def fresh(kind):
-        counter[0] += 1
-        return f"{options.prefix}_{kind}_{counter[0]}"
+        def fresh(kind):
+            counter[0] += 1
+            return f"{options.prefix}_{kind}_{counter[0]}"
 
-    def base_output_net(instance, pin):
-        master, pins = base.cells[instance]
-        if pin in pins and pins[pin] in base.driver:
-            return pins[pin]
-        name = fresh("net")
-        commands.append(f"net {name}")
-        commands.append(f"connect {instance} {pin} {name}")
-        pins[pin] = name
-        base.driver[name] = (instance, pin)
-        return name
+        made = {}
+        used = []
 
-    new_flops = {}
+        def base_output_net(instance, pin):
+            master, pins = base.cells[instance]
+            if pin in pins and pins[pin] in base.driver:
+                return pins[pin]
+            if (instance, pin) not in made:
+                name = fresh("net")
+                commands.append(f"net {name}")
+                commands.append(f"connect {instance} {pin} {name}")
+                made[(instance, pin)] = name
+            return made[(instance, pin)]
 
-    def scan_twin(master):
-        match = re.match(r"^DFFHQNx(\d+)_(ASAP7_75t_[A-Z]+)$", master)
-        if not match:
-            sys.exit(f"cones: new register of kind {master} has no scan twin")
-        return f"SDFHx{match.group(1)}_{match.group(2)}"
+        new_flops = {}
 
-    def place_new_flop(register):
-        if register in new_flops:
-            return new_flops[register]
-        instance = new_registers[register]
-        master, pins = new.cells[instance]
-        commands.append(f"flop {instance} {scan_twin(master)}")
-        new_flops[register] = instance
-        copied.append((instance, scan_twin(master)))
-        net = fresh("net")
-        commands.append(f"net {net}")
-        commands.append(f"connect {instance} QN {net}")
-        mapped[pins["QN"]] = net
-        pending_flops.append(register)
-        return instance
+        def scan_twin(master):
+            match = re.match(r"^DFFHQNx(\d+)_(ASAP7_75t_[A-Z]+)$", master)
+            if not match:
+                sys.exit(f"cones: new register of kind {master} has no scan twin")
+            return f"SDFHx{match.group(1)}_{match.group(2)}"
 
-    pending_flops = []
+        def place_new_flop(register):
+            if register in new_flops:
+                return new_flops[register]
+            instance = new_registers[register]
+            master, pins = new.cells[instance]
+            commands.append(f"flop {instance} {scan_twin(master)}")
+            new_flops[register] = instance
+            copied.append((instance, scan_twin(master)))
+            net = fresh("net")
+            commands.append(f"net {net}")
+            commands.append(f"connect {instance} QN {net}")
+            mapped[pins["QN"]] = net
+            pending_flops.append(register)
+            return instance
 
-    def resolve(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in mapped:
-                stack.pop()
-                continue
-            if current in ("1'b0", "1'b1"):
-                tie = fresh("tie")
-                output = fresh("net")
-                high = current == "1'b1"
-                commands.extend([f"inst {tie} {'TIEHIx1_ASAP7_75t_R' if high else 'TIELOx1_ASAP7_75t_R'}",
-                             f"net {output}", f"connect {tie} {'H' if high else 'L'} {output}"])
-                copied.append((tie, "tie"))
-                mapped[current] = output
-                stack.pop()
-                continue
-            cell, pin = new.driver[current]
-            if cell == "":
-                mapped[current] = base.resolve(current)
-                stack.pop()
-                continue
-            master, pins = new.cells[cell]
-            if is_register(master):
-                register = register_name(cell)
-                if register in base_registers:
-                    mapped[current] = base_output_net(base_registers[register], "QN")
-                else:
-                    place_new_flop(register)
-                stack.pop()
-                continue
-            if is_boundary(master):
-                mapped[current] = base_output_net(cell, pin)
-                stack.pop()
-                continue
-            value = None if current in fresh_nets else new_sim.value(current)
-            if value is not None and value in by_value:
-                mapped[current] = by_value[value][0]
-                stack.pop()
-                continue
-            inverse = None if value is None else ~value & MASK
-            if inverse is not None and inverse in by_value:
-                inverter = fresh("inv")
-                output = fresh("net")
-                commands.extend([f"inst {inverter} INVx2_ASAP7_75t_R", f"net {output}",
-                             f"connect {inverter} A {by_value[inverse][0]}", f"connect {inverter} Y {output}"])
-                added_loads.append(by_value[inverse][0])
-                copied.append((inverter, "INVx2_ASAP7_75t_R"))
-                mapped[current] = output
-                stack.pop()
-                continue
-            inputs = [input_net for input_pin, input_net in pins.items()
-                      if new.direction(master, input_pin) != "output" and input_net not in mapped]
-            if inputs:
-                stack.extend(inputs)
-                continue
-            gate = fresh("gate")
-            commands.append(f"inst {gate} {master}")
-            copied.append((gate, master))
-            for gate_pin, gate_net in pins.items():
-                if new.direction(master, gate_pin) == "output":
+        pending_flops = []
+
+        def resolve(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in mapped:
+                    stack.pop()
+                    continue
+                if current in ("1'b0", "1'b1"):
+                    tie = fresh("tie")
                     output = fresh("net")
-                    commands.append(f"net {output}")
-                    commands.append(f"connect {gate} {gate_pin} {output}")
-                    mapped[gate_net] = output
-                else:
-                    commands.append(f"connect {gate} {gate_pin} {mapped[gate_net]}")
-                    added_loads.append(mapped[gate_net])
-            stack.pop()
-        return mapped[net]
+                    high = current == "1'b1"
+                    commands.extend([f"inst {tie} {'TIEHIx1_ASAP7_75t_R' if high else 'TIELOx1_ASAP7_75t_R'}",
+                                 f"net {output}", f"connect {tie} {'H' if high else 'L'} {output}"])
+                    copied.append((tie, "tie"))
+                    mapped[current] = output
+                    stack.pop()
+                    continue
+                cell, pin = new.driver[current]
+                if cell == "":
+                    mapped[current] = base.resolve(current)
+                    stack.pop()
+                    continue
+                master, pins = new.cells[cell]
+                if is_register(master):
+                    register = register_name(cell)
+                    if register in base_registers:
+                        mapped[current] = base_output_net(base_registers[register], "QN")
+                    else:
+                        place_new_flop(register)
+                    stack.pop()
+                    continue
+                if is_boundary(master):
+                    mapped[current] = base_output_net(cell, pin)
+                    stack.pop()
+                    continue
+                value = None if current in fresh_nets or current in banned else new_sim.value(current)
+                if value is not None and value in by_value:
+                    mapped[current] = by_value[value][0]
+                    used.append((current, by_value[value][0], False))
+                    stack.pop()
+                    continue
+                inverse = None if value is None else ~value & MASK
+                if inverse is not None and inverse in by_value:
+                    inverter = fresh("inv")
+                    output = fresh("net")
+                    commands.extend([f"inst {inverter} INVx2_ASAP7_75t_R", f"net {output}",
+                                 f"connect {inverter} A {by_value[inverse][0]}", f"connect {inverter} Y {output}"])
+                    added_loads.append(by_value[inverse][0])
+                    used.append((current, by_value[inverse][0], True))
+                    copied.append((inverter, "INVx2_ASAP7_75t_R"))
+                    mapped[current] = output
+                    stack.pop()
+                    continue
+                inputs = [input_net for input_pin, input_net in pins.items()
+                          if new.direction(master, input_pin) != "output" and input_net not in mapped]
+                if inputs:
+                    stack.extend(inputs)
+                    continue
+                gate = fresh("gate")
+                commands.append(f"inst {gate} {master}")
+                copied.append((gate, master))
+                for gate_pin, gate_net in pins.items():
+                    if new.direction(master, gate_pin) == "output":
+                        output = fresh("net")
+                        commands.append(f"net {output}")
+                        commands.append(f"connect {gate} {gate_pin} {output}")
+                        mapped[gate_net] = output
+                    else:
+                        commands.append(f"connect {gate} {gate_pin} {mapped[gate_net]}")
+                        added_loads.append(mapped[gate_net])
+                stack.pop()
+            return mapped[net]
 
-    # endpoints
-    rewired = []
-    for key in changed:
-        if key[0] == "register" and key[1] not in base_registers:
-            place_new_flop(key[1])
-    while pending_flops:
-        register = pending_flops.pop()
-        instance = new_registers[register]
-        source = resolve(new.cells[instance][1]["D"])
-        commands.append(f"connect {instance} D {source}")
-        added_loads.append(source)
-    for key in changed:
-        if key[0] == "register" and key[1] not in base_registers:
-            continue
-        source = resolve(new_points[key])
+        # endpoints
+        rewired = []
+        for key in changed:
+            if key[0] == "register" and key[1] not in base_registers:
+                place_new_flop(key[1])
         while pending_flops:
             register = pending_flops.pop()
             instance = new_registers[register]
-            source_net = resolve(new.cells[instance][1]["D"])
-            commands.append(f"connect {instance} D {source_net}")
-            added_loads.append(source_net)
-        if key[0] == "register":
-            target = (base_registers[key[1]], "D")
-        elif key[0] == "port":
-            target = ("", key[1])
-        else:
-            target = (key[1], key[2])
-        old = base_points[key]
-        if target[0] == "":
-            commands.append(f"port {target[1]} {source}")
-        else:
-            commands.append(f"connect {target[0]} {target[1]} {source}")
-        rewired.append((key, old, source))
-        added_loads.append(source)
+            source = resolve(new.cells[instance][1]["D"])
+            commands.append(f"connect {instance} D {source}")
+            added_loads.append(source)
+        for key in changed:
+            if key[0] == "register" and key[1] not in base_registers:
+                continue
+            source = resolve(new_points[key])
+            while pending_flops:
+                register = pending_flops.pop()
+                instance = new_registers[register]
+                source_net = resolve(new.cells[instance][1]["D"])
+                commands.append(f"connect {instance} D {source_net}")
+                added_loads.append(source_net)
+            if key[0] == "register":
+                target = (base_registers[key[1]], "D")
+            elif key[0] == "port":
+                target = ("", key[1])
+            else:
+                target = (key[1], key[2])
+            old = base_points[key]
+            if target[0] == "":
+                commands.append(f"port {target[1]} {source}")
+            else:
+                commands.append(f"connect {target[0]} {target[1]} {source}")
+            rewired.append((key, old, source))
+            added_loads.append(source)
+        return commands, added_loads, copied, new_flops, rewired, used
+
+    # endpoints taken as unchanged are proved so, and the nets reused for the
+    # new cones too, round by round, until every reuse is proved
+    proof = os.path.join(os.path.dirname(os.path.abspath(options.patch)), "proof")
+    changed_keys = set(changed)
+    unchanged = [key for key in sorted(new_points, key=str) if key not in changed_keys]
+    doubtful = prove_pairs(table, new, base, [(new_points[key], base_points[key], False) for key in unchanged], proof)
+    changed = sorted(changed_keys | {unchanged[index] for index in doubtful}, key=str)
+    print(f"cones: {len(unchanged) - len(doubtful)} endpoints proved unchanged, {len(doubtful)} not: "
+          + " ".join(" ".join(unchanged[index][1:]) for index in sorted(doubtful)))
+    banned = set()
+    for attempt in range(64):
+        commands, added_loads, copied, new_flops, rewired, used = plan(changed, banned)
+        doubtful = prove_pairs(table, new, base, used, proof)
+        print(f"cones: round {attempt + 1}, {len(used) - len(doubtful)} reused nets proved, {len(doubtful)} not: "
+              + " ".join(used[index][0] for index in sorted(doubtful)))
+        if not doubtful:
+            break
+        banned |= {used[index][0] for index in doubtful}
+    else:
+        sys.exit("cones: reused nets still not proved after 64 rounds")
 
     # sweep of what now drives nothing
     load_count = defaultdict(int)
@@ -603,6 +757,13 @@ def main():
     for cell in swept:
         commands.append(f"remove {cell}")
 
+    # Registers take the names of the new netlist, whose suffix tells the
+    # kind of flop that synthesis saw, so that equivalence pairs them by name.
+    renamed = [(base_registers[key], new_registers[key]) for key in sorted(base_registers)
+               if base_registers[key] != new_registers[key]]
+    for old_name, new_name in renamed:
+        commands.append(f"rename {old_name} {new_name}")
+
     with open(options.patch, "w") as stream:
         stream.write("\n".join(commands) + "\n")
 
@@ -615,6 +776,7 @@ def main():
         stream.write(f"cells added {len(copied)}\n")
         stream.write(f"gates added {len(gates)}\n")
         stream.write(f"cells swept {len(swept)}\n")
+        stream.write(f"registers renamed {len(renamed)}\n")
         for key, old, source in rewired:
             stream.write(f"rewired {' '.join(key[1:])} {old} -> {source}\n")
         for flop in flops:

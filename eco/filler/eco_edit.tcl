@@ -92,6 +92,7 @@ remove_fillers
 set touched {}
 set added {}
 set removed 0
+set renamed 0
 set stream [open $::env(ECO_PATCH)]
 while {[gets $stream line] >= 0} {
   set words [split $line " "]
@@ -129,6 +130,15 @@ while {[gets $stream line] >= 0} {
       $bterm connect [find_net $net_name]
       dict set touched $net_name 1
     }
+    rename {
+      set inst [find_inst [lindex $words 1]]
+      set old [$inst getName]
+      set new [string map {[ \\[ ] \\]} [lindex $words 2]]
+      $inst rename $new
+      dict set base_cells $new [dict get $base_cells $old]
+      dict unset base_cells $old
+      incr renamed
+    }
     remove {
       set inst [find_inst [lindex $words 1]]
       foreach iterm [$inst getITerms] {
@@ -157,7 +167,7 @@ foreach name [dict keys $touched] {
     incr emptied
   }
 }
-puts "eco: [llength $added] cells added, $removed removed, $emptied nets emptied"
+puts "eco: [llength $added] cells added, $removed removed, $renamed registers renamed, $emptied nets emptied"
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
