@@ -248,9 +248,8 @@ chains                      flops   clock        ``scan_out``
 ==========================  ======  ===========  ==============
 
 That is 25,770 scan flops. Only the first stages of the two reset
-synchronizers are off the chains. Note that the interface specification,
-section Test mode, places the top's ``axi_clk`` flops on its highest chain,
-whereas the routed netlist holds them on chain 48, the top's lowest.
+synchronizers are off the chains. The top's ``axi_clk`` flops are on chain
+48, its lowest.
 
 In the shift mode ``clk`` and ``axi_clk`` run at 100 MHz, and ``scan_in``
 and ``scan_out`` keep their 200 ps budgets. ``scan_en`` and ``test_mode``

@@ -516,7 +516,7 @@ level         chains  clock domains         flops per chain
 The limit is 600 flops per chain. The ``base`` chains stop at 540 so that the
 flops of the ``filler`` revision fit without a new scan port, which gives a
 partition room for 6,480 flops in ``base`` against the 5,465 that it has at
-eight contexts. The top's highest chain holds its ``axi_clk`` flops and the
+eight contexts. The top's lowest chain holds its ``axi_clk`` flops and the
 other seven its ``clk`` flops. The chain order of the ports is given in the interface
 specification, section Ports.
 
