@@ -31,6 +31,8 @@ LEAST_ONES = 16
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 MACROS = set()
 
+ENDPOINT_CONFLICTS = 100
+
 # ports that the comparison holds, as functional operation does
 HELD_PORTS = {"scan_en": 0}
 
@@ -433,7 +435,7 @@ class Miter:
         return self.inputs[key]
 
 
-def prove_pairs(table, new, base, pairs, folder):
+def prove_pairs(table, new, base, pairs, folder, conflicts=20000):
     """Indices of the pairs (new net, base net, inverted) that are not proved equal."""
     if not pairs:
         return set()
@@ -453,7 +455,8 @@ def prove_pairs(table, new, base, pairs, folder):
         stream.write(".inputs " + " ".join(miter.inputs.values()) + "\n")
         stream.write(".outputs " + " ".join(outputs) + "\n")
         stream.write("\n".join(miter.lines) + "\n.end\n")
-    script = f"read_blif {source}; strash; &get; &fraig -x -C 1000; &sat -a -z -C 20000; &put; write_blif {result}"
+    script = (f"read_blif {source}; strash; &get; &fraig -x -C {min(conflicts, 1000)}; &sat -a -z -C {conflicts}; "
+              f"&put; write_blif {result}")
     run = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
     if run.returncode != 0 or not os.path.exists(result):
         sys.exit(f"cones: the SAT sweep failed: {run.stdout[-500:]} {run.stderr[-500:]}")
@@ -707,7 +710,11 @@ def main():
     proof = os.path.join(os.path.dirname(os.path.abspath(options.patch)), "proof")
     changed_keys = set(changed)
     unchanged = [key for key in sorted(new_points, key=str) if key not in changed_keys]
-    doubtful = prove_pairs(table, new, base, [(new_points[key], base_points[key], False) for key in unchanged], proof)
+    # An endpoint that takes more than a short search to prove is copied too,
+    # so that the layout's netlist stays close enough to the new one for the
+    # sign-off's comparison to decide it (a popcount built two ways was not).
+    doubtful = prove_pairs(table, new, base, [(new_points[key], base_points[key], False) for key in unchanged], proof,
+                           ENDPOINT_CONFLICTS)
     changed = sorted(changed_keys | {unchanged[index] for index in doubtful}, key=str)
     print(f"cones: {len(unchanged) - len(doubtful)} endpoints proved unchanged, {len(doubtful)} not: "
           + " ".join(" ".join(unchanged[index][1:]) for index in sorted(doubtful)))
