@@ -81,9 +81,10 @@ start = "build/osb_port/final.def"
 keep = ["pins", "pin_order", "outline"]
 
 # The revision was planned at about 2,000 cells per partition (specification,
-# The filler revision). Cone copy adds the whole new cone of every changed
-# register and sweeps the old one, so the cells it adds may reach that plan
-# but not pass it. Base cells are held in place through the ECO.
+# The filler revision), and the ECO may add no more. Cone copy adds the whole
+# new cone of every changed register and sweeps the old one, repair adds its
+# buffers, and each register that takes the new netlist's name counts once
+# as added and once as removed. Base cells are held in place through the ECO.
 [[goal]]
 figure = "cells_added"
 max = 2000
