@@ -208,3 +208,18 @@ signoff-top-filler-layout: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
 
 signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
 	signoff run signoff/osb_top_filler.toml --record --out $(BUILD)/signoff/osb_top_filler
+
+# The cone copy must catch a change that random patterns miss: the case's
+# flag register takes a 32-bit compare in the revision and a tie in the base.
+ECO_CONES_FAULT := $(BUILD)/eco-cones-fault
+.PHONY: eco-cones-fault
+eco-cones-fault: eco/filler/cones.py tests/cases/eco_rare_base.v tests/cases/eco_rare_new.v
+	@mkdir -p $(ECO_CONES_FAULT)
+	python3 eco/filler/cones.py --top eco_rare $(addprefix --liberty ,$(SLOW_LIBS)) \
+	  --base tests/cases/eco_rare_base.v --new tests/cases/eco_rare_new.v \
+	  --patch $(ECO_CONES_FAULT)/patch.txt --report $(ECO_CONES_FAULT)/cones.rpt > $(ECO_CONES_FAULT)/cones.log
+	@grep -q '^cones: .* endpoints proved unchanged, 1 not: flag_reg$$' $(ECO_CONES_FAULT)/cones.log \
+	  || { echo "cones.py took the rare change for no change"; cat $(ECO_CONES_FAULT)/cones.log; exit 1; }
+	@grep -q '^rewired flag_reg ' $(ECO_CONES_FAULT)/cones.rpt \
+	  || { echo "cones.py found the rare change but did not rewire the register"; exit 1; }
+	@echo "rare change that the patterns miss: caught and copied"
