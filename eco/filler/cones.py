@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Functional ECO patch by cone copy.
-
-The routed database's netlist and the new synthesized netlist are simulated
-together on random register states and port values. Registers, ports and
-macro pins pair by name. Every endpoint whose next value differs, and every
-new register, gets the fan-in cone of the new netlist copied in, down to
-nets that the database already carries (same values on every pattern), and
-the database's gates that then drive nothing are swept.
-"""
 
 import argparse
 import gzip
