@@ -20,6 +20,8 @@ Commands, at f1be10f::
     signoff run signoff/osb_top_filler.toml --only design,lock --out build/eco-signoff-top-design
     signoff run signoff/osb_port_filler.toml --only equiv,rtl,frozen,slack,electrical,routing \
       --out build/eco-signoff-port-layout
+    signoff run signoff/osb_top_filler.toml --only equiv,rtl,frozen,slack,electrical,routing \
+      --out build/eco-signoff-top-layout
 
 ``FILLER_FROZEN=1`` takes the revision's patched copy and netlist in
 ``build/filler`` as they stand. Their content stamps no longer match the
@@ -114,6 +116,7 @@ longest chain                     523             unchanged
 ================================  ==============  ==============
 
 The counts are given in two parts, the edit and the repair after routing.
+Every new flop sits within 2.4 um of the flop that it was spliced ahead of.
 The base had 25,247 and 22,062 placed cells without fill, and the
 partition's SLVT share went from 4.0% to 4.8%. The partition's placement moved 270 new cells up to
 15.2 um from their first places, since the rows near the bit extractor are
@@ -181,31 +184,35 @@ the base, and the top's routed netlist to its revision's RTL with the
 partition as a black box and both clocks listed (``equiv-top-filler``).
 Every chain of both levels shifts (``SCAN SHIFT PASS``).
 
-The sign-off's checks on the partition (``build/eco-signoff-port-layout``)
-all pass: equiv (against the revision's netlist), rtl, frozen (pins, pin
-order and outline as in the base's DEF), slack, electrical and routing.
-Its figures, with the base's from the whole sign-off ``signoff-port``:
+The sign-off's checks on both levels (``build/eco-signoff-port-layout`` and
+``build/eco-signoff-top-layout``) all pass: equiv (against the revision's
+netlist), rtl, frozen (pins, pin order and outline as in the base's DEF),
+slack, electrical and routing. Their figures, with the base's from the
+whole sign-off runs ``signoff-port`` and ``signoff-top``:
 
-==========================  ============  ============
-figure                      ``base``      ``filler``
-==========================  ============  ============
-setup, SS                   +11.6 ps      +11.9 ps
-hold, FF                    +9.2 ps       +9.4 ps
-cells_added                               1,657
-cells_removed                             964
-cells_resized                             0
-cells_moved                               0
-nets_rerouted                             2,276
-router_violations           0             0
-==========================  ============  ============
+==========================  ==========  ==========  ==========  ==========
+figure                      partition   partition   top         top
+                            ``base``    ``filler``  ``base``    ``filler``
+==========================  ==========  ==========  ==========  ==========
+setup, SS                   +11.6 ps    +11.9 ps    +39.9 ps    +40.2 ps
+hold, FF                    +9.2 ps     +9.4 ps     +8.7 ps     +8.7 ps
+cells_added                             1,657                   12
+cells_removed                           964                     11
+cells_resized                           0                       0
+cells_moved                             0                       0
+nets_rerouted                           2,276                   69
+router_violations           0           0           0           0
+==========================  ==========  ==========  ==========  ==========
 
 The sign-off counts each of the 677 renamed registers once as added and
-once as removed, so its ``cells_added`` is the 980 new cells and those
-registers. The configurations bound ``cells_added`` at 2,000 at the
-partition, the revision's planned size in the specification, and at 22 at
-the top, twice the 11 cells of the two old cones there. ``cells_moved`` is
-bounded at 0 at both levels. The checks ``design`` and ``lock`` pass at
-both levels.
+once as removed, so the partition's ``cells_added`` is the 980 new cells
+and those registers. The configurations bound ``cells_added`` at 2,000 at
+the partition, the revision's planned size in the specification, and at 22
+at the top, twice the 11 cells of the two old cones there. ``cells_moved``
+is bounded at 0 at both levels. The checks ``design`` and ``lock`` pass at
+both levels. The top's run read the partition's ECO views and GDS; the
+partition's report that its configuration names does not exist yet, since
+it comes from the whole run.
 
 What failed and how it was fixed
 ================================
@@ -243,7 +250,7 @@ Not checked
 
 The whole sign-off of either level was not run; it is reserved
 (``make signoff-port-filler`` and ``signoff-top-filler`` hold the rules).
-The sign-off's DRC deck, LVS, antenna, power and IR checks, and the top's
-layout checks, were not run on the ECO. Flat timing across both levels was
+The sign-off's DRC deck, LVS, antenna, power and IR checks were not run on
+the ECO. Flat timing across both levels was
 not run on the revision. The goals in the sign-off configurations are not yet
 judged, since only the whole run reads them.
