@@ -675,7 +675,7 @@ include flow/hold.mk
 # Every step runs, so that one report shows all that failed.
 CI_LANES := function-port function-top layout
 CI_LAYOUT_STEPS := place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults \
-  abstract-pins-fault rtl-names-fault
+  abstract-pins-fault rtl-names-fault flat-timing-fault compare-layouts-fault-placed eco-cones-fault
 
 .PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout
 ci:

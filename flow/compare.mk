@@ -44,3 +44,8 @@ compare-layouts-fault:
 	  || { echo "grid_shape_removed.def: rejected, but the shape is not named"; exit 1; }
 	@echo "grid_shape_removed.def: rejected for the power grid: $$(grep -A1 '^FAIL  power grid' $(COMPARE_FAULTS)/grid_shape_removed.log | tail -n 1 | sed 's/^ *//')"
 	@echo "cut.def: stopped, $$(cat $(COMPARE_FAULTS)/cut.log)"
+
+# CI builds the partition only to placement, whose DEF serves as the base
+.PHONY: compare-layouts-fault-placed
+compare-layouts-fault-placed: $(PORT_WORK)/placed.def
+	@$(MAKE) --no-print-directory compare-layouts-fault COMPARE_FAULT_BASE=$<
