@@ -9,7 +9,8 @@ databases are unchanged. The partition started from its final database
 signed off, and the fill was taken out before the edit and laid again after
 routing. The top started from its own final database in the same way.
 
-Commands, at f1be10f::
+Commands, at f1be10f; the layouts and netlists of both levels came out byte
+for byte the same again at 918c164::
 
     make eco-port eco-port-timing equiv-port-filler FILLER_FROZEN=1
     make scan-shift SCAN_TOP=osb_port SCAN_OUT=build/filler/port/scan SCAN_NETLISTS=build/filler/port/final.v
@@ -22,6 +23,7 @@ Commands, at f1be10f::
       --out build/eco-signoff-port-layout
     signoff run signoff/osb_top_filler.toml --only equiv,rtl,frozen,slack,electrical,routing \
       --out build/eco-signoff-top-layout
+    make eco-cones-fault
 
 ``FILLER_FROZEN=1`` takes the revision's patched copy and netlist in
 ``build/filler`` as they stand. Their content stamps no longer match the
@@ -236,6 +238,11 @@ and the tool proves the layout equal to the RTL.
 The sign-off's comparison with the revision's netlist then left three
 popcount registers of the class reader undecided. Endpoints that a short
 search does not prove unchanged are now copied.
+
+The target ``eco-cones-fault`` shows that the proof catches what the
+patterns miss. Its case (``tests/cases/eco_rare_*.v``) takes a 32-bit
+compare into a register that the base ties low; the patterns see no
+difference, and the register is rewired.
 
 A first version of the stages named the base's final database as a make
 prerequisite. A make run then rebuilt the base partition from synthesis to
