@@ -81,7 +81,7 @@ item                                ``osb_port``   ``osb_top``
 ==================================  =============  =========
 endpoints changed                   387            2
 new registers                       76             0
-endpoints copied as undecided       6              0
+of these, not proved unchanged      6              0
 database nets reused, proved        346            15
 reuses refused by the proof         10             0
 cells copied (gates, flops, ties)   928            8
