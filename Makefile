@@ -421,12 +421,25 @@ early-top: $(BUILD)/osb_top/synth.v
 	signoff run signoff/osb_top.toml --early $< --out $(BUILD)/signoff-top-early
 
 # The partition goes first, since the top's run reads the partition's report.
-# The project's own checks of both levels follow, and every step runs, so
-# that one log shows all that failed.
-SIGNOFF_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-top reset-check flat-timing-check \
+# The project's own checks of both levels follow, then the filler revision as
+# an ECO on the base's routed databases, its sign-off and its checks. Every
+# step runs, so that one log shows all that failed.
+SIGNOFF_BASE_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-top reset-check flat-timing-check \
   floorplan-check clock-final power-density ir-worst equiv-top-final
+SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler eco-top equiv-top-filler signoff-top-filler \
+  scan-shift-port-filler scan-shift-top-filler flat-timing-filler-check compare-layouts-port compare-layouts-top
+SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_FILLER_STEPS)
 signoff:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_STEPS)"
+
+# the base alone
+.PHONY: signoff-base
+signoff-base:
+	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_BASE_STEPS)"
+
+# Whole runs record their figures and apply the release bars, under which
+# nothing may stay open.
+SIGNOFF_FLAGS := --record --release
 
 # the partition's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-port signoff-port-slack
@@ -434,7 +447,7 @@ signoff-port-slack: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
 	signoff run signoff/osb_port.toml --only slack,electrical --out $(BUILD)/signoff-port-slack
 
 signoff-port: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
-	signoff run signoff/osb_port.toml --record --out $(BUILD)/signoff/osb_port
+	signoff run signoff/osb_port.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_port
 
 # the top's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-top signoff-top-slack
@@ -442,7 +455,7 @@ signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
 	signoff run signoff/osb_top.toml --only slack,electrical --out $(BUILD)/signoff-top-slack
 
 signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
-	signoff run signoff/osb_top.toml --record --out $(BUILD)/signoff/osb_top
+	signoff run signoff/osb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_top
 
 # flat timing must close at both corners
 flat_verdict = awk '/^(setup|hold)_slack_ps / {seen++; if ($$2 !~ /^-?[0-9.]+$$/ || $$2 + 0 < 0) bad++} \

@@ -201,13 +201,13 @@ signoff-port-filler-layout: $(FILLER_PORT)/final.def $(FILLER_PORT)/final.gds
 	signoff run signoff/osb_port_filler.toml --only $(FILLER_LAYOUT_CHECKS) --out $(BUILD)/signoff-port-filler-layout
 
 signoff-port-filler: $(FILLER_PORT)/final.def $(FILLER_PORT)/final.gds
-	signoff run signoff/osb_port_filler.toml --record --out $(BUILD)/signoff/osb_port_filler
+	signoff run signoff/osb_port_filler.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_port_filler
 
 signoff-top-filler-layout: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
 	signoff run signoff/osb_top_filler.toml --only $(FILLER_LAYOUT_CHECKS) --out $(BUILD)/signoff-top-filler-layout
 
 signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
-	signoff run signoff/osb_top_filler.toml --record --out $(BUILD)/signoff/osb_top_filler
+	signoff run signoff/osb_top_filler.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_top_filler
 
 # The cone copy must catch a change that random patterns miss: the case's
 # flag register takes a 32-bit compare in the revision and a tie in the base.
@@ -223,3 +223,26 @@ eco-cones-fault: eco/filler/cones.py tests/cases/eco_rare_base.v tests/cases/eco
 	@grep -q '^rewired flag_reg ' $(ECO_CONES_FAULT)/cones.rpt \
 	  || { echo "cones.py found the rare change but did not rewire the register"; exit 1; }
 	@echo "rare change that the patterns miss: caught and copied"
+
+# flat timing of the revision across both levels, with the same verdict as the base's
+FILLER_FLAT := $(FILLER)/flat
+.PHONY: flat-timing-filler-check
+flat-timing-filler-check: $(FILLER_FLAT)/flat-slow.rpt $(FILLER_FLAT)/flat-fast.rpt
+	@for report in $^; do \
+	  grep -E '^(setup|hold)_slack_ps ' $$report; \
+	  $(call flat_verdict,$$report) || { echo "$$report: negative or unread slack"; exit 1; }; \
+	done
+
+$(FILLER_FLAT)/flat-%.rpt: $(FILLER_TOP)/final.v $(FILLER_PORT)/final.v $(FILLER_PORT)/final.spef scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,scripts/flat_timing.tcl,$(@:.rpt=.log),FLAT_LIBS="$(call view_libs,$*)" \
+	  FLAT_NETLISTS="$(FILLER_PORT)/final.v $(FILLER_TOP)/final.v" FLAT_SDC=constraints/osb_top.func.sdc \
+	  FLAT_TOP_SPEF=$(FILLER_TOP_RESULTS)/6_final.spef FLAT_PORT_SPEF=$(FILLER_PORT)/final.spef FLAT_REPORT=$@)
+
+# scan shift through every chain of the revision's routed levels
+.PHONY: scan-shift-port-filler scan-shift-top-filler
+scan-shift-port-filler: $(FILLER_PORT)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_port SCAN_OUT=$(SCAN_CHECK)/osb_port-filler SCAN_NETLISTS=$<
+
+scan-shift-top-filler: $(FILLER_TOP)/final.v $(FILLER_PORT)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=osb_top SCAN_OUT=$(SCAN_CHECK)/osb_top-filler SCAN_NETLISTS="$^"
