@@ -454,7 +454,8 @@ signoff-port: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
 signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
 	signoff run signoff/osb_top.toml --only slack,electrical --out $(BUILD)/signoff-top-slack
 
-signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
+# the top's run reads the partition's views at every corner, the typical one too
+signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(call port_input,views-port)
 	signoff run signoff/osb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_top
 
 # flat timing must close at both corners

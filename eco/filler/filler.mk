@@ -206,7 +206,7 @@ signoff-port-filler: $(FILLER_PORT)/final.def $(FILLER_PORT)/final.gds
 signoff-top-filler-layout: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
 	signoff run signoff/osb_top_filler.toml --only $(FILLER_LAYOUT_CHECKS) --out $(BUILD)/signoff-top-filler-layout
 
-signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
+signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds eco-port
 	signoff run signoff/osb_top_filler.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_top_filler
 
 # The cone copy must catch a change that random patterns miss: the case's
