@@ -9,7 +9,9 @@ partition signs off, and the top's sign-off is open on power and IR drop.
 ``eco/filler``: when a context's queue runs dry in mid-symbol, the rest of
 the symbol's data subcarriers take PRBS cells and the pointer list closes
 with a filler entry, as the specification describes (section The filler
-revision). Only the partition's RTL changes, at no pin.
+revision). The partition's logic changes at no pin, and the top's only in
+the block identifier that its register block returns (``ID`` reads
+``32'h4F53_4202``).
 
 The revision is brought into the routed ``base`` databases of both levels as
 an ECO, so that ``base`` and ``filler`` share one floorplan.
@@ -29,7 +31,7 @@ The synthesized partition gains 252 cells and 76 flops (22,800 standard
 cells against 22,548, run ``filler-synth``): a 23-bit PRBS generator and a
 16-bit dry-wait counter in the bit extractor, one more bit in the pointer
 entry queue, and one register and one status flag in the register block.
-The top's RTL does not change.
+At the top, two bits of the register block's answer to ``ID`` change.
 
 Comparison
 ==========
