@@ -437,9 +437,17 @@ signoff:
 signoff-base:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_BASE_STEPS)"
 
-# Whole runs record their figures and apply the release bars, under which
-# nothing may stay open.
-SIGNOFF_FLAGS := --record --release
+# Whole runs record their figures. A release run compares them with the
+# committed record and lets nothing stay open, so it comes after a recorded
+# run whose record is committed.
+SIGNOFF_FLAGS := --record
+RELEASE_CONFIGS := osb_port osb_top osb_port_filler osb_top_filler
+
+.PHONY: release
+release:
+	@for config in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out $(BUILD)/release/$$config || exit 1; \
+	done
 
 # the partition's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-port signoff-port-slack
