@@ -43,3 +43,6 @@ route-top-centred,osb_top,8,GDS and sign-off,,3720,,0.0212,0.000,0.0107,18,0,,ro
 route-top-final,osb_top,8,GDS and sign-off,22062,3720,8.3,0.0399,0.000,0.0087,11,0,,route-top-final.rst
 route-top-final-flat-SS,osb_top,8,GDS,,,,0.0133,0.000,0.0132,,,,route-top-final.rst
 route-top-final-flat-FF,osb_top,8,GDS,,,,0.1850,0.000,0.0092,,,,route-top-final.rst
+eco-filler,osb_port,8,ECO to GDS and views,25940,5589,4.8,0.0119,0.000,0.0094,,0,,eco-filler.rst
+eco-filler,osb_top,8,ECO to GDS,22063,3720,8.3,0.0402,0.000,0.0087,,0,,eco-filler.rst
+route-top-holdmiss,osb_top,8,GDS and sign-off slack,,3720,,0.0428,0.000,0.0084,,0,,hold-buffers.rst
