@@ -495,7 +495,8 @@ $(TOP_WORK)/clock-final-%.rpt: $(TOP_FINAL) scripts/clock_report.tcl
 # power density around the keep-out, from the top's last whole sign-off run
 TOP_POWER_RUN := $(BUILD)/signoff/osb_top/power/instances.tsv
 PORT_REPORT := $(BUILD)/signoff/osb_port/report.json
-power_density = python3 scripts/power_density.py $(TOP_WORK)/final.def $(1) $(PORT_REPORT) $(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef
+power_density = python3 scripts/power_density.py --limits signoff/osb_top.limits.toml $(TOP_WORK)/final.def $(1) $(PORT_REPORT) \
+  $(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef
 
 .PHONY: power-density power-density-fault
 power-density:

@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import tomllib
 import re
 import subprocess
 import sys
@@ -105,6 +106,7 @@ def main():
     parser.add_argument("instances")
     parser.add_argument("port_report")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--limits", help="limits file whose power.macro_mw entries are added to each such macro")
     parser.add_argument("--ring", type=float, default=20.0)
     parser.add_argument("--tile", type=float, default=20.0)
     args = parser.parse_args()
@@ -115,9 +117,17 @@ def main():
         power = read_power(args.instances)
         report = json.loads(Path(args.port_report).read_text())
         port_mw = report["figures"]["power_mw"]
+        macro_mw = {}
+        if args.limits:
+            macro_mw = tomllib.loads(Path(args.limits).read_text()).get("power", {}).get("macro_mw", {})
     except (InputError, OSError, KeyError, ValueError) as error:
         print(f"power_density: {error}", file=sys.stderr)
         return 2
+
+    # the sign-off adds the limits' estimate to each such macro's own power
+    for name, c in instances.items():
+        if c[0] in macro_mw and name in power:
+            power[name] += macro_mw[c[0]] * 1e-3
 
     missing = sorted(set(power) - set(instances))
     if missing:
