@@ -179,26 +179,33 @@ placement blockage. The abstract does not show it, because it closes M1 to
 M7 over the whole block. The chip must open the square on M1 to M4 in its
 own copy of the abstract before it places the monitor there.
 
-The keep-out lies in the top region, which has a far lower power density than
-the partitions, so the monitor may read below the block's hottest point. The
-power figures come from the sign-off's power run with the activity of the
-sustained workload; the memories' power is the specification's estimate
-(5 mW a 256x128 macro, 3 mW a 256x64), so every figure below is an estimate.
+The keep-out lies in the top region, whose power density is far below the
+partitions', so the monitor reads below the block's hottest point. The
+figures come from the sign-off's power and drop runs on the sustained
+workload (record ``signoff-clean``, 9dfc206), and the power density from
+``make power-density``, which spreads each instance's power over its outline
+and counts each partition at its own run's power. The memories' power is
+their Liberty figure plus the specification's estimate (5 mW a 256x128
+macro, 3 mW a 256x64), so every figure below is an estimate.
 
-=====================================  ===================================  ==================
-figure                                 value                                run
-=====================================  ===================================  ==================
-power of a partition                   66.6 mW, 55.1 mW of it in memories   ``signoff-port``
-power density of a partition           4.0 W/mm² over 121.392 x 137.16 um   ``signoff-port``
-static IR drop of a partition          1.03% (worst rail)                   ``signoff-port``
-power density around the keep-out      not measured: the top's power run    ``signoff-top``
-                                       does not run (see below)
-static IR drop of the top              not measured, as above               ``signoff-top``
-=====================================  ===================================  ==================
+=============================================  ==================================================
+figure                                         value
+=============================================  ==================================================
+power of the block                             307.7 mW
+power of a partition                           66.6 mW, 55.1 mW of it in memories
+power of the top's own cells and memories      41.1 mW, 30.9 mW of it in memories
+power density, within 20 um of the keep-out    0.37 W/mm² over 4,400 um²
+power density, top region                      0.75 W/mm² over 54,703 um²
+power density, partition                       4.0 W/mm² over 121.392 x 137.16 um
+power density, block mean                      2.54 W/mm²
+hottest 20 um tile of the top region           8.8 W/mm², over a codeword queue at (20, 200) um
+static IR drop of a partition                  0.86% ``VDD``, 1.03% ``VSS``
+static IR drop of the top                      0.78% ``VDD``, 0.84% ``VSS``
+=============================================  ==================================================
 
-The top's power and drop checks stop on the limits' power entry for the
-256x128 memory, which the top does not hold at its own level (all 24 stand
-inside the partitions); the item is open in the project's pending list.
+A monitor at the keep-out therefore sees about a tenth of a partition's
+mean density and half the top region's. The partitions' own hot spots were
+not mapped, since the partition's power run gives its total alone here.
 
 Power pins and IR drop
 ======================
@@ -212,7 +219,12 @@ blockages.
 The block's static IR drop is at most 3% per rail from its M7 supply pins,
 shared equally between the partitions and the top, so each level takes
 1.5%. The drop of the chip's grid down to those pins comes on top of it.
-The measured drops are given under Keep-out.
+The measured drops are given under Keep-out. At the top, the worst point of
+each rail is where a partition draws its current from the top's M7 straps
+into its own M6 pins (5.9 mV on ``VSS`` at ``u_port3``). Among the top's own
+cells the worst is at the codeword queue ``g_fetch[2]`` at the west edge
+(4.0 mV), and within 20 um of the keep-out the drop is at most 2.3 mV
+(``make ir-worst``, record ``signoff-clean``).
 
 Scan
 ====
