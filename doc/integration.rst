@@ -19,18 +19,18 @@ no synchronizer between the two, and every path between them is timed at one
 ``clk`` period, so the chip must balance the two clocks at the block's pins as
 it would two branches of one tree. The insertion delay of each clock pin is
 given in the block's Liberty views. At an input transition of 20 ps they
-are as follows (``make handoff-base``, 7baf1c9, on the layouts of
-``route-top-final``):
+are as follows (``make handoff`` on the ``base`` layouts that ``make
+signoff`` built at 9dfc206, record ``signoff-clean``):
 
 =========  ===========  ===============  =============
 corner     clock        earliest (ps)    latest (ps)
 =========  ===========  ===============  =============
-SS         ``clk``      322.9            463.6
-SS         ``axi_clk``  421.0            440.1
-TT         ``clk``      230.4            332.0
-TT         ``axi_clk``  295.4            308.4
-FF         ``clk``      175.4            265.2
-FF         ``axi_clk``  221.8            231.7
+SS         ``clk``      322.2            463.9
+SS         ``axi_clk``  425.7            444.8
+TT         ``clk``      230.3            331.5
+TT         ``axi_clk``  298.3            311.1
+FF         ``clk``      175.3            264.7
+FF         ``axi_clk``  223.6            233.5
 =========  ===========  ===============  =============
 
 In the scan shift mode both clock pins run at 100 MHz from one tester
@@ -158,8 +158,8 @@ ports                         clock        budget    edge
 The resets are asynchronous (see Reset and bring-up), and the test controls
 are constant in each mode.
 
-At SS the top's registers on port paths stand within 13.8 ps of the mean
-arrival (``signoff-top``, a3e22aa). The constraints load every output with
+At SS the top's registers on port paths stand within 13.6 ps of the mean
+arrival (record ``signoff-clean``). The constraints load every output with
 4 fF and drive every input from a ``BUFx2_ASAP7_75t_R``. The Liberty views
 are written without that driving cell, so the chip's own driver is timed
 with them.
@@ -247,7 +247,7 @@ holds at most 600 flops (540 in ``base``). In the functional mode
 
 The chains of the delivered netlists are as follows (traced by
 ``scripts/scan_shift.py`` in the hand-off netlists of ``base``, and shifted
-in the routed top by ``make scan-shift-top`` on ``route-top-final``):
+in the routed top by ``make scan-shift-top``, record ``signoff-clean``):
 
 ==========================  ======  ===========  ==============
 chains                      flops   clock        ``scan_out``
@@ -331,27 +331,22 @@ Both constraint files source the sign-off's ``sdc.tcl`` for
 ``at_mean_arrival``, which places the port budgets at the mean clock
 arrival, so that file must be present where they are read.
 
-=========  =========================================================================
-revision   status
-=========  =========================================================================
-base       built from the layouts of ``route-top-final`` and the partition's final
-           views. All 24 files pass the check (``make handoff-base``, 7baf1c9).
-filler     not built, because the revision's routed layouts do not exist yet
-=========  =========================================================================
+Both revisions' views were built by ``make handoff`` from the layouts that
+``make signoff`` built at 9dfc206 (record ``signoff-clean``), and all 24
+files of each passed the check. The check read the following:
 
-The rules of ``filler`` were run once with the base's layouts in place of
-the revision's, into a scratch folder, and all 24 files passed the check.
-The revision's own views are built once its routed layouts exist, and
-``make handoff`` does not build those layouts itself.
+============  ==========  ======  ========  =========  ===============================
+level         revision    ports   LEF pins  SPEF nets  taps, fill and decap (physical)
+============  ==========  ======  ========  =========  ===============================
+``osb_port``  ``base``    267     269       26,395     32,246
+``osb_port``  ``filler``  267     269       27,091     31,750
+``osb_top``   ``base``    522     524       22,107     174,226
+``osb_top``   ``filler``  522     524       22,108     174,220
+============  ==========  ======  ========  =========  ===============================
 
-The check of ``base`` read the following:
-
-============  ======  ========  =========  =================================
-level         ports   LEF pins  SPEF nets  taps, fill and decap (physical)
-============  ======  ========  =========  =================================
-``osb_port``  267     269       26,395     32,246
-``osb_top``   522     524       23,365     174,091
-============  ======  ========  =========  =================================
+``make handoff`` reads the routed layouts and never builds them, so
+``make signoff`` (or the stages up to ``finish-top`` and ``eco-top``) runs
+first.
 
 Each abstract holds the netlist's ports and the two supply pins. The check
 is shown to reject a view set with one file missing and one with a pin
