@@ -12,16 +12,44 @@ osb_port,setup_slack_ns,0.011582
 osb_port,synth_cells,22548
 osb_port,timed_endpoints,24072
 osb_port,wire_length_um,207892
+osb_port_filler,bench_symbol_cycles,18917
+osb_port_filler,cell_area_um2,4104.02
+osb_port_filler,core_area_um2,16650.1
+osb_port_filler,die_area_um2,16650.1
+osb_port_filler,excepted_endpoints,0
+osb_port_filler,exceptions,4
+osb_port_filler,hold_slack_ns,0.009401
+osb_port_filler,period_ns,0.888889
+osb_port_filler,power_mw,66.7857
+osb_port_filler,setup_slack_ns,0.011907
+osb_port_filler,synth_cells,22800
+osb_port_filler,timed_endpoints,24376
+osb_port_filler,wire_length_um,220109
 osb_top,bench_symbol_cycles,18917
-osb_top,cell_area_um2,2997.11
+osb_top,cell_area_um2,2881.88
 osb_top,core_area_um2,121289
 osb_top,die_area_um2,121303
 osb_top,excepted_endpoints,8
 osb_top,exceptions,8
-osb_top,hold_slack_ns,0.008685
+osb_top,hold_slack_ns,0.008374
 osb_top,max_delays_ns,0.888889
 osb_top,period_ns,0.888889
-osb_top,setup_slack_ns,0.039896
+osb_top,power_mw,307.612
+osb_top,setup_slack_ns,0.042807
 osb_top,synth_cells,13676
 osb_top,timed_endpoints,17377
-osb_top,wire_length_um,290112
+osb_top,wire_length_um,289073
+osb_top_filler,bench_symbol_cycles,18917
+osb_top_filler,cell_area_um2,2882
+osb_top_filler,core_area_um2,121289
+osb_top_filler,die_area_um2,121303
+osb_top_filler,excepted_endpoints,8
+osb_top_filler,exceptions,8
+osb_top_filler,hold_slack_ns,0.008404
+osb_top_filler,max_delays_ns,0.888889
+osb_top_filler,period_ns,0.888889
+osb_top_filler,power_mw,308.252
+osb_top_filler,setup_slack_ns,0.041535
+osb_top_filler,synth_cells,13683
+osb_top_filler,timed_endpoints,17377
+osb_top_filler,wire_length_um,289364
