@@ -2,9 +2,9 @@
 ijssel-osb revision layouts
 ===========================
 
-The design has two revisions. ``base`` is the RTL frozen at a500f2a, routed
-at both levels (partition ``route-skew``, top ``route-top-final``). The
-partition signs off, and the top's sign-off is open on power and IR drop.
+The design has two revisions. ``base`` is the RTL frozen at a500f2a,
+routed and signed off at both levels by ``make signoff`` (record
+``signoff-clean``).
 ``filler`` is ``base`` with the patches in
 ``eco/filler``: when a context's queue runs dry in mid-symbol, the rest of
 the symbol's data subcarriers take PRBS cells and the pointer list closes
@@ -103,77 +103,95 @@ differ in routing, since none is routed at placement.
 Partition
 =========
 
+Figures are from ``make signoff`` on a clean checkout of 9dfc206 (record
+``signoff-clean``): the whole sign-off of ``osb_port`` for ``base`` and of
+``osb_port_filler`` for ``filler``, and ``make compare-layouts-port`` on the
+two routed DEFs. The ``[frozen]`` counts are the sign-off's own, with the
+``base`` DEF as the start.
+
 Frozen items
 ------------
 
 =============  ======================================  ==========  ===================================
-item           ``base`` (``compare-base``)             ``filler``  judged by
+item           ``base``                                ``filler``  judged by
 =============  ======================================  ==========  ===================================
-die            121.392 x 137.16 um                     not run     comparison; sign-off, ``outline``
-rows           1,608                                   not run     comparison
-memories       7 (six 256x128, one 256x64)             not run     comparison
-power grid     31,401 shapes of ``VDD`` and ``VSS``    not run     comparison
-pins           269                                     not run     sign-off, ``pins``
+die            121.392 x 137.16 um                     unchanged   comparison; sign-off, ``outline``
+rows           1,608                                   unchanged   comparison
+memories       7 (six 256x128, one 256x64)             unchanged   comparison
+power grid     31,401 shapes of ``VDD`` and ``VSS``    unchanged   comparison
+pins           269                                     unchanged   sign-off, ``pins`` and ``pin_order``
 =============  ======================================  ==========  ===================================
 
 Instances
 ---------
 
-=====================  ===========================  ==========
-count                  ``base`` (``compare-base``)  ``filler``
-=====================  ===========================  ==========
-standard cells         25,247                       not run
-taps, fill and decaps  32,246                       not run
-signal nets            26,415                       not run
-=====================  ===========================  ==========
+=====================  ==========  ==========
+count                  ``base``    ``filler``
+=====================  ==========  ==========
+standard cells         25,247      25,940
+taps, fill and decaps  32,246      31,750
+signal nets            26,415      27,117
+=====================  ==========  ==========
 
-=====================================  ======================
-change from ``base`` to ``filler``     count and place
-=====================================  ======================
-standard cells added                   not run
-standard cells removed                 not run
-standard cells resized, Vt swaps       not run
-standard cells moved                   not run
-taps, fill and decaps changed          not run
-signal nets added, removed, rerouted   not run
-added and moved cells, 4 x 4 grid      not run
-=====================================  ======================
+==========================================  =====================================================
+change from ``base`` to ``filler``          count and place
+==========================================  =====================================================
+standard cells added                        1,657 (sign-off ``cells_added``, at most 2,000)
+standard cells removed                      964 (``cells_removed``)
+standard cells resized                      0 (``cells_resized``)
+standard cells moved                        0 (``cells_moved``, at most 0)
+signal nets rerouted                        2,276 (``nets_rerouted``)
+taps, fill and decaps                       751 added, 1,247 removed, 360 of other size
+signal nets added, removed                  1,010 and 308
+added cells, 4 x 4 grid, north row first    9, 338, 621, 403 / 51, 146, 61, 10 / 11, 7, 0, 0 /
+                                            0, 0, 0, 0
+==========================================  =====================================================
+
+The 1,657 added cells are the 980 cells that the ECO copied and its repair
+added, and 677 changed registers that kept their place but took the
+revision's names, which the sign-off counts once as added and once as
+removed. The other 287 removed cells are the old cones' gates. The new
+cells lie in the north half of the partition, around the bit extractor and
+the context store, and no base cell moved.
 
 Figures
 -------
 
-============================  =====================================================  ==========
-figure                        ``base``                                               ``filler``
-============================  =====================================================  ==========
-setup slack, SS               +11.6 ps (``signoff-port``)                            not run
-hold slack, FF                +9.2 ps (``signoff-port``)                             not run
-power, workload at TT         66.6 mW, 55.1 mW of it in the memories, an estimate    not run
-                              (``signoff-port``)
-static IR drop                0.86% ``VDD``, 1.03% ``VSS``, an estimate              not run
-                              (``signoff-port``)
-utilization, free area        52.8% at placement (``freeze-outline``)                not run
-utilization, macros counted   79.6%, routed (``signoff-port``)                       not run
-placed cells, fill excluded   25,247 (``signoff-port``)                              not run
-router violations             0 (``signoff-port``)                                   not run
-DRC deck markers judged       0 (``signoff-port``)                                   not run
-LVS                           passes (``signoff-port``)                              not run
-============================  =====================================================  ==========
+============================  ==================  ==================
+figure                        ``base``            ``filler``
+============================  ==================  ==================
+setup slack, SS               +11.6 ps            +11.9 ps
+hold slack, FF                +9.2 ps             +9.4 ps
+hold slack, SS                +19.0 ps            +15.5 ps
+power, workload at TT         66.6 mW             66.8 mW
+static IR drop, worst rail    1.03%               1.03%
+utilization, macros counted   79.6%               80.1%
+cell area                     4,015.5 um²         4,104.0 um²
+placed cells, fill excluded   25,247              25,940
+router violations             0                   0
+DRC deck markers judged       0                   0
+LVS                           passes              passes
+============================  ==================  ==================
 
 Top
 ===
+
+Figures are from the same run: the whole sign-off of ``osb_top`` and of
+``osb_top_filler``, which reads the revision's partition views and report,
+and ``make compare-layouts-top``.
 
 Frozen items
 ------------
 
 =============  ======================================  ==========  ===================================
-item           ``base`` (``compare-base``)             ``filler``  judged by
+item           ``base``                                ``filler``  judged by
 =============  ======================================  ==========  ===================================
-die            412.176 x 294.3 um                      not run     comparison; sign-off, ``outline``
-rows           3,793                                   not run     comparison
-memories       5 (four codeword queues, PLC queue)     not run     comparison
-partitions     4, at the positions below               not run     comparison
-power grid     157,968 shapes of ``VDD`` and ``VSS``   not run     comparison
-pins           524                                     not run     sign-off, ``pins``
+die            412.176 x 294.3 um                      unchanged   comparison; sign-off, ``outline``
+rows           3,793                                   unchanged   comparison
+memories       5 (four codeword queues, PLC queue)     unchanged   comparison
+partitions     4, at the positions below               unchanged   comparison
+power grid     157,968 shapes of ``VDD`` and ``VSS``   unchanged   comparison
+pins           524                                     unchanged   sign-off, ``pins`` and ``pin_order``
 =============  ======================================  ==========  ===================================
 
 ==============  ======================  ===========
@@ -188,59 +206,49 @@ partition       origin (um)             orientation
 Instances
 ---------
 
-=====================  ===========================  ==========
-count                  ``base`` (``compare-base``)  ``filler``
-=====================  ===========================  ==========
-standard cells         22,062                       not run
-taps, fill and decaps  174,091                      not run
-signal nets            23,508                       not run
-=====================  ===========================  ==========
+=====================  ==========  ==========
+count                  ``base``    ``filler``
+=====================  ==========  ==========
+standard cells         20,804      20,805
+taps, fill and decaps  174,226     174,220
+signal nets            22,250      22,251
+=====================  ==========  ==========
 
-=====================================  ======================
-change from ``base`` to ``filler``     count and place
-=====================================  ======================
-standard cells added                   not run
-standard cells removed                 not run
-standard cells resized, Vt swaps       not run
-standard cells moved                   not run
-taps, fill and decaps changed          not run
-signal nets added, removed, rerouted   not run
-added and moved cells, 4 x 4 grid      not run
-=====================================  ======================
+==========================================  =====================================================
+change from ``base`` to ``filler``          count and place
+==========================================  =====================================================
+standard cells added                        12 (sign-off ``cells_added``, at most 22)
+standard cells removed                      11 (``cells_removed``)
+standard cells resized                      0 (``cells_resized``)
+standard cells moved                        0 (``cells_moved``, at most 0)
+signal nets rerouted                        74 (``nets_rerouted``)
+taps, fill and decaps                       40 added, 46 removed, 15 of other size
+added cells                                 12, between x 141 and 185 um and y 58 and 149 um
+==========================================  =====================================================
+
+The two low bits of the register block's ``ID`` answer are the top's only
+change. Their old cones (11 cells) were swept and their new ones copied,
+beside the register block.
 
 Figures
 -------
 
-============================  =====================================================  ==========
-figure                        ``base``                                               ``filler``
-============================  =====================================================  ==========
-setup slack, SS               +39.9 ps (``signoff-top``)                             not run
-hold slack, FF                +8.7 ps (``signoff-top``)                              not run
-flat timing, both levels      +13.3 ps setup at SS, +9.2 ps hold at FF               not run
-                              (``flat-timing`` on ``route-top-final``)
-power                         not measured: the run stopped on the locked power      not run
-                              entry for the 256x128 memory (``signoff-top``)
-static IR drop                not measured, for the same reason (``signoff-top``)    not run
-utilization, macros counted   60.5% with the partitions (``signoff-top``)            not run
-placed cells, fill excluded   22,062 (``signoff-top``)                               not run
-router violations             0 (``signoff-top``)                                    not run
-DRC deck markers judged       0 (``signoff-top``)                                    not run
-LVS                           passes (``signoff-top``)                               not run
-============================  =====================================================  ==========
+============================  ==================  ==================
+figure                        ``base``            ``filler``
+============================  ==================  ==================
+setup slack, SS               +42.8 ps            +41.5 ps
+hold slack, FF                +8.4 ps             +8.4 ps
+flat timing, both levels      +8.9 ps setup at    +9.1 ps setup at
+                              SS, +9.2 ps hold    SS, +9.2 ps hold
+                              at FF               at FF
+power, workload at TT         307.6 mW            308.3 mW
+static IR drop, worst rail    0.84%               0.85%
+utilization, macros counted   60.4%               60.4%
+placed cells, fill excluded   20,804              20,805
+router violations             0                   0
+DRC deck markers judged       0                   0
+LVS                           passes              passes
+============================  ==================  ==================
 
-Runs and what is open
-=====================
-
-``compare-base`` is each level's ``base`` DEF compared with itself by
-``scripts/compare_layouts.py`` at 77b7255. The figures of ``signoff-port``
-and ``signoff-top`` are those of the whole sign-off runs of ``base``, on
-``route-skew`` at d6745e9 and on ``route-top-final`` at a3e22aa; the
-partition's 79.6% is read from that run's report. Every figure that touches
-the SRAMs rests on their typical-only timing view and estimated power, and
-is an estimate.
-
-The ``filler`` databases do not exist yet, so no column of ``filler`` has
-been measured. The comparison is to run on both levels once the ECO has
-written them. The sign-off's frozen check, with the ``base`` database as its
-start and pins and outline kept, is to judge the pins and the outline, which
-the comparison only counts.
+Every figure that touches the SRAMs rests on their typical-only timing view
+and estimated power, and is an estimate.
