@@ -8,63 +8,93 @@ profile's loading, coded next-codeword pointers from the top of the symbol
 down, pilots, excluded subcarriers and BCH-coded PLC cells. One hardened
 partition, `osb_port` (seven SRAMs), serves one port and is placed four times
 in the top, `osb_top` (five SRAMs: four codeword queues and the PLC queue,
-the AXI4-Lite registers and the distribution of reset and strobe).
+the AXI4-Lite registers and the distribution of reset and strobe). The
+revision `filler` adds PRBS fill for a codeword queue that runs dry in
+mid-symbol, and is built as an ECO on the routed `base` layouts.
 
-![osb_top placed, with its four osb_port copies](doc/images/osb_top_placed.png)
+![osb_top routed, with its four osb_port copies](doc/images/osb_top_routed.png)
 
-The picture is the top after placement (run `route-top-final`): the three
-partitions of the south row, `u_port0` in the north-east corner, the
-codeword queues at the west edge of the top region and the keep-out of the
-process and thermal monitor in the middle of it.
+The picture is the routed top of `base` as `make signoff` built it (record
+`signoff-clean`): the three partitions of the south row, `u_port0` in the
+north-east corner, the codeword queues at the west edge of the top region,
+the PLC queue beside `u_port0`, and the keep-out of the process and thermal
+monitor between them.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given; `runs/` holds the
-table of runs and a record of each. Timing at placement and global route is
-at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops and
-clock gates in, 5% OCV and 27 ps of setup uncertainty. Every figure that
-involves the SRAMs rests on their typical-only timing view, derated by 10%,
-and is an estimate.
+Figures come from `make signoff` on a clean checkout of 9dfc206 with an
+empty build folder (record `runs/signoff-clean.rst`), unless a row names
+another run. Timing is the sign-off's, at SS (0.63 V, 100 C) for setup and
+at SS and FF for hold, in both modes, with 5% OCV and the specification's
+uncertainty. Every figure that involves the SRAMs rests on their
+typical-only timing view and estimated power, and is an estimate.
 
-| target | limit | measured | run, commit |
+| target | limit | `base` | `filler` |
 |---|---|---|---|
-| clock, partition | 1.125 GHz (888.9 ps); setup at SS, hold at SS and FF | SIGNOFF PASS: setup +11.6 ps (SS), hold +9.2 ps (FF), in both modes | `signoff-port` on `route-skew`, d6745e9 |
-| clock, top | as above | sign-off slack passes: setup +39.9 ps (SS), hold +8.7 ps (FF), in both modes; flat timing of both levels +13.3 ps setup at SS, +9.2 ps hold at FF | `signoff-top` and `flat-timing` on `route-top-final`, a3e22aa |
-| cells, `osb_port` | 24,000 planned, 48,000 ceiling | 22,548 synthesized; 25,247 placed without taps and fill | `signoff-port`, d6745e9 |
-| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized; 22,062 placed without taps and fill; 103,806 in all levels | `signoff-top`, a3e22aa |
-| symbol period, six channels | at most 23,554 cycles | 18,917 cycles | bench run `workload`, a500f2a |
-| testbench coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-port-coverage2`, `signoff-top-final-coverage2`, bc1079a |
-| testbench mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | `signoff-port-mutants3`, `signoff-top-mutants3`, bc1079a |
-| utilization, partition | 54% with the `filler` netlist | frozen outline: `base` 52.8%, `filler` 53.7% of the free area; sign-off's `utilisation_pct` 78.70% and 79.07% | `freeze-outline`, `freeze-outline-filler`, 99aec98 |
-| outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um, channels of 12 um and 3.99 um at the north and south edges | `freeze-outline`, 99aec98 |
-| SLVT share | at most 28% per level | partition 5.7%, top 4.8% at placement | `freeze-outline` |
-| scan chains | at most 600 flops (540 in `base`) | partition 12 chains of at most 460, top 8 of at most 516; all 56 chains shift through the routed top | floorplan check; `make scan-shift-top` on `route-top-final` |
-| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 5.8 ps at SS, 9.6 ps at FF (44.4 ps allowed); top 13.8 ps at SS | `signoff-port`, d6745e9; `signoff-top`, a3e22aa |
-| static IR drop | 1.5% per level and rail | partition 0.86% VDD, 1.03% VSS (estimate: the SRAM power is estimated); top not measured: its power run stops on the locked power entry for a memory the top does not hold (pending) | `signoff-port`, d6745e9; `signoff-top`, a3e22aa |
-| DRC, LVS | as a stock block | both levels: 0 router violations, 0 judged deck markers, LVS passes | `signoff-port`, d6745e9; `signoff-top`, a3e22aa |
+| sign-off, `osb_port` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (with `frozen`) |
+| sign-off, `osb_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with `frozen`) |
+| clock, partition | 1.125 GHz (888.9 ps) | setup +11.6 ps (SS), hold +9.2 ps (FF) | setup +11.9 ps, hold +9.4 ps |
+| clock, top | as above | setup +42.8 ps, hold +8.4 ps | setup +41.5 ps, hold +8.4 ps |
+| flat timing, both levels | as above | setup +8.9 ps (SS), hold +9.2 ps (FF) | setup +9.1 ps, hold +9.2 ps |
+| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,247 placed | 22,800 synthesized, 25,940 placed |
+| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 20,804 placed (817 hold buffers); 103,806 in all levels | 20,805 placed |
+| ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,657 added, 964 removed, 0 moved, 2,276 nets rerouted; top 12 added, 11 removed, 0 moved, 74 nets rerouted |
+| frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) |
+| symbol period, six channels | at most 23,554 cycles | 18,917 | 18,917 |
+| testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at the partition; top 100% and 100% |
+| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 |
+| utilization, partition | 54% of the free area | 52.6% at placement; 79.6% with macros, routed | 80.1% with macros, routed |
+| outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um | the same (goal `die_area_um2` met at both levels) |
+| SLVT share | at most 28% per level | partition 4.9%, top 2.9% at placement | partition 4.8% routed (record `eco-filler`) |
+| scan chains | at most 600 flops (540 in `base`) | partition 12 of at most 460, top 8 of at most 516; all 56 chains shift | partition 12 of at most 523; all 56 chains shift |
+| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 9.6 ps, top 13.6 ps (SS) | partition 9.5 ps; top 13.6 ps |
+| power, workload at TT | estimate | partition 66.6 mW, block 307.6 mW | partition 66.8 mW; block 308.3 mW |
+| static IR drop | 1.5% per level and rail | partition 1.03%, top 0.84% | partition 1.03%; top 0.85% |
+| power density around the keep-out | reported | 0.37 W/mm² within 20 um, top region 0.75, partition 4.0 | not measured |
+| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels | partition the same; top the same |
 
 ## Status
 
-Closed: the specification, the reference model, the RTL of both levels at
-full size (33 SRAMs), the self-checking testbench with mutants and coverage,
-constraints of both modes and levels, synthesis, floorplan, power grid, scan
-insertion, placement of both levels, the partition's clock tree, routing and
-GDS, and CI. The RTL is frozen at a500f2a (the last change to `rtl/`), and
-the outline at 99aec98 (partition 121.392 x 137.16 um, die 412.176 x
-294.3 um). The `filler` revision stands as RTL and test patches in
-`eco/filler/`, which `make filler` applies to a copy, tests and synthesizes
-(22,807 cells, 252 more than `base`).
+Release 1.0 is the tag `v1.0`. `make signoff` on a clean checkout of
+9dfc206 rebuilt both revisions at both levels from the RTL, the ECO
+included, and gave SIGNOFF PASS for all four configurations (`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`) with nothing pending. The project's own checks passed in
+the same run: scan shift through all 56 chains of each revision, the
+four-state reset check, flat timing across both levels of each revision,
+the floorplan and scan check, the power density around the keep-out,
+equivalence with the RTL of the routed top of each revision and of the
+revision's routed partition, and the layout comparison of the revisions, which finds the outline, rows, memories, partitions and
+power grid unchanged. The commits after 9dfc206 change only documents, run
+records, the picture and the power-density report's count of the memories'
+estimate. The tag stands on the commit that gives these results.
 
-The partition signs off: its whole sign-off in the frozen outline gives
-SIGNOFF PASS (record `signoff-port`).
+The RTL of `base` is frozen at a500f2a, and the outline at 99aec98
+(partition 121.392 x 137.16 um, die 412.176 x 294.3 um). `filler` is
+`base` with the patches in `eco/filler/`, brought into the routed `base`
+databases of both levels by the ECO stages in `eco/filler/filler.mk`; its
+changes are compared in `doc/revisions.rst`. `make handoff` builds the
+hand-off views of both revisions, and all 48 files pass its check.
 
-Open: the design is not signed off, because the top is not. The top's
-whole sign-off on `route-top-final` ends SIGNOFF OPEN: 27 checks pass, and
-power and IR drop do not run. The top's locked limits give a power entry
-for the 256x128 memory, which the top holds only inside the partitions, and
-the command stops on it; the two items stand in `signoff/pending` with that
-reason, and the top's power and drop are unmeasured. The records are in
-`runs/` (`route-top-final`, `signoff-top`).
+Open:
+
+- `make release` (the sign-off's release bars, which compare the figures
+  with the committed record and let nothing stay open) ran on the same
+  build after the record was committed. `osb_port` gave SIGNOFF PASS with
+  29 checks, its record within bounds. The release runs of
+  `osb_port_filler`, `osb_top` and `osb_top_filler` had not ended when
+  this was written, so the release bars of those three are not yet met
+  by a run.
+- Mutants that survive, as the sign-off lists them: 1 of 30 in each
+  configuration, and in control logic 1 of 20 in each partition and 2 of 20
+  in the revision's top. All are above their bars; none has a new test yet.
+- The top keeps 817 hold buffers: 473 on input ports (zero minimum
+  budgets, OCV, capture registers about 20 ps after the mean), 91 on memory
+  inputs and 79 on scan shift, with their causes in
+  `runs/hold-buffers.rst`.
+- The sign-off's DRC deck samples windows of the top (252 of 1,260), and
+  every figure that involves the SRAMs rests on their typical-only timing
+  view and estimated power.
+- The top's abstract closes M1 to M7 over the whole block, so the keep-out
+  does not show in it (`doc/integration.rst`, Keep-out).
 
 ## Building and testing
 
@@ -74,15 +104,33 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the function checks of both levels (testbench runs and mutants),
 the partition's flow through global placement with its checks, equivalence
-of the placed netlist with the RTL, the early sign-off of both levels and
-the floorplan and scan check, and the checks that the abstract's pin cut
-and the register renaming refuse bad input. Other targets: `make bench`
-(all testbench runs), `make synth`, `make place-port-full`, `make place-top`,
-`make views-port`, the back-end stages `cts-`, `grt-`, `route-` and
-`finish-port` or `-top`, `make flat-timing`, `make equiv-top-final`,
-`make pictures`, `make scan-shift-port`, `make scan-shift-top`,
-`make reset-check`, `make signoff` (the whole sign-off of both levels, the
-partition first), and `make -C model` for the protocol models.
+of the placed netlist with the RTL, the early sign-off of both levels, the
+floorplan and scan check, and the checks that the abstract's pin cut, the
+register renaming, the flat-timing verdict, the layout comparison and the
+ECO's cone copy refuse bad input.
+
+`make signoff` builds and signs off both revisions from the RTL: synthesis,
+layout and the whole sign-off of each level of `base`, the partition first,
+then the project's own checks (scan shift through every chain, the reset
+check, flat timing across both levels, the floorplan and scan check, the
+top's clock arrivals, the power density around the keep-out and the worst
+drop points, equivalence of the routed top), then the `filler` revision as
+an ECO on the routed `base` of each level with its own whole sign-off and
+checks, and the layout comparison of the two revisions. Every step runs,
+and the log ends with the steps that failed. `make signoff-base` runs the
+`base` half, and `make release` runs the four configurations with the
+sign-off's release bars, after a recorded run. `make handoff` builds the
+hand-off views of both revisions into `build/handoff` (`doc/integration.rst`).
+
+Other targets: `make bench`, `make synth`, `make place-port-full`,
+`make place-top`, `make views-port`, the back-end stages `cts-`, `grt-`,
+`route-` and `finish-port` or `-top`, `make filler` (the revision's patched
+copy, its testbench runs and synthesis), `make eco-port` and `make eco-top`
+(the ECO), `make flat-timing`, `make equiv-top-final`, `make pictures`,
+`make scan-shift-port`, `make scan-shift-top`, `make reset-check`,
+`make hold-buffers` (the top's hold buffers by path class),
+`make compare-layouts-port` and `-top`, and `make -C model` for the protocol
+models.
 
 Required tools beside the open ones that the machine provides
 (OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator,
@@ -93,9 +141,10 @@ signed off.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its clocking and floorplan.
+- `doc/specification.rst`: the design, its clocking, floorplan and budgets.
 - `doc/interface.rst`: ports, registers, formats and resets, as verified.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: notes for chip integration and the hand-off views.
+- `doc/revisions.rst`: the two revisions' layouts compared.
 - `doc/design_review.rst`: the review findings, their fixes and the tests
   that cover them.
 - `doc/protocol_model.rst`: the model check of the fetch protocol.
