@@ -140,6 +140,20 @@ once as added and once as removed. ``make compare-layouts-port`` and
 ``-top`` find the macros, partitions, rows, die and all 31,401 and 157,968
 grid shapes unchanged, and no base cell moved.
 
+Release runs
+============
+
+``make release`` ran on the same build once this run's ``runs/signoff.csv``
+was committed (11a3dab), one configuration at a time:
+
+::
+
+    SIGNOFF PASS osb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check found all 15 recorded figures within bounds. The runs
+of ``osb_port_filler``, ``osb_top`` and ``osb_top_filler`` had not ended
+when this record was written.
+
 What failed and how it was fixed
 ================================
 
@@ -170,9 +184,7 @@ at 91a18ee on this run's power table.
 Not checked
 ===========
 
-- ``make release`` (the release bars) ran after this record was
-  committed, on the same build. Its results are in the README; the runs
-  that had not ended when the work landed are listed there as not run.
+- The release bars have been met by a run for ``osb_port`` alone (above).
 - The DRC deck ran on a sample of windows (252 of the top's 1,260), as the
   sign-off chooses; other windows need another ``--seed``.
 - The sign-off times the partitions at the top through their Liberty views.
