@@ -149,10 +149,11 @@ was committed (11a3dab), one configuration at a time:
 ::
 
     SIGNOFF PASS osb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS osb_port_filler: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Its ``record`` check found all 15 recorded figures within bounds. The runs
-of ``osb_port_filler``, ``osb_top`` and ``osb_top_filler`` had not ended
-when this record was written.
+Each ``record`` check found the recorded figures within bounds. The runs of
+``osb_top`` and ``osb_top_filler`` had not ended when this record was
+written.
 
 What failed and how it was fixed
 ================================
@@ -184,7 +185,8 @@ at 91a18ee on this run's power table.
 Not checked
 ===========
 
-- The release bars have been met by a run for ``osb_port`` alone (above).
+- The release bars have been met by a run for the two partitions alone
+  (above).
 - The DRC deck ran on a sample of windows (252 of the top's 1,260), as the
   sign-off chooses; other windows need another ``--seed``.
 - The sign-off times the partitions at the top through their Liberty views.

@@ -79,9 +79,9 @@ Open:
 - `make release` (the sign-off's release bars, which compare the figures
   with the committed record and let nothing stay open) ran on the same
   build after the record was committed. `osb_port` gave SIGNOFF PASS with
-  29 checks, its record within bounds. The release runs of
-  `osb_port_filler`, `osb_top` and `osb_top_filler` had not ended when
-  this was written, so the release bars of those three are not yet met
+  29 checks and `osb_port_filler` with 30, their records within bounds.
+  The release runs of `osb_top` and `osb_top_filler` had not ended when
+  this was written, so the release bars of the two tops are not yet met
   by a run.
 - Mutants that survive, as the sign-off lists them: 1 of 30 in each
   configuration, and in control logic 1 of 20 in each partition and 2 of 20
