@@ -444,7 +444,7 @@ SIGNOFF_FLAGS := --record
 RELEASE_CONFIGS := osb_port osb_top osb_port_filler osb_top_filler
 
 .PHONY: release
-release:
+release: $(FILLER)/patched $(FILLER)/bench-patched
 	@for config in $(RELEASE_CONFIGS); do \
 	  signoff run signoff/$$config.toml --release --out $(BUILD)/release/$$config || exit 1; \
 	done
@@ -622,25 +622,36 @@ reset-check-fault:
 # every bench run and the revision's own run pass and the partition is
 # synthesized. A hunk that no longer fits exactly stops the copy.
 FILLER := $(BUILD)/filler
-FILLER_PATCHES := eco/filler/rtl.patch eco/filler/test.patch
 FILLER_RUNS := $(BENCH_RUNS) test_filler
 filler_plusargs = $(if $(filter test_filler,$(1)),+test=filler,$(call design_field,osb_top,[p for p in d["bench"]["plusargs"] if run_name(p) == "$(1)"]))
-filler-copy.inputs = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.f tb/*/*.sv)) $(FILLER_PATCHES)
+filler-rtl.inputs = $(sort $(wildcard rtl/*/*.sv)) eco/filler/rtl.patch
+filler-bench.inputs = $(sort $(wildcard tb/*.sv tb/*.f tb/*/*.sv)) eco/filler/test.patch
 filler-synth.inputs = constraints/osb_port.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
-.PHONY: filler
-filler: $(addprefix $(FILLER)/bench/,$(addsuffix .pass,$(FILLER_RUNS))) $(FILLER)/synth/synth.v
-	@echo "bench runs passed on the filler revision: $(FILLER_RUNS)"
+.PHONY: filler filler-bench
+filler: filler-bench $(FILLER)/synth/synth.v
 	@cat $(FILLER)/synth/results.rpt
 
-$(FILLER)/patched: $(STAMPS)/filler-copy.sum
-	rm -rf $(FILLER)/rtl $(FILLER)/tb $@
+filler-bench: $(addprefix $(FILLER)/bench/,$(addsuffix .pass,$(FILLER_RUNS)))
+	@echo "bench runs passed on the filler revision: $(FILLER_RUNS)"
+
+# The RTL and the testbench are copied apart, so that a new test leaves the
+# revision's netlist and its ECO alone.
+$(FILLER)/patched: $(STAMPS)/filler-rtl.sum
+	rm -rf $(FILLER)/rtl $@
 	mkdir -p $(FILLER)
-	cp -r rtl tb $(FILLER)/
-	$(foreach patch,$(FILLER_PATCHES),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FILLER) -i $(abspath $(patch)) && ) true
+	cp -r rtl $(FILLER)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FILLER) -i $(abspath eco/filler/rtl.patch)
 	touch $@
 
-$(FILLER)/bench/%.pass: $(FILLER)/patched
+$(FILLER)/bench-patched: $(STAMPS)/filler-bench.sum
+	rm -rf $(FILLER)/tb $@
+	mkdir -p $(FILLER)
+	cp -r tb $(FILLER)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FILLER) -i $(abspath eco/filler/test.patch)
+	touch $@
+
+$(FILLER)/bench/%.pass: $(FILLER)/patched $(FILLER)/bench-patched
 	@mkdir -p $(@D)
 	$(call simulate,$(BENCH_TOP),$(addprefix $(FILLER)/,$(CELL_MODELS) $(TOP_RTL) $(BENCH_FILES)),$(call filler_plusargs,$*) +period_ns=$(CLOCK_PERIOD),$(@:.pass=.log)) \
 	  || { tail -n 5 $(@:.pass=.log); exit 1; }
@@ -697,7 +708,7 @@ include flow/hold.mk
 # take most of the time, and the layout lane, whose steps follow each other.
 # Every step runs, so that one report shows all that failed.
 CI_LANES := function-port function-top layout
-CI_LAYOUT_STEPS := place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults \
+CI_LAYOUT_STEPS := filler-bench place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults \
   abstract-pins-fault rtl-names-fault flat-timing-fault compare-layouts-fault-placed eco-cones-fault
 
 .PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout

@@ -200,13 +200,13 @@ FILLER_LAYOUT_CHECKS := equiv,rtl,frozen,slack,electrical,routing
 signoff-port-filler-layout: $(FILLER_PORT)/final.def $(FILLER_PORT)/final.gds
 	signoff run signoff/osb_port_filler.toml --only $(FILLER_LAYOUT_CHECKS) --out $(BUILD)/signoff-port-filler-layout
 
-signoff-port-filler: $(FILLER_PORT)/final.def $(FILLER_PORT)/final.gds
+signoff-port-filler: $(FILLER_PORT)/final.def $(FILLER_PORT)/final.gds $(FILLER)/patched $(FILLER)/bench-patched
 	signoff run signoff/osb_port_filler.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_port_filler
 
 signoff-top-filler-layout: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
 	signoff run signoff/osb_top_filler.toml --only $(FILLER_LAYOUT_CHECKS) --out $(BUILD)/signoff-top-filler-layout
 
-signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds eco-port
+signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds eco-port $(FILLER)/patched $(FILLER)/bench-patched
 	signoff run signoff/osb_top_filler.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_top_filler
 
 # The cone copy must catch a change that random patterns miss: the case's
