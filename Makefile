@@ -426,7 +426,7 @@ early-top: $(BUILD)/osb_top/synth.v
 # step runs, so that one log shows all that failed.
 SIGNOFF_BASE_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-top reset-check flat-timing-check \
   floorplan-check clock-final power-density ir-worst equiv-top-final
-SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler eco-top equiv-top-filler signoff-top-filler \
+SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler eco-top equiv-top-filler signoff-top-filler ir-worst-filler \
   scan-shift-port-filler scan-shift-top-filler flat-timing-filler-check compare-layouts-port compare-layouts-top
 SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_FILLER_STEPS)
 signoff:

@@ -209,6 +209,19 @@ signoff-top-filler-layout: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds
 signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds eco-port $(FILLER)/patched $(FILLER)/bench-patched
 	signoff run signoff/osb_top_filler.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_top_filler
 
+# power density around the keep-out and worst drop points, from the revision's own sign-off
+FILLER_TOP_POWER_RUN := $(BUILD)/signoff/osb_top_filler/power/instances.tsv
+
+.PHONY: power-density-filler ir-worst-filler
+power-density-filler:
+	python3 scripts/power_density.py --limits signoff/osb_top.limits.toml $(FILLER_TOP)/final.def $(FILLER_TOP_POWER_RUN) \
+	  $(BUILD)/signoff/osb_port_filler/report.json $(KIT_LEFS) $(FILLER_PORT_VIEWS)/osb_port.lef > $(FILLER)/power-density.rpt
+	@cat $(FILLER)/power-density.rpt
+
+ir-worst-filler: power-density-filler
+	python3 scripts/ir_worst.py $(dir $(FILLER_TOP_POWER_RUN))../ir \
+	  --keepout $$(sed -n 's/^keep-out \(.*\) um$$/\1/p' $(FILLER)/power-density.rpt) | tee $(FILLER)/ir-worst.rpt
+
 # The cone copy must catch a change that random patterns miss: the case's
 # flag register takes a 32-bit compare in the revision and a tie in the base.
 ECO_CONES_FAULT := $(BUILD)/eco-cones-fault
