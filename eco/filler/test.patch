@@ -269,7 +269,7 @@ index 55211c8..f7bd29e 100644
          if (cells[k] == CELL_SCATTERED) pilot_inside = 1'b1;
        end
 diff --git a/tb/osb_top_tb.sv b/tb/osb_top_tb.sv
-index 6bd5d42..eeae9b1 100644
+index 6bd5d42..41a8c64 100644
 --- a/tb/osb_top_tb.sv
 +++ b/tb/osb_top_tb.sv
 @@ -31,6 +31,9 @@ module osb_top_tb;
@@ -282,7 +282,7 @@ index 6bd5d42..eeae9b1 100644
  
    // ports of the block
    logic clk = 1'b0;
-@@ -224,6 +227,17 @@ module osb_top_tb;
+@@ -224,6 +227,21 @@ module osb_top_tb;
    bit [31:0] stage_shadow[4][4];
    bit stage_valid[4][4];
  
@@ -297,10 +297,14 @@ index 6bd5d42..eeae9b1 100644
 +  int filler_seen[4][CHANNELS];
 +  symbol_view seen;
 +
++  // a paced lane gets one word of budget for each credit returned after the skipped ones
++  bit paced[LANES];
++  int skipped_credits[LANES];
++
    // coverage of the directed content cases
    bit phase_hit[13][24];
    int meet_hit[8];
-@@ -368,6 +382,23 @@ module osb_top_tb;
+@@ -368,6 +386,23 @@ module osb_top_tb;
      end
    endfunction
  
@@ -324,7 +328,7 @@ index 6bd5d42..eeae9b1 100644
    // expected and received pointer lists
    function automatic void explain_mismatch(int p, int ctx);
      symbol_view got = new();
-@@ -411,6 +442,8 @@ module osb_top_tb;
+@@ -411,6 +446,8 @@ module osb_top_tb;
        expected[p] = model_cells;
        symbol_ctx[p] = ctx;
        symbol_errors[p] = 0;
@@ -333,7 +337,7 @@ index 6bd5d42..eeae9b1 100644
        if (int'(tx_chan[p]) != ctx) begin
          fail($sformatf("port %0d symbol %0d: txN_chan %0d, model expects context %0d", p, symbols_done[p], tx_chan[p], ctx));
        end
-@@ -444,6 +477,7 @@ module osb_top_tb;
+@@ -444,6 +481,7 @@ module osb_top_tb;
        end
        symbols_done[p]++;
        last_beat_cycle[p] = cycle;
@@ -341,7 +345,16 @@ index 6bd5d42..eeae9b1 100644
        if (!lost[p]) note_coverage(p, symbol_ctx[p]);
      end
    endfunction
-@@ -551,6 +585,7 @@ module osb_top_tb;
+@@ -477,6 +515,8 @@ module osb_top_tb;
+       end else if (core_up && cw_credit[l] === 1'b1) begin
+         if (!started[l]) fail($sformatf("credit on lane %0d before its CREDIT_START bit was written", l));
+         credits_in[l]++;
++        if (paced[l] && skipped_credits[l] > 0) skipped_credits[l]--;
++        else if (paced[l]) budget[l]++;
+         if (credits_in[l] - words_out[l] > 32) fail($sformatf("lane %0d holds more than 32 credits", l));
+       end else if (core_up && cw_credit[l] !== 1'b0 && !credit_unknown[l]) begin
+         fail($sformatf("cw_credit[%0d] is unknown", l));
+@@ -551,6 +591,7 @@ module osb_top_tb;
      cw_chan = chan_of(p, c);
      cw_data = word;
      words_out[l]++;
@@ -349,7 +362,7 @@ index 6bd5d42..eeae9b1 100644
      if (budget[l] > 0) budget[l]--;
      model.cw_word(cw_chan, word);
    endfunction
-@@ -786,6 +821,7 @@ module osb_top_tb;
+@@ -786,6 +827,7 @@ module osb_top_tb;
        end
      end
  
@@ -357,7 +370,7 @@ index 6bd5d42..eeae9b1 100644
      for (int c = 0; c < CHANNELS; c++) begin
        write_reg(part_addr(port, c), {29'd0, setup[port][c].pointer_code, setup[port][c].active});
      end
-@@ -832,6 +868,7 @@ module osb_top_tb;
+@@ -832,6 +874,7 @@ module osb_top_tb;
      for (int p = 0; p < 4; p++) begin
        symbols_expected[p] = 0;
        symbols_done[p] = 0;
@@ -365,7 +378,7 @@ index 6bd5d42..eeae9b1 100644
        lost[p] = 1'b0;
        for (int i = 0; i < 4; i++) stage_valid[p][i] = 1'b0;
        for (int c = 0; c < CHANNELS; c++) setup[p][c].restart();
-@@ -875,7 +912,11 @@ module osb_top_tb;
+@@ -875,7 +918,11 @@ module osb_top_tb;
      @(negedge clk);
      sym_strobe = 1'b1;
      strobe_cycle = cycle + 1;
@@ -378,7 +391,7 @@ index 6bd5d42..eeae9b1 100644
      @(negedge clk);
      sym_strobe = 1'b0;
    endtask
-@@ -1058,6 +1099,15 @@ module osb_top_tb;
+@@ -1058,6 +1105,15 @@ module osb_top_tb;
      end
    endtask
  
@@ -394,7 +407,7 @@ index 6bd5d42..eeae9b1 100644
    // free PLC entries of every channel number, with no symbol in progress
    task automatic check_plc_free();
      for (int n = 0; n < 32; n++) expect_reg(ADDR_PLC_FREE + 16'(4 * n), model.plc_free(n / 8, n % 8));
-@@ -1071,6 +1121,7 @@ module osb_top_tb;
+@@ -1071,6 +1127,7 @@ module osb_top_tb;
      check_credits();
      read_reg(ADDR_STATUS, status);
      if (status[11:8] != 4'h0) fail($sformatf("STATUS.cw_overflow is %b at the end", status[11:8]));
@@ -402,7 +415,7 @@ index 6bd5d42..eeae9b1 100644
      for (int p = 0; p < 4; p++) begin
        $display("port %0d: %0d symbols checked, %0d stalled cycles", p, symbols_done[p], stall_cycles[p]);
      end
-@@ -1152,6 +1203,9 @@ module osb_top_tb;
+@@ -1152,6 +1209,9 @@ module osb_top_tb;
        end
      end
      lane_fill[lane_of(1, 5)] = 1'b1;
@@ -412,7 +425,7 @@ index 6bd5d42..eeae9b1 100644
      power_up();
      configure_all();
      budget[lane_of(3, 0)] = 0;
-@@ -1281,7 +1335,7 @@ module osb_top_tb;
+@@ -1281,7 +1341,7 @@ module osb_top_tb;
        axi_rst_n = 1'b1;
        write_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
        expect_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
@@ -421,7 +434,7 @@ index 6bd5d42..eeae9b1 100644
        if (round == 0) wait_done(40000);
      end
      stage_valid[3][0] = 1'b0;
-@@ -1444,6 +1498,9 @@ module osb_top_tb;
+@@ -1444,6 +1504,9 @@ module osb_top_tb;
    // context switches and a dry queue
    task automatic test_flow();
      int dry = lane_of(2, 1);
@@ -431,7 +444,7 @@ index 6bd5d42..eeae9b1 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1494,6 +1551,9 @@ module osb_top_tb;
+@@ -1494,6 +1557,9 @@ module osb_top_tb;
    task automatic test_plc();
      bit [31:0] data;
      int stuck = lane_of(1, 0);
@@ -441,7 +454,7 @@ index 6bd5d42..eeae9b1 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1566,6 +1626,9 @@ module osb_top_tb;
+@@ -1566,6 +1632,9 @@ module osb_top_tb;
    // strobes during a stalled symbol
    task automatic test_overrun();
      int stuck = lane_of(2, 1);
@@ -451,7 +464,7 @@ index 6bd5d42..eeae9b1 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1673,7 +1736,7 @@ module osb_top_tb;
+@@ -1673,7 +1742,7 @@ module osb_top_tb;
      power_up();
  
      // reset values
@@ -460,7 +473,7 @@ index 6bd5d42..eeae9b1 100644
      expect_reg(ADDR_CONFIG, {24'd0, 4'd4, 4'(CHANNELS)});
      expect_reg(ADDR_STATUS, 0);
      expect_reg(ADDR_CREDIT_START, 0);
-@@ -1683,7 +1746,8 @@ module osb_top_tb;
+@@ -1683,7 +1752,8 @@ module osb_top_tb;
        for (int r = 'h10; r < 'h18; r++) read_reg(part_addr(p, r), data);
        expect_reg(part_addr(p, R_STATUS), 0);
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 0);
@@ -470,7 +483,7 @@ index 6bd5d42..eeae9b1 100644
      end
  
      // read-back in every AW and W order
-@@ -1701,8 +1765,11 @@ module osb_top_tb;
+@@ -1701,8 +1771,11 @@ module osb_top_tb;
        end
        write_reg(part_addr(p, R_SYMBOL_COUNT), 32'h1234_0000 | 32'(p));
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 32'(p), 32'hffff);
@@ -483,7 +496,7 @@ index 6bd5d42..eeae9b1 100644
      write_reg(part_addr(1, 2) | 16'h2, 32'h5);
      expect_reg(part_addr(1, 2), 32'h5, 32'h7);
  
-@@ -1840,6 +1907,121 @@ module osb_top_tb;
+@@ -1840,6 +1913,174 @@ module osb_top_tb;
      finish_run();
    endtask
  
@@ -495,6 +508,7 @@ index 6bd5d42..eeae9b1 100644
 +    int unfed = lane_of(2, 0);
 +    int slow = lane_of(3, 1);
 +    int long_wait = 6000;
++    int short_wait = 34;
 +    int codeword_words = 127;
 +    bit [LANES-1:0] lanes;
 +    filler_expected = 1'b1;
@@ -599,21 +613,74 @@ index 6bd5d42..eeae9b1 100644
 +    run_symbols(1, 40000);
 +    if (filler_seen[3][1] != 0) fail("the trickled channel closed a symbol with filler");
 +    for (int p = 0; p < 4; p++) expect_reg(part_addr(p, R_STATUS), 32'h0, 32'h8);
++
++    // Context 2 of every port gets three codewords of one data word and then no more, so
++    // two of its entries are still queued when it goes dry and the filler entry holds the
++    // filler pairs until pointer cells make room. Context 3 has one one-bit data cell a pair
++    // and gets each word only when the word before it has returned its credit. A wait of 34
++    // cycles lies above that credit loop (17 to 27 cycles in this run) and below the loop
++    // plus the 23 cycles in which the last pairs of each word wait for their bits to be
++    // checked, so it runs out only if a placed pair fails to restart the count.
++    for (int p = 0; p < 4; p++) begin
++      for (int c = 0; c < 2; c++) setup[p][c].active = 1'b0;
++      setup[p][2] = broadband(p, 2);
++      setup[p][2].fixed_lengths = '{64};
++      setup[p][2].random_share = 0;
++      budget[lane_of(p, 2)] = 6;
++      model.cut[p][2] = 1'b1;
++
++      setup[p][3] = broadband(p, 3);
++      for (int k = 149; k < 3948; k += 2) begin
++        if (setup[p][3].class_map[k] == CLASS_DATA) setup[p][3].class_map[k] = CLASS_EXCLUDED;
++      end
++      for (int profile = 0; profile < 4; profile++) setup[p][3].uniform_profile(profile, 1);
++      setup[p][3].fixed_lengths = '{16383};
++      setup[p][3].random_share = 0;
++      budget[lane_of(p, 3)] = 0;
++
++      configure_port(p);
++      write_reg(part_addr(p, R_DRY_WAIT), short_wait);
++    end
++    lanes = '0;
++    for (int p = 0; p < 4; p++) begin
++      lanes[lane_of(p, 2)] = 1'b1;
++      lanes[lane_of(p, 3)] = 1'b1;
++    end
++    start_credits(lanes);
++
++    // the descriptor's credit comes back at the start, before the first data word's
++    for (int p = 0; p < 4; p++) begin
++      int l = lane_of(p, 3);
++      while (credits_in[l] < 32) @(negedge clk);
++      while (words_out[lane_of(p, 2)] < 6) @(negedge clk);
++      skipped_credits[l] = 1;
++      paced[l] = 1'b1;
++      budget[l] = 2;
++    end
++    repeat (40) @(negedge clk);
++    strobe();
++    wait_done(40000);
++    for (int p = 0; p < 4; p++) begin
++      if (filler_seen[p][2] != 1) fail($sformatf("port %0d context 2 closed %0d symbols with filler, expected 1", p, filler_seen[p][2]));
++      if (filler_seen[p][3] != 0) fail($sformatf("port %0d context 3, paced by its credits, closed a symbol with filler", p));
++      expect_reg(part_addr(p, R_STATUS), 32'h8, 32'h8);
++    end
 +    finish_run();
 +  endtask
 +
    // test list, one plusargs entry each
    //   workload      throughput figure with six channels a port, every cell compared
    //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-@@ -1851,6 +2033,7 @@ module osb_top_tb;
+@@ -1851,6 +2092,8 @@ module osb_top_tb;
    //   overrun       strobes during a stalled symbol, one remembered
    //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
    //   contexts      every context of every port as a channel, then odd contexts and the highest alone
-+  //   filler        dry queues: never fed, cut in mid-codeword and at its end, overrun during the wait, a trickle inside it
++  //   filler        dry queues: never fed, cut in mid-codeword and at its end, overrun during the wait, a trickle inside it,
++  //                 entries queued at the dry pair, and short waits between words paced by their credits
    initial begin
      int max_cycles;
      max_cycles = 400000;
-@@ -1865,6 +2048,7 @@ module osb_top_tb;
+@@ -1865,6 +2108,7 @@ module osb_top_tb;
      void'($urandom(seed));
      model = new();
      view = new();
@@ -621,7 +688,7 @@ index 6bd5d42..eeae9b1 100644
      // every variable is set here, since a gate-level run starts the bench from random values
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
-@@ -1873,6 +2057,9 @@ module osb_top_tb;
+@@ -1873,6 +2117,9 @@ module osb_top_tb;
        stall_cycles[p] = 0;
        port_reports[p] = 0;
        last_beat_cycle[p] = 0;
@@ -631,15 +698,17 @@ index 6bd5d42..eeae9b1 100644
      end
      for (int l = 0; l < LANES; l++) begin
        budget[l] = -1;
-@@ -1880,6 +2067,7 @@ module osb_top_tb;
+@@ -1880,6 +2127,9 @@ module osb_top_tb;
        credit_unknown[l] = 1'b0;
        credits_in[l] = 0;
        words_out[l] = 0;
 +      last_word_cycle[l] = 0;
++      paced[l] = 1'b0;
++      skipped_credits[l] = 0;
      end
      foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
      foreach (meet_hit[m]) meet_hit[m] = 0;
-@@ -1897,6 +2085,7 @@ module osb_top_tb;
+@@ -1897,6 +2147,7 @@ module osb_top_tb;
        "overrun": test_overrun();
        "registers": test_registers();
        "contexts": test_contexts();
