@@ -207,6 +207,11 @@ A monitor at the keep-out therefore sees about a tenth of a partition's
 mean density and half the top region's. The partitions' own hot spots were
 not mapped, since the partition's power run gives its total alone here.
 
+The revision ``filler`` gives the same densities to two digits, with
+66.8 mW a partition and 308.3 mW for the block, and a static drop of 0.78%
+on ``VDD`` and 0.85% on ``VSS`` (``make ir-worst-filler`` on the same run's
+revision sign-off).
+
 Power pins and IR drop
 ======================
 

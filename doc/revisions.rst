@@ -243,6 +243,8 @@ flat timing, both levels      +8.9 ps setup at    +9.1 ps setup at
                               at FF               at FF
 power, workload at TT         307.6 mW            308.3 mW
 static IR drop, worst rail    0.84%               0.85%
+density near the keep-out     0.37 W/mm² within   0.37 W/mm² within
+                              20 um               20 um
 utilization, macros counted   60.4%               60.4%
 placed cells, fill excluded   20,804              20,805
 router violations             0                   0
