@@ -143,17 +143,31 @@ grid shapes unchanged, and no base cell moved.
 Release runs
 ============
 
-``make release`` ran on the same build once this run's ``runs/signoff.csv``
-was committed (11a3dab), one configuration at a time:
+``make release`` applies the sign-off's release bars, which compare the
+figures with the committed record and let nothing stay open. The four
+configurations ran on this run's build, one at a time, once the record was
+committed (11a3dab):
 
 ::
 
     SIGNOFF PASS osb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS osb_port_filler: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osb_top_filler: 31 passed; not applicable: antenna, rebuilt, faults
 
-Each ``record`` check found the recorded figures within bounds. The runs of
-``osb_top`` and ``osb_top_filler`` had not ended when this record was
-written.
+Each ``record`` check found the recorded figures within bounds, and the
+revision's ``frozen`` and ``goals`` checks passed again. ``osb_top`` took 45
+minutes, ``osb_top_filler`` 37 and ``osb_port_filler`` 19.
+
+The base runs read the configurations and testbench of 9dfc206. The
+revision's runs followed d9c6065, which adds two cases to the revision's
+``filler`` testbench run for the bit extractor's dry count and PRBS. For
+them the revision's testbench copy was remade from the new patch by
+``make filler-bench`` (all 11 runs pass), while its RTL copy, netlists and
+layouts stayed those of this run. The revision's top then lists one
+surviving mutant of 50 where the recorded run listed three. A first release
+run of ``osb_top_filler`` on the old testbench was stopped after its timing
+checks, when the new cases had landed.
 
 What failed and how it was fixed
 ================================
@@ -185,16 +199,16 @@ at 91a18ee on this run's power table.
 Not checked
 ===========
 
-- The release bars have been met by a run for the two partitions alone
-  (above).
 - The DRC deck ran on a sample of windows (252 of the top's 1,260), as the
   sign-off chooses; other windows need another ``--seed``.
 - The sign-off times the partitions at the top through their Liberty views.
   Flat timing covers both levels of each revision at SS and FF only.
 - Mutants survive as the sign-off lists them: 1 of 30 in each
   configuration, and of the control logic's 20, 1 in each partition and 2
-  in the revision's top. Every configuration is above its bars, and no
-  survivor was given a new test in this run.
+  in the revision's top. Every configuration is above its bars. The two
+  survivors of the revision's top were caught by the cases of d9c6065 in
+  the release run. The three that remain change no cell, credit or register
+  read, for the reasons in the testbench's notes (Surviving mutants).
 - Every figure that involves the memories rests on their typical-only
   timing view and their estimated power, and is an estimate.
 - The top's abstract closes M1 to M7, so the keep-out does not show in it.

@@ -42,7 +42,7 @@ typical-only timing view and estimated power, and is an estimate.
 | frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) |
 | symbol period, six channels | at most 23,554 cycles | 18,917 | 18,917 |
 | testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at the partition; top 100% and 100% |
-| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 |
+| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20 (release run after d9c6065; 18 of 20 before) |
 | utilization, partition | 54% of the free area | 52.6% at placement; 79.6% with macros, routed | 80.1% with macros, routed |
 | outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um | the same (goal `die_area_um2` met at both levels) |
 | SLVT share | at most 28% per level | partition 4.9%, top 2.9% at placement | partition 4.8% routed (record `eco-filler`) |
@@ -50,22 +50,40 @@ typical-only timing view and estimated power, and is an estimate.
 | clock skew at port registers | 5% of the period or 30 ps of the mean | partition 9.6 ps, top 13.6 ps (SS) | partition 9.5 ps; top 13.6 ps |
 | power, workload at TT | estimate | partition 66.6 mW, block 307.6 mW | partition 66.8 mW; block 308.3 mW |
 | static IR drop | 1.5% per level and rail | partition 1.03%, top 0.84% | partition 1.03%; top 0.85% |
-| power density around the keep-out | reported | 0.37 W/mm² within 20 um, top region 0.75, partition 4.0 | not measured |
+| power density around the keep-out | reported | 0.37 W/mm² within 20 um, top region 0.75, partition 4.0 | the same (`make power-density-filler` on the same run) |
 | DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels | partition the same; top the same |
 
 ## Status
 
 Release 1.0 is the tag `v1.0`. `make signoff` on a clean checkout of
 9dfc206 rebuilt both revisions at both levels from the RTL, the ECO
-included, and gave SIGNOFF PASS for all four configurations (`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`) with nothing pending. The project's own checks passed in
-the same run: scan shift through all 56 chains of each revision, the
-four-state reset check, flat timing across both levels of each revision,
-the floorplan and scan check, the power density around the keep-out,
-equivalence with the RTL of the routed top of each revision and of the
-revision's routed partition, and the layout comparison of the revisions, which finds the outline, rows, memories, partitions and
-power grid unchanged. The commits after 9dfc206 change only documents, run
-records, the picture and the power-density report's count of the memories'
-estimate. The tag stands on the commit that gives these results.
+included, and gave SIGNOFF PASS for all four configurations (`osb_port`,
+`osb_top`, `osb_port_filler`, `osb_top_filler`) with nothing pending. The
+project's own checks passed in the same run: scan shift through all 56
+chains of each revision, the four-state reset check, flat timing across
+both levels of each revision, the floorplan and scan check, the power
+density around the keep-out, equivalence with the RTL of the routed top of
+each revision and of the revision's routed partition, and the layout
+comparison of the revisions, which finds the outline, rows, memories,
+partitions and power grid unchanged.
+
+`make release` then ran the sign-off's release bars, which compare the
+figures with the committed record and let nothing stay open, on the same
+build:
+
+    SIGNOFF PASS osb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS osb_port_filler: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS osb_top_filler: 31 passed; not applicable: antenna, rebuilt, faults
+
+The revision's two runs include the testbench cases of d9c6065, with the
+revision's testbench copy remade from them (`runs/signoff-clean.rst`,
+Release runs). The other commits after 9dfc206 change no input of the
+layouts or the sign-off: documents, run records, the picture, the split of
+the revision's RTL and testbench copies in the Makefile, and the
+power-density and drop reports, which now also cover the revision and
+count the memories' estimate. The tag stands on the commit that gives
+these results.
 
 The RTL of `base` is frozen at a500f2a, and the outline at 99aec98
 (partition 121.392 x 137.16 um, die 412.176 x 294.3 um). `filler` is
@@ -76,16 +94,11 @@ hand-off views of both revisions, and all 48 files pass its check.
 
 Open:
 
-- `make release` (the sign-off's release bars, which compare the figures
-  with the committed record and let nothing stay open) ran on the same
-  build after the record was committed. `osb_port` gave SIGNOFF PASS with
-  29 checks and `osb_port_filler` with 30, their records within bounds.
-  The release runs of `osb_top` and `osb_top_filler` had not ended when
-  this was written, so the release bars of the two tops are not yet met
-  by a run.
-- Mutants that survive, as the sign-off lists them: 1 of 30 in each
-  configuration, and in control logic 1 of 20 in each partition and 2 of 20
-  in the revision's top. All are above their bars; none has a new test yet.
+- Three mutants survive, as the sign-off lists them: one in each
+  configuration's 30 and one in each partition's 20 of control logic. None
+  changes a cell, a credit or a register read; `tb/README.rst` (Surviving
+  mutants) gives the reason for each. Every configuration is above its
+  bars.
 - The top keeps 817 hold buffers: 473 on input ports (zero minimum
   budgets, OCV, capture registers about 20 ps after the mean), 91 on memory
   inputs and 79 on scan shift, with their causes in
@@ -103,7 +116,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the function checks of both levels (testbench runs and mutants),
-the partition's flow through global placement with its checks, equivalence
+the testbench runs of the revision `filler`, the partition's flow through global placement with its checks, equivalence
 of the placed netlist with the RTL, the early sign-off of both levels, the
 floorplan and scan check, and the checks that the abstract's pin cut, the
 register renaming, the flat-timing verdict, the layout comparison and the
@@ -125,7 +138,8 @@ hand-off views of both revisions into `build/handoff` (`doc/integration.rst`).
 Other targets: `make bench`, `make synth`, `make place-port-full`,
 `make place-top`, `make views-port`, the back-end stages `cts-`, `grt-`,
 `route-` and `finish-port` or `-top`, `make filler` (the revision's patched
-copy, its testbench runs and synthesis), `make eco-port` and `make eco-top`
+copy, its testbench runs and synthesis), `make filler-bench` (its
+testbench runs alone), `make eco-port` and `make eco-top`
 (the ECO), `make flat-timing`, `make equiv-top-final`, `make pictures`,
 `make scan-shift-port`, `make scan-shift-top`, `make reset-check`,
 `make hold-buffers` (the top's hold buffers by path class),
