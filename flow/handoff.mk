@@ -94,11 +94,21 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%/osb_port/osb_port_$(corner).lib
 	$(foreach corner,$(HANDOFF_CORNERS),cp $($*.osb_port.views)/osb_port_$(corner).lib $($*.osb_port.views)/osb_port_$(corner).spef $(@D)/ && ) true
 
 # top: abstract, cut open at its pins as the partition's is
-$(HANDOFF)/%/osb_top/osb_top.lef: $(HANDOFF_DEV)/stamps/%-osb_top.ready flow/scripts/partition_views.tcl scripts/abstract_pins.py
+# The keep-out holds nothing of the block below M5, so the abstract is also
+# opened there on M1 to M4 and the threshold-voltage layers, for the monitor.
+KEEPOUT_LAYERS := M1,M2,M3,M4,LVTN,LVTP,RVTN,RVTP,SLVTN,SLVTP
+keepout_in = awk '$$1 == "export" && $$2 ~ /^KEEPOUT_/ { value[$$2] = $$4 } \
+  $$1 == "SIZE" && !width { width = $$2; height = $$4 } \
+  END { half = value["KEEPOUT_SIZE"] / 2; x = value["KEEPOUT_FROM_WEST"] * width; y = height - value["KEEPOUT_FROM_NORTH"] * height; \
+  printf "%.3f %.3f %.3f %.3f", x - half, y - half, x + half, y + half }' flow/floorplan.mk $(1)
+
+$(HANDOFF)/%/osb_top/osb_top.lef: $(HANDOFF_DEV)/stamps/%-osb_top.ready flow/scripts/partition_views.tcl scripts/abstract_pins.py \
+  flow/floorplan.mk
 	@mkdir -p $(@D) $(HANDOFF_DEV)/$*
 	$(call layout_script,flow/scripts/partition_views.tcl,$(HANDOFF_DEV)/$*/osb_top_lef.log,VIEW_ODB=$($*.osb_top.odb) \
 	  VIEW_LEF=$(HANDOFF_DEV)/$*/osb_top_closed.lef)
-	python3 scripts/abstract_pins.py $(HANDOFF_DEV)/$*/osb_top_closed.lef $@
+	python3 scripts/abstract_pins.py $(HANDOFF_DEV)/$*/osb_top_closed.lef $@ \
+	  --open $$($(call keepout_in,$(HANDOFF_DEV)/$*/osb_top_closed.lef)) --open-layers $(KEEPOUT_LAYERS)
 
 # top: timing views and parasitics, one corner a session, with the
 # partition's view of the same corner
@@ -123,12 +133,15 @@ handoff: handoff-base handoff-filler
 handoff-base handoff-filler: handoff-%: $(call handoff_files,%) scripts/check_handoff.py
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)/$*
 
-# The check must reject a view set with one file missing and one with a pin
-# taken out of the partition's abstract. Both are copies of the base views,
+# The check must reject a view set with one file missing, one with a pin
+# taken out of the partition's abstract, and one whose top abstract is opened
+# over a partition instead of the keep-out. Each is a copy of the base views,
 # linked but for the file that is changed. The cut of the top's abstract
-# must refuse a clearance below zero, as the partition's does.
+# must refuse a clearance below zero, as the partition's does, and an
+# opening that reaches past the block's edge.
 HANDOFF_FAULT := $(HANDOFF_DEV)/fault
 HANDOFF_FAULT_PIN := tx_valid
+HANDOFF_FAULT_OPENING := 60 60 95 95
 
 handoff-check-fault: $(call handoff_files,base) scripts/check_handoff.py
 	rm -rf $(HANDOFF_FAULT)
@@ -139,7 +152,12 @@ handoff-check-fault: $(call handoff_files,base) scripts/check_handoff.py
 	rm $(HANDOFF_FAULT)/pin/osb_port/osb_port.lef
 	awk '$$0 == "  PIN $(HANDOFF_FAULT_PIN)" { skip = 1 } !skip { print } $$0 == "  END $(HANDOFF_FAULT_PIN)" { skip = 0 }' \
 	  $(HANDOFF)/base/osb_port/osb_port.lef > $(HANDOFF_FAULT)/pin/osb_port/osb_port.lef
-	@for fault in missing:osb_port_typical.spef pin:$(HANDOFF_FAULT_PIN); do \
+	mkdir -p $(HANDOFF_FAULT)/keepout
+	cp -rs $(abspath $(HANDOFF)/base)/. $(HANDOFF_FAULT)/keepout/
+	rm $(HANDOFF_FAULT)/keepout/osb_top/osb_top.lef
+	python3 scripts/abstract_pins.py $(HANDOFF_DEV)/base/osb_top_closed.lef $(HANDOFF_FAULT)/keepout/osb_top/osb_top.lef \
+	  --open $(HANDOFF_FAULT_OPENING) --open-layers $(KEEPOUT_LAYERS)
+	@for fault in missing:osb_port_typical.spef pin:$(HANDOFF_FAULT_PIN) keepout:keep-out; do \
 	  copy=$${fault%%:*}; item=$${fault##*:}; \
 	  if $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_FAULT)/$$copy > $(HANDOFF_FAULT)/$$copy.log 2>&1; then \
 	    echo "$$copy: passed the hand-off check"; exit 1; \
@@ -155,3 +173,9 @@ handoff-check-fault: $(call handoff_files,base) scripts/check_handoff.py
 	@grep -q '^abstract_pins: still covered: ' $(HANDOFF_FAULT)/covered.log \
 	  || { echo "abstract_pins.py failed on the top, but not for covered pins"; cat $(HANDOFF_FAULT)/covered.log; exit 1; }
 	@echo "top abstract with covered pins: rejected"
+	@if python3 scripts/abstract_pins.py $(HANDOFF_DEV)/base/osb_top_closed.lef $(HANDOFF_FAULT)/outside.lef \
+	    --open 400 60 440 95 --open-layers $(KEEPOUT_LAYERS) > $(HANDOFF_FAULT)/outside.log 2>&1; then \
+	  echo "abstract_pins.py opened the top's abstract past its edge"; exit 1; fi
+	@grep -q '^abstract_pins: the opened rectangle .* is not inside the block' $(HANDOFF_FAULT)/outside.log \
+	  || { echo "abstract_pins.py failed on the opening, but not for its place"; cat $(HANDOFF_FAULT)/outside.log; exit 1; }
+	@echo "top abstract opened past its edge: rejected"

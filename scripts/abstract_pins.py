@@ -10,7 +10,12 @@ reaches every pin in the plane of its layer from outside the partition.
 The partition has no shape of its own in a notch other than the pin and its
 wire inward, which the notch stops short of (--depth).
 
+With --open, a rectangle of the block that holds none of its own shapes (the
+top's keep-out) is also cut out of the blockage on the layers named, so that
+the chip can use those layers there.
+
 Usage: abstract_pins.py IN.lef OUT.lef [--side S] [--depth D]
+                        [--open X1 Y1 X2 Y2 --open-layers M1,M2,...]
 
   --side   clearance on each side of a pin, in um (default 0.1, two M4/M5
            spacings beyond the kit's minimum)
@@ -18,7 +23,9 @@ Usage: abstract_pins.py IN.lef OUT.lef [--side S] [--depth D]
            (default 0.1)
 
 Fails if a signal pin does not touch the partition's edge, if the file has
-no blockage section, or if a pin is still covered after the cut.
+no blockage section, if a pin is still covered after the cut, or if the
+opened rectangle is not inside the block or is still covered on a named
+layer.
 """
 import argparse
 import re
@@ -53,7 +60,12 @@ def main():
     ap.add_argument("dst")
     ap.add_argument("--side", type=float, default=0.1)
     ap.add_argument("--depth", type=float, default=0.1)
+    ap.add_argument("--open", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"))
+    ap.add_argument("--open-layers", default="")
     args = ap.parse_args()
+    open_layers = [layer for layer in args.open_layers.split(",") if layer]
+    if bool(args.open) != bool(open_layers):
+        sys.exit("abstract_pins: --open and --open-layers go together")
 
     text = open(args.src).read()
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
@@ -97,6 +109,13 @@ def main():
     if not pins:
         sys.exit("abstract_pins: no signal pins in " + args.src)
 
+    if args.open:
+        x1, y1, x2, y2 = args.open
+        if not (0 <= x1 < x2 <= W and 0 <= y1 < y2 <= H):
+            sys.exit("abstract_pins: the opened rectangle %s is not inside the block (%g x %g)" % (args.open, W, H))
+        for layer in open_layers:
+            notches.setdefault(layer, []).append(tuple(args.open))
+
     result = {}
 
     def obs_block(m):
@@ -132,11 +151,22 @@ def main():
                 covered.append(name)
     if covered:
         sys.exit("abstract_pins: still covered: " + " ".join(sorted(set(covered))))
+    if args.open:
+        hole = tuple(round(v, 3) for v in args.open)
+        absent = [layer for layer in open_layers if layer not in result]
+        if absent:
+            sys.exit("abstract_pins: no blockage to open on " + " ".join(absent))
+        closed = [layer for layer in open_layers
+                  if any(overlaps(hole, tuple(round(v, 3) for v in r)) for r in result[layer])]
+        if closed:
+            sys.exit("abstract_pins: the opened rectangle is still covered on " + " ".join(closed))
 
     open(args.dst, "w").write(text)
     print("abstract_pins: %d pin shapes opened (%s)" % (
         sum(len(v) for v in pins.values()),
         ", ".join("%s %d" % (k, len(v)) for k, v in sorted(pins.items()))))
+    if args.open:
+        print("abstract_pins: %.3f %.3f %.3f %.3f opened on %s" % (*args.open, " ".join(open_layers)))
 
 
 if __name__ == "__main__":

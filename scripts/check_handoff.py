@@ -4,7 +4,9 @@
 Usage: check_handoff.py REVISION_FOLDER
 
 A view that is missing, empty or unreadable fails, and so does a LEF or
-Liberty view that lacks a port of the routed netlist.
+Liberty view that lacks a port of the routed netlist. Where the abstract
+leaves M1 open (the top's keep-out), the GDS must hold nothing below M5 in
+that area, and the top's abstract must have such an opening.
 """
 import os
 import re
@@ -96,6 +98,58 @@ def check_lef(path, level, ports):
         if use not in pins.values():
             raise ValueError("no %s pin" % use.lower())
     return "macro %s, %d pins" % (level, len(pins))
+
+
+# the kit's drawn layers below M5, as layer and datatype in the GDS
+BELOW_M5 = [(layer, 0) for layer in (1, 2, 7, 8, 10, 11, 12, 13, 16, 17, 18, 19, 20, 21, 25, 30, 35, 40, 88, 97, 98, 99, 110)]
+
+
+def lef_openings(path, level):
+    import klayout.db
+    text = open(path).read()
+    macro = re.search(r"^MACRO\s+%s\s*$(.*?)^END\s+%s\s*$" % (re.escape(level), re.escape(level)), text, re.S | re.M)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(1) if macro else "", re.M)
+    obs = re.search(r"^  OBS\s*$(.*?)^  END\s*$", macro.group(1) if macro else "", re.S | re.M)
+    if not size or not obs:
+        raise ValueError("no SIZE or no OBS section")
+    nm = lambda value: int(round(float(value) * 1000))
+    covered = klayout.db.Region()
+    layer = None
+    for line in obs.group(1).splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer == "M1":
+            covered.insert(klayout.db.Box(*[nm(v) for v in words[1:5]]))
+    die = klayout.db.Region(klayout.db.Box(0, 0, nm(size.group(1)), nm(size.group(2))))
+    return [polygon for polygon in (die - covered).merged().each() if polygon.area() >= 1e6]
+
+
+def check_openings(lef, gds, level):
+    import klayout.db
+    openings = lef_openings(lef, level)
+    if level == "osb_top" and not openings:
+        raise ValueError("the abstract is closed on M1 over the whole block, the keep-out too")
+    if not openings:
+        return "no opening on M1"
+    layout = klayout.db.Layout()
+    layout.read(gds)
+    top = layout.cell(level)
+    scale = 0.001 / layout.dbu
+    area = klayout.db.Region([polygon.transformed(klayout.db.ICplxTrans(scale)) for polygon in openings])
+    found = []
+    for layer, datatype in BELOW_M5:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        inside = klayout.db.Region(top.begin_shapes_rec_overlapping(index, area.bbox())) & area
+        if not inside.is_empty():
+            found.append("%d/%d" % (layer, datatype))
+    if found:
+        raise ValueError("the GDS holds shapes below M5 where the abstract is open: layers " + " ".join(found))
+    boxes = ["%.3f %.3f %.3f %.3f" % tuple(v / 1000 for v in (p.bbox().left, p.bbox().bottom, p.bbox().right, p.bbox().top))
+             for p in openings]
+    return "open on M1 at %s, nothing below M5 there in the GDS" % ", ".join(boxes)
 
 
 def check_spef(path, level):
@@ -194,6 +248,7 @@ def main():
             report("%s/%s" % (level, lib), lambda lib=lib: with_ports(check_liberty, lib))
             report("%s/%s" % (level, spef), lambda spef=spef: check_spef(path_of(spef), level))
         report("%s/%s.gds" % (level, level), lambda: check_gds(path_of(level + ".gds"), level))
+        report("%s/keep-out" % level, lambda: check_openings(path_of(level + ".lef"), path_of(level + ".gds"), level))
         for mode in ("func", "shift"):
             sdc = "%s.%s.sdc" % (level, mode)
             report("%s/%s" % (level, sdc), lambda sdc=sdc: check_sdc(path_of(sdc)))
