@@ -175,9 +175,10 @@ partition of port 0. Routing of the block passes over it on M5 to M7.
 
 From the block's south-west corner the keep-out spans 147.37 to 182.37 um
 in x and 173.795 to 208.795 um in y, where the block's DEF holds its
-placement blockage. The abstract does not show it, because it closes M1 to
-M7 over the whole block. The chip must open the square on M1 to M4 in its
-own copy of the abstract before it places the monitor there.
+placement blockage. The top's abstract is open over that square on M1 to
+M4 and the threshold-voltage layers, where the block holds no shape, and
+closed on M5 to M7, which the block's grid and wires cross there. The
+monitor must therefore be connected on M4 or below.
 
 The keep-out lies in the top region, whose power density is far below the
 partitions', so the monitor reads below the block's hottest point. The
@@ -308,6 +309,7 @@ file                        content
                             with its four partitions)
 ``LEVEL.lef``               abstract with the outline, pins, supply pins and a blockage on
                             every layer that the level uses, cut open above each signal pin
+                            and, in the top's, below M5 over the keep-out
 ``LEVEL_slow.lib``          timing model at SS, 0.63 V, 100 C
 ``LEVEL_typical.lib``       timing model at TT, 0.70 V, 25 C
 ``LEVEL_fast.lib``          timing model at FF, 0.77 V, 0 C
@@ -353,10 +355,16 @@ level         revision    ports   LEF pins  SPEF nets  taps, fill and decap (phy
 ``make signoff`` (or the stages up to ``finish-top`` and ``eco-top``) runs
 first.
 
-Each abstract holds the netlist's ports and the two supply pins. The check
-is shown to reject a view set with one file missing and one with a pin
-taken out of the partition's abstract (``make handoff-check-fault``), and
-the cut of the top's abstract to reject a clearance below zero.
+Each abstract holds the netlist's ports and the two supply pins. Where an
+abstract is open on M1, the check reads the GDS and finds no shape of the
+kit's layers below M5 there, and the top's abstract must have that opening.
+The check is shown to reject a view set with one file missing, one with a
+pin taken out of the partition's abstract and one whose top abstract is
+opened over a partition instead of the keep-out
+(``make handoff-check-fault``). The cut of the top's abstract is shown to
+reject a clearance below zero and an opening past the block's edge.
+The opened abstracts of both revisions were built by ``make handoff`` at
+fd0b1de on the same layouts, and both view sets passed the check.
 
 The revisions ``base`` and ``filler`` are both delivered. They share the
 outline, pins, macros, partition positions and power grid, so the chip's

@@ -106,8 +106,6 @@ Open:
 - The sign-off's DRC deck samples windows of the top (252 of 1,260), and
   every figure that involves the SRAMs rests on their typical-only timing
   view and estimated power.
-- The top's abstract closes M1 to M7 over the whole block, so the keep-out
-  does not show in it (`doc/integration.rst`, Keep-out).
 
 ## Building and testing
 
