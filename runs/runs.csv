@@ -50,3 +50,7 @@ signoff-clean,osb_port,8,GDS and sign-off,25247,5513,4.9,0.0116,0.000,0.0092,,0,
 signoff-clean,osb_top,8,GDS and sign-off,20804,3720,2.9,0.0428,0.000,0.0084,,0,2881.9,signoff-clean.rst
 signoff-clean-filler,osb_port,8,ECO to GDS and sign-off,25940,5589,4.8,0.0119,0.000,0.0094,,0,4104.0,signoff-clean.rst
 signoff-clean-filler,osb_top,8,ECO to GDS and sign-off,20805,3720,,0.0415,0.000,0.0084,,0,2882.0,signoff-clean.rst
+release-1.0,osb_port,8,release sign-off,25247,5513,4.9,0.0116,0.000,0.0092,,0,4015.5,signoff-clean.rst
+release-1.0,osb_top,8,release sign-off,20804,3720,2.9,0.0428,0.000,0.0084,,0,2881.9,signoff-clean.rst
+release-1.0-filler,osb_port,8,release sign-off,25940,5589,4.8,0.0119,0.000,0.0094,,0,4104.0,signoff-clean.rst
+release-1.0-filler,osb_top,8,release sign-off,20805,3720,,0.0415,0.000,0.0084,,0,2882.0,signoff-clean.rst
