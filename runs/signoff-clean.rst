@@ -169,6 +169,40 @@ surviving mutant of 50 where the recorded run listed three. A first release
 run of ``osb_top_filler`` on the old testbench was stopped after its timing
 checks, when the new cases had landed.
 
+Repeat at 2add3d3
+=================
+
+``make signoff`` ran again on a fresh clone of 2add3d3 with an empty build
+folder, once every input that it reads had its final content: the
+revision's new testbench cases, the separate copies of its RTL and
+testbench, and its power-density and drop steps. It ended with exit status
+0 after 126 minutes (7,560 s), with no failed step:
+
+::
+
+    SIGNOFF PASS osb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS osb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS osb_port_filler: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS osb_top_filler: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ``runs/signoff.csv`` that it wrote equals the committed one in every
+figure of the four configurations, so the layouts came out the same at the
+same thread count. The project's own checks gave the figures above again,
+and the new step ``ir-worst-filler`` gave the revision's worst drop:
+
+::
+
+    VDD all pins                           5.45 mV  0.78%  u_port2 at (206.1, 72.6) um
+    VDD within 20 um of the keep-out       2.30 mV  0.33%  clkbuf_4_10__f_clk_registers at (198.1, 154.2) um
+    VSS all pins                           5.92 mV  0.85%  u_port3 at (339.5, 71.5) um
+
+The revision's top listed one surviving mutant, as in its release run.
+``make handoff handoff-check-fault`` then ran in the same folder at
+52ff9c5, whose abstract script leaves the partition's abstract
+byte-identical. Both view sets passed (48 files), with the top's abstract
+open over the keep-out and nothing below M5 there in the GDS, and the
+check rejected each of its faulty copies.
+
 What failed and how it was fixed
 ================================
 
@@ -200,7 +234,9 @@ Not checked
 ===========
 
 - The DRC deck ran on a sample of windows (252 of the top's 1,260), as the
-  sign-off chooses; other windows need another ``--seed``.
+  sign-off chooses; other windows need another ``--seed``. One further draw
+  of the partition's (``--only drc --seed 11``, 37 of 182 windows) passed;
+  no further draw of the top's was run.
 - The sign-off times the partitions at the top through their Liberty views.
   Flat timing covers both levels of each revision at SS and FF only.
 - Mutants survive as the sign-off lists them: 1 of 30 in each

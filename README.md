@@ -24,7 +24,7 @@ monitor between them.
 
 Figures come from `make signoff` on a clean checkout of 9dfc206 with an
 empty build folder (record `runs/signoff-clean.rst`), unless a row names
-another run. Timing is the sign-off's, at SS (0.63 V, 100 C) for setup and
+another run. A repeat on a clean checkout of 2add3d3 gave the same figures. Timing is the sign-off's, at SS (0.63 V, 100 C) for setup and
 at SS and FF for hold, in both modes, with 5% OCV and the specification's
 uncertainty. Every figure that involves the SRAMs rests on their
 typical-only timing view and estimated power, and is an estimate.
@@ -78,12 +78,13 @@ build:
 
 The revision's two runs include the testbench cases of d9c6065, with the
 revision's testbench copy remade from them (`runs/signoff-clean.rst`,
-Release runs). The other commits after 9dfc206 change no input of the
-layouts or the sign-off: documents, run records, the picture, the split of
-the revision's RTL and testbench copies in the Makefile, and the
-power-density and drop reports, which now also cover the revision and
-count the memories' estimate. The tag stands on the commit that gives
-these results.
+Release runs). `make signoff` was then repeated on a clean checkout of
+2add3d3, which holds every input of the build at its final content: exit
+status 0 in 126 minutes, the same four verdicts, and a record equal to the
+committed one in every figure. The commits after 2add3d3 open the top's
+hand-off abstract over the keep-out and extend the hand-off check, and
+`make handoff` passed on that repeat's layouts. The tag stands on the
+commit that gives these results.
 
 The RTL of `base` is frozen at a500f2a, and the outline at 99aec98
 (partition 121.392 x 137.16 um, die 412.176 x 294.3 um). `filler` is
