@@ -89,7 +89,7 @@ PORT_RESULTS := $(PORT_WORK)/results/asap7/osb_port/base
 PORT_PLACED := $(PORT_RESULTS)/3_3_place_gp.odb
 FLOW_CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
 PORT_BACK_END_SCRIPTS := $(wildcard flow/scripts/osb_port_tree*.tcl flow/scripts/osb_port_route*.tcl) flow/scripts/partition_views.tcl
-place-port.inputs = flow/osb_port.mk flow/floorplan.mk \
+place-port.inputs = flow/osb_port.mk flow/floorplan.mk flow/spares.mk \
   $(filter-out $(PORT_BACK_END_SCRIPTS) $(wildcard flow/scripts/osb_top_*.tcl),$(wildcard flow/scripts/*.tcl)) \
   constraints/osb_port.func.sdc tools/tools.mk tools/placed_check.tcl
 place-port.options = $(FLOW_CELLS_BARRED)
@@ -231,7 +231,7 @@ TOP_BACK_END_SCRIPTS := $(wildcard flow/scripts/osb_top_tree*.tcl flow/scripts/o
 # they stand, so that the top can be built while the partition is rebuilt.
 port_input = $(if $(PORT_FROZEN),,$(1))
 
-place-top.inputs = flow/osb_top.mk flow/floorplan.mk \
+place-top.inputs = flow/osb_top.mk flow/floorplan.mk flow/spares.mk \
   $(filter-out $(PORT_BACK_END_SCRIPTS) $(TOP_BACK_END_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
   constraints/osb_top.func.sdc tools/tools.mk
 place-top.options = $(FLOW_CELLS_BARRED)
@@ -527,12 +527,13 @@ floorplan-check-port: $(PORT_WORK)/placed.def
 floorplan-check-top: $(TOP_WORK)/placed.def
 	python3 scripts/check_floorplan.py osb_top $< flow/osb_top.mk $(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef
 
-# the check must reject a mirrored macro and a pin on the wrong side
+# the check must reject a mirrored macro, a pin on the wrong side and a
+# spare cell that is free to move
 FLOORPLAN_FAULTS := $(BUILD)/floorplan-faults
 .PHONY: floorplan-check-faults
 floorplan-check-faults: $(PORT_WORK)/placed.def
 	python3 scripts/floorplan_faults.py $< $(FLOORPLAN_FAULTS)
-	@for fault in macro_flipped:macro_orientation pin_moved:pins_west; do \
+	@for fault in macro_flipped:macro_orientation pin_moved:pins_west spare_free:spares; do \
 	  copy=$${fault%%:*}; item=$${fault##*:}; \
 	  if python3 scripts/check_floorplan.py osb_port $(FLOORPLAN_FAULTS)/$$copy.def flow/osb_port.mk \
 	      > $(FLOORPLAN_FAULTS)/$$copy.log 2>&1; then \

@@ -1,6 +1,7 @@
 FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/spares.mk
 
 export PLATFORM = asap7
 export DESIGN_NAME = osb_port
@@ -36,10 +37,18 @@ export PDN_TCL = $(FLOW_DIR)/scripts/osb_port_pdn.tcl
 
 # placement
 # Pins are fixed with the macros, so the placement without pins is skipped
-# and the chains are stitched after the one global placement.
+# and the chains are stitched and the spares placed after the one global
+# placement.
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_repair.tcl
+
+# spares: a cluster for about 1,000 um2 of logic, denser at the register
+# block, the bit extractor, the placement writer and the drain
+export SPARE_BIN = 20
+export SPARE_CLUSTERS = 16
+export SPARE_FLOP_CLUSTERS = 4
+export SPARE_DENSE_MODULES = u_cfg_regs u_builder.u_bit_extractor u_writer u_drain
 
 # clock tree
 # The tree's own timing repair is skipped, and the repair after it runs in

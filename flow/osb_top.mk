@@ -1,6 +1,7 @@
 FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/spares.mk
 
 export PLATFORM = asap7
 export DESIGN_NAME = osb_top
@@ -41,8 +42,15 @@ export PDN_TCL = $(FLOW_DIR)/scripts/osb_top_pdn.tcl
 # The top's own logic is small against its region, so the density only
 # keeps it from spreading over the whole region.
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_repair.tcl
+
+# spares: denser at the register block, the fetch arbiters and the PLC encoder
+export SPARE_BIN = 40
+export SPARE_CLUSTERS = 32
+export SPARE_FLOP_CLUSTERS = 8
+export SPARE_DENSE_MODULES = u_regs_core u_regs_axi g_fetch[0].u_queue g_fetch[1].u_queue g_fetch[2].u_queue \
+  g_fetch[3].u_queue u_plc
 
 # clock tree
 # The tree's own timing repair is skipped, and the repair after it runs in

@@ -16,6 +16,7 @@ SLVT_LIMIT = 28.0
 SIDE_ORDER = {"west": "north to south", "east": "north to south", "north": "west to east", "south": "west to east"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"^spare_(\d+)_")
 ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
 failures = []
@@ -87,6 +88,8 @@ def read_def(path):
         placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
         location = (int(placed.group(2)) * scale, int(placed.group(3)) * scale, placed.group(4)) if placed else None
         design["components"][words[1]] = (words[2], location)
+        if placed and placed.group(1) == "FIXED":
+            design.setdefault("fixed", set()).add(words[1])
 
     design["pins"] = []
     for entry in section("PINS"):
@@ -137,6 +140,17 @@ def read_def(path):
                 design["wires"].append((layer, [(min(xs) - half) * scale, (min(ys) - half) * scale,
                                                 (max(xs) + half) * scale, (max(ys) + half) * scale]))
     return design
+
+
+def spare_drives(design, name):
+    """True where an output of the spare reaches a pin or a cell that is not a spare."""
+    for connections in design["nets"].values():
+        if (name, "Y") not in connections and (name, "QN") not in connections and (name, "L") not in connections \
+                and (name, "H") not in connections:
+            continue
+        if any(owner == "PIN" or not SPARE.match(owner) for owner, _ in connections):
+            return True
+    return False
 
 
 def box_of(component, macros):
@@ -266,9 +280,21 @@ def main():
     blocked_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in blocked)
     free_area = die_area - block_area - blocked_area
     free_share = 100 * cell_area / free_area
+    spares = {n: c for n, c in cells.items() if SPARE.match(n)}
+    spare_area = sum(macros[m][0] * macros[m][1] for m, _ in spares.values())
     report("utilization", free_share <= UTILIZATION_LIMIT,
            f"{free_share:.1f}% of the core less macros and blockages (limit {UTILIZATION_LIMIT}%), "
-           f"{100 * (cell_area + block_area) / die_area:.1f}% with macros; {len(cells)} cells, {cell_area:.0f} um2")
+           f"{100 * (cell_area + block_area) / die_area:.1f}% with macros; {len(cells)} cells, {cell_area:.0f} um2, "
+           f"of which {len(spares)} spare cells, {spare_area:.1f} um2")
+
+    # spares
+    # every spare stands fixed, drives nothing and is tied or clocked only
+    clusters = {SPARE.match(n).group(1) for n in spares}
+    loose_spares = sorted(n for n in spares if n not in design.get("fixed", set()))
+    driving = sorted(n for n in spares if spare_drives(design, n))
+    report("spares", bool(spares) and not loose_spares and not driving,
+           f"{len(spares)} cells in {len(clusters)} clusters, {spare_area:.1f} um2; "
+           f"not fixed: {' '.join(loose_spares[:3]) or 'none'}; driving logic: {' '.join(driving[:3]) or 'none'}")
 
     # macros
     if level == "osb_port":
@@ -348,7 +374,7 @@ def main():
     limit = int(values["SCAN_CHAIN_LIMIT"])
     traced = trace_chains(design)
     chains = {name: members for name, (members, _) in traced.items()}
-    flops = {n for n, c in components.items() if re.match(r"^(SDF|DFF)", c[0])}
+    flops = {n for n, c in components.items() if re.match(r"^(SDF|DFF)", c[0]) and not SPARE.match(n)}
     scan_flops = {n for n in flops if components[n][0].startswith("SDF")}
     plain = sorted(n for n in flops if components[n][0].startswith("DFFHQ"))
     chained = {f for chain in chains.values() for f in chain}
@@ -359,7 +385,8 @@ def main():
     report("scan chains", bool(chains) and longest <= target and not loose and not plain,
            f"{len(chains)} chains, longest {longest} (base {target}, limit {limit}); {len(chained)} flops chained, "
            f"{len(loose)} scan flops off chain, {len(plain)} flops without scan, "
-           f"{len(flops) - len(scan_flops) - len(plain)} asynchronous flops kept out")
+           f"{len(flops) - len(scan_flops) - len(plain)} asynchronous flops kept out, "
+           f"{sum(1 for n in spares if re.match(r'^(SDF|DFF)', spares[n][0]))} spare flops off the chains")
 
     print(f"{len(failures)} failed" if failures else "floorplan check passed")
     sys.exit(1 if failures else 0)

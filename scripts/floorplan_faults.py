@@ -34,6 +34,15 @@ def move_pin(text):
     return changed
 
 
+def free_spare(text):
+    # the first spare gate is left free to move
+    pattern = re.compile(r"(- spare_\d+_nand2x1_0 NAND2x1_ASAP7_75t_R \+ (?:SOURCE \w+ \+ )?)FIXED( \( -?\d+ -?\d+ \) \w+ ;)")
+    changed, count = pattern.subn(r"\1PLACED\2", text, count=1)
+    if count != 1:
+        sys.exit("no fixed spare NAND2 found")
+    return changed
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(USAGE)
@@ -45,6 +54,7 @@ def main():
     text = source.read_text()
     (out / "macro_flipped.def").write_text(flip_macro(text))
     (out / "pin_moved.def").write_text(move_pin(text))
+    (out / "spare_free.def").write_text(free_spare(text))
 
 
 if __name__ == "__main__":

@@ -8,6 +8,9 @@ import sys
 CHAIN_MOST = {"base": 540, "filler": 600}
 SHIFT_MARGIN = 64
 
+# spare flops stay off the chains
+SPARE = re.compile(r"(^|/)spare_\d+_\w+$")
+
 
 class CheckError(Exception):
     pass
@@ -624,11 +627,14 @@ def check_chains(arguments):
             on_chain[path] = chain["index"]
     off_chain = []
     kept_out = []
+    spares = []
     for master, path in all_instances(design, arguments.top):
         cell = cells.get(master)
         if not cell or not cell["ff"]:
             continue
-        if master in polarities:
+        if SPARE.search(path):
+            spares.append(path)
+        elif master in polarities:
             if path not in on_chain:
                 off_chain.append(path)
         elif "clear" in cell["ff"] or "preset" in cell["ff"]:
@@ -641,13 +647,16 @@ def check_chains(arguments):
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "chains.txt"), "w") as report:
         report.write(f"{arguments.top}: {len(chains)} chains traced of {len(width_out)}, "
-                     f"{len(on_chain)} scan flops, {len(kept_out)} flops with asynchronous clear or preset\n")
+                     f"{len(on_chain)} scan flops, {len(kept_out)} flops with asynchronous clear or preset, "
+                     f"{len(spares)} spare flops off the chains\n")
         for chain in chains:
             report.write(f"chain {chain['index']:3}: {chain['length']:4} flops, clock {chain['clock']}, "
                          f"{'inverting' if chain['inverts'] else 'non-inverting'}, first {chain['first']}, "
                          f"last {chain['last']}\n")
         for path in kept_out:
             report.write(f"kept out: {path}\n")
+        for path in spares:
+            report.write(f"spare: {path}\n")
         for problem in problems:
             report.write(f"error: {problem}\n")
     with open(os.path.join(arguments.out, "chains.txt")) as report:

@@ -31,9 +31,11 @@ proc clock_root {net} {
 }
 
 # scan flops by clock
+# Spare flops stay off the chains, so a later fix can use one without
+# breaking a chain.
 set domains {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match "$::env(SPARE_PREFIX)_*" [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
