@@ -39,8 +39,9 @@ done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
-# netlist, with scan_out turned into a wire and tap cells left out
-sed -E -e '/^\s*(TAPCELL|FILLER|DECAP)\w*\s/,/;/d' "$netlist" > "$work/in/net.v"
+# netlist, with scan_out turned into a wire, and taps, fill, decaps and
+# spare cells left out
+sed -E -e '/^\s*(TAPCELL|FILLER|DECAP)\w*\s/,/;/d' -e '/^\s*\w+\s+spare_[0-9]+_\w+\s*\(/,/;/d' "$netlist" > "$work/in/net.v"
 python3 - "$work/in/net.v" "$top" <<'EOF'
 import re, sys
 path, top = sys.argv[1], sys.argv[2]
