@@ -196,7 +196,8 @@ def check_side(design, side, patterns, skip=()):
 
 
 def trace_chains(design):
-    """Scan chains from each scan_in port through SI and QN to a scan_out port, across buffers."""
+    """Scan chains from each scan_in port through SI and QN to a scan_out port, across buffers and the
+    inverter pairs that repair puts on a link."""
     by_pin = {}
     for net, connections in design["nets"].items():
         for owner, pin in connections:
@@ -205,7 +206,7 @@ def trace_chains(design):
     def sinks(net, depth=0):
         found = []
         for owner, pin in design["nets"].get(net, []):
-            if owner != "PIN" and pin == "A" and design["components"][owner][0].startswith("BUF") and depth < 16:
+            if owner != "PIN" and pin == "A" and design["components"][owner][0].startswith(("BUF", "INV")) and depth < 16:
                 found += sinks(by_pin.get((owner, "Y")), depth + 1)
             else:
                 found.append((owner, pin))
