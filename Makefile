@@ -22,6 +22,9 @@ BENCH_RUNS := $(call design_field,osb_top,[run_name(p) for p in d["bench"]["plus
 CLOCK_PERIOD := $(call design_field,osb_top,[str(d["clocks"][0]["period_ns"])])
 CELL_MODELS := $(wildcard tb/cells/*.sv)
 
+# a setting of a level's flow configuration
+flow_setting = $(shell sed -n ':a;/\\$$/{N;ba};s/\\\n//g;s/^export $(2) = //p' flow/$(1).mk)
+
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so stages
 # follow content and not the dates that a fresh checkout gives.
@@ -374,6 +377,21 @@ doc/images/osb_top_placed.png: $(TOP_WORK)/placed.def $(PORT_VIEWS)/osb_port.lef
 doc/images/osb_top_routed.png: $(TOP_WORK)/final.def $(call port_input,$(PORT_VIEWS)/osb_port.lef)
 	@mkdir -p $(@D)
 	$(call layout_picture,$<,$(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef,0.25,900)
+
+# spare cells, framed cluster by cluster, over the registers of the blocks
+# where late fixes are expected
+spare_picture = mkdir -p $(BUILD)/pictures && \
+  python3 scripts/spare_picture.py $(1) $(BUILD)/pictures/$(@F:.png=.svg) $(2) $(foreach module,$(3),--mark '$(module)') && \
+  magick $(BUILD)/pictures/$(@F:.png=.svg) $@
+
+.PHONY: spare-pictures
+spare-pictures: doc/images/osb_port_spares.png doc/images/osb_top_spares.png
+
+doc/images/osb_port_spares.png: $(PORT_WORK)/final.def scripts/spare_picture.py
+	$(call spare_picture,$<,$(KIT_LEFS),$(call flow_setting,osb_port,SPARE_DENSE_MODULES))
+
+doc/images/osb_top_spares.png: $(TOP_WORK)/final.def scripts/spare_picture.py $(call port_input,$(PORT_VIEWS)/osb_port.lef)
+	$(call spare_picture,$<,$(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef,$(call flow_setting,osb_top,SPARE_DENSE_MODULES))
 
 # equivalence
 eq-port.inputs = $(PORT_RTL) tools/prove.sh tools/tools.mk

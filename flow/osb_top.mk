@@ -46,7 +46,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_repair.tcl
 
 # spares: denser at the register block, the fetch arbiters and the PLC encoder
-export SPARE_BIN = 40
+export SPARE_BIN = 25
 export SPARE_CLUSTERS = 32
 export SPARE_FLOP_CLUSTERS = 8
 export SPARE_DENSE_MODULES = u_regs_core u_regs_axi g_fetch[0].u_queue g_fetch[1].u_queue g_fetch[2].u_queue \
