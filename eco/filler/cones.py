@@ -32,6 +32,10 @@ def is_boundary(master):
     return bool(SEQUENTIAL.match(master)) or master in MACROS
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# Spare cells are left out of both netlists, so that they are neither
+# registers, nor reused nets, nor swept as driving nothing.
+SPARE = re.compile(r"^spare_")
+
 
 # liberty
 def read_liberty(paths):
@@ -113,6 +117,7 @@ class Netlist:
         self.ports = {}
         self.aliases = {}
         self.directions = directions
+        self.spares = 0
         self.read(path, top)
         self.index()
 
@@ -195,6 +200,9 @@ class Netlist:
     def instance(self, statement, buses):
         master, name = statement[0], statement[1]
         if PHYSICAL.match(master):
+            return
+        if SPARE.match(name):
+            self.spares += 1
             return
         pins = {}
         position = 3
@@ -775,6 +783,7 @@ def main():
         stream.write(f"gates added {len(gates)}\n")
         stream.write(f"cells swept {len(swept)}\n")
         stream.write(f"registers renamed {len(renamed)}\n")
+        stream.write(f"spare cells left out {base.spares}\n")
         for key, old, source in rewired:
             stream.write(f"rewired {' '.join(key[1:])} {old} -> {source}\n")
         for flop in flops:

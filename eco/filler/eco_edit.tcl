@@ -22,6 +22,8 @@ set_dont_use $::env(ECO_DONT_USE)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+source [file join [file dirname [info script]] spares.tcl]
+set spares [spare_state $block]
 
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -265,6 +267,7 @@ release_base
 set chain_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $base_cells [$inst getName]]
+      && ![string match spare_* [$inst getName]]
       && [string match clknet_leaf_*_clk [[[$inst findITerm CLK] getNet] getName]]} {
     lappend chain_flops [list $inst {*}[$inst getLocation]]
   }
@@ -382,6 +385,8 @@ foreach name [lsort [dict keys $touched]] {
   }
 }
 close $stream
+
+check_spares $block $spares "by the edit"
 
 estimate_parasitics -placement
 loop_paths "after the edit, placement estimate"

@@ -15,6 +15,8 @@ source $::env(ECO_RC)
 set_dont_use $::env(ECO_DONT_USE)
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] spares.tcl]
+set spares [spare_state $block]
 
 # layers as in the flow
 set_global_routing_layer_adjustment $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER) 0.25
@@ -148,5 +150,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
+check_spares $block $spares "by routing"
 
 write_db $::env(ECO_OUT)

@@ -25,9 +25,9 @@ FILLER_PORT_VIEWS := $(FILLER_PORT)/views
 # the base's is ever a prerequisite here.
 eco-port-base.inputs = $(PORT_FINAL) $(PORT_RESULTS)/6_1_fill.sdc $(PORT_VIEWS)/osb_port.lef
 eco-port-cones.inputs = eco/filler/cones.py
-eco-port-edit.inputs = eco/filler/eco_edit.tcl constraints/osb_port.func.sdc
+eco-port-edit.inputs = eco/filler/eco_edit.tcl eco/filler/spares.tcl constraints/osb_port.func.sdc
 eco-port-edit.options = $(ECO_HOLD_MARGIN) $(FLOW_CELLS_BARRED)
-eco-port-route.inputs = eco/filler/eco_route.tcl
+eco-port-route.inputs = eco/filler/eco_route.tcl eco/filler/spares.tcl
 eco-port-route.options = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)
 eq-port-filler.inputs = tools/prove.sh tools/tools.mk
 
@@ -122,9 +122,9 @@ eco-top-base.inputs = $(TOP_FINAL) $(TOP_RESULTS)/6_1_fill.sdc
 eco-top-synth.inputs = constraints/osb_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk scripts/rtl_register_names.py
 eco-top-synth.options = $(TOP_RTL_ARRAYS)
 eco-top-cones.inputs = eco/filler/cones.py
-eco-top-edit.inputs = eco/filler/eco_edit.tcl constraints/osb_top.func.sdc
+eco-top-edit.inputs = eco/filler/eco_edit.tcl eco/filler/spares.tcl constraints/osb_top.func.sdc
 eco-top-edit.options = $(ECO_HOLD_MARGIN) $(FLOW_CELLS_BARRED)
-eco-top-route.inputs = eco/filler/eco_route.tcl
+eco-top-route.inputs = eco/filler/eco_route.tcl eco/filler/spares.tcl
 eco-top-route.options = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)
 eq-top-filler.inputs = tools/prove.sh tools/tools.mk
 eco_top_libs = ECO_SLOW_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS) $(FILLER_PORT_SLOW_VIEW)" \
