@@ -112,6 +112,123 @@ The 76 buffers on output ports are gone with the padding. Their paths met
 hold without them at every corner that was timed, and why the repair had
 added them was not found.
 
+Run ``grt-top-inputs-early``
+============================
+
+The input capture registers of clk were clocked ahead of the mean, as the
+causes above propose. For this run the tree hook looked for the registers
+whose data pin is reached from ``cw_*`` or ``tx*_ready`` through logic
+alone (70 and 12 registers) and moved their clock pins from
+``clk_registers`` to a branch of their own off the spine, ``clk_inputs``,
+which the tree builder built with the others. After the tree, the trunk
+step gave that branch delay buffers until its registers stood within half a
+buffer of 20 ps ahead of the mean of clk at SS. The queues stayed on the
+registers' tree. The ``plc`` inputs were left out, since they have the
+least setup from the ports (+44.3 ps at SS on the release layout with
+sign-off's parasitics) and no hold buffers.
+``s_axi_*`` was left out as well. Its 66 capture registers are most of
+axi_clk's 108, so the mean of axi_clk follows them, and the register nearest
+that mean, from which the budgets count, would be one of them.
+
+The top was built again from the placement of release 1.0
+(``make PORT_FROZEN=1 cts-top grt-top``), and the hold buffers were counted
+on the global-route database with placement estimates (``make hold-buffers``
+with ``HOLD_ODB`` set to ``5_1_grt.odb`` and ``HOLD_SPEF`` empty). The
+release database of that stage was counted the same way. The arrivals below
+are the midpoint of early and late at the 70 codeword registers against the
+mean of clk, on the same databases.
+
+=============================  ================  ================  ===================
+figure                         release 1.0       inputs early      inputs lifted
+=============================  ================  ================  ===================
+codeword registers, SS         14.9 ps after     22.9 ps ahead     6.5 ps ahead
+codeword registers, FF         15.3 ps after     18.9 ps ahead     11.0 ps after
+mean arrival of clk, SS        527.3 ps          582.9 ps          531.7 ps
+hold buffers, tree's repair    678               861               800
+hold buffers, global route     139               215               69
+worst setup, global route      +16.8 ps          +21.4 ps          +20.8 ps
+=============================  ================  ================  ===================
+
+The codeword registers moved 34 ps at FF and their port chains lost 169 of
+their 361 buffers. The ready inputs' chains all met hold without their
+buffers. The top as a whole, however, took 1,076 hold buffers against 817:
+
+===============================  ======  =======  ==========  ==========  ====
+class, ``grt-top-inputs-early``  chains  buffers  area        without     miss
+===============================  ======  =======  ==========  ==========  ====
+register to memory input            122      389  33.2 um²    -16.1 ps      98
+input port to top                   137      316  27.5 um²    -17.2 ps     113
+scan shift, top to top               86      147  12.0 um²     +2.0 ps      35
+partition output to top             109      143  11.5 um²    +20.6 ps       0
+top to top, function                 71       78   5.9 um²    +14.5 ps       1
+top to output port                    3        3   0.2 um²    +17.4 ps       0
+total                               528    1,076  90.3 um²
+===============================  ======  =======  ==========  ==========  ====
+
+===============================  ======================  ===============  ===============  ===============
+buffers by class                 ``route-top-holdmiss``  release, global  inputs early     inputs lifted
+===============================  ======================  ===============  ===============  ===============
+input port to top                473                     473              316              488
+  of them from ``cw_*``          361                     361              192              375
+  of them from ``s_axi_*``       91                      91               115              92
+  of them from ``tx*_ready``     21                      21               9                19
+register to memory input         91                      91               389              73
+scan shift, top to top           79                      79               147              117
+partition output to top          114                     114              143              123
+top to top, function             60                      60               78               64
+top to output port               0                       0                3                0
+total                            817                     817              1,076            865
+===============================  ======================  ===============  ===============  ===============
+
+The first column is the routed layout with sign-off's parasitics, the
+others are global-route databases with placement estimates. The median
+without buffers of the input class hardly moves in the early run (-20.0 to
+-17.2 ps), because the codeword chains (-58.9 to -17.8 ps) came to lie
+among the ``s_axi_*`` chains.
+
+Three things cost more than the ports gained. The codeword registers write
+the queues, whose clocks hang on the registers' tree, so their launch moved
+ahead of the memories' clock. The split at the spine leaves those paths,
+and the scan hops out of the moved registers, nothing in common but the
+spine, and the clock reconvergence pessimism removed on the memory inputs
+fell from 25.0 to 9.5 ps (FF median). And without those 82 registers
+the tree builder built ``clk_registers`` six levels deep, at 298.4 to
+304.3 ps (SS), where it had built four levels at 227.1 to 241.6 ps, and
+made the partitions' branch 177.1 ps where it had been 114.2 ps. That put
+55.6 ps (SS) on the mean arrival of clk and more OCV on every path that
+shares no clock, ``s_axi_*`` and the partition paths among them. The
+repair after the tree found 446 hold ends where it had found 235.
+
+A second try, ``grt-top-inputs-lifted``, kept the tree as it was built and
+moved the same 82 clock pins one level up, from their leaf net to the net
+that drives the leaf buffer (one leaf buffer was left without load and was
+removed). The tree and its trunks came out as in release 1.0. The registers
+then stood ahead of the mean at SS, but still after it at FF, since the
+leaf buffer's delay shrinks at FF while the longer wire from the upper net
+does not. It took 865 hold buffers, 488 of them at the ports.
+
+Neither change was kept. The early branch won 34 ps at FF on the codeword
+ports, but moved the hold margin from the ports to the queues and the
+chains and lengthened the tree. The lifted pins won little at FF.
+Clocking the codeword registers early would pay only if the queues that
+they write moved with them and the split came below the trunks, which was
+not tried.
+
+Not run
+-------
+
+- Detailed route, finish, the sign-off's slack, electrical and clocks
+  checks and flat timing were not run for either try, since both took more
+  hold buffers than release 1.0 at global route. Their setup and hold at
+  sign-off, and the port skew that the clocks check would read, are not
+  known.
+- Setup from the ports was not timed on the tries with routed parasitics.
+  The worst setup above is the flow's own report after global route.
+- Why the tree builder built a deeper tree for ``clk_registers`` once the
+  input registers had a branch of their own was not found.
+- The memory inputs' figures rest on the queues' typical-only view and are
+  estimates.
+
 Not checked
 ===========
 

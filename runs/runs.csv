@@ -54,3 +54,5 @@ release-1.0,osb_port,8,release sign-off,25247,5513,4.9,0.0116,0.000,0.0092,,0,40
 release-1.0,osb_top,8,release sign-off,20804,3720,2.9,0.0428,0.000,0.0084,,0,2881.9,signoff-clean.rst
 release-1.0-filler,osb_port,8,release sign-off,25940,5589,4.8,0.0119,0.000,0.0094,,0,4104.0,signoff-clean.rst
 release-1.0-filler,osb_top,8,release sign-off,20805,3720,,0.0415,0.000,0.0084,,0,2882.0,signoff-clean.rst
+grt-top-inputs-early,osb_top,8,global route,,3720,,0.0214,0.000,,,,,hold-buffers.rst
+grt-top-inputs-lifted,osb_top,8,global route,,3720,,0.0208,0.000,,,,,hold-buffers.rst
