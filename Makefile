@@ -382,7 +382,7 @@ doc/images/osb_top_routed.png: $(TOP_WORK)/final.def $(call port_input,$(PORT_VI
 # where late fixes are expected
 spare_picture = mkdir -p $(BUILD)/pictures && \
   python3 scripts/spare_picture.py $(1) $(BUILD)/pictures/$(@F:.png=.svg) $(2) $(foreach module,$(3),--mark '$(module)') && \
-  magick $(BUILD)/pictures/$(@F:.png=.svg) $@
+  magick +antialias $(BUILD)/pictures/$(@F:.png=.svg) png8:$@
 
 .PHONY: spare-pictures
 spare-pictures: doc/images/osb_port_spares.png doc/images/osb_top_spares.png

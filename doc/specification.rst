@@ -504,7 +504,8 @@ shift   1            1              both at 100 MHz
 
 ``test_mode`` forces every clock gate open and holds the synchronized resets
 inactive. Scan is full, and every flop is on a chain except the first stages of
-the reset synchronizers. Chains never mix ``clk`` and ``axi_clk`` flops.
+the reset synchronizers and the spare flops (section Spare cells). Chains
+never mix ``clk`` and ``axi_clk`` flops.
 
 ============  ======  ====================  =======================
 level         chains  clock domains         flops per chain
@@ -728,6 +729,76 @@ This is the figure held to 54% with the ``filler`` netlist after placement.
 The ``base`` netlist is only slightly smaller and places just below it. The
 sign-off command's ``utilisation_pct`` counts the macros as used area and
 reads much higher for the same partition. The floorplan check reports both.
+Spare cells count as used area, and the check gives their count and area
+apart.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix after the base layers are
+fixed can be made in metal alone. The spares stand in small clusters, and
+each cluster holds the same cells:
+
+==============  =====  ==========  =====================================================
+cell            count  area, um²   use
+==============  =====  ==========  =====================================================
+``INVx2``       2      0.117       inversions and polarity fixes
+``NAND2x1``     2      0.175       two-input logic
+``NOR2x1``      2      0.175       two-input logic
+``AOI22x1``     1      0.146       and-or functions, enable and hold terms
+``OAI22x1``     1      0.146       or-and functions
+``AO22x1``      1      0.131       a two-way select, since the library has no mux
+``XOR2x1``      1      0.175       compares and parity
+``BUFx2``       1      0.073       a repeater or a delay on a fixed net
+``TIELOx1``     1      0.044       ties every input of the cluster, and gives a new 0
+``TIEHIx1``     1      0.044       a new constant 1
+``DFFHQNx1``    1      0.292       in some clusters only, a new register
+==============  =====  ==========  =====================================================
+
+The mix follows the design's own logic. In the placed partition, inverters
+are 20% of the cells, and the and-or cells that synthesis builds for register
+enables and selects (``AO32``, ``OAI22``, ``AO21``, ``AO22``) are most of the
+rest of its control logic, ahead of two-input AND, OR, NOR and NAND. The
+and-or-invert pair and the ``AO22`` cover those functions with one or two
+cells, and two-input NAND and NOR with inverters make any other. A cluster
+without a flop takes 1.23 um², one with a flop 1.52 um².
+
+Every input of a cluster is tied to the cluster's tie-low cell and every
+output is open, so a spare draws only leakage. The gates, the tie cells and
+the tie nets are dont_touch and fixed in place. A spare flop has its data
+input tied low and its clock pin on the clock root, so it is a sink of the
+clock tree like any register. A fix that needs a register then connects only
+data nets, while a clock pin joined later in metal would load a leaf of the
+built tree and shift its skew, with no cell left to balance it. The cost is
+one clock pin per spare flop, against some 5,500 in a partition. Spare flops
+have no scan input and stay off the chains, so scan covers every function
+flop but not the spares.
+
+The clusters are spread over each level's placement area in proportion to
+the placed cell area in bins of 20 um (partition) and 25 um (top). Registers
+of the blocks where late fixes are most likely count three times: the
+configuration registers, the bit extractor, the placement writer and the
+drain in the partition, and the register block, the fetch arbiters and the
+PLC encoder in the top. The flops go to the clusters with the most of that
+register area around them. A flow step places the spares after global
+placement and after the chains are stitched, on free sites found by query,
+before detailed placement legalizes the other cells around them. Every spare
+is named ``spare_N_CELL_K``, with ``N`` its cluster, and every script that
+counts or edits registers or gates leaves that prefix out.
+
+============  ========  =====  =====  =====================
+level         clusters  cells  flops  area
+============  ========  =====  =====  =====================
+``osb_port``  16        212    4      20.8 um² per copy
+``osb_top``   32        424    8      41.5 um²
+============  ========  =====  =====  =====================
+
+The partition's spares must fit the 54% sizing with the ``filler`` netlist.
+Its free area is 7,521 um², of which 54% is 4,061 um², against the 4,035.5 um²
+of ``filler`` at the freeze, which leaves about 25 um² for spares. The
+``filler`` netlist placed with its 212 spares reads 53.8% in the floorplan
+check (run ``spares-place``). The top's own logic fills about 6% of its free
+area, so its spares are limited only by the wiring a fix can reach.
 
 Budgets
 =======
@@ -742,6 +813,8 @@ codeword fetch, uncontended              8 cycles
 SLVT cells                               at most 28% per level
 scan chain                               at most 600 flops, 540 in ``base``
 static IR drop per rail                  1.5% per level
+spare cells, ``osb_port``                212 cells, 20.8 um², apart from the above
+spare cells, ``osb_top``                 424 cells, 41.5 um², apart from the above
 =======================================  =============================================
 
 The partition's counts are standard cells after synthesis, without the
