@@ -140,7 +140,12 @@ proc partition_latency {view} {
 # meet those inside the partitions and the registers of axi_clk meet those of
 # clk. The trunks are built of one cell, BUFx2, so that they follow each
 # other between the corners.
-proc trunk {block branch gap_script} {
+# The routed layout reads the top's registers about 20 ps earlier against
+# the partitions than this placement estimate does (18.7 and 24.6 ps in two
+# builds), so that trunk stops only once the estimate reads the registers
+# 10 ps late. Stopped at 10 ps early, it left them 22.9 ps ahead of the
+# partitions' flops at SS, which flat timing counts against the top's inputs.
+proc trunk {block branch gap_script {stop 10.0}} {
   set driver [$block findInst ${branch}_buffer]
   lassign [$driver getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
@@ -148,7 +153,7 @@ proc trunk {block branch gap_script} {
   for {set stage 0} {$stage < 40} {incr stage} {
     set gap [uplevel #0 $gap_script]
     puts [format "%s: %.1f ps early after %d delay buffers" $branch $gap $stage]
-    if {$gap < 10.0} {
+    if {$gap < $stop} {
       break
     }
     set net [[$driver findITerm Y] getNet]
@@ -164,7 +169,7 @@ set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *osb_port_slow.lib]
 set delay_cells {}
 estimate_parasitics -placement
 if {[mean_latency clk] < [partition_latency $view]} {
-  lappend delay_cells {*}[trunk $block clk_registers "expr {\[partition_latency $view\] - \[mean_latency clk\]}"]
+  lappend delay_cells {*}[trunk $block clk_registers "expr {\[partition_latency $view\] - \[mean_latency clk\]}" -10.0]
 } else {
   lappend delay_cells {*}[trunk $block clk_partitions "expr {\[mean_latency clk\] - \[partition_latency $view\]}"]
 }
