@@ -14,7 +14,10 @@ FILLER_TOP_GDS := $(FILLER_TOP_WORK)/final.gds
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DEV := $(BUILD)/handoff-dev
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 PYTHON_EXE ?= python3
+STA_EXE ?= sta
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
 base.osb_port.odb := $(PORT_FINAL)
 base.osb_port.gds := $(PORT_WORK)/final.gds
@@ -33,7 +36,8 @@ HANDOFF_PORT_LEF := $(PORT_VIEWS)/osb_port.lef
 
 # $(call handoff_level_files,REVISION,LEVEL)
 handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).gds $(2).lef $(2).v $(2)_physical.v \
-  $(2).func.sdc $(2).shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef))
+  $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(2)_$(corner).$(mode).sdc)))
 # $(call handoff_files,REVISION)
 handoff_files = $(call handoff_level_files,$(1),osb_port) $(call handoff_level_files,$(1),osb_top)
 
@@ -72,14 +76,6 @@ $$(HANDOFF)/%/$(1)/$(1).v $$(HANDOFF)/%/$(1)/$(1)_physical.v: $$(HANDOFF_DEV)/st
 	$$(call layout_script,scripts/handoff_netlists.tcl,$$(HANDOFF_DEV)/$$*/$(1)_netlists.log,NETLIST_ODB=$$($$*.$(1).odb) \
 	  NETLIST_PHYSICAL=$$(HANDOFF)/$$*/$(1)/$(1)_physical.v NETLIST_LOGICAL=$$(HANDOFF)/$$*/$(1)/$(1).v \
 	  NETLIST_PHYSICAL_CELLS="$$(physical_cells)")
-
-$$(HANDOFF)/%/$(1)/$(1).func.sdc: constraints/$(1).func.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$$(HANDOFF)/%/$(1)/$(1).shift.sdc: constraints/$(1).shift.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
 endef
 $(foreach level,osb_port osb_top,$(eval $(call handoff_level,$(level))))
 
@@ -126,22 +122,64 @@ $$(HANDOFF)/%/osb_top/osb_top_$(1).lib $$(HANDOFF)/%/osb_top/osb_top_$(1).spef: 
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_corner,$(corner))))
 
+# stand-alone constraints, one mode and corner a session
+# The port budgets of the project's constraints count from a register clock
+# pin that the sign-off's sdc.tcl picks in the routed layout. Each file
+# gives them as numbers against the clock at its port instead, from a timing
+# session of the level's own views, so it reads without that installation.
+# $(call timing_script,SCRIPT,LOG,VARIABLES)
+timing_script = $(3) $(STA_EXE) -no_splash -no_init -threads 1 -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+# $(call handoff_timing_libs,REVISION,LEVEL,CORNER)
+handoff_timing_libs = $(call view_libs,$(3)) $(if $(filter osb_top,$(2)),$(HANDOFF)/$(1)/osb_port/osb_port_$(3).lib)
+# $(call handoff_timing_inputs,LEVEL,CORNER), for a pattern rule over the revision
+handoff_timing_inputs = $(HANDOFF)/%/$(1)/$(1).v $(HANDOFF)/%/$(1)/$(1)_$(2).spef \
+  $(if $(filter osb_top,$(1)),$(HANDOFF)/%/osb_port/osb_port_$(2).lib)
+
+define handoff_sdc
+$$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc: constraints/$(1).$(3).sdc scripts/handoff_sdc.tcl $$(SIGNOFF_SDC) \
+  $$(call handoff_timing_inputs,$(1),$(2))
+	@mkdir -p $$(HANDOFF_DEV)/$$*
+	$$(call timing_script,scripts/handoff_sdc.tcl,$$(HANDOFF_DEV)/$$*/$(1)_$(2).$(3).sdc.log,\
+	  SDC_LIBS="$$(call handoff_timing_libs,$$*,$(1),$(2))" SDC_NETLIST=$$(HANDOFF)/$$*/$(1)/$(1).v SDC_DESIGN=$(1) \
+	  SDC_SPEF=$$(HANDOFF)/$$*/$(1)/$(1)_$(2).spef SDC_SOURCE=$$< SDC_OUT=$$@ SDC_LABEL="$(1) of $$* at the $(2) corner")
+
+# the same layout timed with the project's constraints and with the
+# stand-alone file, which must give every budgeted port the same slack
+$$(HANDOFF_DEV)/%/compare/$(1)_$(2).$(3).rpt: $$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc constraints/$(1).$(3).sdc $$(SIGNOFF_SDC) \
+  scripts/handoff_sdc_compare.py scripts/handoff_port_slack.tcl $$(call handoff_timing_inputs,$(1),$(2))
+	@mkdir -p $$(@D)
+	$$(PYTHON_EXE) scripts/handoff_sdc_compare.py --design $(1) --netlist $$(HANDOFF)/$$*/$(1)/$(1).v \
+	  --spef $$(HANDOFF)/$$*/$(1)/$(1)_$(2).spef --libs "$$(call handoff_timing_libs,$$*,$(1),$(2))" \
+	  --reference constraints/$(1).$(3).sdc --standalone $$< --work $$(HANDOFF_DEV)/$$*/compare/$(1)_$(2).$(3) \
+	  --report $$@.new --label "$(1) $$* $(2) $(3)" --sta $$(STA_EXE)
+	mv $$@.new $$@
+endef
+$(foreach level,osb_port osb_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_sdc,$(level),$(corner),$(mode))))))
+
+# $(call handoff_reports,REVISION)
+handoff_reports = $(foreach level,osb_port osb_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+  $(HANDOFF_DEV)/$(1)/compare/$(level)_$(corner).$(mode).rpt)))
+
 # the views of a revision, checked together
-.PHONY: handoff handoff-base handoff-filler handoff-check-fault
+.PHONY: handoff handoff-base handoff-filler handoff-check-fault handoff-compare-fault
 handoff: handoff-base handoff-filler
 
-handoff-base handoff-filler: handoff-%: $(call handoff_files,%) scripts/check_handoff.py
+handoff-base handoff-filler: handoff-%: $(call handoff_files,%) $(call handoff_reports,%) scripts/check_handoff.py
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)/$*
+	@tail -q -n 1 $(call handoff_reports,$*)
 
 # The check must reject a view set with one file missing, one with a pin
-# taken out of the partition's abstract, and one whose top abstract is opened
-# over a partition instead of the keep-out. Each is a copy of the base views,
+# taken out of the partition's abstract, one whose top abstract is opened
+# over a partition instead of the keep-out, and one whose constraints source
+# the sign-off's sdc.tcl again. Each is a copy of the base views,
 # linked but for the file that is changed. The cut of the top's abstract
 # must refuse a clearance below zero, as the partition's does, and an
 # opening that reaches past the block's edge.
 HANDOFF_FAULT := $(HANDOFF_DEV)/fault
 HANDOFF_FAULT_PIN := tx_valid
 HANDOFF_FAULT_OPENING := 60 60 95 95
+HANDOFF_FAULT_SDC := osb_top_fast.shift.sdc
 
 handoff-check-fault: $(call handoff_files,base) scripts/check_handoff.py
 	rm -rf $(HANDOFF_FAULT)
@@ -157,6 +195,10 @@ handoff-check-fault: $(call handoff_files,base) scripts/check_handoff.py
 	rm $(HANDOFF_FAULT)/keepout/osb_top/osb_top.lef
 	python3 scripts/abstract_pins.py $(HANDOFF_DEV)/base/osb_top_closed.lef $(HANDOFF_FAULT)/keepout/osb_top/osb_top.lef \
 	  --open $(HANDOFF_FAULT_OPENING) --open-layers $(KEEPOUT_LAYERS)
+	mkdir -p $(HANDOFF_FAULT)/sourced
+	cp -rs $(abspath $(HANDOFF)/base)/. $(HANDOFF_FAULT)/sourced/
+	rm $(HANDOFF_FAULT)/sourced/osb_top/$(HANDOFF_FAULT_SDC)
+	sed '1a source $(SIGNOFF_SDC)' $(HANDOFF)/base/osb_top/$(HANDOFF_FAULT_SDC) > $(HANDOFF_FAULT)/sourced/osb_top/$(HANDOFF_FAULT_SDC)
 	@for fault in missing:osb_port_typical.spef pin:$(HANDOFF_FAULT_PIN) keepout:keep-out; do \
 	  copy=$${fault%%:*}; item=$${fault##*:}; \
 	  if $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_FAULT)/$$copy > $(HANDOFF_FAULT)/$$copy.log 2>&1; then \
@@ -167,6 +209,12 @@ handoff-check-fault: $(call handoff_files,base) scripts/check_handoff.py
 	    || { echo "$$copy: rejected, but not for $$item"; exit 1; }; \
 	  echo "$$copy: rejected for $$item"; \
 	done
+	@if $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_FAULT)/sourced > $(HANDOFF_FAULT)/sourced.log 2>&1; then \
+	  echo "sourced: passed the hand-off check"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_FAULT)/sourced.log
+	@grep -q '^FAIL  osb_top/$(HANDOFF_FAULT_SDC): line 2 calls source' $(HANDOFF_FAULT)/sourced.log \
+	  || { echo "sourced: rejected, but not for its source line"; exit 1; }
+	@echo "sourced: rejected for the source line of $(HANDOFF_FAULT_SDC)"
 	@if python3 scripts/abstract_pins.py $(HANDOFF_DEV)/base/osb_top_closed.lef $(HANDOFF_FAULT)/covered.lef --side -0.05 \
 	    > $(HANDOFF_FAULT)/covered.log 2>&1; then \
 	  echo "abstract_pins.py passed the top's abstract with covered pins"; exit 1; fi
@@ -179,3 +227,30 @@ handoff-check-fault: $(call handoff_files,base) scripts/check_handoff.py
 	@grep -q '^abstract_pins: the opened rectangle .* is not inside the block' $(HANDOFF_FAULT)/outside.log \
 	  || { echo "abstract_pins.py failed on the opening, but not for its place"; cat $(HANDOFF_FAULT)/outside.log; exit 1; }
 	@echo "top abstract opened past its edge: rejected"
+
+# The comparison must reject a stand-alone file in which one port's budget
+# is 5 ps longer, and for that port alone.
+HANDOFF_COMPARE_FAULT := $(HANDOFF_DEV)/compare-fault
+HANDOFF_FAULT_PORT := tx_ready
+HANDOFF_FAULT_LABEL := osb_port base typical func
+
+handoff-compare-fault: $(HANDOFF)/base/osb_port/osb_port_typical.func.sdc scripts/handoff_sdc_compare.py \
+  scripts/handoff_port_slack.tcl $(subst %,base,$(call handoff_timing_inputs,osb_port,typical))
+	rm -rf $(HANDOFF_COMPARE_FAULT)
+	mkdir -p $(HANDOFF_COMPARE_FAULT)
+	awk '$$1 == "set_input_delay" && $$4 == "-max" && $$NF == "$(HANDOFF_FAULT_PORT)]" { $$5 = sprintf("%.4f", $$5 + 5); found++ } \
+	  { print } END { exit found != 1 }' $< > $(HANDOFF_COMPARE_FAULT)/$(<F)
+	@diff $< $(HANDOFF_COMPARE_FAULT)/$(<F) || true
+	@if $(PYTHON_EXE) scripts/handoff_sdc_compare.py --design osb_port --netlist $(HANDOFF)/base/osb_port/osb_port.v \
+	    --spef $(HANDOFF)/base/osb_port/osb_port_typical.spef --libs "$(call handoff_timing_libs,base,osb_port,typical)" \
+	    --reference constraints/osb_port.func.sdc --standalone $(HANDOFF_COMPARE_FAULT)/$(<F) \
+	    --work $(HANDOFF_COMPARE_FAULT)/sessions --report $(HANDOFF_COMPARE_FAULT)/budget.rpt \
+	    --label "$(HANDOFF_FAULT_LABEL)" --sta $(STA_EXE) > $(HANDOFF_COMPARE_FAULT)/budget.log 2>&1; then \
+	  echo "budget: passed the comparison"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_COMPARE_FAULT)/budget.log
+	@grep -q '^FAIL $(HANDOFF_FAULT_PORT) setup: ' $(HANDOFF_COMPARE_FAULT)/budget.log \
+	  || { echo "budget: rejected, but not for $(HANDOFF_FAULT_PORT)"; exit 1; }
+	@if grep '^FAIL' $(HANDOFF_COMPARE_FAULT)/budget.log | grep -v '^FAIL $(HANDOFF_FAULT_PORT) setup: ' \
+	    | grep -qv '^FAIL $(HANDOFF_FAULT_LABEL): '; then \
+	  echo "budget: rejected for other ports too"; exit 1; fi
+	@echo "budget: rejected for $(HANDOFF_FAULT_PORT) alone"
