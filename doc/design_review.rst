@@ -284,3 +284,78 @@ specification. All five held, and their fixes are part of the specification
        ``PLC_FREE`` reads each region, so a stalled port holds only its own
        messages.
      - Bench runs ``plc`` and ``contexts``.
+
+Release 1.1
+===========
+
+Release 1.1 adds spare cells to both levels and stand-alone hand-off
+constraints. The cases below were worked through before the release was
+built again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 22 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The scripts that count or edit registers and gates would take the
+       spares for logic.
+     - A spare flop is a ``DFF`` cell with no scan input, and a spare gate
+       drives nothing. The filler ECO's cone copy counted every ``DFF`` and
+       ``SDF`` instance of the routed base as a register and swept every gate
+       without load, and its edit reused the nearest flop's clock leaf and
+       scan link. The floorplan check and the scan shift check failed a flop
+       off the chains, the stitch took every ``SDF`` instance, and the
+       netlist that equivalence reads kept everything but taps, fill and
+       decaps.
+     - serious
+     - Spares are named ``spare_N_CELL_K``, and the cone copy, the ECO edit,
+       the stitch, the floorplan check, the scan shift check and the netlist
+       for equivalence leave that prefix out or list it apart. Both ECO steps
+       stop if a spare changes.
+     - The filler ECO reports every spare unchanged at both levels. The
+       floorplan check rejects a spare that is free to move
+       (``make floorplan-check-faults``).
+   * - S2
+     - Spares take area from the partition's 54% sizing.
+     - The free area of the partition is 7,521 um², of which 54% is
+       4,061 um². The ``filler`` netlist placed 4,035.5 um² at the freeze,
+       which leaves about 25 um² for every spare of a partition.
+     - moderate
+     - The partition holds 16 clusters of 1.23 to 1.52 um² (212 cells,
+       20.8 um²), and the top, whose own logic fills about 6% of its free
+       area, 32.
+     - Floorplan check of the ``filler`` netlist placed with its spares
+       (53.8%, run ``spares-place``) and of ``base`` in CI.
+   * - S3
+     - The top's input capture registers are clocked at the mean, so the
+       zero minimum budgets of its inputs cost hold buffers.
+     - At FF the codeword capture registers stand about 15 ps after the
+       register from which the budgets count, and 361 of the top's 817 hold
+       buffers sit on the codeword ports.
+     - minor
+     - None. An own branch 20 ps ahead of the mean removed 169 of those
+       buffers but added more on the queue inputs and the scan hops, and
+       the top's total rose to 1,076.
+     - Runs ``grt-top-inputs-early`` and ``grt-top-inputs-lifted``.
+   * - S4
+     - The hand-off constraints need the sign-off's installation.
+     - Both constraint files sourced the sign-off's ``sdc.tcl`` for the
+       mean clock arrival, which chip integration does not have.
+     - moderate
+     - The hand-off writes a constraint file for each mode and corner
+       (``scripts/handoff_sdc.tcl``), with every port delay a number against
+       the clock at the block's clock pin: the budget plus the late or early
+       clock arrival at the register from which the project's constraints
+       count it. No file is sourced and no pin inside the block is named.
+     - ``make handoff-base`` and ``handoff-filler`` time every level, mode
+       and corner with both files on the same views in a plain OpenSTA
+       session and compare every port's setup and hold slack within
+       0.1 ps. ``make handoff-check-fault`` rejects a file that sources
+       ``sdc.tcl``, and ``make handoff-compare-fault`` a budget made 5 ps
+       longer (integration notes, Hand-off views).

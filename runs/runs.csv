@@ -56,3 +56,6 @@ release-1.0-filler,osb_port,8,release sign-off,25940,5589,4.8,0.0119,0.000,0.009
 release-1.0-filler,osb_top,8,release sign-off,20805,3720,,0.0415,0.000,0.0084,,0,2882.0,signoff-clean.rst
 grt-top-inputs-early,osb_top,8,global route,,3720,,0.0214,0.000,,,,,hold-buffers.rst
 grt-top-inputs-lifted,osb_top,8,global route,,3720,,0.0208,0.000,,,,,hold-buffers.rst
+spares-place,osb_port,8,sign-off,,,,0.0084,0.000,0.0090,,,,spares.rst
+spares-place,osb_top,8,sign-off slack and electrical,,,,0.0191,0.000,0.0074,,,,spares.rst
+spares-trunk,osb_top,8,sign-off slack and electrical,,,,0.0286,0.000,0.0034,,,,spares.rst
