@@ -462,7 +462,8 @@ SIGNOFF_FLAGS := --record
 RELEASE_CONFIGS := osb_port osb_top osb_port_filler osb_top_filler
 
 .PHONY: release
-release: $(FILLER)/patched $(FILLER)/bench-patched
+# FILLER is set further down, so the revision's copies are named by BUILD here
+release: $(BUILD)/filler/patched $(BUILD)/filler/bench-patched
 	@for config in $(RELEASE_CONFIGS); do \
 	  signoff run signoff/$$config.toml --release --out $(BUILD)/release/$$config || exit 1; \
 	done

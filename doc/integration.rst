@@ -266,7 +266,8 @@ chains                      flops   clock        ``scan_out``
 ==========================  ======  ===========  ==============
 
 That is 25,770 scan flops. Only the first stages of the two reset
-synchronizers are off the chains. The top's ``axi_clk`` flops are on chain
+synchronizers and the spare flops (Spare cells and metal-only fixes) are
+off the chains. The top's ``axi_clk`` flops are on chain
 48, its lowest.
 
 In the shift mode ``clk`` and ``axi_clk`` run at 100 MHz, and ``scan_in``
@@ -274,6 +275,133 @@ and ``scan_out`` keep their 200 ps budgets. ``scan_en`` and ``test_mode``
 are held constant in each mode's constraints, so their own transitions are
 not timed. Only the shift mode is constrained, and no capture mode, at
 speed or slow, is timed or signed off.
+
+Spare cells and metal-only fixes
+================================
+
+Both levels carry spare cells, so that a fix after the base layers are made
+can be done in metal alone (specification, Spare cells). They stand in
+clusters of 13 cells, some with a flop as a 14th, and every spare is named
+``spare_N_CELL_K``, with ``N`` its cluster. Each of the four partition
+copies holds the same spares in the same places.
+
+==============  ===================  ==============
+cell            ``osb_port`` (each)  ``osb_top``
+==============  ===================  ==============
+``INVx2``       32                   64
+``NAND2x1``     32                   64
+``NOR2x1``      32                   64
+``AOI22x1``     16                   32
+``OAI22x1``     16                   32
+``AO22x1``      16                   32
+``XOR2x1``      16                   32
+``BUFx2``       16                   32
+``TIELOx1``     16                   32
+``TIEHIx1``     16                   32
+``DFFHQNx1``    4                    8
+all             212 (20.8 um²)       424 (41.5 um²)
+==============  ===================  ==============
+
+The clusters of the partition, in its own coordinates (origin at its
+south-west corner), with the block whose registers are most numerous
+within 15 um of each (``scripts/spare_table.py`` on the routed layout of
+record ``signoff-clean``):
+
+=======  =====  =====  =====  =====  ===========================
+cluster  x, um  y, um  cells  flops  registers nearest
+=======  =====  =====  =====  =====  ===========================
+0        11.3   91.8   13     0      u_builder.u_down_classifier
+1        10.6   111.8  13     0      u_builder.u_fetch
+2        11.1   128.2  13     0      u_builder.u_fetch
+3        33.0   90.2   13     0      u_builder.u_class_reader
+4        51.3   91.8   13     0      u_builder.u_class_reader
+5        51.3   109.6  13     0      u_builder.u_zone_tracker
+6        52.3   128.2  13     0      u_builder.u_bit_extractor
+7        74.2   91.0   14     1      u_writer
+8        71.9   110.7  13     0      u_builder.u_zone_tracker
+9        71.8   128.5  13     0      u_builder.u_bit_extractor
+10       91.6   91.5   14     1      u_writer
+11       92.7   109.9  13     0      u_builder.u_bit_extractor
+12       90.9   128.2  13     0      u_builder.u_context_store
+13       112.0  91.8   14     1      u_writer
+14       110.4  110.2  14     1      u_builder.u_bit_extractor
+15       110.3  126.4  13     0      u_builder.u_plc_buffer
+=======  =====  =====  =====  =====  ===========================
+
+Six memories fill the partition's south half and the seventh stands at its
+north edge in the west, so every cluster stands in the logic around them,
+between y = 90 and 129 um. The four clusters with a flop (7, 10, 13 and 14)
+are those among the placement writer and the bit extractor in the east
+half.
+
+The clusters of the top, in die coordinates:
+
+=======  =====  =====  =====  =====  =================
+cluster  x, um  y, um  cells  flops  registers nearest
+=======  =====  =====  =====  =====  =================
+0        19.1   145.5  13     0      g_fetch[N]
+1        72.7   162.5  14     1      g_fetch[N]
+2        83.1   165.0  13     0      g_fetch[N]
+3        89.1   165.0  13     0      g_fetch[N]
+4        95.3   165.0  13     0      g_fetch[N]
+5        111.0  145.5  14     1      g_fetch[N]
+6        116.9  145.5  14     1      g_fetch[N]
+7        105.4  162.5  13     0      g_fetch[N]
+8        111.4  162.5  13     0      g_fetch[N]
+9        117.4  162.5  13     0      g_fetch[N]
+10       123.4  162.5  13     0      g_fetch[N]
+11       117.0  179.0  13     0      g_fetch[N]
+12       141.3  7.8    13     0      u_regs_axi
+13       142.0  63.2   14     1      u_regs_axi
+14       136.4  142.3  13     0      g_fetch[N]
+15       142.4  142.3  13     0      u_regs_core
+16       130.6  164.2  13     0      g_fetch[N]
+17       136.6  164.2  13     0      g_fetch[N]
+18       130.0  179.3  13     0      g_fetch[N]
+19       163.9  145.3  14     1      g_fetch[N]
+20       172.1  153.9  14     1      g_fetch[N]
+21       189.8  145.5  13     0      u_plc
+22       181.1  162.3  13     0      g_fetch[N]
+23       187.1  162.3  13     0      u_plc
+24       193.2  162.3  13     0      u_plc
+25       199.1  162.3  13     0      u_plc
+26       192.8  178.7  13     0      g_fetch[N]
+27       210.6  145.0  13     0      u_plc
+28       205.6  160.7  14     1      u_plc
+29       211.5  160.7  13     0      u_plc
+30       238.8  144.7  14     1      u_plc
+31       244.9  156.6  13     0      u_plc
+=======  =====  =====  =====  =====  =================
+
+Thirty clusters stand in the top region above the partitions' south row,
+between y = 142 and 180 um: among the codeword queues' logic
+(``g_fetch[N]``) in the west and middle, at the register block
+(x = 136 to 143 um) and at the PLC encoder in the east. Two stand in the
+channel between ``u_port1`` and ``u_port2`` (x = 141 um), by the AXI
+register logic there. The eight clusters with a flop are 1, 5, 6, 13, 19,
+20, 28 and 30.
+
+Every input of a cluster is tied to the cluster's ``TIELOx1``, every output
+is open, and the gates are fixed and dont_touch. A spare flop has its data
+input tied low and its clock pin on the tree of ``clk`` already, with the
+skew of the other leaves; it has no scan input and is on no chain, so the
+scan figures above leave the spares out. A register built from a spare
+flop is not scanned.
+
+A metal-only fix changes wires and vias alone: the routing layers M2 to M6
+in the partition and M2 to M7 in the top, and the vias between them and
+down to the cells' M1 pins. The cells, their places, the taps, fill and
+decap, and every layer below M2 stay as released, and so do the pins, the
+outline and the power grid. To use a spare, the fix cuts the spare's inputs
+from its cluster's tie net, wires them and its output to the nets of the
+fix, and routes again only the nets whose pins changed. A partition fix
+changes the one partition master that all four copies share.
+
+A sign-off configuration of such a fix names the released routed layout of
+its level as the start and keeps, under ``[frozen]``, ``base_layers`` (the
+same cells in the same places, fill too), ``placement``, ``pins``,
+``pin_order`` and ``outline``. No metal-only fix has been made on either
+level, so these steps have not been tried on this block.
 
 Estimates
 =========
@@ -317,8 +445,9 @@ file                        content
 ``LEVEL_physical.v``        routed netlist with taps, fill and decap
 ``LEVEL_CORNER.spef``       parasitics of the level's own wires, for each ``CORNER`` of
                             ``slow``, ``typical`` and ``fast``
-``LEVEL.func.sdc``          constraints of the functional mode
-``LEVEL.shift.sdc``         constraints of the scan shift mode
+``LEVEL_CORNER.MODE.sdc``   constraints of the functional (``MODE`` ``func``) or scan shift
+                            (``shift``) mode at each ``CORNER``, with the port budgets as
+                            numbers
 ==========================  ==============================================================
 
 Each Liberty view is written in a session of its own with that corner's
@@ -334,9 +463,64 @@ corner, and the sign-off extracts ASAP7 with that one set too. The three SPEF fi
 of a level therefore come from the same model and agree to rounding, and
 the corners differ only in their cell libraries.
 
-Both constraint files source the sign-off's ``sdc.tcl`` for
-``at_mean_arrival``, which places the port budgets at the mean clock
-arrival, so that file must be present where they are read.
+The project's constraints place the port budgets at the mean clock arrival
+of the level's registers through the sign-off's ``sdc.tcl``, which names
+the register clock pin nearest the mean as a reference pin. They need that
+installation and are not delivered. The hand-off's constraint files stand
+alone instead. ``scripts/handoff_sdc.tcl`` reads the level's netlist, its
+SPEF and the corner's Liberty files (at the top with the partition's view of
+the same corner) in an OpenSTA session, sources the project's constraints of
+the mode, and writes them back with every external delay as a number
+against the clock at the block's own clock pin. An input delay is the
+budget plus the clock arrival at the reference register, and an output
+delay the budget less that arrival. The late arrival is taken for ``-max``
+and the early one for ``-min``, which is how OpenSTA times a reference pin.
+Where the project's constraints measure the arrival, the file names the
+register and both arrivals in a comment and sets the clocks propagated, as
+``sdc.tcl`` does. Every other line is that of the project's constraints.
+The check rejects a constraint file that names a reference pin or sources
+a file, and ``make handoff-check-fault`` shows the latter.
+
+The numbers hold with the clocks propagated inside the block and with its
+clock pins driven as the constraints drive every input. They change from
+corner to corner, and so does the register nearest the mean, so each corner
+has a file of its own. No corner-free file with the reference pin written
+out is delivered, because that pin lies inside the block, where a chip that
+reads the block as its Liberty view cannot name it, and one pin for all
+corners need not be the one that the timing of each corner picks. The
+register is picked on the hand-off's own views, whereas the sign-off times
+the flat layout from its own extraction, so the two can pick different
+registers near the mean.
+
+``make handoff-base`` and ``make handoff-filler`` then time each level, mode
+and corner twice in OpenSTA (``sta``) on the same views, one corner a
+session: once with the project's constraints and ``sdc.tcl``, and once with
+the stand-alone file, in a session that fails if ``sdc.tcl`` was read.
+``scripts/handoff_sdc_compare.py`` compares the worst setup and hold slack
+of every port that has an external delay. It fails on a difference above
+0.1 ps, on a port that only one side constrains, and on a session that
+fails or a result that it cannot read. Its reports, with every port's
+slacks, stand in ``build/handoff-dev/REVISION/compare``. On the layouts of
+release 1.0, which ``make signoff`` built at 2add3d3 (record
+``signoff-clean``), all 24 comparisons passed:
+
+============  ==========  ===============================  ================
+level         revision    ports compared in each session   worst difference
+============  ==========  ===============================  ================
+``osb_port``  ``base``    264 (162 inputs, 102 outputs)    0.0001 ps
+``osb_port``  ``filler``  264 (162 inputs, 102 outputs)    0.0001 ps
+``osb_top``   ``base``    518 (240 inputs, 278 outputs)    0.0020 ps
+``osb_top``   ``filler``  518 (240 inputs, 278 outputs)    0.0010 ps
+============  ==========  ===============================  ================
+
+Every port but the clocks, ``scan_en`` and ``test_mode`` is compared, in
+both modes at all three corners. The largest differences are in the shift
+mode of the top, where the times lie near the 10 ns period and the timer's
+single precision resolves about 0.001 ps. The 24 files and comparisons took
+16 minutes at ``make -j4``. ``make handoff-compare-fault`` lengthens the
+``-max`` budget of ``tx_ready`` by 5 ps in a copy of
+``osb_port_typical.func.sdc`` of ``base``, and the comparison rejects that
+copy for ``tx_ready`` alone (setup slack 4.9999 ps lower).
 
 Both revisions' views were built by ``make handoff`` from the layouts that
 ``make signoff`` built at 9dfc206 (record ``signoff-clean``), and all 24
