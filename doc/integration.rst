@@ -20,17 +20,17 @@ no synchronizer between the two, and every path between them is timed at one
 it would two branches of one tree. The insertion delay of each clock pin is
 given in the block's Liberty views. At an input transition of 20 ps they
 are as follows (``make handoff`` on the ``base`` layouts that ``make
-signoff`` built at 9dfc206, record ``signoff-clean``):
+signoff`` built at b21979c, record ``release-1.1``):
 
 =========  ===========  ===============  =============
 corner     clock        earliest (ps)    latest (ps)
 =========  ===========  ===============  =============
-SS         ``clk``      322.2            463.9
-SS         ``axi_clk``  425.7            444.8
-TT         ``clk``      230.3            331.5
-TT         ``axi_clk``  298.3            311.1
-FF         ``clk``      175.3            264.7
-FF         ``axi_clk``  223.6            233.5
+SS         ``clk``      326.3            475.9
+SS         ``axi_clk``  445.0            465.9
+TT         ``clk``      233.9            340.1
+TT         ``axi_clk``  310.9            325.1
+FF         ``clk``      177.4            270.2
+FF         ``axi_clk``  232.7            243.1
 =========  ===========  ===============  =============
 
 In the scan shift mode both clock pins run at 100 MHz from one tester
@@ -158,8 +158,8 @@ ports                         clock        budget    edge
 The resets are asynchronous (see Reset and bring-up), and the test controls
 are constant in each mode.
 
-At SS the top's registers on port paths stand within 13.6 ps of the mean
-arrival (record ``signoff-clean``). The constraints load every output with
+At SS the top's registers on port paths stand within 13.8 ps of the mean
+arrival (record ``release-1.1``). The constraints load every output with
 4 fF and drive every input from a ``BUFx2_ASAP7_75t_R``. The Liberty views
 are written without that driving cell, so the chip's own driver is timed
 with them.
@@ -183,7 +183,7 @@ monitor must therefore be connected on M4 or below.
 The keep-out lies in the top region, whose power density is far below the
 partitions', so the monitor reads below the block's hottest point. The
 figures come from the sign-off's power and drop runs on the sustained
-workload (record ``signoff-clean``, 9dfc206), and the power density from
+workload (record ``release-1.1``, b21979c), and the power density from
 ``make power-density``, which spreads each instance's power over its outline
 and counts each partition at its own run's power. The memories' power is
 their Liberty figure plus the specification's estimate (5 mW a 256x128
@@ -192,15 +192,15 @@ macro, 3 mW a 256x64), so every figure below is an estimate.
 =============================================  ==================================================
 figure                                         value
 =============================================  ==================================================
-power of the block                             307.7 mW
+power of the block                             307.5 mW
 power of a partition                           66.6 mW, 55.1 mW of it in memories
 power of the top's own cells and memories      41.1 mW, 30.9 mW of it in memories
-power density, within 20 um of the keep-out    0.37 W/mm² over 4,400 um²
+power density, within 20 um of the keep-out    0.36 W/mm² over 4,400 um²
 power density, top region                      0.75 W/mm² over 54,703 um²
 power density, partition                       4.0 W/mm² over 121.392 x 137.16 um
-power density, block mean                      2.54 W/mm²
+power density, block mean                      2.53 W/mm²
 hottest 20 um tile of the top region           8.8 W/mm², over a codeword queue at (20, 200) um
-static IR drop of a partition                  0.86% ``VDD``, 1.03% ``VSS``
+static IR drop of a partition                  0.82% ``VDD``, 0.67% ``VSS``
 static IR drop of the top                      0.78% ``VDD``, 0.84% ``VSS``
 =============================================  ==================================================
 
@@ -209,9 +209,9 @@ mean density and half the top region's. The partitions' own hot spots were
 not mapped, since the partition's power run gives its total alone here.
 
 The revision ``filler`` gives the same densities to two digits, with
-66.8 mW a partition and 308.3 mW for the block, and a static drop of 0.78%
-on ``VDD`` and 0.85% on ``VSS`` (``make ir-worst-filler`` on the same run's
-revision sign-off).
+66.8 mW a partition and 308.1 mW for the block, and a static drop at the
+top of 0.78% on ``VDD`` and 0.85% on ``VSS`` (``make ir-worst-filler`` on
+the same run's revision sign-off), and of 0.84% and 0.70% in the partition.
 
 Power pins and IR drop
 ======================
@@ -229,8 +229,8 @@ The measured drops are given under Keep-out. At the top, the worst point of
 each rail is where a partition draws its current from the top's M7 straps
 into its own M6 pins (5.9 mV on ``VSS`` at ``u_port3``). Among the top's own
 cells the worst is at the codeword queue ``g_fetch[2]`` at the west edge
-(4.0 mV), and within 20 um of the keep-out the drop is at most 2.3 mV
-(``make ir-worst``, record ``signoff-clean``).
+(4.0 mV), and within 20 um of the keep-out the drop is at most 1.3 mV
+(``make ir-worst``, record ``release-1.1``).
 
 Scan
 ====
@@ -253,7 +253,7 @@ holds at most 600 flops (540 in ``base``). In the functional mode
 
 The chains of the delivered netlists are as follows (traced by
 ``scripts/scan_shift.py`` in the hand-off netlists of ``base``, and shifted
-in the routed top by ``make scan-shift-top``, record ``signoff-clean``):
+in the routed top by ``make scan-shift-top``, record ``release-1.1``):
 
 ==========================  ======  ===========  ==============
 chains                      flops   clock        ``scan_out``
@@ -305,7 +305,7 @@ all             212 (20.8 um²)       424 (41.5 um²)
 The clusters of the partition, in its own coordinates (origin at its
 south-west corner), with the block whose registers are most numerous
 within 15 um of each (``scripts/spare_table.py`` on the routed layout of
-record ``signoff-clean``):
+record ``release-1.1``):
 
 =======  =====  =====  =====  =====  ===========================
 cluster  x, um  y, um  cells  flops  registers nearest
@@ -501,38 +501,39 @@ of every port that has an external delay. It fails on a difference above
 0.1 ps, on a port that only one side constrains, and on a session that
 fails or a result that it cannot read. Its reports, with every port's
 slacks, stand in ``build/handoff-dev/REVISION/compare``. On the layouts of
-release 1.0, which ``make signoff`` built at 2add3d3 (record
-``signoff-clean``), all 24 comparisons passed:
+release 1.1, which ``make signoff`` built at b21979c (record
+``release-1.1``), all 24 comparisons passed:
 
 ============  ==========  ===============================  ================
 level         revision    ports compared in each session   worst difference
 ============  ==========  ===============================  ================
-``osb_port``  ``base``    264 (162 inputs, 102 outputs)    0.0001 ps
+``osb_port``  ``base``    264 (162 inputs, 102 outputs)    0.0002 ps
 ``osb_port``  ``filler``  264 (162 inputs, 102 outputs)    0.0001 ps
-``osb_top``   ``base``    518 (240 inputs, 278 outputs)    0.0020 ps
-``osb_top``   ``filler``  518 (240 inputs, 278 outputs)    0.0010 ps
+``osb_top``   ``base``    518 (240 inputs, 278 outputs)    0.0003 ps
+``osb_top``   ``filler``  518 (240 inputs, 278 outputs)    0.0020 ps
 ============  ==========  ===============================  ================
 
 Every port but the clocks, ``scan_en`` and ``test_mode`` is compared, in
-both modes at all three corners. The largest differences are in the shift
-mode of the top, where the times lie near the 10 ns period and the timer's
-single precision resolves about 0.001 ps. The 24 files and comparisons took
-16 minutes at ``make -j4``. ``make handoff-compare-fault`` lengthens the
+both modes at all three corners. The largest difference is in the shift
+mode of the top of ``filler`` at the slow corner, where the times lie near
+the 10 ns period and the timer's single precision resolves about 0.001 ps.
+The views, files and comparisons of one revision took about 13 minutes at
+``make -j2``. ``make handoff-compare-fault`` lengthens the
 ``-max`` budget of ``tx_ready`` by 5 ps in a copy of
 ``osb_port_typical.func.sdc`` of ``base``, and the comparison rejects that
-copy for ``tx_ready`` alone (setup slack 4.9999 ps lower).
+copy for ``tx_ready`` alone (setup slack 5.0000 ps lower).
 
 Both revisions' views were built by ``make handoff`` from the layouts that
-``make signoff`` built at 9dfc206 (record ``signoff-clean``), and all 24
+``make signoff`` built at b21979c (record ``release-1.1``), and all 32
 files of each passed the check. The check read the following:
 
 ============  ==========  ======  ========  =========  ===============================
 level         revision    ports   LEF pins  SPEF nets  taps, fill and decap (physical)
 ============  ==========  ======  ========  =========  ===============================
-``osb_port``  ``base``    267     269       26,395     32,246
-``osb_port``  ``filler``  267     269       27,091     31,750
-``osb_top``   ``base``    522     524       22,107     174,226
-``osb_top``   ``filler``  522     524       22,108     174,220
+``osb_port``  ``base``    267     269       26,766     32,134
+``osb_port``  ``filler``  267     269       27,465     31,660
+``osb_top``   ``base``    522     524       22,380     174,353
+``osb_top``   ``filler``  522     524       22,382     174,355
 ============  ==========  ======  ========  =========  ===============================
 
 ``make handoff`` reads the routed layouts and never builds them, so
