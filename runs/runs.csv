@@ -59,3 +59,7 @@ grt-top-inputs-lifted,osb_top,8,global route,,3720,,0.0208,0.000,,,,,hold-buffer
 spares-place,osb_port,8,sign-off,,,,0.0084,0.000,0.0090,,,,spares.rst
 spares-place,osb_top,8,sign-off slack and electrical,,,,0.0191,0.000,0.0074,,,,spares.rst
 spares-trunk,osb_top,8,sign-off slack and electrical,,,,0.0286,0.000,0.0034,,,,spares.rst
+release-1.1,osb_port,8,release sign-off,25809,5513,4.8,0.0084,0.000,0.0090,,0,4047.2,release-1.1.rst
+release-1.1,osb_top,8,release sign-off,21470,3720,2.7,0.0286,0.000,0.0034,,0,2946.3,release-1.1.rst
+release-1.1-filler,osb_port,8,release sign-off,26505,5589,,0.0073,0.000,0.0090,,0,4135.1,release-1.1.rst
+release-1.1-filler,osb_top,8,release sign-off,21472,3720,,0.0283,0.000,0.0032,,0,2946.5,release-1.1.rst

@@ -10,88 +10,115 @@ partition, `osb_port` (seven SRAMs), serves one port and is placed four times
 in the top, `osb_top` (five SRAMs: four codeword queues and the PLC queue,
 the AXI4-Lite registers and the distribution of reset and strobe). The
 revision `filler` adds PRBS fill for a codeword queue that runs dry in
-mid-symbol, and is built as an ECO on the routed `base` layouts.
+mid-symbol, and is built as an ECO on the routed `base` layouts. Both
+levels carry spare cells for a fix in metal alone: 212 in each partition
+and 424 in the top.
 
 ![osb_top routed, with its four osb_port copies](doc/images/osb_top_routed.png)
 
-The picture is the routed top of `base` as `make signoff` built it (record
-`signoff-clean`): the three partitions of the south row, `u_port0` in the
+The picture is the routed top of `base` as `make signoff` built it for
+release 1.1 (record `runs/release-1.1.rst`): the three partitions of the south row, `u_port0` in the
 north-east corner, the codeword queues at the west edge of the top region,
 the PLC queue beside `u_port0`, and the keep-out of the process and thermal
 monitor between them.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of 9dfc206 with an
-empty build folder (record `runs/signoff-clean.rst`), unless a row names
-another run. A repeat on a clean checkout of 2add3d3 gave the same figures. Timing is the sign-off's, at SS (0.63 V, 100 C) for setup and
-at SS and FF for hold, in both modes, with 5% OCV and the specification's
-uncertainty. Every figure that involves the SRAMs rests on their
-typical-only timing view and estimated power, and is an estimate.
+Figures come from `make signoff` on a clean checkout of b21979c with an
+empty build folder, the build of release 1.1 (record
+`runs/release-1.1.rst`), unless a row names another run. Timing is the
+sign-off's, at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in
+both modes, with 5% OCV and the specification's uncertainty. Every figure
+that involves the SRAMs rests on their typical-only timing view and
+estimated power, and is an estimate. Spare cells are counted apart from the
+function's cells.
 
 | target | limit | `base` | `filler` |
 |---|---|---|---|
 | sign-off, `osb_port` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (with `frozen`) |
 | sign-off, `osb_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with `frozen`) |
-| clock, partition | 1.125 GHz (888.9 ps) | setup +11.6 ps (SS), hold +9.2 ps (FF) | setup +11.9 ps, hold +9.4 ps |
-| clock, top | as above | setup +42.8 ps, hold +8.4 ps | setup +41.5 ps, hold +8.4 ps |
-| flat timing, both levels | as above | setup +8.9 ps (SS), hold +9.2 ps (FF) | setup +9.1 ps, hold +9.2 ps |
-| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,247 placed | 22,800 synthesized, 25,940 placed |
-| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 20,804 placed (817 hold buffers); 103,806 in all levels | 20,805 placed |
-| ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,657 added, 964 removed, 0 moved, 2,276 nets rerouted; top 12 added, 11 removed, 0 moved, 74 nets rerouted |
+| clock, partition | 1.125 GHz (888.9 ps) | setup +8.4 ps (SS), hold +9.0 ps (FF) | setup +7.3 ps, hold +9.0 ps |
+| clock, top | as above | setup +28.6 ps, hold +3.4 ps (SS) | setup +28.3 ps, hold +3.2 ps (SS) |
+| flat timing, both levels | as above | setup +16.0 ps (SS), hold +5.9 ps (FF) | setup +0.9 ps (SS), hold +5.9 ps (FF) |
+| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,597 placed | 22,800 synthesized, 26,293 placed |
+| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 21,046 placed (744 hold buffers); 103,806 synthesized in all levels | 13,683 synthesized, 21,048 placed |
+| spare cells | a plan in the specification (Spare cells); partition within the 54% sizing | partition 212 cells in 16 clusters (20.8 um², 4 flops), top 424 in 32 (41.5 um², 8 flops) | the same, none changed by the ECO |
+| ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,661 added, 965 removed, 0 moved, 2,233 nets rerouted; top 12 added, 10 removed, 0 moved, 92 nets rerouted |
 | frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) |
 | symbol period, six channels | at most 23,554 cycles | 18,917 | 18,917 |
-| testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at the partition; top 100% and 100% |
-| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20 (release run after d9c6065; 18 of 20 before) |
-| utilization, partition | 54% of the free area | 52.6% at placement; 79.6% with macros, routed | 80.1% with macros, routed |
+| testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels |
+| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 |
+| utilization, partition | 54% of the free area | 52.9% at placement, spares included (52.6% without) | 53.8% at placement, spares included (run `spares-place`, `runs/spares.rst`) |
 | outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um | the same (goal `die_area_um2` met at both levels) |
-| SLVT share | at most 28% per level | partition 4.9%, top 2.9% at placement | partition 4.8% routed (record `eco-filler`) |
-| scan chains | at most 600 flops (540 in `base`) | partition 12 of at most 460, top 8 of at most 516; all 56 chains shift | partition 12 of at most 523; all 56 chains shift |
-| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 9.6 ps, top 13.6 ps (SS) | partition 9.5 ps; top 13.6 ps |
-| power, workload at TT | estimate | partition 66.6 mW, block 307.6 mW | partition 66.8 mW; block 308.3 mW |
-| static IR drop | 1.5% per level and rail | partition 1.03%, top 0.84% | partition 1.03%; top 0.85% |
-| power density around the keep-out | reported | 0.37 W/mm² within 20 um, top region 0.75, partition 4.0 | the same (`make power-density-filler` on the same run) |
-| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels | partition the same; top the same |
+| SLVT share | at most 28% per level | partition 4.8%, top 2.7% at placement; 1.8% and 6.0% routed | partition 2.1% routed |
+| scan chains | at most 600 flops (540 in `base`) | partition 12 of at most 460, top 8 of at most 516; all 56 chains shift; spare flops (4 and 8) off the chains | the same; all 56 chains shift |
+| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 11.6 ps, top 13.8 ps (SS) | partition 11.1 ps; top 13.8 ps |
+| power, workload at TT | estimate | partition 66.6 mW, block 307.5 mW | partition 66.8 mW; block 308.1 mW |
+| static IR drop | 1.5% per level and rail | partition 0.82%, top 0.84% | partition 0.84%; top 0.85% |
+| power density around the keep-out | reported | 0.36 W/mm² within 20 um, top region 0.75, partition 4.0 | the same to two digits |
+| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | partition the same; top the same |
+| hand-off constraints | stand alone | per corner and mode, budgets in numbers; port slacks equal to the project's constraints within 0.0020 ps (24 of 24) | the same |
+
+## Changes since release 1.0
+
+Release 1.0 is commit 17d589b (record `runs/signoff-clean.rst`), and stays
+buildable from that commit. Release 1.1 changes no function, RTL,
+testbench, outline, pin, macro or partition position, or power grid:
+
+- Both levels carry spare cells in clusters, placed after global placement
+  and after the chains are stitched, fixed, with inputs tied and outputs
+  open (`flow/scripts/spares.tcl`; specification, Spare cells). Spare flops
+  are sinks of the clock tree and stay off the chains. The scripts that
+  count or edit registers and gates leave the `spare_` prefix out: the
+  ECO's cone copy and edit, the stitch, the floorplan check, the scan shift
+  check and the netlist for equivalence (`runs/spares.rst`).
+- The top's register trunk stops once the placement estimate reads the
+  registers at least 10 ps late, since the routed layout clocks them about
+  20 ps earlier than that estimate. Flat setup of `base` went from -0.6 to
+  +16.0 ps on the layout with spares; the top's hold at its inputs fell to
+  +3.4 ps (`runs/spares.rst`).
+- The hand-off constraints stand alone: one file per level, mode and
+  corner, with every port budget as a number, and no file of the sign-off
+  sourced (integration notes, Hand-off views).
+- An earlier clock for the top's input capture registers was tried and not
+  kept: it took the top from 817 to 1,076 hold buffers
+  (`runs/hold-buffers.rst`).
+
+Against release 1.0, the partition's setup is 3.2 ps lower and the top's
+14.2 ps; the top's hold buffers fell from 817 to 744.
 
 ## Status
 
-Release 1.0 is the tag `v1.0`. `make signoff` on a clean checkout of
-9dfc206 rebuilt both revisions at both levels from the RTL, the ECO
-included, and gave SIGNOFF PASS for all four configurations (`osb_port`,
-`osb_top`, `osb_port_filler`, `osb_top_filler`) with nothing pending. The
-project's own checks passed in the same run: scan shift through all 56
-chains of each revision, the four-state reset check, flat timing across
-both levels of each revision, the floorplan and scan check, the power
-density around the keep-out, equivalence with the RTL of the routed top of
-each revision and of the revision's routed partition, and the layout
-comparison of the revisions, which finds the outline, rows, memories,
-partitions and power grid unchanged.
+Release 1.1 is commit 6de0051. `make signoff` on a clean checkout of
+b21979c rebuilt both revisions at both levels from the RTL, spares and ECO
+included, in 79 minutes, and gave SIGNOFF PASS for all four configurations
+(`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`) with nothing
+pending. The project's own checks passed in the same run: scan shift
+through all 56 chains of each revision, the four-state reset check, flat
+timing across both levels of each revision, the floorplan and scan check,
+the power density around the keep-out, equivalence with the RTL of the
+routed top of each revision and of the revision's routed partition, and the
+layout comparison of the revisions. Its record was committed at 5447318.
 
 `make release` then ran the sign-off's release bars, which compare the
 figures with the committed record and let nothing stay open, on the same
-build:
+build at 6de0051:
 
     SIGNOFF PASS osb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS osb_port_filler: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS osb_top_filler: 31 passed; not applicable: antenna, rebuilt, faults
 
-The revision's two runs include the testbench cases of d9c6065, with the
-revision's testbench copy remade from them (`runs/signoff-clean.rst`,
-Release runs). `make signoff` was then repeated on a clean checkout of
-2add3d3, which holds every input of the build at its final content: exit
-status 0 in 126 minutes, the same four verdicts, and a record equal to the
-committed one in every figure. The commits after 2add3d3 open the top's
-hand-off abstract over the keep-out and extend the hand-off check, and
-`make handoff` passed on that repeat's layouts. The tag stands on the
-commit that gives these results.
+6de0051 differs from b21979c only in the hand-off scripts, the records,
+the documents and the prerequisites of `make release`, none of which the
+build reads. `make handoff` built the hand-off views of both revisions
+from that build, and all 64 files passed its check.
 
 The RTL of `base` is frozen at a500f2a, and the outline at 99aec98
 (partition 121.392 x 137.16 um, die 412.176 x 294.3 um). `filler` is
 `base` with the patches in `eco/filler/`, brought into the routed `base`
 databases of both levels by the ECO stages in `eco/filler/filler.mk`; its
-changes are compared in `doc/revisions.rst`. `make handoff` builds the
-hand-off views of both revisions, and all 48 files pass its check.
+changes are compared in `doc/revisions.rst`.
 
 Open:
 
@@ -100,13 +127,20 @@ Open:
   changes a cell, a credit or a register read; `tb/README.rst` (Surviving
   mutants) gives the reason for each. Every configuration is above its
   bars.
-- The top keeps 817 hold buffers: 473 on input ports (zero minimum
-  budgets, OCV, capture registers about 20 ps after the mean), 91 on memory
-  inputs and 79 on scan shift, with their causes in
-  `runs/hold-buffers.rst`.
-- The sign-off's DRC deck samples windows of the top (252 of 1,260), and
-  every figure that involves the SRAMs rests on their typical-only timing
-  view and estimated power.
+- The top keeps 744 hold buffers: 487 on input ports (zero minimum
+  budgets, OCV, capture registers clocked at the mean), 29 on memory
+  inputs and 64 on scan shift. An earlier clock for the input capture
+  registers cost more buffers than it saved (`runs/hold-buffers.rst`).
+- The top's hold, +3.4 ps at SS, and the revision's flat setup, +0.9 ps at
+  SS inside the partition, are the thinnest margins of this release
+  (`runs/release-1.1.rst`).
+- The sign-off's DRC deck samples windows: on the layouts of release 1.1
+  each level has had two draws, the sign-off's own and one at seed 23 (37
+  of the partition's 182 windows and 252 of the top's 1,260 each). Every
+  figure that involves the SRAMs rests on their typical-only timing view
+  and estimated power.
+- No metal-only fix has been made with the spares, so the steps in the
+  integration notes (Spare cells and metal-only fixes) are untried.
 
 ## Building and testing
 
@@ -132,7 +166,10 @@ checks, and the layout comparison of the two revisions. Every step runs,
 and the log ends with the steps that failed. `make signoff-base` runs the
 `base` half, and `make release` runs the four configurations with the
 sign-off's release bars, after a recorded run. `make handoff` builds the
-hand-off views of both revisions into `build/handoff` (`doc/integration.rst`).
+hand-off views of both revisions into `build/handoff`, with stand-alone
+constraints for each mode and corner, and compares their port slacks with
+the project's constraints (`doc/integration.rst`); `make handoff-check-fault`
+and `make handoff-compare-fault` show its checks rejecting faulty views.
 
 Other targets: `make bench`, `make synth`, `make place-port-full`,
 `make place-top`, `make views-port`, the back-end stages `cts-`, `grt-`,
@@ -140,6 +177,7 @@ Other targets: `make bench`, `make synth`, `make place-port-full`,
 copy, its testbench runs and synthesis), `make filler-bench` (its
 testbench runs alone), `make eco-port` and `make eco-top`
 (the ECO), `make flat-timing`, `make equiv-top-final`, `make pictures`,
+`make spare-pictures` (each level with its spare clusters framed),
 `make scan-shift-port`, `make scan-shift-top`, `make reset-check`,
 `make hold-buffers` (the top's hold buffers by path class),
 `make compare-layouts-port` and `-top`, and `make -C model` for the protocol
