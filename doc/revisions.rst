@@ -3,7 +3,8 @@ ijssel-osb revision layouts
 ===========================
 
 The design has two revisions. ``base`` is the RTL frozen at a500f2a,
-routed and signed off at both levels by ``make signoff`` (record
+routed and signed off at both levels by ``make signoff``, with the spare
+cells of release 1.1 (record ``release-1.1``; release 1.0's in record
 ``signoff-clean``).
 ``filler`` is ``base`` with the patches in
 ``eco/filler``: when a context's queue runs dry in mid-symbol, the rest of
@@ -80,8 +81,8 @@ detailed placement holds the same macros and grid and, given as
 ``COMPARE_FAULT_BASE``, gives the same result.
 
 Each ``base`` DEF compared with itself gives every cell and net unchanged
-and exit 0. The partition's detailed placement, written from its database
-``3_place.odb``, compared with its final DEF, shows what the clock tree,
+and exit 0. The partition's detailed placement of release 1.0, written from
+its database ``3_place.odb``, compared with its final DEF, shows what the clock tree,
 the hold repair, routing and fill do between the two, with macros, grid, die
 and rows unchanged:
 
@@ -103,8 +104,8 @@ differ in routing, since none is routed at placement.
 Partition
 =========
 
-Figures are from ``make signoff`` on a clean checkout of 9dfc206 (record
-``signoff-clean``): the whole sign-off of ``osb_port`` for ``base`` and of
+Figures are from ``make signoff`` on a clean checkout of b21979c, release
+1.1 (record ``release-1.1``): the whole sign-off of ``osb_port`` for ``base`` and of
 ``osb_port_filler`` for ``filler``, and ``make compare-layouts-port`` on the
 two routed DEFs. The ``[frozen]`` counts are the sign-off's own, with the
 ``base`` DEF as the start.
@@ -128,31 +129,34 @@ Instances
 =====================  ==========  ==========
 count                  ``base``    ``filler``
 =====================  ==========  ==========
-standard cells         25,247      25,940
-taps, fill and decaps  32,246      31,750
-signal nets            26,415      27,117
+standard cells         25,809      26,505
+of them spares         212         212
+taps, fill and decaps  32,134      31,660
+signal nets            26,786      27,491
 =====================  ==========  ==========
 
 ==========================================  =====================================================
 change from ``base`` to ``filler``          count and place
 ==========================================  =====================================================
-standard cells added                        1,657 (sign-off ``cells_added``, at most 2,000)
-standard cells removed                      964 (``cells_removed``)
+standard cells added                        1,661 (sign-off ``cells_added``, at most 2,000)
+standard cells removed                      965 (``cells_removed``)
 standard cells resized                      0 (``cells_resized``)
 standard cells moved                        0 (``cells_moved``, at most 0)
-signal nets rerouted                        2,276 (``nets_rerouted``)
-taps, fill and decaps                       751 added, 1,247 removed, 360 of other size
-signal nets added, removed                  1,010 and 308
-added cells, 4 x 4 grid, north row first    9, 338, 621, 403 / 51, 146, 61, 10 / 11, 7, 0, 0 /
+spare cells changed                         0 of 212
+signal nets rerouted                        2,233 (``nets_rerouted``)
+taps, fill and decaps                       786 added, 1,260 removed, 305 of other size
+signal nets added, removed                  1,014 and 309
+added cells, 4 x 4 grid, north row first    9, 328, 671, 367 / 52, 138, 61, 10 / 11, 14, 0, 0 /
                                             0, 0, 0, 0
 ==========================================  =====================================================
 
-The 1,657 added cells are the 980 cells that the ECO copied and its repair
-added, and 677 changed registers that kept their place but took the
-revision's names, which the sign-off counts once as added and once as
-removed. The other 287 removed cells are the old cones' gates. The new
-cells lie in the north half of the partition, around the bit extractor and
-the context store, and no base cell moved.
+Of the 1,661 added cells, 753 are registers under the revision's names: 677
+changed registers that kept their place, which the sign-off counts once as
+added and once as removed, and 76 new ones. 848 are gates of the copied
+cones and 60 are buffers of the repair. The other 288 removed cells are the
+old cones' gates. The new cells lie in the north half of the partition,
+around the bit extractor and the context store; no base cell moved and no
+spare changed (the ECO's own check after the edit and after routing).
 
 Figures
 -------
@@ -160,14 +164,13 @@ Figures
 ============================  ==================  ==================
 figure                        ``base``            ``filler``
 ============================  ==================  ==================
-setup slack, SS               +11.6 ps            +11.9 ps
-hold slack, FF                +9.2 ps             +9.4 ps
-hold slack, SS                +19.0 ps            +15.5 ps
+setup slack, SS               +8.4 ps             +7.3 ps
+hold slack, FF                +9.0 ps             +9.0 ps
+hold slack, SS                +29.2 ps            +29.2 ps
 power, workload at TT         66.6 mW             66.8 mW
-static IR drop, worst rail    1.03%               1.03%
-utilization, macros counted   79.6%               80.1%
-cell area                     4,015.5 um²         4,104.0 um²
-placed cells, fill excluded   25,247              25,940
+static IR drop, worst rail    0.82%               0.84%
+cell area                     4,047.2 um²         4,135.1 um²
+placed cells, fill excluded   25,809              26,505
 router violations             0                   0
 DRC deck markers judged       0                   0
 LVS                           passes              passes
@@ -209,26 +212,29 @@ Instances
 =====================  ==========  ==========
 count                  ``base``    ``filler``
 =====================  ==========  ==========
-standard cells         20,804      20,805
-taps, fill and decaps  174,226     174,220
-signal nets            22,250      22,251
+standard cells         21,470      21,472
+of them spares         424         424
+taps, fill and decaps  174,353     174,355
+signal nets            22,523      22,525
 =====================  ==========  ==========
 
 ==========================================  =====================================================
 change from ``base`` to ``filler``          count and place
 ==========================================  =====================================================
 standard cells added                        12 (sign-off ``cells_added``, at most 22)
-standard cells removed                      11 (``cells_removed``)
+standard cells removed                      10 (``cells_removed``)
 standard cells resized                      0 (``cells_resized``)
 standard cells moved                        0 (``cells_moved``, at most 0)
-signal nets rerouted                        74 (``nets_rerouted``)
-taps, fill and decaps                       40 added, 46 removed, 15 of other size
-added cells                                 12, between x 141 and 185 um and y 58 and 149 um
+spare cells changed                         0 of 424
+signal nets rerouted                        92 (``nets_rerouted``)
+taps, fill and decaps                       36 added, 34 removed, 17 of other size
+added cells                                 12, between x 141 and 184 um and y 56 and 150 um
 ==========================================  =====================================================
 
 The two low bits of the register block's ``ID`` answer are the top's only
-change. Their old cones (11 cells) were swept and their new ones copied,
-beside the register block.
+change. Their old cones (6 gates) were swept and their new ones (8 gates)
+copied, beside the register block; the repair added 4 buffers and removed
+3 buffers and one remapped gate.
 
 Figures
 -------
@@ -236,17 +242,15 @@ Figures
 ============================  ==================  ==================
 figure                        ``base``            ``filler``
 ============================  ==================  ==================
-setup slack, SS               +42.8 ps            +41.5 ps
-hold slack, FF                +8.4 ps             +8.4 ps
-flat timing, both levels      +8.9 ps setup at    +9.1 ps setup at
-                              SS, +9.2 ps hold    SS, +9.2 ps hold
+setup slack, SS               +28.6 ps            +28.3 ps
+hold slack, FF                +5.1 ps             +5.1 ps
+hold slack, SS                +3.4 ps             +3.2 ps
+flat timing, both levels      +16.0 ps setup at   +0.9 ps setup at
+                              SS, +5.9 ps hold    SS, +5.9 ps hold
                               at FF               at FF
-power, workload at TT         307.6 mW            308.3 mW
+power, workload at TT         307.5 mW            308.1 mW
 static IR drop, worst rail    0.84%               0.85%
-density near the keep-out     0.37 W/mm² within   0.37 W/mm² within
-                              20 um               20 um
-utilization, macros counted   60.4%               60.4%
-placed cells, fill excluded   20,804              20,805
+placed cells, fill excluded   21,470              21,472
 router violations             0                   0
 DRC deck markers judged       0                   0
 LVS                           passes              passes
