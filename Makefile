@@ -9,17 +9,43 @@ include tools/tools.mk
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
+# speed grade
+# The 1.125 GHz grade is built in build/. A make run with GRADE=1200 builds the
+# 1.2 GHz grade in build/g1200 from the filler RTL, with the grade's designs,
+# constraints, flow configurations and sign-off configurations, which carry
+# the suffix _1200; make g1200-TARGET starts such a run.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+PORT_CONFIG := osb_port$(GRADE_SUFFIX)
+TOP_CONFIG := osb_top$(GRADE_SUFFIX)
+PORT_SDC := constraints/$(PORT_CONFIG).func.sdc
+TOP_SDC := constraints/$(TOP_CONFIG).func.sdc
+PORT_FLOW := flow/$(PORT_CONFIG).mk
+TOP_FLOW := flow/$(TOP_CONFIG).mk
+# a grade's flow configuration includes the 1.125 GHz one
+PORT_FLOWS := flow/osb_port.mk $(filter-out flow/osb_port.mk,$(PORT_FLOW))
+TOP_FLOWS := flow/osb_top.mk $(filter-out flow/osb_top.mk,$(TOP_FLOW))
+# the grade's RTL is a patched copy, made before anything reads it
+RTL_COPY := $(if $(GRADE),$(BUILD)/filler/patched)
+GRADE_SOURCES := $(if $(GRADE),$(BUILD)/filler/patched $(BUILD)/filler/bench-patched)
+
+# a target of the 1.2 GHz grade, from the 1.125 GHz grade's make
+ifeq ($(GRADE),)
+g1200-%:
+	@$(MAKE) --no-print-directory GRADE=1200 BUILD=$(BUILD)/g1200 $*
+endif
+
 # design files, as the design descriptions list them
 # A bench run is named by its plusargs, with every other character than a
 # letter, digit, dot or dash made an underscore (test_workload).
 design_field = $(shell python3 -c 'import json, re; d = json.load(open("designs/$(1).json")); \
   run_name = lambda p: re.sub(r"[^A-Za-z0-9.-]+", "_", p.strip("+")); print(" ".join($(2)))')
-PORT_RTL := $(call design_field,osb_port,d["files"])
-TOP_RTL := $(call design_field,osb_top,d["files"])
-BENCH_TOP := $(call design_field,osb_top,[d["bench"]["top"]])
-BENCH_FILES := $(call design_field,osb_top,d["bench"]["files"])
-BENCH_RUNS := $(call design_field,osb_top,[run_name(p) for p in d["bench"]["plusargs"]])
-CLOCK_PERIOD := $(call design_field,osb_top,[str(d["clocks"][0]["period_ns"])])
+PORT_RTL := $(call design_field,$(PORT_CONFIG),d["files"])
+TOP_RTL := $(call design_field,$(TOP_CONFIG),d["files"])
+BENCH_TOP := $(call design_field,$(TOP_CONFIG),[d["bench"]["top"]])
+BENCH_FILES := $(call design_field,$(TOP_CONFIG),d["bench"]["files"])
+BENCH_RUNS := $(call design_field,$(TOP_CONFIG),[run_name(p) for p in d["bench"]["plusargs"]])
+CLOCK_PERIOD := $(call design_field,$(TOP_CONFIG),[str(d["clocks"][0]["period_ns"])])
 CELL_MODELS := $(wildcard tb/cells/*.sv)
 
 # a setting of a level's flow configuration
@@ -45,16 +71,16 @@ lint:
 .PHONY: bench
 bench: $(addprefix $(BUILD)/bench/,$(addsuffix .pass,$(BENCH_RUNS)))
 
-$(BUILD)/bench/%.pass: FORCE
+$(BUILD)/bench/%.pass: FORCE $(GRADE_SOURCES)
 	@mkdir -p $(@D)
-	$(call simulate,$(BENCH_TOP),$(CELL_MODELS) $(TOP_RTL) $(BENCH_FILES),$(call design_field,osb_top,[p for p in d["bench"]["plusargs"] if run_name(p) == "$*"]) +period_ns=$(CLOCK_PERIOD),$(@:.pass=.log)) \
+	$(call simulate,$(BENCH_TOP),$(CELL_MODELS) $(TOP_RTL) $(BENCH_FILES),$(call design_field,$(TOP_CONFIG),[p for p in d["bench"]["plusargs"] if run_name(p) == "$*"]) +period_ns=$(CLOCK_PERIOD),$(@:.pass=.log)) \
 	  || { tail -n 5 $(@:.pass=.log); exit 1; }
 	@tail -n 1 $(@:.pass=.log) | grep -qx 'BENCH PASS' || { echo "bench run $* failed, see $(@:.pass=.log)"; exit 1; }
 	touch $@
 
 # synthesis
-synth-port.inputs = $(PORT_RTL) constraints/osb_port.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
-synth-top.inputs = $(TOP_RTL) constraints/osb_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk scripts/rtl_register_names.py
+synth-port.inputs = $(PORT_RTL) $(PORT_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+synth-top.inputs = $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/rtl_register_names.py
 
 # Register arrays of the PLC queue that the sign-off's rtl check reads as
 # stores of whole words, with the inner index reversed; their registers get
@@ -65,15 +91,15 @@ TOP_RTL_ARRAYS := u_plc.words:8:4 u_plc.read_ptr:8:3 u_plc.upper_half:8:1
 .PHONY: synth
 synth: $(BUILD)/osb_port/synth.v $(BUILD)/osb_top/synth.v
 
-$(BUILD)/osb_port/synth.v: $(STAMPS)/synth-port.sum
+$(BUILD)/osb_port/synth.v: $(RTL_COPY) $(STAMPS)/synth-port.sum
 	@mkdir -p $(BUILD)/synth-port $(@D)
-	$(call synthesize,osb_port,$(BUILD)/synth-port,constraints/osb_port.func.sdc,$(PORT_RTL),)
+	$(call synthesize,osb_port,$(BUILD)/synth-port,$(PORT_SDC),$(PORT_RTL),)
 	cp $(BUILD)/synth-port/synth.v $@
 
 # the partition stands as a black box at the top
-$(BUILD)/osb_top/synth.v: $(STAMPS)/synth-top.sum
+$(BUILD)/osb_top/synth.v: $(RTL_COPY) $(STAMPS)/synth-top.sum
 	@mkdir -p $(BUILD)/synth-top $(@D)
-	$(call synthesize,osb_top,$(BUILD)/synth-top,constraints/osb_top.func.sdc,$(TOP_RTL),osb_port)
+	$(call synthesize,osb_top,$(BUILD)/synth-top,$(TOP_SDC),$(TOP_RTL),osb_port)
 	python3 scripts/rtl_register_names.py $(BUILD)/synth-top/synth.v $@ $(TOP_RTL_ARRAYS)
 
 # the renaming must refuse an array that it cannot find whole
@@ -92,9 +118,9 @@ PORT_RESULTS := $(PORT_WORK)/results/asap7/osb_port/base
 PORT_PLACED := $(PORT_RESULTS)/3_3_place_gp.odb
 FLOW_CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
 PORT_BACK_END_SCRIPTS := $(wildcard flow/scripts/osb_port_tree*.tcl flow/scripts/osb_port_route*.tcl) flow/scripts/partition_views.tcl
-place-port.inputs = flow/osb_port.mk flow/floorplan.mk flow/spares.mk \
+place-port.inputs = $(PORT_FLOWS) flow/floorplan.mk flow/spares.mk \
   $(filter-out $(PORT_BACK_END_SCRIPTS) $(wildcard flow/scripts/osb_top_*.tcl),$(wildcard flow/scripts/*.tcl)) \
-  constraints/osb_port.func.sdc tools/tools.mk tools/placed_check.tcl
+  $(PORT_SDC) tools/tools.mk tools/placed_check.tcl
 place-port.options = $(FLOW_CELLS_BARRED)
 
 .PHONY: place-port place-top
@@ -106,8 +132,8 @@ $(PORT_PLACED): $(BUILD)/osb_port/synth.v $(STAMPS)/place-port.sum
 	rm -rf $(PORT_WORK)/results $(PORT_WORK)/logs $(PORT_WORK)/reports $(PORT_WORK)/objects
 	mkdir -p $(PORT_RESULTS)
 	cp $(BUILD)/osb_port/synth.v $(PORT_RESULTS)/1_2_yosys.v
-	cp constraints/osb_port.func.sdc $(PORT_RESULTS)/1_2_yosys.sdc
-	$(call flow,flow/osb_port.mk,$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
+	cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
+	$(call flow,$(PORT_FLOW),$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
 	  -o $(abspath $(PORT_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' $(abspath $@)) \
 	  > $(PORT_WORK)/flow.log 2>&1 || { tail -n 30 $(PORT_WORK)/flow.log; exit 1; }
 
@@ -116,7 +142,7 @@ $(PORT_PLACED): $(BUILD)/osb_port/synth.v $(STAMPS)/place-port.sum
 # match nothing, macros off the floorplan and open supply pins stop here too.
 $(PORT_WORK)/placed.check: $(PORT_PLACED)
 	$(call check_layout,$(PORT_RESULTS)/2_4_floorplan_pdn.odb,,power_grid,$(PORT_WORK)/grid-check.json)
-	$(call check_layout,$<,constraints/osb_port.func.sdc,clocked timed,$(PORT_WORK)/placed-check.json)
+	$(call check_layout,$<,$(PORT_SDC),clocked timed,$(PORT_WORK)/placed-check.json)
 	touch $@
 
 $(PORT_WORK)/placed.def: $(PORT_PLACED)
@@ -133,7 +159,7 @@ SLOW_REPORT = REPORT_SDC=$(2) REPORT_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS) $(3)" REP
 place-port-full: $(PORT_WORK)/detailed.def $(PORT_WORK)/detailed-timing.rpt
 
 $(PORT_DETAILED): $(PORT_PLACED)
-	$(call flow,flow/osb_port.mk,$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
+	$(call flow,$(PORT_FLOW),$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
 	  -o $(abspath $(PORT_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' $(abspath $@)) \
 	  > $(PORT_WORK)/flow-detail.log 2>&1 || { tail -n 30 $(PORT_WORK)/flow-detail.log; exit 1; }
 
@@ -141,7 +167,7 @@ $(PORT_WORK)/detailed.def: $(PORT_DETAILED)
 	$(call layout_to_def,$<,$@)
 
 $(PORT_WORK)/detailed-timing.rpt: $(PORT_DETAILED)
-	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_port.func.sdc))
+	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,$(PORT_SDC)))
 
 # clock tree, routing and finish of the partition
 # The flow goes by dates, so each stage removes its own results before the
@@ -151,7 +177,7 @@ PORT_GLOBAL := $(PORT_RESULTS)/5_1_grt.odb
 PORT_ROUTED := $(PORT_RESULTS)/5_route.odb
 PORT_FINAL := $(PORT_RESULTS)/6_final.odb
 PORT_TREE_SKEW := 30
-port_flow = $(call flow,flow/osb_port.mk,$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
+port_flow = $(call flow,$(PORT_FLOW),$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1_2_yosys.v) \
   -o $(abspath $(PORT_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' \
   'CTS_ARGS=$(call tree_options,$(PORT_TREE_SKEW))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 cts-port.inputs = $(wildcard flow/scripts/osb_port_tree*.tcl)
@@ -197,7 +223,7 @@ view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAS
 .PHONY: views-port
 views-port: $(PORT_VIEWS)/osb_port.lef $(foreach corner,slow typical fast,$(PORT_VIEWS)/osb_port_$(corner).lib)
 
-$(PORT_VIEWS)/views.sdc: constraints/osb_port.func.sdc
+$(PORT_VIEWS)/views.sdc: $(PORT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -234,9 +260,9 @@ TOP_BACK_END_SCRIPTS := $(wildcard flow/scripts/osb_top_tree*.tcl flow/scripts/o
 # they stand, so that the top can be built while the partition is rebuilt.
 port_input = $(if $(PORT_FROZEN),,$(1))
 
-place-top.inputs = flow/osb_top.mk flow/floorplan.mk flow/spares.mk \
+place-top.inputs = $(TOP_FLOWS) flow/floorplan.mk flow/spares.mk \
   $(filter-out $(PORT_BACK_END_SCRIPTS) $(TOP_BACK_END_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
-  constraints/osb_top.func.sdc tools/tools.mk
+  $(TOP_SDC) tools/tools.mk
 place-top.options = $(FLOW_CELLS_BARRED)
 
 place-top: $(TOP_WORK)/placed.check $(TOP_WORK)/placed.def $(TOP_WORK)/placed-timing.rpt
@@ -246,8 +272,8 @@ $(TOP_PLACED): $(BUILD)/osb_top/synth.v $(call port_input,$(PORT_VIEWS)/osb_port
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	mkdir -p $(TOP_RESULTS)
 	cp $(BUILD)/osb_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/osb_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call flow,flow/osb_top.mk,$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow,$(TOP_FLOW),$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
 	  -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' $(abspath $@)) \
 	  > $(TOP_WORK)/flow.log 2>&1 || { tail -n 30 $(TOP_WORK)/flow.log; exit 1; }
 
@@ -260,7 +286,7 @@ $(TOP_WORK)/placed.def: $(TOP_PLACED)
 	$(call layout_to_def,$<,$@)
 
 $(TOP_WORK)/placed-timing.rpt: $(TOP_PLACED)
-	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_top.func.sdc,$(PORT_SLOW_VIEW)))
+	$(call layout_script,flow/scripts/report_placed.tcl,$@,$(call SLOW_REPORT,$<,$(TOP_SDC),$(PORT_SLOW_VIEW)))
 
 # clock tree, routing and finish of the top
 # As at the partition, each stage removes its own results before the flow
@@ -271,7 +297,7 @@ TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
 TOP_FINAL := $(TOP_RESULTS)/6_final.odb
 TOP_TREE_SKEW := 30
 TOP_TREE_NETS := clk_partitions clk_registers axi_clk_spine
-top_flow = $(call flow,flow/osb_top.mk,$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
+top_flow = $(call flow,$(TOP_FLOW),$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
   -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' \
   'CTS_ARGS=$(call top_tree_options,$(TOP_TREE_SKEW),$(TOP_TREE_NETS))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 cts-top.inputs = $(wildcard flow/scripts/osb_top_tree*.tcl)
@@ -323,7 +349,7 @@ $(TOP_WORK)/osb_port.v: $(call port_input,$(PORT_FINAL))
 # give each corner's insertion delay only when read alone
 TOP_CLOCK_ODB ?= $(TOP_CTS)
 $(TOP_WORK)/clock-%.rpt: $(TOP_CLOCK_ODB) scripts/clock_report.tcl
-	$(call layout_script,scripts/clock_report.tcl,$(@:.rpt=.log),CLOCK_ODB=$< CLOCK_SDC=constraints/osb_top.func.sdc \
+	$(call layout_script,scripts/clock_report.tcl,$(@:.rpt=.log),CLOCK_ODB=$< CLOCK_SDC=$(TOP_SDC) \
 	  CLOCK_LIBS="$(call view_libs,$*) $(PORT_VIEWS)/osb_port_$*.lib" CLOCK_RC=$(ASAP7_RC) CLOCK_REPORT=$@)
 
 # flat timing across both levels
@@ -339,7 +365,7 @@ flat-timing: $(FLAT)/flat-slow.rpt $(FLAT)/flat-fast.rpt
 $(FLAT)/flat-%.rpt: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	$(call layout_script,scripts/flat_timing.tcl,$(@:.rpt=.log),FLAT_LIBS="$(call view_libs,$*)" \
-	  FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=constraints/osb_top.func.sdc \
+	  FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=$(TOP_SDC) \
 	  FLAT_TOP_SPEF=$(TOP_PARASITICS) FLAT_PORT_SPEF=$(PORT_PARASITICS) FLAT_REPORT=$@)
 
 # global routing of the placed levels, for congestion in the pin channels and
@@ -348,11 +374,11 @@ $(FLAT)/flat-%.rpt: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v scripts/flat_timi
 route-estimate: $(PORT_WORK)/global-route.rpt $(TOP_WORK)/global-route.rpt
 
 $(PORT_WORK)/global-route.rpt: $(PORT_DETAILED)
-	$(call layout_script,flow/scripts/global_route_check.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_port.func.sdc) \
+	$(call layout_script,flow/scripts/global_route_check.tcl,$@,$(call SLOW_REPORT,$<,$(PORT_SDC)) \
 	  ROUTE_LAYERS=M2-M6 ROUTE_CONGESTION=$(@:.rpt=-congestion.rpt))
 
 $(TOP_WORK)/global-route.rpt: $(TOP_PLACED)
-	$(call layout_script,flow/scripts/global_route_check.tcl,$@,$(call SLOW_REPORT,$<,constraints/osb_top.func.sdc,$(PORT_SLOW_VIEW)) \
+	$(call layout_script,flow/scripts/global_route_check.tcl,$@,$(call SLOW_REPORT,$<,$(TOP_SDC),$(PORT_SLOW_VIEW)) \
 	  ROUTE_LAYERS=M2-M7 ROUTE_CONGESTION=$(@:.rpt=-congestion.rpt))
 
 # layout pictures for the documents
@@ -423,20 +449,20 @@ $(BUILD)/eq-top-final/pass: $(TOP_WORK)/final.v $(STAMPS)/eq-top.sum
 # sign-off
 # Every run has its own output folder, and whole runs go one at a time.
 .PHONY: function-port function-top early early-port early-top signoff
-function-port:
-	signoff run signoff/osb_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-port-function
+function-port: $(GRADE_SOURCES)
+	signoff run signoff/$(PORT_CONFIG).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-port-function
 
-function-top:
-	signoff run signoff/osb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-top-function
+function-top: $(GRADE_SOURCES)
+	signoff run signoff/$(TOP_CONFIG).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-top-function
 
 early:
 	$(MAKE) -k early-port early-top
 
 early-port: $(PORT_WORK)/placed.def
-	signoff run signoff/osb_port.toml --early $< --out $(BUILD)/signoff-port-early
+	signoff run signoff/$(PORT_CONFIG).toml --early $< --out $(BUILD)/signoff-port-early
 
-early-top: $(BUILD)/osb_top/synth.v
-	signoff run signoff/osb_top.toml --early $< --out $(BUILD)/signoff-top-early
+early-top: $(BUILD)/osb_top/synth.v $(GRADE_SOURCES)
+	signoff run signoff/$(TOP_CONFIG).toml --early $< --out $(BUILD)/signoff-top-early
 
 # The partition goes first, since the top's run reads the partition's report.
 # The project's own checks of both levels follow, then the filler revision as
@@ -471,19 +497,19 @@ release: $(BUILD)/filler/patched $(BUILD)/filler/bench-patched
 # the partition's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-port signoff-port-slack
 signoff-port-slack: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
-	signoff run signoff/osb_port.toml --only slack,electrical --out $(BUILD)/signoff-port-slack
+	signoff run signoff/$(PORT_CONFIG).toml --only slack,electrical --out $(BUILD)/signoff-port-slack
 
 signoff-port: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
-	signoff run signoff/osb_port.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_port
+	signoff run signoff/$(PORT_CONFIG).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PORT_CONFIG)
 
 # the top's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-top signoff-top-slack
 signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
-	signoff run signoff/osb_top.toml --only slack,electrical --out $(BUILD)/signoff-top-slack
+	signoff run signoff/$(TOP_CONFIG).toml --only slack,electrical --out $(BUILD)/signoff-top-slack
 
 # the top's run reads the partition's views at every corner, the typical one too
 signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(call port_input,views-port)
-	signoff run signoff/osb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/osb_top
+	signoff run signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_CONFIG)
 
 # flat timing must close at both corners
 flat_verdict = awk '/^(setup|hold)_slack_ps / {seen++; if ($$2 !~ /^-?[0-9.]+$$/ || $$2 + 0 < 0) bad++} \
@@ -507,14 +533,14 @@ clock-final: $(TOP_WORK)/clock-final-slow.rpt $(TOP_WORK)/clock-final-fast.rpt
 	@grep -hv '^#' $^
 
 $(TOP_WORK)/clock-final-%.rpt: $(TOP_FINAL) scripts/clock_report.tcl
-	$(call layout_script,scripts/clock_report.tcl,$(@:.rpt=.log),CLOCK_ODB=$< CLOCK_SDC=constraints/osb_top.func.sdc \
+	$(call layout_script,scripts/clock_report.tcl,$(@:.rpt=.log),CLOCK_ODB=$< CLOCK_SDC=$(TOP_SDC) \
 	  CLOCK_LIBS="$(call view_libs,$*) $(PORT_VIEWS)/osb_port_$*.lib" CLOCK_RC=$(ASAP7_RC) \
 	  CLOCK_SPEF=$(TOP_PARASITICS) CLOCK_REPORT=$@)
 
 # power density around the keep-out, from the top's last whole sign-off run
-TOP_POWER_RUN := $(BUILD)/signoff/osb_top/power/instances.tsv
-PORT_REPORT := $(BUILD)/signoff/osb_port/report.json
-power_density = python3 scripts/power_density.py --limits signoff/osb_top.limits.toml $(TOP_WORK)/final.def $(1) $(PORT_REPORT) \
+TOP_POWER_RUN := $(BUILD)/signoff/$(TOP_CONFIG)/power/instances.tsv
+PORT_REPORT := $(BUILD)/signoff/$(PORT_CONFIG)/report.json
+power_density = python3 scripts/power_density.py --limits signoff/$(TOP_CONFIG).limits.toml $(TOP_WORK)/final.def $(1) $(PORT_REPORT) \
   $(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef
 
 .PHONY: power-density power-density-fault

@@ -1,0 +1,12 @@
+# osb_top at the 1.2 GHz speed grade
+# The top's flow of the 1.125 GHz grade, in the same floorplan and grid, on
+# the filler netlist synthesized at 833.333 ps, with the grade's partition.
+# Only what differs is set here.
+include $(dir $(DESIGN_CONFIG))osb_top.mk
+
+GRADE_BUILD = $(PROJECT_DIR)/build/g1200
+export VERILOG_FILES = $(GRADE_BUILD)/osb_top/synth.v
+export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/osb_top_1200.func.sdc
+PORT_VIEWS = $(GRADE_BUILD)/osb_port/views
+export ADDITIONAL_GDS = $(GRADE_BUILD)/osb_port/final.gds
