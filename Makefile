@@ -91,13 +91,16 @@ TOP_RTL_ARRAYS := u_plc.words:8:4 u_plc.read_ptr:8:3 u_plc.upper_half:8:1
 .PHONY: synth
 synth: $(BUILD)/osb_port/synth.v $(BUILD)/osb_top/synth.v
 
-$(BUILD)/osb_port/synth.v: $(RTL_COPY) $(STAMPS)/synth-port.sum
+# the grade's copy of the RTL must stand before its content is stamped
+$(STAMPS)/synth-port.sum $(STAMPS)/synth-top.sum: | $(RTL_COPY)
+
+$(BUILD)/osb_port/synth.v: $(STAMPS)/synth-port.sum
 	@mkdir -p $(BUILD)/synth-port $(@D)
 	$(call synthesize,osb_port,$(BUILD)/synth-port,$(PORT_SDC),$(PORT_RTL),)
 	cp $(BUILD)/synth-port/synth.v $@
 
 # the partition stands as a black box at the top
-$(BUILD)/osb_top/synth.v: $(RTL_COPY) $(STAMPS)/synth-top.sum
+$(BUILD)/osb_top/synth.v: $(STAMPS)/synth-top.sum
 	@mkdir -p $(BUILD)/synth-top $(@D)
 	$(call synthesize,osb_top,$(BUILD)/synth-top,$(TOP_SDC),$(TOP_RTL),osb_port)
 	python3 scripts/rtl_register_names.py $(BUILD)/synth-top/synth.v $@ $(TOP_RTL_ARRAYS)
@@ -299,9 +302,9 @@ TOP_TREE_SKEW := 30
 TOP_TREE_NETS := clk_partitions clk_registers axi_clk_spine
 top_flow = $(call flow,$(TOP_FLOW),$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
   -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' \
-  'CTS_ARGS=$(call top_tree_options,$(TOP_TREE_SKEW),$(TOP_TREE_NETS))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+  'CTS_ARGS=$(call top_tree_options,$(TOP_TREE_SKEW),$(TOP_TREE_NETS))' $(GRADE_TOP_FLOW_VARS) $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 cts-top.inputs = $(wildcard flow/scripts/osb_top_tree*.tcl)
-cts-top.options = $(TOP_TREE_SKEW) $(TOP_TREE_NETS)
+cts-top.options = $(strip $(TOP_TREE_SKEW) $(TOP_TREE_NETS) $(GRADE_TOP_FLOW_VARS))
 grt-top.inputs = $(wildcard flow/scripts/osb_top_route*.tcl) tools/global_route_repair.tcl
 
 .PHONY: cts-top grt-top route-top finish-top
@@ -367,6 +370,27 @@ $(FLAT)/flat-%.rpt: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v scripts/flat_timi
 	$(call layout_script,scripts/flat_timing.tcl,$(@:.rpt=.log),FLAT_LIBS="$(call view_libs,$*)" \
 	  FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=$(TOP_SDC) \
 	  FLAT_TOP_SPEF=$(TOP_PARASITICS) FLAT_PORT_SPEF=$(PORT_PARASITICS) FLAT_REPORT=$@)
+
+# worst setup and hold by path class, for the cycle budgets, read from the
+# databases as they stand (no stage is built for them): at placement with
+# ideal clocks, after the tree on estimates, and on the final parasitics;
+# at the slow corner (classes-STAGE-slow.rpt) or the fast one
+class_odb = $(if $(filter placed,$(1)),$(2)_DETAILED_ODB,$(if $(filter cts,$(1)),$(2)_CTS,$(2)_FINAL))
+PORT_DETAILED_ODB = $(PORT_DETAILED)
+TOP_DETAILED_ODB = $(TOP_PLACED)
+path_classes = $(call layout_script,scripts/path_classes.tcl,$(@:.rpt=.log),CLASS_LEVEL=$(1) \
+  CLASS_ODB=$($(call class_odb,$(2),$(3))) CLASS_SDC=$(4) CLASS_LIBS="$(call view_libs,$(5)) $(6)" CLASS_RC=$(ASAP7_RC) \
+  CLASS_PROPAGATED=$(if $(filter placed,$(2)),0,1) CLASS_SPEF=$(if $(filter final,$(2)),$(7)) CLASS_REPORT=$@)
+
+.PHONY: path-classes-port path-classes-top
+path-classes-port: $(foreach stage,placed cts final,$(PORT_WORK)/classes-$(stage)-slow.rpt)
+path-classes-top: $(foreach stage,placed cts final,$(TOP_WORK)/classes-$(stage)-slow.rpt)
+
+$(PORT_WORK)/classes-%.rpt: scripts/path_classes.tcl FORCE
+	$(call path_classes,osb_port,$(word 1,$(subst -, ,$*)),PORT,$(PORT_SDC),$(word 2,$(subst -, ,$*)),,$(PORT_PARASITICS))
+
+$(TOP_WORK)/classes-%.rpt: scripts/path_classes.tcl FORCE
+	$(call path_classes,osb_top,$(word 1,$(subst -, ,$*)),TOP,$(TOP_SDC),$(word 2,$(subst -, ,$*)),$(PORT_VIEWS)/osb_port_$(word 2,$(subst -, ,$*)).lib,$(TOP_PARASITICS))
 
 # global routing of the placed levels, for congestion in the pin channels and
 # the channel between the rows
@@ -670,7 +694,9 @@ reset-check-fault:
 FILLER := $(BUILD)/filler
 FILLER_RUNS := $(BENCH_RUNS) test_filler
 filler_plusargs = $(if $(filter test_filler,$(1)),+test=filler,$(call design_field,osb_top,[p for p in d["bench"]["plusargs"] if run_name(p) == "$(1)"]))
-filler-rtl.inputs = $(sort $(wildcard rtl/*/*.sv)) eco/filler/rtl.patch
+# The 1.2 GHz grade's copy also takes the grade's own patch of the filler RTL.
+GRADE_RTL_PATCH := $(if $(GRADE),eco/g$(GRADE)/rtl.patch)
+filler-rtl.inputs = $(sort $(wildcard rtl/*/*.sv)) eco/filler/rtl.patch $(GRADE_RTL_PATCH)
 filler-bench.inputs = $(sort $(wildcard tb/*.sv tb/*.f tb/*/*.sv)) eco/filler/test.patch
 filler-synth.inputs = constraints/osb_port.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
@@ -688,6 +714,7 @@ $(FILLER)/patched: $(STAMPS)/filler-rtl.sum
 	mkdir -p $(FILLER)
 	cp -r rtl $(FILLER)/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FILLER) -i $(abspath eco/filler/rtl.patch)
+	$(if $(GRADE_RTL_PATCH),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FILLER) -i $(abspath $(GRADE_RTL_PATCH)))
 	touch $@
 
 $(FILLER)/bench-patched: $(STAMPS)/filler-bench.sum
