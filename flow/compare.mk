@@ -1,4 +1,5 @@
-# layout comparison of the filler revision with the base
+# layout comparison of the filler revision with the base, and of the 1.2 GHz
+# grade with the filler revision
 # The DEFs are not prerequisites, so that a comparison never rebuilds a
 # level; a missing DEF stops the script with exit 2.
 COMPARE := $(BUILD)/compare
@@ -7,9 +8,9 @@ COMPARE_TOP_BASE := $(TOP_WORK)/final.def
 COMPARE_PORT_REVISION := $(BUILD)/filler/port/final.def
 COMPARE_TOP_REVISION := $(BUILD)/filler/top/final.def
 
-# $(call compare_layouts,BASE,REVISION,NAME)
+# $(call compare_layouts,BASE,REVISION,NAME[,FLAGS])
 compare_layouts = mkdir -p $(COMPARE) && \
-  python3 scripts/compare_layouts.py $(1) $(2) --json $(COMPARE)/$(3).json | tee $(COMPARE)/$(3).txt
+  python3 scripts/compare_layouts.py $(4) $(1) $(2) --json $(COMPARE)/$(3).json | tee $(COMPARE)/$(3).txt
 
 .PHONY: compare-layouts-port compare-layouts-top compare-layouts-fault
 compare-layouts-port:
@@ -18,18 +19,29 @@ compare-layouts-port:
 compare-layouts-top:
 	@$(call compare_layouts,$(COMPARE_TOP_BASE),$(COMPARE_TOP_REVISION),osb_top)
 
+# The 1.2 GHz grade against filler of the 1.125 GHz grade: outline, rows,
+# pins with the supply pins, grid and macros, the partitions among them at
+# the top, stay as they are.
+GRADE_BUILD := $(BUILD)/g1200
+.PHONY: compare-layouts-grade-port compare-layouts-grade-top
+compare-layouts-grade-port:
+	@$(call compare_layouts,$(COMPARE_PORT_REVISION),$(GRADE_BUILD)/osb_port/final.def,osb_port_1200,--frozen-pins)
+
+compare-layouts-grade-top:
+	@$(call compare_layouts,$(COMPARE_TOP_REVISION),$(GRADE_BUILD)/osb_top/final.def,osb_top_1200,--frozen-pins)
+
 # The comparison must reject a macro moved by one site and a missing stripe
 # of the grid, naming each, and must stop on a DEF that is cut short. The
 # placed DEF serves as well as the final one, since both hold the grid.
 COMPARE_FAULT_BASE := $(COMPARE_PORT_BASE)
 COMPARE_FAULTS := $(COMPARE)/faults
-compare_fault = python3 scripts/compare_layouts.py $(COMPARE_FAULT_BASE) $(COMPARE_FAULTS)/$(1).def \
+compare_fault = python3 scripts/compare_layouts.py --frozen-pins $(COMPARE_FAULT_BASE) $(COMPARE_FAULTS)/$(1).def \
   --json $(COMPARE_FAULTS)/$(1).json > $(COMPARE_FAULTS)/$(1).log 2>&1
 
 compare-layouts-fault:
 	python3 scripts/layout_faults.py $(COMPARE_FAULT_BASE) $(COMPARE_FAULTS)
 	head -n $$(( $$(wc -l < $(COMPARE_FAULT_BASE)) / 2 )) $(COMPARE_FAULT_BASE) > $(COMPARE_FAULTS)/cut.def
-	@for fault in macro_moved:1 grid_shape_removed:1 cut:2; do \
+	@for fault in macro_moved:1 grid_shape_removed:1 pin_moved:1 cut:2; do \
 	  copy=$${fault%%:*}; expected=$${fault##*:}; status=0; \
 	  $(call compare_fault,$$copy) || status=$$?; \
 	  if [ $$status -ne $$expected ]; then \
@@ -43,6 +55,9 @@ compare-layouts-fault:
 	  && grep -qF "missing from the revision: $$(cat $(COMPARE_FAULTS)/grid_shape_removed.shape)" $(COMPARE_FAULTS)/grid_shape_removed.log \
 	  || { echo "grid_shape_removed.def: rejected, but the shape is not named"; exit 1; }
 	@echo "grid_shape_removed.def: rejected for the power grid: $$(grep -A1 '^FAIL  power grid' $(COMPARE_FAULTS)/grid_shape_removed.log | tail -n 1 | sed 's/^ *//')"
+	@grep -q '^FAIL  pins' $(COMPARE_FAULTS)/pin_moved.log && grep -qF "pin $$(cat $(COMPARE_FAULTS)/pin_moved.name)" $(COMPARE_FAULTS)/pin_moved.log \
+	  || { echo "pin_moved.def: rejected, but the pin is not named"; exit 1; }
+	@echo "pin_moved.def: rejected for pins: $$(grep -A1 '^FAIL  pins' $(COMPARE_FAULTS)/pin_moved.log | tail -n 1 | sed 's/^ *//')"
 	@echo "cut.def: stopped, $$(cat $(COMPARE_FAULTS)/cut.log)"
 
 # CI builds the partition only to placement, whose DEF serves as the base

@@ -376,8 +376,12 @@ def report(result, grid):
     verdict("die", die["differences"], f"die area {die['die']}")
     verdict("rows", die["row_differences"], f"{die['rows_compared']} compared, {len(die['row_differences'])} differ")
     pins = result["pins"]
-    lines.append(f"note  pins        {pins['base']} -> {pins['revision']}, {len(pins['differ'])} differ"
-                 + (f": {listing(pins['differ'])}" if pins["differ"] else ""))
+    if "pins" in result["verdict"]:
+        verdict("pins", [f"pin {name}" for name in pins["differ"]],
+                f"{pins['base']} -> {pins['revision']}, {len(pins['differ'])} differ")
+    else:
+        lines.append(f"note  pins        {pins['base']} -> {pins['revision']}, {len(pins['differ'])} differ"
+                     + (f": {listing(pins['differ'])}" if pins["differ"] else ""))
     lines.append("")
 
     for kind, title in (("standard", "standard cells"), ("physical", "taps, fill and decaps")):
@@ -420,6 +424,7 @@ def main():
     parser.add_argument("--json", required=True, help="where to write the figures")
     parser.add_argument("--grid", type=int, default=4, help="regions per side of the die")
     parser.add_argument("--macro", action="append", help=f"master pattern of a macro (default {' '.join(MACROS)})")
+    parser.add_argument("--frozen-pins", action="store_true", help="count the pins among the frozen items")
     arguments = parser.parse_args()
 
     paths = (arguments.base, arguments.revision)
@@ -450,18 +455,21 @@ def main():
     moved = standard["moved"] + [n for n in standard["resized"]
                                  if base["cells"][n]["at"] != revision["cells"][n]["at"]
                                  or base["cells"][n]["orient"] != revision["cells"][n]["orient"]]
+    pins = compare_pins(base, revision)
     result = {
         "design": base["design"], "base": arguments.base, "revision": arguments.revision,
         "verdict": {"macros": not frozen["macros"]["differences"],
                     "power_grid": not frozen["power_grid"]["differences"],
                     "die": not die["differences"], "rows": not die["row_differences"]},
         "frozen": frozen,
-        "pins": compare_pins(base, revision),
+        "pins": pins,
         "cells": cells,
         "where": {"grid": arguments.grid, "added": spread(revision, standard["added"], arguments.grid),
                   "moved": spread(revision, moved, arguments.grid)},
         "nets": compare_nets(base, revision),
     }
+    if arguments.frozen_pins:
+        result["verdict"]["pins"] = not pins["differ"]
     text = report(result, arguments.grid)
     print(text)
 

@@ -8,8 +8,9 @@ from pathlib import Path
 MACROS = ["fakeram_*", "osb_port"]
 
 USAGE = """usage: layout_faults.py BASE.def OUT_DIR
-Writes macro_moved.def, with the first macro one site east, and grid_shape_removed.def,
-without one stripe wire of VDD; the .name and .shape files beside them say what was changed."""
+Writes macro_moved.def, with the first macro one site east, grid_shape_removed.def,
+without one stripe wire of VDD, and pin_moved.def, with the first placed pin one site
+east; the .name and .shape files beside them say what was changed."""
 
 
 def site_pitch(lines):
@@ -56,6 +57,28 @@ def remove_stripe(lines):
     sys.exit("layout_faults: no stripe of VDD to remove")
 
 
+def move_pin(lines):
+    pitch = site_pitch(lines)
+    section = None
+    name = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] in (["PINS"], ["END"]):
+            section = words[0]
+        if section != "PINS":
+            continue
+        if words[:1] == ["-"]:
+            name = words[1]
+        for keyword in ("FIXED", "PLACED"):
+            if name and keyword in words and words[words.index(keyword) + 1] == "(":
+                at = words.index(keyword) + 2
+                words[at] = str(int(words[at]) + pitch)
+                changed = list(lines)
+                changed[number] = "      " + " ".join(words) + "\n"
+                return changed, name
+    sys.exit("layout_faults: no placed pin")
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(USAGE)
@@ -73,7 +96,12 @@ def main():
     changed, shape = remove_stripe(lines)
     (out / "grid_shape_removed.def").write_text("".join(changed))
     (out / "grid_shape_removed.shape").write_text(shape + "\n")
-    print(f"macro_moved.def: {macro} one site east; grid_shape_removed.def: VDD without {shape}")
+
+    changed, pin = move_pin(lines)
+    (out / "pin_moved.def").write_text("".join(changed))
+    (out / "pin_moved.name").write_text(pin + "\n")
+    print(f"macro_moved.def: {macro} one site east; grid_shape_removed.def: VDD without {shape}; "
+          f"pin_moved.def: {pin} one site east")
 
 
 if __name__ == "__main__":
