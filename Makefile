@@ -472,12 +472,19 @@ $(BUILD)/eq-top-final/pass: $(TOP_WORK)/final.v $(STAMPS)/eq-top.sum
 
 # sign-off
 # Every run has its own output folder, and whole runs go one at a time.
-.PHONY: function-port function-top early early-port early-top signoff
+.PHONY: function-port function-top function-bench-port function-bench-top early early-port early-top signoff
 function-port: $(GRADE_SOURCES)
 	signoff run signoff/$(PORT_CONFIG).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-port-function
 
 function-top: $(GRADE_SOURCES)
 	signoff run signoff/$(TOP_CONFIG).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-top-function
+
+# the lock, design and bench runs alone, without coverage and mutants
+function-bench-port: $(GRADE_SOURCES)
+	signoff run signoff/$(PORT_CONFIG).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff-port-bench
+
+function-bench-top: $(GRADE_SOURCES)
+	signoff run signoff/$(TOP_CONFIG).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff-top-bench
 
 early:
 	$(MAKE) -k early-port early-top
@@ -496,24 +503,34 @@ SIGNOFF_BASE_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-
   floorplan-check clock-final power-density ir-worst equiv-top-final
 SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler eco-top equiv-top-filler signoff-top-filler ir-worst-filler \
   scan-shift-port-filler scan-shift-top-filler flat-timing-filler-check compare-layouts-port compare-layouts-top
-SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_FILLER_STEPS)
+# The 1.2 GHz grade's steps are the base's, run on the grade, and the
+# comparison of its layouts with filler.
+SIGNOFF_GRADE_STEPS := $(addprefix g1200-,$(SIGNOFF_BASE_STEPS)) compare-layouts-grade-port compare-layouts-grade-top
+SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_FILLER_STEPS) $(SIGNOFF_GRADE_STEPS)
 signoff:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_STEPS)"
 
-# the base alone
-.PHONY: signoff-base
+# the base alone, and the 1.2 GHz grade alone
+.PHONY: signoff-base signoff-grade
 signoff-base:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_BASE_STEPS)"
+
+signoff-grade:
+	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_GRADE_STEPS)"
+
+# the grade's copies of the RTL and the testbench
+.PHONY: grade-sources
+grade-sources: $(GRADE_SOURCES)
 
 # Whole runs record their figures. A release run compares them with the
 # committed record and lets nothing stay open, so it comes after a recorded
 # run whose record is committed.
 SIGNOFF_FLAGS := --record
-RELEASE_CONFIGS := osb_port osb_top osb_port_filler osb_top_filler
+RELEASE_CONFIGS := osb_port osb_top osb_port_filler osb_top_filler osb_port_1200 osb_top_1200
 
 .PHONY: release
 # FILLER is set further down, so the revision's copies are named by BUILD here
-release: $(BUILD)/filler/patched $(BUILD)/filler/bench-patched
+release: $(BUILD)/filler/patched $(BUILD)/filler/bench-patched g1200-grade-sources
 	@for config in $(RELEASE_CONFIGS); do \
 	  signoff run signoff/$$config.toml --release --out $(BUILD)/release/$$config || exit 1; \
 	done
@@ -668,7 +685,7 @@ RESET_CHECK := $(BUILD)/reset-check
 reset_run = $(call simulate_check,reset_check_tb,$(CELL_MODELS) $(1) tests/reset/reset_check_tb.sv,+period_ns=$(CLOCK_PERIOD),$(2))
 
 .PHONY: reset-check reset-check-fault
-reset-check:
+reset-check: $(GRADE_SOURCES)
 	@mkdir -p $(RESET_CHECK)
 	$(call reset_run,$(TOP_RTL),$(RESET_CHECK)/reset.log) \
 	  || { grep -E '^(ERROR|resets|[0-9]+ samples)' $(RESET_CHECK)/reset.log; exit 1; }
@@ -780,11 +797,11 @@ include flow/hold.mk
 # Three lanes run side by side: the two function checks, whose mutant runs
 # take most of the time, and the layout lane, whose steps follow each other.
 # Every step runs, so that one report shows all that failed.
-CI_LANES := function-port function-top layout
+CI_LANES := function-port function-top layout grade
 CI_LAYOUT_STEPS := filler-bench place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults \
   abstract-pins-fault rtl-names-fault flat-timing-fault compare-layouts-fault-placed eco-cones-fault
 
-.PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout
+.PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout ci-lane-grade
 ci:
 	@mkdir -p $(BUILD)/ci
 	@start=$$(date +%s); \
@@ -804,6 +821,12 @@ ci-lane-function-port ci-lane-function-top:
 
 ci-lane-layout:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(CI_LAYOUT_STEPS)"
+
+# the 1.2 GHz grade: lock, design and bench runs, and the early sign-off
+CI_GRADE_STEPS := g1200-function-bench-port g1200-function-bench-top g1200-early-port g1200-early-top
+
+ci-lane-grade:
+	@$(MAKE) --no-print-directory ci-steps STEPS="$(CI_GRADE_STEPS)"
 
 .PHONY: ci-steps
 ci-steps:

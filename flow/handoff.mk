@@ -29,6 +29,16 @@ filler.osb_port.gds := $(FILLER_PORT_GDS)
 filler.osb_port.views := $(FILLER_PORT_VIEWS)
 filler.osb_top.odb := $(FILLER_TOP_ODB)
 filler.osb_top.gds := $(FILLER_TOP_GDS)
+# the 1.2 GHz grade, in a make run with GRADE=1200, as revision g1200
+ifneq ($(GRADE),)
+g$(GRADE).osb_port.odb := $(PORT_FINAL)
+g$(GRADE).osb_port.gds := $(PORT_WORK)/final.gds
+g$(GRADE).osb_port.views := $(PORT_VIEWS)
+g$(GRADE).osb_top.odb := $(TOP_FINAL)
+g$(GRADE).osb_top.gds := $(TOP_WORK)/final.gds
+endif
+# a level's constraints, the grade's suffix included
+handoff_constraints = constraints/$(1)$(GRADE_SUFFIX).$(2).sdc
 
 # The partition's abstract is the same in both revisions, which share its
 # outline, pins and grid.
@@ -108,7 +118,7 @@ $(HANDOFF)/%/osb_top/osb_top.lef: $(HANDOFF_DEV)/stamps/%-osb_top.ready flow/scr
 
 # top: timing views and parasitics, one corner a session, with the
 # partition's view of the same corner
-$(HANDOFF_DEV)/osb_top.views.sdc: constraints/osb_top.func.sdc
+$(HANDOFF_DEV)/osb_top.views.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -136,7 +146,7 @@ handoff_timing_inputs = $(HANDOFF)/%/$(1)/$(1).v $(HANDOFF)/%/$(1)/$(1)_$(2).spe
   $(if $(filter osb_top,$(1)),$(HANDOFF)/%/osb_port/osb_port_$(2).lib)
 
 define handoff_sdc
-$$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc: constraints/$(1).$(3).sdc scripts/handoff_sdc.tcl $$(SIGNOFF_SDC) \
+$$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc: $$(call handoff_constraints,$(1),$(3)) scripts/handoff_sdc.tcl $$(SIGNOFF_SDC) \
   $$(call handoff_timing_inputs,$(1),$(2))
 	@mkdir -p $$(HANDOFF_DEV)/$$*
 	$$(call timing_script,scripts/handoff_sdc.tcl,$$(HANDOFF_DEV)/$$*/$(1)_$(2).$(3).sdc.log,\
@@ -145,12 +155,12 @@ $$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc: constraints/$(1).$(3).sdc scripts/handoff
 
 # the same layout timed with the project's constraints and with the
 # stand-alone file, which must give every budgeted port the same slack
-$$(HANDOFF_DEV)/%/compare/$(1)_$(2).$(3).rpt: $$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc constraints/$(1).$(3).sdc $$(SIGNOFF_SDC) \
+$$(HANDOFF_DEV)/%/compare/$(1)_$(2).$(3).rpt: $$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc $$(call handoff_constraints,$(1),$(3)) $$(SIGNOFF_SDC) \
   scripts/handoff_sdc_compare.py scripts/handoff_port_slack.tcl $$(call handoff_timing_inputs,$(1),$(2))
 	@mkdir -p $$(@D)
 	$$(PYTHON_EXE) scripts/handoff_sdc_compare.py --design $(1) --netlist $$(HANDOFF)/$$*/$(1)/$(1).v \
 	  --spef $$(HANDOFF)/$$*/$(1)/$(1)_$(2).spef --libs "$$(call handoff_timing_libs,$$*,$(1),$(2))" \
-	  --reference constraints/$(1).$(3).sdc --standalone $$< --work $$(HANDOFF_DEV)/$$*/compare/$(1)_$(2).$(3) \
+	  --reference $$(call handoff_constraints,$(1),$(3)) --standalone $$< --work $$(HANDOFF_DEV)/$$*/compare/$(1)_$(2).$(3) \
 	  --report $$@.new --label "$(1) $$* $(2) $(3)" --sta $$(STA_EXE)
 	mv $$@.new $$@
 endef
@@ -162,11 +172,11 @@ handoff_reports = $(foreach level,osb_port osb_top,$(foreach corner,$(HANDOFF_CO
   $(HANDOFF_DEV)/$(1)/compare/$(level)_$(corner).$(mode).rpt)))
 
 # the views of a revision, checked together
-.PHONY: handoff handoff-base handoff-filler handoff-check-fault handoff-compare-fault
-handoff: handoff-base handoff-filler
+.PHONY: handoff handoff-base handoff-filler handoff-g1200 handoff-check-fault handoff-compare-fault
+handoff: handoff-base handoff-filler g1200-handoff-g1200
 
-handoff-base handoff-filler: handoff-%: $(call handoff_files,%) $(call handoff_reports,%) scripts/check_handoff.py
-	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)/$*
+handoff-base handoff-filler handoff-g1200: handoff-%: $(call handoff_files,%) $(call handoff_reports,%) scripts/check_handoff.py
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)/$* $(GRADE_SUFFIX)
 	@tail -q -n 1 $(call handoff_reports,$*)
 
 # The check must reject a view set with one file missing, one with a pin
