@@ -302,9 +302,9 @@ TOP_TREE_SKEW := 30
 TOP_TREE_NETS := clk_partitions clk_registers axi_clk_spine
 top_flow = $(call flow,$(TOP_FLOW),$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) \
   -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) 'DONT_USE_CELLS=$(FLOW_CELLS_BARRED)' \
-  'CTS_ARGS=$(call top_tree_options,$(TOP_TREE_SKEW),$(TOP_TREE_NETS))' $(GRADE_TOP_FLOW_VARS) $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+  'CTS_ARGS=$(call top_tree_options,$(TOP_TREE_SKEW),$(TOP_TREE_NETS))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 cts-top.inputs = $(wildcard flow/scripts/osb_top_tree*.tcl)
-cts-top.options = $(strip $(TOP_TREE_SKEW) $(TOP_TREE_NETS) $(GRADE_TOP_FLOW_VARS))
+cts-top.options = $(TOP_TREE_SKEW) $(TOP_TREE_NETS)
 grt-top.inputs = $(wildcard flow/scripts/osb_top_route*.tcl) tools/global_route_repair.tcl
 
 .PHONY: cts-top grt-top route-top finish-top
