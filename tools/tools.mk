@@ -64,12 +64,6 @@ tree_options = -sink_clustering_enable -repair_clock_nets -max_skew $(1)
 # $(call top_tree_options,MAX_SKEW_PS,NETS)
 top_tree_options = $(call tree_options,$(1)) -no_tree_balance -clk_nets {$(2)}
 
-# The 1.2 GHz grade's top, from its tree on: the repair goes on with the ends
-# within reach when some stay behind (RSZ-9960 and RSZ-9945 on the first
-# tree), and pays area for period, since the top's rows are mostly free
-# (RSZ-9933). Empty for the 1.125 GHz grade.
-GRADE_TOP_FLOW_VARS = $(if $(GRADE),PNR_CLOSE_REACHABLE=1 PNR_AREA_PER_PERIOD=10)
-
 # $(call flow,CONFIG,WORK,TARGETS)
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(abspath $(2)) $(FLOW_TOOL_VARS) $(3)
