@@ -428,6 +428,17 @@ doc/images/osb_top_routed.png: $(TOP_WORK)/final.def $(call port_input,$(PORT_VI
 	@mkdir -p $(@D)
 	$(call layout_picture,$<,$(KIT_LEFS) $(PORT_VIEWS)/osb_port.lef,0.25,900)
 
+# the 1.2 GHz grade's routed partition, from a make run of the grade
+# (make g1200-pictures-grade)
+.PHONY: pictures-grade
+ifneq ($(GRADE),)
+pictures-grade: doc/images/osb_port_$(GRADE)_routed.png
+
+doc/images/osb_port_$(GRADE)_routed.png: $(PORT_WORK)/final.def
+	@mkdir -p $(@D)
+	$(call layout_picture,$<,$(KIT_LEFS),0.12,600,PICTURE_WIRES=1)
+endif
+
 # spare cells, framed cluster by cluster, over the registers of the blocks
 # where late fixes are expected
 spare_picture = mkdir -p $(BUILD)/pictures && \
