@@ -895,3 +895,144 @@ partition position or power grid. The ``base`` revision already
 carries ``fetch_rsp_dry``, leaves room in the bit extractor and the pointer
 encoder for the PRBS source and the filler entry, reserves their placement
 area, and keeps its chains at 540 flops.
+
+Speed grades
+============
+
+The block has two speed grades in one outline. The 1.125 GHz grade is
+released as ``base`` and ``filler``; the 1.2 GHz grade is the ``filler``
+netlist closed at 833.333 ps, so that the chip can take either grade
+without changing its own floorplan.
+
+=====================================  ===============================  ===============================
+item                                   1.125 GHz                        1.2 GHz
+=====================================  ===============================  ===============================
+configurations                         ``osb_port``, ``osb_top``,       ``osb_port_1200``,
+                                       ``osb_port_filler``,             ``osb_top_1200``
+                                       ``osb_top_filler``
+``clk``                                0.888889 ns                      0.833333 ns
+``axi_clk``, divided by two outside    1.777778 ns                      1.666667 ns
+scan shift, uncertainty, OCV, corners  10 ns; 27 and 8 ps; 5%; SS, and  the same
+                                       FF for hold
+external budgets                       450, 330, 400, 400 and 800 ps    the same, in absolute time
+partition port budgets                 600 ps outside, 289 inside       600 ps outside, 233 inside
+symbol period, six channels            at most 23,554 cycles            at most 25,125 cycles
+memory power for static drop           5 and 3 mW                       5.34 and 3.2 mW
+RTL                                    ``base``; ``filler``             ``filler`` with the grade's
+                                                                        PLC patch
+layout                                 ``base`` from synthesis;         from synthesis, in the
+                                       ``filler`` as an ECO on it       outline of ``filler``
+outline, pins, partition positions,    as specified                     the same
+macros, grid, layers, SLVT share,
+chain length, spare cells
+=====================================  ===============================  ===============================
+
+The external budgets stay in absolute time because the encoders across the
+die, the interleavers and the AXI4-Lite master are not timed again for the
+grade. The grade's constraints (``constraints/osb_port_1200.*.sdc``,
+``osb_top_1200.*.sdc``) are those of the 1.125 GHz grade with the clocks,
+the reset paths' bound and these budgets changed, and its flow
+configurations include the 1.125 GHz ones and change only paths and
+constraints.
+
+The cycle at 833.333 ps
+-----------------------
+
+OCV counts as the sign-off counts it. On a path between two registers 5%
+falls on the latency that the two do not share: the sign-off gives the
+shared part back. On a port path the budget counts from a reference
+register, the one nearest the mean clock arrival, and the sign-off gives
+nothing back against it, so 5% falls on both whole latencies. The worst
+path of each kind on the grade's routed layouts (record ``grade-plc``), in
+ps: the pair advance timed with the sign-off's parasitics of the
+partition, the PLC capture path from the top's sign-off report, and the
+path across the boundary from flat timing on the flow's parasitics:
+
+==================================  ==================  ==================  ==================
+item                                partition, pair     top, PLC capture    across the
+                                    advance             (input port)        boundary, fetch
+                                                                            answer
+==================================  ==================  ==================  ==================
+cycle                               833.3               833.3               833.3
+outside the block                   --                  400.0               --
+setup uncertainty                   27.0                27.0                27.0
+launch clock late, capture early,   19.5                67.3                56.3
+OCV and skew, shared part given
+back
+clock to output                     70.9                --                  109.1
+setup                               37.4                19.3                29.9
+left for logic and wire             678.5               319.7               611.0
+used                                658.8               296.4               452.3
+slack                               +19.8               +23.3               +158.7
+==================================  ==================  ==================  ==================
+
+The pair advance runs from ``next_length[0][0]`` to ``remaining[12]`` of
+the bit extractor, with launch and capture latencies of 254.5 and 212.8 ps
+and 22.2 ps given back for their common tree, on the sign-off's
+parasitics. At 888.9 ps it would have 734.1 ps for logic and wire. The PLC
+capture path runs from ``plc_valid`` to ``u_plc.msg_words[0]``: its
+reference register is clocked at 521.6 ps (late) and ``msg_words`` at
+454.3 ps (early), and its 76.4 ps of input buffers carry it 140 um up the
+channel from the south pins. The path across the boundary runs from the
+top's fetch answer pipeline of ``g_fetch[3]`` to ``fetch_rsp_data_in[22]``
+of ``u_port3``, in flat timing on the flow's parasitics: the partitions'
+clock branch leaves the top's register branch at the spine, so little of
+their tree is shared, and its 452 ps are the wire from the west of the top
+region to the south-east partition, the top's answer register and the
+partition's port buffer and hold buffers.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered at its pin, so a budget splits one
+register-to-register cycle between the levels. At 1.125 GHz the top kept
+600 ps and the partition 289 ps. At 833.333 ps the partition keeps 233 ps
+and the top 600 ps:
+
+- Inside, the worst port path is an input with its port buffer and up to
+  three hold buffers, which the fast corner asks for against the zero
+  minimum budget; with uncertainty, setup and OCV on the two whole
+  latencies it used 216 ps of the 233 (partition sign-off +16.9 ps, worst
+  ``plc_cell_data[30]``).
+- Outside, the top's register, the wire across the die and the levels'
+  skew fit with room: the worst path between the levels has 158.7 ps to
+  spare in flat timing (above).
+
+The top is timed against the partition's views, not against these
+budgets, so the split decides only what the partition's own sign-off and
+repair demand. A larger share inside would buy nothing at the top, where
+the paths between the levels have the most slack.
+
+Threshold voltage
+-----------------
+
+The floorplan holds the partition to 54% of its free area at placement,
+which left about 15 um² beyond ``filler`` with its spares, so the repairs
+after placement swap threshold voltages first: a swap keeps each cell's
+footprint. SLVT may serve any logic cell or flop on a path that misses
+setup, in either level, and the repairs choose it cell by cell; taps, fill,
+tie cells and hold buffers are RVT, and the clock trees are built of RVT
+buffers. No class is barred from it, since the 28% per level is far from
+reach: the grade placed at 53.7% of the partition's free area with SLVT at
+6.5% (record ``grade-first``), and its routed levels hold 3.9% SLVT in the
+partition and 7.4% at the top (record ``grade-plc``), against 2.1% and
+6.0% for ``filler`` of release 1.1.
+
+PLC ingress
+-----------
+
+The grade's RTL differs from ``filler`` in one place, the PLC ingress of
+``osb_plc`` (``eco/g1200/rtl.patch``). ``msg_words`` holds the fill of the
+current message's region and drives ``plc_ready``. It was loaded through
+one 32-way lookup by the channel that either the held message or a header
+on the pins names, with that choice made by ``plc_valid`` and
+``plc_ready`` ahead of the lookup. The grade looks up both fills, of the
+held channel and of the channel named by ``plc_data[4:0]``, and the
+handshake only chooses between them. The function and every cycle count
+are those of ``filler``.
+
+On the grade's first layout the input paths into ``msg_words`` read
+-81.8 ps after the tree and its path out to ``plc_ready`` +3.1 ps, both
+across the 140 um channel to the south pins, so no clock of its own could
+close both (record ``grade-first``). With the patch the input paths close
+at +23.3 ps at sign-off.
