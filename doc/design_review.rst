@@ -359,3 +359,80 @@ built again.
        0.1 ps. ``make handoff-check-fault`` rejects a file that sources
        ``sdc.tcl``, and ``make handoff-compare-fault`` a budget made 5 ps
        longer (integration notes, Hand-off views).
+
+Release 1.2: the 1.2 GHz grade
+==============================
+
+Release 1.2 closes the ``filler`` netlist at 1.2 GHz in the outline of
+release 1.1 (specification, Speed grades). These cases were found in the
+grade's plan before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 22 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The locked pending row ``*`` covers the released configurations
+       too.
+     - A miss of ``osb_port`` or ``osb_top`` at 1.125 GHz, in ``base`` or
+       ``filler``, could stand as an open item while the grade is open.
+     - serious
+     - No pending row names ``osb_port``, ``osb_top`` or their ``filler``
+       configurations, and ``make release`` judges all six configurations
+       with the release bars, which let nothing stay open.
+     - ``signoff/pending`` and ``make release``.
+   * - G2
+     - OCV on the top's port paths falls on both whole latencies.
+     - A budget counts from a reference register, and the sign-off removes
+       no pessimism against it, so 5% falls on the reference's latency and
+       on the capture register's: about 59 ps at the top's 593 ps after the
+       grade's first tree. Counted on the unshared latency alone, the PLC
+       capture path would look closed while the sign-off missed it.
+     - serious
+     - The specification derives the top's port cycle with OCV on both
+       latencies. The PLC capture path is closed by the grade's RTL patch,
+       which leaves ``plc_valid`` and ``plc_ready`` only a choice between
+       two looked-up fills; neither a clock of its own for ``msg_words``
+       nor sharing more of the tree could close it.
+     - Records ``grade-first`` and ``grade-plc``; sign-off of
+       ``osb_top_1200``.
+   * - G3
+     - The partition has about 15 um² of room for the grade.
+     - 54% of the 7,521 um² free area is 4,061 um², and ``filler`` with its
+       spares placed at 53.8%. Sizing up the cells of the grade's paths
+       before placement would break the sizing.
+     - moderate
+     - Synthesis and placement of the grade keep the partition's flow, and
+       the repairs after placement swap the threshold voltage first, which
+       keeps each cell's footprint. The floorplan check holds the grade to
+       54% at global placement.
+     - Floorplan check of ``osb_port_1200`` (53.7% at global placement,
+       record ``grade-first``).
+   * - G4
+     - The grade's clock and repair fixes could reach the released
+       configurations.
+     - The top's trunk and repair settings are read by ``base``, and
+       ``filler`` is an ECO on ``base``'s routed top; the trunk sits
+       between two failures of ``base``.
+     - moderate
+     - The grade has its own designs, constraints, flow configurations and
+       sign-off configurations (suffix ``_1200``) and its own RTL patch.
+       Files that ``base`` and ``filler`` read changed only where their
+       make variables expand as before; no flow script changed.
+     - The clean run, with the figures of ``base`` and ``filler`` in
+       ``runs/signoff.csv`` equal to those recorded at 5447318.
+   * - G5
+     - A new power grid would move the block's supply pins.
+     - The top's M7 straps are the block's supply pins, so a new grid
+       changes the chip's floorplan.
+     - moderate
+     - The grid stays as released, and no macro or partition moved.
+     - ``make compare-layouts-grade-port`` and ``-top``, which compare the
+       grade's routed levels with ``filler`` of release 1.1, pins (the
+       supply pins among them), grid, macros, die and rows frozen.
