@@ -554,3 +554,50 @@ fd0b1de on the same layouts, and both view sets passed the check.
 The revisions ``base`` and ``filler`` are both delivered. They share the
 outline, pins, macros, partition positions and power grid, so the chip's
 floorplan does not change between them.
+
+The 1.2 GHz grade
+=================
+
+The grade is the ``filler`` netlist closed at 1.2 GHz in the same outline,
+with the same pins, pin order, partition positions, macros and power grid
+(specification, Speed grades). The chip takes either grade without a
+change to its floorplan: ``make compare-layouts-grade-port`` and ``-top``
+compare the grade's routed levels with ``filler`` of release 1.1 and find
+the macros, grid, die, rows and pins, the supply pins among them,
+unchanged (record ``grade-plc``).
+
+``clk`` runs at 1.2 GHz (833.333 ps) and ``axi_clk`` at 600 MHz, divided
+by two from ``clk`` in the chip with rising edges aligned, as in the
+1.125 GHz grade. Every port budget of Port budgets above holds unchanged in
+absolute time: the chip's encoders, interleavers and AXI4-Lite master are
+not timed again for the grade. The scan shift mode is the same.
+
+The insertion delays of the grade's clock pins, from its Liberty views at
+an input transition of 20 ps (``make g1200-handoff-g1200`` on the layouts
+of run ``grade-plc``):
+
+=========  ===========  ===============  =============
+corner     clock        earliest (ps)    latest (ps)
+=========  ===========  ===============  =============
+SS         ``clk``      321.2            455.9
+SS         ``axi_clk``  417.0            436.1
+TT         ``clk``      233.8            330.4
+TT         ``axi_clk``  290.4            303.4
+FF         ``clk``      179.9            258.6
+FF         ``axi_clk``  217.4            227.5
+=========  ===========  ===============  =============
+
+The latest ``clk`` insertion at SS is 20.0 ps shorter than in release 1.1
+(475.9 ps), and the top's registers stand 1.1 ps ahead of the partitions'
+flops where they stood 6.1 ps after.
+
+``make handoff`` writes the grade's views as revision ``g1200`` into
+``build/g1200/handoff/g1200``, with the files of Hand-off views above. Its
+stand-alone constraints come from the grade's own constraints
+(``constraints/osb_port_1200.*.sdc`` and ``osb_top_1200.*.sdc``), and the
+check looks for those names in their first lines. On the layouts of run
+``grade-plc`` all 32 files passed the check, and all 12 comparisons of the
+stand-alone files with the grade's constraints agreed within 0.0010 ps,
+with 264 ports of the partition and 518 of the top compared in each
+session. The grade's partition abstract has the same 269 pins as
+``filler``'s, and the top's 524.
