@@ -409,9 +409,10 @@ grade's plan before it was built.
        before placement would break the sizing.
      - moderate
      - Synthesis and placement of the grade keep the partition's flow, and
-       the repairs after placement swap the threshold voltage first, which
-       keeps each cell's footprint. The floorplan check holds the grade to
-       54% at global placement.
+       most changes of the repairs after placement are threshold-voltage
+       swaps, which keep each cell's footprint: 4,231 of the 5,552 cells
+       resized after the partition's first tree (record ``grade-first``).
+       The floorplan check holds the grade to 54% at global placement.
      - Floorplan check of ``osb_port_1200`` (53.7% at global placement,
        record ``grade-first``).
    * - G4

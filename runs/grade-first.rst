@@ -65,8 +65,9 @@ the top keeps (233 ps left inside): the pin register's input runs through
 the port buffer and up to three hold buffers, which the fast corner asks for
 and which cost about 30 ps each at SS. The pair advance of the bit extractor
 closed at +16.0 ps on the flow's parasitics (+7.3 ps for ``filler`` at
-888.9 ps in release 1.1): the tree's repair swapped 4,231 cells to a faster
-threshold voltage, and the share of SLVT after the final repair is 3.9%.
+888.9 ps in release 1.1): of the 5,552 cells that the repair after the tree
+resized, 4,231 changed threshold voltage and kept their footprint, and the
+share of SLVT after the final repair is 3.9%.
 
 Top
 ===
