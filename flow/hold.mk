@@ -5,7 +5,7 @@ HOLD_WORK ?= $(BUILD)/hold-dev
 HOLD_ODB ?= $(TOP_FINAL)
 HOLD_SPEF ?= $(TOP_PARASITICS)
 HOLD_VIEWS ?= $(PORT_VIEWS)
-HOLD_SDC ?= constraints/osb_top.func.sdc
+HOLD_SDC ?= $(TOP_SDC)
 
 .PHONY: hold-buffers hold-buffers-fault
 hold-buffers: $(HOLD_WORK)/hold-slow.rpt $(HOLD_WORK)/hold-fast.rpt
@@ -22,7 +22,7 @@ $(HOLD_WORK)/hold-%.rpt: $(HOLD_ODB) scripts/hold_buffers.tcl
 hold-buffers-fault: scripts/hold_buffers.tcl
 	@mkdir -p $(HOLD_WORK)
 	@if ($(call layout_script,scripts/hold_buffers.tcl,$(HOLD_WORK)/fault.log,HOLD_LIBS="$(call view_libs,fast) $(HOLD_VIEWS)/osb_port_fast.lib" \
-	    HOLD_ODB=$(TOP_RESULTS)/1_synth.odb HOLD_SDC=constraints/osb_top.func.sdc HOLD_RC=$(ASAP7_RC) \
+	    HOLD_ODB=$(TOP_RESULTS)/1_synth.odb HOLD_SDC=$(TOP_SDC) HOLD_RC=$(ASAP7_RC) \
 	    HOLD_THREADS=$(THREADS) HOLD_REPORT=$(HOLD_WORK)/fault.rpt)) > /dev/null; then \
 	  echo "hold_buffers.tcl passed a layout without hold buffers"; exit 1; fi
 	@grep -q 'no hold buffers in' $(HOLD_WORK)/fault.log \
