@@ -258,3 +258,28 @@ LVS                           passes              passes
 
 Every figure that touches the SRAMs rests on their typical-only timing view
 and estimated power, and is an estimate.
+
+The 1.2 GHz grade against ``filler``
+====================================
+
+The 1.2 GHz grade is the ``filler`` netlist with one change to the PLC
+ingress, built from synthesis at 833.333 ps and not as an ECO (specification,
+Speed grades). ``make compare-layouts-grade-port`` and ``-top`` compare its
+routed levels with those of ``filler`` on the layouts of run ``grade-plc``:
+
+==========================================  =====================================  =====================================
+item                                        partition                              top
+==========================================  =====================================  =====================================
+macros, power grid, die, rows               unchanged (7 macros, 31,401 grid       unchanged (9 macros with the
+                                            shapes, 1,608 rows)                    partitions, 157,968 grid shapes,
+                                                                                   3,793 rows)
+pins, supply pins among them                269 unchanged                          524 unchanged
+standard cells                              26,505 to 26,222                       21,472 to 21,022
+added, removed                              3,651 and 3,934                        5,060 and 5,510
+resized, of them threshold swaps            13,589, 556                            9,533, 770
+signal nets rerouted                        24,857 of 27,192                       19,010 of 22,055
+==========================================  =====================================  =====================================
+
+The grade is a layout of its own, so most cells and wires differ; what the
+chip sees of the block, its outline, pins, supply pins and the positions of
+its partitions and memories, does not.
