@@ -548,19 +548,19 @@ release: $(BUILD)/filler/patched $(BUILD)/filler/bench-patched g1200-grade-sourc
 
 # the partition's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-port signoff-port-slack
-signoff-port-slack: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
+signoff-port-slack: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds $(GRADE_SOURCES)
 	signoff run signoff/$(PORT_CONFIG).toml --only slack,electrical --out $(BUILD)/signoff-port-slack
 
-signoff-port: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds
+signoff-port: $(PORT_WORK)/final.def $(PORT_WORK)/final.gds $(GRADE_SOURCES)
 	signoff run signoff/$(PORT_CONFIG).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PORT_CONFIG)
 
 # the top's routed layout, in part between layouts and whole at the end
 .PHONY: signoff-top signoff-top-slack
-signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
+signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(GRADE_SOURCES)
 	signoff run signoff/$(TOP_CONFIG).toml --only slack,electrical --out $(BUILD)/signoff-top-slack
 
 # the top's run reads the partition's views at every corner, the typical one too
-signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(call port_input,views-port)
+signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(call port_input,views-port) $(GRADE_SOURCES)
 	signoff run signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_CONFIG)
 
 # flat timing must close at both corners
