@@ -12,7 +12,10 @@ the AXI4-Lite registers and the distribution of reset and strobe). The
 revision `filler` adds PRBS fill for a codeword queue that runs dry in
 mid-symbol, and is built as an ECO on the routed `base` layouts. Both
 levels carry spare cells for a fix in metal alone: 212 in each partition
-and 424 in the top.
+and 424 in the top. A second speed grade closes the `filler` netlist at
+1.2 GHz in the same outline, with the same pins, partition positions and
+power grid, so that the chip can take either grade without changing its
+floorplan (configurations `osb_port_1200` and `osb_top_1200`).
 
 ![osb_top routed, with its four osb_port copies](doc/images/osb_top_routed.png)
 
@@ -20,46 +23,80 @@ The picture is the routed top of `base` as `make signoff` built it for
 release 1.1 (record `runs/release-1.1.rst`): the three partitions of the south row, `u_port0` in the
 north-east corner, the codeword queues at the west edge of the top region,
 the PLC queue beside `u_port0`, and the keep-out of the process and thermal
-monitor between them.
+monitor between them. The 1.2 GHz grade's routed partition is pictured in
+`runs/grade-plc.rst`.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of b21979c with an
-empty build folder, the build of release 1.1 (record
-`runs/release-1.1.rst`), unless a row names another run. Timing is the
+Figures come from `make signoff` on a clean checkout of 5fdbe43 with an
+empty build folder, the build of release 1.2 (record
+`runs/release-1.2.rst`), unless a row names another run. The figures of
+`base` and `filler` equal those of release 1.1, and the grade's those of
+run `grade-plc` (`runs/grade-plc.rst`). Timing is the
 sign-off's, at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in
 both modes, with 5% OCV and the specification's uncertainty. Every figure
 that involves the SRAMs rests on their typical-only timing view and
 estimated power, and is an estimate. Spare cells are counted apart from the
 function's cells.
 
-| target | limit | `base` | `filler` |
-|---|---|---|---|
-| sign-off, `osb_port` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (with `frozen`) |
-| sign-off, `osb_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with `frozen`) |
-| clock, partition | 1.125 GHz (888.9 ps) | setup +8.4 ps (SS), hold +9.0 ps (FF) | setup +7.3 ps, hold +9.0 ps |
-| clock, top | as above | setup +28.6 ps, hold +3.4 ps (SS) | setup +28.3 ps, hold +3.2 ps (SS) |
-| flat timing, both levels | as above | setup +16.0 ps (SS), hold +5.9 ps (FF) | setup +0.9 ps (SS), hold +5.9 ps (FF) |
-| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,597 placed | 22,800 synthesized, 26,293 placed |
-| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 21,046 placed (744 hold buffers); 103,806 synthesized in all levels | 13,683 synthesized, 21,048 placed |
-| spare cells | a plan in the specification (Spare cells); partition within the 54% sizing | partition 212 cells in 16 clusters (20.8 um², 4 flops), top 424 in 32 (41.5 um², 8 flops) | the same, none changed by the ECO |
-| ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,661 added, 965 removed, 0 moved, 2,233 nets rerouted; top 12 added, 10 removed, 0 moved, 92 nets rerouted |
-| frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) |
-| symbol period, six channels | at most 23,554 cycles | 18,917 | 18,917 |
-| testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels |
-| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 |
-| utilization, partition | 54% of the free area | 52.9% at placement, spares included (52.6% without) | 53.8% at placement, spares included (run `spares-place`, `runs/spares.rst`) |
-| outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um | the same (goal `die_area_um2` met at both levels) |
-| SLVT share | at most 28% per level | partition 4.8%, top 2.7% at placement; 1.8% and 6.0% routed | partition 2.1% routed |
-| scan chains | at most 600 flops (540 in `base`) | partition 12 of at most 460, top 8 of at most 516; all 56 chains shift; spare flops (4 and 8) off the chains | the same; all 56 chains shift |
-| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 11.6 ps, top 13.8 ps (SS) | partition 11.1 ps; top 13.8 ps |
-| power, workload at TT | estimate | partition 66.6 mW, block 307.5 mW | partition 66.8 mW; block 308.1 mW |
-| static IR drop | 1.5% per level and rail | partition 0.82%, top 0.84% | partition 0.84%; top 0.85% |
-| power density around the keep-out | reported | 0.36 W/mm² within 20 um, top region 0.75, partition 4.0 | the same to two digits |
-| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | partition the same; top the same |
-| hand-off constraints | stand alone | per corner and mode, budgets in numbers; port slacks equal to the project's constraints within 0.0020 ps (24 of 24) | the same |
+| target | limit | `base` | `filler` | 1.2 GHz grade |
+|---|---|---|---|---|
+| sign-off, `osb_port` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (with `frozen`) | `osb_port_1200`: SIGNOFF PASS, 28 checks |
+| sign-off, `osb_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with `frozen`) | `osb_top_1200`: SIGNOFF PASS, 29 checks |
+| clock, partition | 1.125 GHz (888.9 ps); 1.2 GHz (833.3 ps) for the grade | setup +8.4 ps (SS), hold +9.0 ps (FF) | setup +7.3 ps, hold +9.0 ps | setup +16.9 ps (SS), hold +6.2 ps (FF) |
+| clock, top | as above | setup +28.6 ps, hold +3.4 ps (SS) | setup +28.3 ps, hold +3.2 ps (SS) | setup +23.2 ps, hold +7.7 ps (FF) and +11.6 ps (SS) |
+| flat timing, both levels | as above | setup +16.0 ps (SS), hold +5.9 ps (FF) | setup +0.9 ps (SS), hold +5.9 ps (FF) | setup +16.0 ps (SS), hold +8.2 ps (FF) |
+| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,597 placed | 22,800 synthesized, 26,293 placed | 22,943 synthesized, 26,010 placed |
+| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 21,046 placed (744 hold buffers); 103,806 synthesized in all levels | 13,683 synthesized, 21,048 placed | 13,769 synthesized, 20,598 placed (646 hold buffers) |
+| spare cells | a plan in the specification (Spare cells); partition within the 54% sizing | partition 212 cells in 16 clusters (20.8 um², 4 flops), top 424 in 32 (41.5 um², 8 flops) | the same, none changed by the ECO | the same plan and counts |
+| ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,661 added, 965 removed, 0 moved, 2,233 nets rerouted; top 12 added, 10 removed, 0 moved, 92 nets rerouted | built from synthesis, no ECO |
+| frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) | outline, pins and supply pins, macros, partitions and grid as `filler` (`make compare-layouts-grade-port`, `-top`) |
+| symbol period, six channels | at most 23,554 cycles; 25,125 for the grade | 18,917 | 18,917 | 18,917 (limit 25,125 at the grade) |
+| testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels |
+| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 |
+| utilization, partition | 54% of the free area | 52.9% at placement, spares included (52.6% without) | 53.8% at placement, spares included (run `spares-place`, `runs/spares.rst`) | 53.7% at global placement, spares included |
+| outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um | the same (goal `die_area_um2` met at both levels) | the same |
+| SLVT share | at most 28% per level | partition 4.8%, top 2.7% at placement; 1.8% and 6.0% routed | partition 2.1% routed | partition 6.5%, top 3.7% at placement; 3.9% and 7.4% routed |
+| scan chains | at most 600 flops (540 in `base`) | partition 12 of at most 460, top 8 of at most 516; all 56 chains shift; spare flops (4 and 8) off the chains | the same; all 56 chains shift | partition 12 of at most 466, top 8 of at most 516; all 56 chains shift |
+| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 11.6 ps, top 13.8 ps (SS) | partition 11.1 ps; top 13.8 ps | partition 8.1 ps, top 18.1 ps |
+| power, workload at TT | estimate | partition 66.6 mW, block 307.5 mW | partition 66.8 mW; block 308.1 mW | partition 71.2 mW, block 328.6 mW |
+| static IR drop | 1.5% per level and rail | partition 0.82%, top 0.84% | partition 0.84%; top 0.85% | partition 1.36%, top 0.90% (memory power 5.34 and 3.2 mW) |
+| power density around the keep-out | reported | 0.36 W/mm² within 20 um, top region 0.75, partition 4.0 | the same to two digits | 0.51 W/mm² within 20 um, top region 0.80, partition 4.28 |
+| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | partition the same; top the same | 0 router violations, 0 judged deck markers, LVS passes at both levels |
+| hand-off constraints | stand alone | per corner and mode, budgets in numbers; port slacks equal to the project's constraints within 0.0020 ps (24 of 24) | the same | the same; 12 of 12 within 0.0010 ps |
 
-## Changes since release 1.0
+## Changes since release 1.1
+
+Release 1.1 is commit 6de0051 (record `runs/release-1.1.rst`). Release 1.2
+adds the 1.2 GHz grade and leaves `base` and `filler` as released: their
+layouts rebuild to the figures of release 1.1.
+
+- The grade has its own designs, constraints, flow and sign-off
+  configurations (suffix `_1200`), which `make g1200-TARGET` builds in
+  `build/g1200`, and the limits of the specification's lock. Its flow
+  configurations include the 1.125 GHz ones and change only paths and
+  constraints. The port budgets outside the block stay in absolute time;
+  the partition keeps 233 ps of each cycle and the top 600 ps
+  (specification, Speed grades).
+- On the present scripts the partition closed at 833.333 ps, and the top
+  missed only at the PLC capture path (-32.1 ps on the flow's parasitics):
+  its register `msg_words` stood between that input path and the
+  `plc_ready` output path, both across the channel to the south pins, so no
+  clock of its own could close both (`runs/grade-first.rst`). The grade's
+  RTL patch (`eco/g1200/rtl.patch`) looks up the fills of both candidate
+  channels ahead of the handshake; function and cycle counts are those of
+  `filler`, all eleven testbench runs pass, and the routed top is proven
+  equal to the patched RTL.
+- `make signoff` and `make release` run all six configurations, and
+  `make handoff` writes the grade's views as revision `g1200`. CI runs the
+  grade's lock, design and bench checks and its early sign-off.
+- New project checks and reports: slack by path class
+  (`scripts/path_classes.tcl`, `make path-classes-port`, `-top`), and the
+  layout comparison of the grade with `filler`, pins and supply pins
+  frozen (`make compare-layouts-grade-port`, `-top`), which rejects a moved
+  pin (`make compare-layouts-fault`).
+
+## Changes in release 1.1
 
 Release 1.0 is commit 17d589b (record `runs/signoff-clean.rst`), and stays
 buildable from that commit. Release 1.1 changes no function, RTL,
@@ -89,56 +126,63 @@ Against release 1.0, the partition's setup is 3.2 ps lower and the top's
 
 ## Status
 
-Release 1.1 is commit 6de0051. `make signoff` on a clean checkout of
-b21979c rebuilt both revisions at both levels from the RTL, spares and ECO
-included, in 79 minutes, and gave SIGNOFF PASS for all four configurations
-(`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`) with nothing
-pending. The project's own checks passed in the same run: scan shift
-through all 56 chains of each revision, the four-state reset check, flat
-timing across both levels of each revision, the floorplan and scan check,
-the power density around the keep-out, equivalence with the RTL of the
-routed top of each revision and of the revision's routed partition, and the
-layout comparison of the revisions. Its record was committed at 5447318.
+Release 1.2 is commit 6230ad6. `make signoff` on a clean checkout of
+5fdbe43 rebuilt all six configurations from the RTL, spares and ECO
+included, in 108 minutes, and gave SIGNOFF PASS for each of them
+(`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`,
+`osb_port_1200`, `osb_top_1200`) with nothing pending. The figures of
+`base` and `filler` equal the record of release 1.1. The project's own
+checks passed in the same run, for each revision and the grade: scan shift
+through all 56 chains, the four-state reset check, flat timing across both
+levels, the floorplan and scan check, the clock arrivals, the power density
+around the keep-out and the worst drop points, equivalence with the RTL of
+the routed top (and of the revision's routed partition), and the layout
+comparisons of `filler` with `base` and of the grade with `filler`. Its
+record was committed at 6230ad6 (`runs/release-1.2.rst`).
 
 `make release` then ran the sign-off's release bars, which compare the
 figures with the committed record and let nothing stay open, on the same
-build at 6de0051:
+build at 6230ad6:
 
     SIGNOFF PASS osb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS osb_port_filler: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS osb_top_filler: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS osb_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS osb_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-6de0051 differs from b21979c only in the hand-off scripts, the records,
-the documents and the prerequisites of `make release`, none of which the
-build reads. `make handoff` built the hand-off views of both revisions
-from that build, and all 64 files passed its check.
+6230ad6 differs from 5fdbe43 only in that record. `make handoff` built the
+hand-off views of both revisions and of the grade from that build, and
+all 96 files of the three view sets passed its check.
 
 The RTL of `base` is frozen at a500f2a, and the outline at 99aec98
 (partition 121.392 x 137.16 um, die 412.176 x 294.3 um). `filler` is
 `base` with the patches in `eco/filler/`, brought into the routed `base`
 databases of both levels by the ECO stages in `eco/filler/filler.mk`; its
-changes are compared in `doc/revisions.rst`.
+changes are compared in `doc/revisions.rst`. The grade is `filler` with
+the patch in `eco/g1200/`, laid out from synthesis in the same floorplan.
 
 Open:
 
-- Three mutants survive, as the sign-off lists them: one in each
-  configuration's 30 and one in each partition's 20 of control logic. None
-  changes a cell, a credit or a register read; `tb/README.rst` (Surviving
-  mutants) gives the reason for each. Every configuration is above its
-  bars.
-- The top keeps 744 hold buffers: 487 on input ports (zero minimum
-  budgets, OCV, capture registers clocked at the mean), 29 on memory
-  inputs and 64 on scan shift. An earlier clock for the input capture
-  registers cost more buffers than it saved (`runs/hold-buffers.rst`).
-- The top's hold, +3.4 ps at SS, and the revision's flat setup, +0.9 ps at
-  SS inside the partition, are the thinnest margins of this release
-  (`runs/release-1.1.rst`).
-- The sign-off's DRC deck samples windows: on the layouts of release 1.1
-  each level has had two draws, the sign-off's own and one at seed 23 (37
-  of the partition's 182 windows and 252 of the top's 1,260 each). Every
-  figure that involves the SRAMs rests on their typical-only timing view
-  and estimated power.
+- Three mutants survive in each revision and in the grade, as the
+  sign-off lists them: one in each configuration's 30 and one in each
+  partition's 20 of control logic. None changes a cell, a credit or a
+  register read; `tb/README.rst` (Surviving mutants) gives the reason for
+  each. Every configuration is above its bars.
+- The top of `base` keeps 744 hold buffers, 487 of them on input ports
+  (zero minimum budgets, OCV, capture registers clocked at the mean), and
+  the grade's top 646, 464 on input ports. An earlier clock for the input
+  capture registers cost more buffers than it saved
+  (`runs/hold-buffers.rst`).
+- Thinnest margins: the top's hold of `base`, +3.4 ps at SS, the flat
+  setup of `filler`, +0.9 ps at SS inside the partition, and the grade's
+  partition, hold +6.2 ps at FF and static drop 1.36% against 1.5%
+  (`runs/release-1.2.rst`).
+- The sign-off's DRC deck samples windows: the layouts of `base` have had
+  two draws each, the sign-off's own and one at seed 23, and those of the
+  grade only the sign-off's own (37 of the partition's 182 windows and 252
+  of the top's 1,260). Every figure that involves the SRAMs rests on their
+  typical-only timing view and estimated power.
 - No metal-only fix has been made with the spares, so the steps in the
   integration notes (Spare cells and metal-only fixes) are untried.
 
@@ -153,7 +197,8 @@ the testbench runs of the revision `filler`, the partition's flow through global
 of the placed netlist with the RTL, the early sign-off of both levels, the
 floorplan and scan check, and the checks that the abstract's pin cut, the
 register renaming, the flat-timing verdict, the layout comparison and the
-ECO's cone copy refuse bad input.
+ECO's cone copy refuse bad input. A fourth lane runs the 1.2 GHz grade's
+lock, design and bench checks of both levels and its early sign-off.
 
 `make signoff` builds and signs off both revisions from the RTL: synthesis,
 layout and the whole sign-off of each level of `base`, the partition first,
@@ -162,11 +207,14 @@ check, flat timing across both levels, the floorplan and scan check, the
 top's clock arrivals, the power density around the keep-out and the worst
 drop points, equivalence of the routed top), then the `filler` revision as
 an ECO on the routed `base` of each level with its own whole sign-off and
-checks, and the layout comparison of the two revisions. Every step runs,
-and the log ends with the steps that failed. `make signoff-base` runs the
-`base` half, and `make release` runs the four configurations with the
-sign-off's release bars, after a recorded run. `make handoff` builds the
-hand-off views of both revisions into `build/handoff`, with stand-alone
+checks, and the layout comparison of the two revisions, and then the
+1.2 GHz grade from synthesis with the steps of `base` and the comparison
+of its layouts with `filler`. Every step runs, and the log ends with the
+steps that failed. `make signoff-base` runs the `base` part and
+`make signoff-grade` the grade's, and `make release` runs the six
+configurations with the sign-off's release bars, after a recorded run.
+`make handoff` builds the hand-off views of both revisions into
+`build/handoff`, and those of the grade into `build/g1200/handoff`, with stand-alone
 constraints for each mode and corner, and compares their port slacks with
 the project's constraints (`doc/integration.rst`); `make handoff-check-fault`
 and `make handoff-compare-fault` show its checks rejecting faulty views.
@@ -180,8 +228,10 @@ testbench runs alone), `make eco-port` and `make eco-top`
 `make spare-pictures` (each level with its spare clusters framed),
 `make scan-shift-port`, `make scan-shift-top`, `make reset-check`,
 `make hold-buffers` (the top's hold buffers by path class),
-`make compare-layouts-port` and `-top`, and `make -C model` for the protocol
-models.
+`make compare-layouts-port` and `-top`, `make path-classes-port` and `-top`
+(slack by path class), and `make -C model` for the protocol models. Any
+target runs on the 1.2 GHz grade as `make g1200-TARGET`, in `build/g1200`;
+`make g1200-pictures-grade` draws the grade's routed partition.
 
 Required tools beside the open ones that the machine provides
 (OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator,
@@ -195,7 +245,8 @@ signed off.
 - `doc/specification.rst`: the design, its clocking, floorplan and budgets.
 - `doc/interface.rst`: ports, registers, formats and resets, as verified.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
-- `doc/revisions.rst`: the two revisions' layouts compared.
+- `doc/revisions.rst`: the two revisions' layouts compared, and the
+  1.2 GHz grade's with `filler`.
 - `doc/design_review.rst`: the review findings, their fixes and the tests
   that cover them.
 - `doc/protocol_model.rst`: the model check of the fetch protocol.
