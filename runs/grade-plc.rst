@@ -1,6 +1,6 @@
-===========================================
+============================================
 The 1.2 GHz grade with the PLC ingress patch
-===========================================
+============================================
 
 The run ``grade-plc`` built the grade from synthesis to GDS and views on
 the scripts of d2d3413, which add ``eco/g1200/rtl.patch`` to the grade's
