@@ -68,9 +68,9 @@ grade-first,osb_top,8,final parasitics of the flow,21375,3720,8.8,-0.0321,-0.120
 repair-only,osb_top,8,final parasitics of the flow,21375,3720,8.8,-0.0321,-0.1209,0.0013,,,,grade-first.rst
 grade-plc,osb_port,8,sign-off,26222,5589,3.9,0.0169,0.000,0.0062,,0,4099.1,grade-plc.rst
 grade-plc,osb_top,8,sign-off,21022,3720,7.4,0.0232,0.000,0.0077,,0,2915.0,grade-plc.rst
-release-1.2,osb_port,8,release sign-off,25809,5513,1.8,0.0084,0.000,0.0090,,0,4047.2,release-1.2.rst
-release-1.2,osb_top,8,release sign-off,21470,3720,6.0,0.0286,0.000,0.0034,,0,2946.3,release-1.2.rst
-release-1.2-filler,osb_port,8,release sign-off,26505,5589,2.1,0.0073,0.000,0.0090,,0,4135.1,release-1.2.rst
-release-1.2-filler,osb_top,8,release sign-off,21472,3720,6.0,0.0283,0.000,0.0032,,0,2946.5,release-1.2.rst
-release-1.2-1200,osb_port,8,release sign-off,26222,5589,3.9,0.0169,0.000,0.0062,,0,4099.1,release-1.2.rst
-release-1.2-1200,osb_top,8,release sign-off,21022,3720,7.4,0.0232,0.000,0.0077,,0,2915.0,release-1.2.rst
+release-1.2,osb_port,8,release sign-off,25809,5513,4.8,0.0084,0.000,0.0090,,0,4047.2,release-1.2.rst
+release-1.2,osb_top,8,release sign-off,21470,3720,2.7,0.0286,0.000,0.0034,,0,2946.3,release-1.2.rst
+release-1.2-filler,osb_port,8,release sign-off,26505,5589,,0.0073,0.000,0.0090,,0,4135.1,release-1.2.rst
+release-1.2-filler,osb_top,8,release sign-off,21472,3720,,0.0283,0.000,0.0032,,0,2946.5,release-1.2.rst
+release-1.2-1200,osb_port,8,release sign-off,26222,5589,6.5,0.0169,0.000,0.0062,,0,4099.1,release-1.2.rst
+release-1.2-1200,osb_top,8,release sign-off,21022,3720,3.7,0.0232,0.000,0.0077,,0,2915.0,release-1.2.rst
