@@ -50,6 +50,10 @@ simulate_check = poppy sim --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4
 # $(call prove,TOP,FOLDER,SOURCES,NETLIST,STAGES)
 prove = tools/prove.sh $(1) $(2) $(4) $(5) "$(SLOW_LIBS) $(MEMORY_LIBS)" $(THREADS) $(3)
 
+# one module without scan, against its RTL, with an x of the reference free
+# $(call prove_module,TOP,FOLDER,SOURCES,NETLIST,STAGES)
+prove_module = tools/prove_module.sh $(1) $(2) $(4) $(5) "$(SLOW_LIBS) $(MEMORY_LIBS)" $(THREADS) $(3)
+
 # place and route through the flow
 PNR_EXE := $(shell command -v laypnr)
 FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) NUM_CORES=$(THREADS)
