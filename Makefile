@@ -516,7 +516,8 @@ SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler ec
   scan-shift-port-filler scan-shift-top-filler flat-timing-filler-check compare-layouts-port compare-layouts-top
 # The 1.2 GHz grade's steps are the base's, run on the grade, and the
 # comparison of its layouts with filler.
-SIGNOFF_GRADE_STEPS := $(addprefix g1200-,$(SIGNOFF_BASE_STEPS)) compare-layouts-grade-port compare-layouts-grade-top
+SIGNOFF_GRADE_STEPS := $(addprefix g1200-,$(SIGNOFF_BASE_STEPS)) compare-layouts-grade-port compare-layouts-grade-top \
+  equiv-plc-grade equiv-plc-fault
 SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_FILLER_STEPS) $(SIGNOFF_GRADE_STEPS)
 signoff:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(SIGNOFF_STEPS)"
@@ -532,6 +533,43 @@ signoff-grade:
 # the grade's copies of the RTL and the testbench
 .PHONY: grade-sources
 grade-sources: $(GRADE_SOURCES)
+
+# The grade's osb_plc against filler's. The PLC ingress patch keeps every
+# register of the module, so one netlist of the grade's osb_plc is proved
+# equal to the grade's RTL and to filler's, and the two modules agree. A
+# wrong copy of the grade's module, which loads the held channel's fill on a
+# header, has to fail against filler's RTL.
+PLC_PROOF := $(BUILD)/eq-plc
+PLC_SDC := constraints/osb_plc_1200.sdc
+PLC_FILE := rtl/top/osb_plc.sv
+PLC_FAULT_FROM := msg_words <= header_words_next;
+PLC_FAULT_TO := msg_words <= held_words_next;
+plc_sources = $(addprefix $(1)/,$(TOP_RTL))
+
+.PHONY: equiv-plc-grade equiv-plc-fault
+equiv-plc-grade: $(BUILD)/filler/patched
+	@$(MAKE) --no-print-directory g1200-grade-sources
+	@if cmp -s $(BUILD)/filler/$(PLC_FILE) $(BUILD)/g1200/filler/$(PLC_FILE); then \
+	  echo "the grade's $(PLC_FILE) equals filler's: nothing to prove"; exit 1; fi
+	rm -rf $(PLC_PROOF) && mkdir -p $(PLC_PROOF)/synth
+	$(call synthesize,osb_plc,$(PLC_PROOF)/synth,$(PLC_SDC),$(call plc_sources,$(BUILD)/g1200/filler))
+	$(call prove_module,osb_plc,$(PLC_PROOF)/grade,$(call plc_sources,$(BUILD)/g1200/filler),$(PLC_PROOF)/synth/synth.v,$(PLC_PROOF)/synth/stages)
+	$(call prove_module,osb_plc,$(PLC_PROOF)/filler,$(call plc_sources,$(BUILD)/filler),$(PLC_PROOF)/synth/synth.v,$(PLC_PROOF)/synth/stages)
+	@echo "the grade's osb_plc netlist is equal to the grade's RTL and to filler's"
+
+equiv-plc-fault: $(BUILD)/filler/patched
+	@$(MAKE) --no-print-directory g1200-grade-sources
+	rm -rf $(PLC_PROOF)-fault && mkdir -p $(PLC_PROOF)-fault/synth
+	cp -r $(BUILD)/g1200/filler/rtl $(PLC_PROOF)-fault/rtl
+	@test "$$(grep -cF '$(PLC_FAULT_FROM)' $(PLC_PROOF)-fault/$(PLC_FILE))" = 1 \
+	  || { echo "$(PLC_FILE): the line to change is not there once"; exit 1; }
+	sed -i 's/$(PLC_FAULT_FROM)/$(PLC_FAULT_TO)/' $(PLC_PROOF)-fault/$(PLC_FILE)
+	$(call synthesize,osb_plc,$(PLC_PROOF)-fault/synth,$(PLC_SDC),$(call plc_sources,$(PLC_PROOF)-fault))
+	@status=0; $(call prove_module,osb_plc,$(PLC_PROOF)-fault/filler,$(call plc_sources,$(BUILD)/filler),$(PLC_PROOF)-fault/synth/synth.v,$(PLC_PROOF)-fault/synth/stages) \
+	  > $(PLC_PROOF)-fault/filler.log 2>&1 || status=$$?; \
+	  cat $(PLC_PROOF)-fault/filler.log; \
+	  if [ $$status -ne 1 ]; then echo "the wrong copy ended with exit $$status where 1, a difference, was due"; exit 1; fi; \
+	  echo "the wrong copy is rejected against filler's osb_plc"
 
 # Whole runs record their figures. A release run compares them with the
 # committed record and lets nothing stay open, so it comes after a recorded
@@ -833,8 +871,10 @@ ci-lane-function-port ci-lane-function-top:
 ci-lane-layout:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(CI_LAYOUT_STEPS)"
 
-# the 1.2 GHz grade: lock, design and bench runs, and the early sign-off
-CI_GRADE_STEPS := g1200-function-bench-port g1200-function-bench-top g1200-early-port g1200-early-top
+# the 1.2 GHz grade: lock, design and bench runs, the early sign-off, and the
+# proof of its osb_plc against filler's
+CI_GRADE_STEPS := g1200-function-bench-port g1200-function-bench-top g1200-early-port g1200-early-top \
+  equiv-plc-grade equiv-plc-fault
 
 ci-lane-grade:
 	@$(MAKE) --no-print-directory ci-steps STEPS="$(CI_GRADE_STEPS)"
