@@ -511,8 +511,8 @@ early-top: $(BUILD)/osb_top/synth.v $(GRADE_SOURCES)
 # an ECO on the base's routed databases, its sign-off and its checks. Every
 # step runs, so that one log shows all that failed.
 SIGNOFF_BASE_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-top reset-check flat-timing-check \
-  floorplan-check clock-final power-density ir-worst equiv-top-final
-SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler eco-top equiv-top-filler signoff-top-filler ir-worst-filler \
+  floorplan-check clock-final power-density ir-worst drop-map-port drop-map-fault equiv-top-final
+SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler eco-top equiv-top-filler signoff-top-filler ir-worst-filler drop-map-port-filler \
   scan-shift-port-filler scan-shift-top-filler flat-timing-filler-check compare-layouts-port compare-layouts-top
 # The 1.2 GHz grade's steps are the base's, run on the grade, and the
 # comparison of its layouts with filler.
@@ -600,6 +600,35 @@ signoff-top-slack: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(GRADE_SOURCES)
 # the top's run reads the partition's views at every corner, the typical one too
 signoff-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(call port_input,views-port) $(GRADE_SOURCES)
 	signoff run signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_CONFIG)
+
+# Where the partition's static drop is worst: the rail section and its via
+# stacks, the straps, macros and instances around the worst pin of each
+# rail, from the partition's sign-off run (power and ir) on its final DEF;
+# drop-picture-port draws the map into doc/images.
+# $(call drop_map,RUN,DEF,NAME,LIMITS)
+drop_map = python3 scripts/drop_map.py $(1) $(2) $(KIT_LEFS) --limits signoff/$(4).limits.toml \
+  --title "$(3), static drop at the workload's power" --svg $(BUILD)/pictures/$(3)_drop.svg
+.PHONY: drop-map-port drop-picture-port
+drop-map-port:
+	@mkdir -p $(BUILD)/pictures
+	$(call drop_map,$(BUILD)/signoff/$(PORT_CONFIG),$(PORT_WORK)/final.def,$(PORT_CONFIG),$(PORT_CONFIG)) > $(BUILD)/drop-map-port.rpt
+	@cat $(BUILD)/drop-map-port.rpt
+
+# the map must stop on a pin of an instance that the layout lacks
+.PHONY: drop-map-fault
+drop-map-fault:
+	rm -rf $(BUILD)/drop-map-fault && mkdir -p $(BUILD)/drop-map-fault/ir $(BUILD)/drop-map-fault/power
+	cp $(BUILD)/signoff/$(PORT_CONFIG)/power/instances.tsv $(BUILD)/drop-map-fault/power/
+	cp $(BUILD)/signoff/$(PORT_CONFIG)/ir/*.csv $(BUILD)/drop-map-fault/ir/
+	echo 'u_missing,VDD,M1,1.0000,1.0000,0.690000' >> $(BUILD)/drop-map-fault/ir/VDD.voltage.csv
+	@status=0; $(call drop_map,$(BUILD)/drop-map-fault,$(PORT_WORK)/final.def,$(PORT_CONFIG),$(PORT_CONFIG)) \
+	  > $(BUILD)/drop-map-fault.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ] || ! grep -q 'not in the layout: u_missing' $(BUILD)/drop-map-fault.log; then \
+	    echo "drop_map.py took a pin of an instance that is not in the layout (exit $$status)"; exit 1; fi
+	@echo "drop map with a pin of u_missing: stopped, $$(cat $(BUILD)/drop-map-fault.log)"
+
+drop-picture-port: drop-map-port
+	magick +antialias $(BUILD)/pictures/$(PORT_CONFIG)_drop.svg png8:doc/images/$(PORT_CONFIG)_drop.png
 
 # flat timing must close at both corners
 flat_verdict = awk '/^(setup|hold)_slack_ps / {seen++; if ($$2 !~ /^-?[0-9.]+$$/ || $$2 + 0 < 0) bad++} \

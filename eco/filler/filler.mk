@@ -212,6 +212,13 @@ signoff-top-filler: $(FILLER_TOP)/final.def $(FILLER_TOP)/final.gds eco-port $(F
 # power density around the keep-out and worst drop points, from the revision's own sign-off
 FILLER_TOP_POWER_RUN := $(BUILD)/signoff/osb_top_filler/power/instances.tsv
 
+# where the revision's partition drops most, as drop-map-port does for the base
+.PHONY: drop-map-port-filler
+drop-map-port-filler:
+	@mkdir -p $(BUILD)/pictures
+	$(call drop_map,$(BUILD)/signoff/osb_port_filler,$(FILLER_PORT)/final.def,osb_port_filler,osb_port) > $(FILLER)/drop-map-port.rpt
+	@cat $(FILLER)/drop-map-port.rpt
+
 .PHONY: power-density-filler ir-worst-filler
 power-density-filler:
 	python3 scripts/power_density.py --limits signoff/osb_top.limits.toml $(FILLER_TOP)/final.def $(FILLER_TOP_POWER_RUN) \
