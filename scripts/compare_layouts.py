@@ -287,9 +287,25 @@ def fmt(value):
     return f"({value[0]} {value[1]})" if isinstance(value, tuple) else str(value)
 
 
-def compare_grid(base, revision):
+def parse_change(spec):
+    """NET:LAYER,LAYER:REASON, a change of the grid that the comparison lists instead of failing."""
+    parts = spec.split(":", 2)
+    if len(parts) != 3 or not parts[0] or not parts[1] or not parts[2].strip():
+        raise argparse.ArgumentTypeError(f"grid change {spec!r} is not NET:LAYER,LAYER:REASON")
+    return {"net": parts[0], "layers": sorted(set(parts[1].split(","))), "reason": parts[2].strip()}
+
+
+def listed(change, name, shape):
+    """Whether a differing shape falls under a listed change: its net, one of its layers, no followpin."""
+    words = shape.split()
+    return (change is not None and name == change["net"] and words[:1] and words[0] in change["layers"]
+            and "FOLLOWPIN" not in words)
+
+
+def compare_grid(base, revision, changes=()):
     differences = [f"special net {name} only in the {'base' if name in base['supplies'] else 'revision'}"
                    for name in sorted(base["supplies"].keys() ^ revision["supplies"].keys())]
+    accepted = []
     shapes = 0
     wires = vias = 0
     for name in SUPPLIES:
@@ -303,15 +319,27 @@ def compare_grid(base, revision):
             vias += count * (not shape.endswith(")"))
         if old["head"] != new["head"]:
             differences.append(f"{name} connections {old['head']} -> {new['head']}")
+        change = next((c for c in changes if c["net"] == name), None)
+        counts = {"missing": 0, "added": 0}
         for shape, count in sorted((old["shapes"] - new["shapes"]).items()):
+            if listed(change, name, shape):
+                counts["missing"] += count
+                continue
             differences.append(f"{name} shape missing from the revision: {shape}" + (f" (x{count})" if count > 1 else ""))
         for shape, count in sorted((new["shapes"] - old["shapes"]).items()):
+            if listed(change, name, shape):
+                counts["added"] += count
+                continue
             differences.append(f"{name} shape added in the revision: {shape}" + (f" (x{count})" if count > 1 else ""))
+        if change is not None:
+            accepted.append(dict(change, **counts))
         used = {word for shape in old["shapes"] | new["shapes"] for word in shape.split()}
         for via in sorted(used & (base["vias"].keys() | revision["vias"].keys())):
             if base["vias"].get(via) != revision["vias"].get(via):
                 differences.append(f"{name} via {via} defined differently")
-    return {"shapes_compared": shapes, "wires": wires, "vias": vias, "differences": differences}
+    unknown = sorted({c["net"] for c in changes} - set(SUPPLIES))
+    differences.extend(f"listed change of {net}, which is no supply net that is compared" for net in unknown)
+    return {"shapes_compared": shapes, "wires": wires, "vias": vias, "differences": differences, "listed_changes": accepted}
 
 
 def compare_die(base, revision):
@@ -371,7 +399,12 @@ def report(result, grid):
     supply = frozen["power_grid"]
     verdict("power grid", supply["differences"],
             f"{' and '.join(SUPPLIES)}: {supply['shapes_compared']} shapes compared ({supply['wires']} wires, "
-            f"{supply['vias']} with vias), {len(supply['differences'])} differ")
+            f"{supply['vias']} with vias), {len(supply['differences'])} differ"
+            + (" outside the listed changes" if supply["listed_changes"] else ""))
+    for change in supply["listed_changes"]:
+        lines.append(f"note  power grid  listed change of {change['net']} on {' '.join(change['layers'])} "
+                     f"(followpins aside): {change['missing']} shapes gone, {change['added']} added")
+        lines.append(f"      reason: {change['reason']}")
     die = frozen["die"]
     verdict("die", die["differences"], f"die area {die['die']}")
     verdict("rows", die["row_differences"], f"{die['rows_compared']} compared, {len(die['row_differences'])} differ")
@@ -425,6 +458,9 @@ def main():
     parser.add_argument("--grid", type=int, default=4, help="regions per side of the die")
     parser.add_argument("--macro", action="append", help=f"master pattern of a macro (default {' '.join(MACROS)})")
     parser.add_argument("--frozen-pins", action="store_true", help="count the pins among the frozen items")
+    parser.add_argument("--grid-change", action="append", type=parse_change, default=[],
+                        help="NET:LAYER,LAYER:REASON, shapes of a supply net on those layers (followpins aside) "
+                             "that may differ; they are counted and listed with the reason")
     arguments = parser.parse_args()
 
     paths = (arguments.base, arguments.revision)
@@ -449,7 +485,7 @@ def main():
         return 2
 
     die = compare_die(base, revision)
-    frozen = {"macros": compare_macros(base, revision), "power_grid": compare_grid(base, revision), "die": die}
+    frozen = {"macros": compare_macros(base, revision), "power_grid": compare_grid(base, revision, arguments.grid_change), "die": die}
     cells = {kind: compare_cells(base, revision, kind) for kind in ("standard", "physical")}
     standard = cells["standard"]
     moved = standard["moved"] + [n for n in standard["resized"]

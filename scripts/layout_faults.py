@@ -9,8 +9,9 @@ MACROS = ["fakeram_*", "osb_port"]
 
 USAGE = """usage: layout_faults.py BASE.def OUT_DIR
 Writes macro_moved.def, with the first macro one site east, grid_shape_removed.def,
-without one stripe wire of VDD, and pin_moved.def, with the first placed pin one site
-east; the .name and .shape files beside them say what was changed."""
+without one stripe wire of VDD, rail_removed.def, without one followpin rail of VDD,
+and pin_moved.def, with the first placed pin one site east; the .name and .shape
+files beside them say what was changed."""
 
 
 def site_pitch(lines):
@@ -57,6 +58,19 @@ def remove_stripe(lines):
     sys.exit("layout_faults: no stripe of VDD to remove")
 
 
+def remove_followpin(lines):
+    net = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["-"]:
+            net = words[1]
+        elif words[:1] == ["END"]:
+            net = None
+        if net == "VDD" and words[:1] == ["NEW"] and "FOLLOWPIN" in words and words.count("(") == 2 and words[-1] != ";":
+            return lines[:number] + lines[number + 1:], " ".join(words[1:])
+    sys.exit("layout_faults: no followpin rail of VDD to remove")
+
+
 def move_pin(lines):
     pitch = site_pitch(lines)
     section = None
@@ -97,11 +111,15 @@ def main():
     (out / "grid_shape_removed.def").write_text("".join(changed))
     (out / "grid_shape_removed.shape").write_text(shape + "\n")
 
+    changed, rail = remove_followpin(lines)
+    (out / "rail_removed.def").write_text("".join(changed))
+    (out / "rail_removed.shape").write_text(rail + "\n")
+
     changed, pin = move_pin(lines)
     (out / "pin_moved.def").write_text("".join(changed))
     (out / "pin_moved.name").write_text(pin + "\n")
     print(f"macro_moved.def: {macro} one site east; grid_shape_removed.def: VDD without {shape}; "
-          f"pin_moved.def: {pin} one site east")
+          f"rail_removed.def: VDD without {rail}; pin_moved.def: {pin} one site east")
 
 
 if __name__ == "__main__":
