@@ -1031,6 +1031,18 @@ held channel and of the channel named by ``plc_data[4:0]``, and the
 handshake only chooses between them. The function and every cycle count
 are those of ``filler``.
 
+The patch keeps every register of ``osb_plc``, so the two modules are
+compared by proof: one netlist of the grade's ``osb_plc``, synthesized
+alone, is proved equal to the grade's RTL and to ``filler``'s
+(``make equiv-plc-grade``). Each proof shows that the netlist, from any
+power-up state, acts at its outputs as the RTL module does from some
+power-up state; with one netlist under both, the grade's module and
+``filler``'s agree through it. On the build of release 1.2 both proofs passed, with 57
+inputs and 45 outputs compared (record ``drop-grade``). A wrong copy that
+loads the held channel's fill on a header is rejected against
+``filler``'s module, with the difference at ``plc_ready``
+(``make equiv-plc-fault``). Both run in ``make signoff`` and in CI.
+
 On the grade's first layout the input paths into ``msg_words`` read
 -81.8 ps after the tree and its path out to ``plc_ready`` +3.1 ps, both
 across the 140 um channel to the south pins, so no clock of its own could
