@@ -433,7 +433,75 @@ grade's plan before it was built.
      - The top's M7 straps are the block's supply pins, so a new grid
        changes the chip's floorplan.
      - moderate
-     - The grid stays as released, and no macro or partition moved.
+     - The grid stays as released, and no macro or partition moved. From
+       release 1.2.1 the grade's partition draws its VDD straps on M5 from
+       0.924 um (case D1); its supply pins on M6 and every VSS shape stay.
      - ``make compare-layouts-grade-port`` and ``-top``, which compare the
        grade's routed levels with ``filler`` of release 1.1, pins (the
-       supply pins among them), grid, macros, die and rows frozen.
+       supply pins among them), grid, macros, die and rows frozen; the
+       partition's comparison lists VDD's M5 straps and their via stacks
+       apart, with their reason.
+
+Release 1.2.1: the grade's static drop
+======================================
+
+Release 1.2's grade dropped 1.36% in its partition, against 1.5%, where
+total power set about 0.9%. These cases were found in locating the worst
+points of every configuration's partition (record ``drop-grade``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 22 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - The north pins cut the VDD straps short of the top VDD rail.
+     - The pins run on M5 in step with the 5.4 um strap pitch, so 15 of the
+       16 VDD straps east of the profile-zone macro end below the rail and
+       84 um of it has one via stack. In the grade of release 1.2 the port
+       registers and buffers on the top row dropped 9.51 mV (1.36%).
+     - moderate
+     - The grade's VDD straps start at 0.924 um, where each clears the
+       pins by 0.24 um; the grade reads 0.91%. ``base`` and ``filler``
+       keep their grid as released, where that rail reads 4.96 mV, below
+       their worst point.
+     - Sign-off ``ir`` of ``osb_port_1200``; ``make drop-map-port``;
+       ``make compare-layouts-grade-port``.
+   * - D2
+     - The inner pin channels' rails are fed from one side.
+     - The rails stop at the macros' halo short of the strap pair over the
+       next memory, so a 5.8 um section has one via stack. A large clock
+       buffer at its far end set the partition's worst point in releases
+       1.0 (1.03%, three buffers within 2.1 um) and 1.1 (0.82%, one).
+     - moderate
+     - None in this release: the figures stand within the limit, and the
+       grid of ``base`` and ``filler`` stays as released. Open in the
+       README.
+     - ``make drop-map-port`` and ``drop-map-port-filler`` in
+       ``make signoff``.
+   * - D3
+     - The memory clock buffers stand together at the clock trunk.
+     - Seven BUFx6f and the trunk driver draw about 160 uW within 1 um. On
+       the grade's new grid that spot is worst, at 0.91%.
+     - minor
+     - None taken: ten sites of padding on each buffer brought it to
+       3.8 mV and the partition to 0.67%, but the top, rebuilt on the new
+       views, missed setup by 7.9 ps on a path of its own.
+     - Record ``drop-grade``.
+   * - D4
+     - The grade's ``osb_plc`` was tied to ``filler``'s only by the
+       testbench runs.
+     - A change of function in the patched ingress that the eleven runs do
+       not reach would go unseen; the proof of the routed top is against
+       the patched RTL.
+     - moderate
+     - One netlist of the grade's ``osb_plc`` is proved equal to both RTL
+       versions, and a wrong copy must fail against ``filler``'s.
+     - ``make equiv-plc-grade`` and ``equiv-plc-fault`` in
+       ``make signoff`` and CI.
+

@@ -923,8 +923,10 @@ RTL                                    ``base``; ``filler``             ``filler
 layout                                 ``base`` from synthesis;         from synthesis, in the
                                        ``filler`` as an ECO on it       outline of ``filler``
 outline, pins, partition positions,    as specified                     the same
-macros, grid, layers, SLVT share,
-chain length, spare cells
+macros, layers, SLVT share, chain
+length, spare cells
+grid                                   as specified                     the same, but the partition's
+                                                                        VDD straps on M5 (Grid, below)
 =====================================  ===============================  ===============================
 
 The external budgets stay in absolute time because the encoders across the
@@ -1017,6 +1019,20 @@ reach: the grade placed at 53.7% of the partition's free area with SLVT at
 6.5% (record ``grade-first``), and its routed levels hold 3.9% SLVT in the
 partition and 7.4% at the top (record ``grade-plc``), against 2.1% and
 6.0% for ``filler`` of release 1.1.
+
+Grid
+----
+
+The partition's grid is that of the 1.125 GHz grade, with its supply pins
+on M6, except that its VDD straps on M5 start at 0.924 um instead of
+0.492 um; the VSS straps stay at 0.3 um. The north pins run on M5 in step
+with the 5.4 um strap pitch, and in the 1.125 GHz grid 15 of the 16 VDD
+straps east of the profile-zone macro run within 0.1 um of a pin and end
+below the top VDD rail, which there had one via stack over 84 um. In
+release 1.2 that rail set the grade's static drop, 1.36% against 1.5%. From
+0.924 um every VDD strap clears the north pins by 0.24 um and reaches the
+top rail, and the grade's partition drops 0.91% (record ``drop-grade``).
+``base`` and ``filler`` keep their grid as released.
 
 PLC ingress
 -----------
