@@ -13,18 +13,18 @@ osb_port,synth_cells,22548
 osb_port,timed_endpoints,24072
 osb_port,wire_length_um,207888
 osb_port_1200,bench_symbol_cycles,18917
-osb_port_1200,cell_area_um2,4099.05
+osb_port_1200,cell_area_um2,4105.9
 osb_port_1200,core_area_um2,16650.1
 osb_port_1200,die_area_um2,16650.1
 osb_port_1200,excepted_endpoints,0
 osb_port_1200,exceptions,4
-osb_port_1200,hold_slack_ns,0.006216
+osb_port_1200,hold_slack_ns,0.009045
 osb_port_1200,period_ns,0.833333
-osb_port_1200,power_mw,71.1957
-osb_port_1200,setup_slack_ns,0.016945
+osb_port_1200,power_mw,71.2023
+osb_port_1200,setup_slack_ns,0.012113
 osb_port_1200,synth_cells,22943
 osb_port_1200,timed_endpoints,24376
-osb_port_1200,wire_length_um,212067
+osb_port_1200,wire_length_um,212265
 osb_port_filler,bench_symbol_cycles,18917
 osb_port_filler,cell_area_um2,4135.14
 osb_port_filler,core_area_um2,16650.1
@@ -53,19 +53,19 @@ osb_top,synth_cells,13676
 osb_top,timed_endpoints,17377
 osb_top,wire_length_um,288124
 osb_top_1200,bench_symbol_cycles,18917
-osb_top_1200,cell_area_um2,2914.99
+osb_top_1200,cell_area_um2,2907.03
 osb_top_1200,core_area_um2,121289
 osb_top_1200,die_area_um2,121303
 osb_top_1200,excepted_endpoints,8
 osb_top_1200,exceptions,8
-osb_top_1200,hold_slack_ns,0.007685
+osb_top_1200,hold_slack_ns,0.008751
 osb_top_1200,max_delays_ns,0.833333
 osb_top_1200,period_ns,0.833333
-osb_top_1200,power_mw,328.603
-osb_top_1200,setup_slack_ns,0.023214
+osb_top_1200,power_mw,328.586
+osb_top_1200,setup_slack_ns,0.015542
 osb_top_1200,synth_cells,13769
 osb_top_1200,timed_endpoints,17377
-osb_top_1200,wire_length_um,288961
+osb_top_1200,wire_length_um,289005
 osb_top_filler,bench_symbol_cycles,18917
 osb_top_filler,cell_area_um2,2946.47
 osb_top_filler,core_area_um2,121289
