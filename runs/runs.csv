@@ -74,3 +74,10 @@ release-1.2-filler,osb_port,8,release sign-off,26505,5589,,0.0073,0.000,0.0090,,
 release-1.2-filler,osb_top,8,release sign-off,21472,3720,,0.0283,0.000,0.0032,,0,2946.5,release-1.2.rst
 release-1.2-1200,osb_port,8,release sign-off,26222,5589,6.5,0.0169,0.000,0.0062,,0,4099.1,release-1.2.rst
 release-1.2-1200,osb_top,8,release sign-off,21022,3720,3.7,0.0232,0.000,0.0077,,0,2915.0,release-1.2.rst
+drop-pairs,osb_port,8,routed,26927,5589,6.7,0.0179,,0.0073,,,,drop-grade.rst
+drop-vdd,osb_port,8,routed,26579,5589,5.4,0.0121,,0.0090,,,,drop-grade.rst
+drop-vdd,osb_top,8,routed,21021,3720,10.4,0.0155,,0.0088,,,,drop-grade.rst
+drop-padding,osb_port,8,routed,26536,5589,4.4,0.0106,,0.0094,,,,drop-grade.rst
+drop-padding,osb_top,8,routed,,3720,,-0.0079,-0.0089,0.0056,,,,drop-grade.rst
+release-1.2.1-1200,osb_port,8,release sign-off,26579,5589,6.5,0.0121,0.000,0.0090,,0,4105.9,release-1.2.1.rst
+release-1.2.1-1200,osb_top,8,release sign-off,21021,3720,4.5,0.0155,0.000,0.0088,,0,2907.0,release-1.2.1.rst
