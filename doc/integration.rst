@@ -205,8 +205,12 @@ static IR drop of the top                      0.78% ``VDD``, 0.84% ``VSS``
 =============================================  ==================================================
 
 A monitor at the keep-out therefore sees about a tenth of a partition's
-mean density and half the top region's. The partitions' own hot spots were
-not mapped, since the partition's power run gives its total alone here.
+mean density and half the top region's. Inside a partition, ``make
+drop-map-port`` locates the worst drop from the partition's own sign-off
+run: in ``base`` and ``filler`` it lies in the inner pin channel west of
+the writer memories, at the clock tree's largest buffer there (5.75 and
+5.86 mV), and in the 1.2 GHz grade at the memory clock buffers beside the
+clock trunk (6.35 mV, 0.91%; record ``drop-grade``).
 
 The revision ``filler`` gives the same densities to two digits, with
 66.8 mW a partition and 308.1 mW for the block, and a static drop at the
@@ -559,12 +563,14 @@ The 1.2 GHz grade
 =================
 
 The grade is the ``filler`` netlist closed at 1.2 GHz in the same outline,
-with the same pins, pin order, partition positions, macros and power grid
+with the same pins, pin order, partition positions, macros and supply pins
 (specification, Speed grades). The chip takes either grade without a
 change to its floorplan: ``make compare-layouts-grade-port`` and ``-top``
 compare the grade's routed levels with ``filler`` of release 1.1 and find
-the macros, grid, die, rows and pins, the supply pins among them,
-unchanged (record ``grade-plc``).
+the macros, die, rows and pins, the supply pins among them, unchanged
+(record ``release-1.2.1``). Inside the partition, below its M6 supply
+pins, the grade's VDD straps on M5 stand apart from the VSS straps
+(specification, Speed grades, Grid); the top's grid is the same.
 
 ``clk`` runs at 1.2 GHz (833.333 ps) and ``axi_clk`` at 600 MHz, divided
 by two from ``clk`` in the chip with rising edges aligned, as in the
@@ -573,30 +579,32 @@ absolute time: the chip's encoders, interleavers and AXI4-Lite master are
 not timed again for the grade. The scan shift mode is the same.
 
 The insertion delays of the grade's clock pins, from its Liberty views at
-an input transition of 20 ps (``make g1200-handoff-g1200`` on the layouts
-of run ``grade-plc``):
+an input transition of 20 ps (``make handoff`` on the layouts of release
+1.2.1's clean run, record ``release-1.2.1``):
 
 =========  ===========  ===============  =============
 corner     clock        earliest (ps)    latest (ps)
 =========  ===========  ===============  =============
-SS         ``clk``      321.2            455.9
-SS         ``axi_clk``  417.0            436.1
-TT         ``clk``      233.8            330.4
-TT         ``axi_clk``  290.4            303.4
-FF         ``clk``      179.9            258.6
-FF         ``axi_clk``  217.4            227.5
+SS         ``clk``      314.0            436.9
+SS         ``axi_clk``  395.2            419.0
+TT         ``clk``      230.0            314.8
+TT         ``axi_clk``  275.2            290.1
+FF         ``clk``      177.2            251.4
+FF         ``axi_clk``  206.7            216.5
 =========  ===========  ===============  =============
 
-The latest ``clk`` insertion at SS is 20.0 ps shorter than in release 1.1
-(475.9 ps), and the top's registers stand 1.1 ps ahead of the partitions'
-flops where they stood 6.1 ps after.
+The latest ``clk`` insertion at SS is 39.0 ps shorter than in release 1.1
+(475.9 ps) and 19.0 ps shorter than in release 1.2 (455.9 ps), and the
+top's registers stand 0.2 ps after the partitions' flops (mean arrivals of
+487.8 and 487.6 ps at SS, ``make g1200-clock-final``), where they stood
+6.1 ps after in release 1.1.
 
 ``make handoff`` writes the grade's views as revision ``g1200`` into
 ``build/g1200/handoff/g1200``, with the files of Hand-off views above. Its
 stand-alone constraints come from the grade's own constraints
 (``constraints/osb_port_1200.*.sdc`` and ``osb_top_1200.*.sdc``), and the
-check looks for those names in their first lines. On the layouts of run
-``grade-plc`` all 32 files passed the check, and all 12 comparisons of the
+check looks for those names in their first lines. On the layouts of
+release 1.2.1 all 32 files passed the check, and all 12 comparisons of the
 stand-alone files with the grade's constraints agreed within 0.0010 ps,
 with 264 ports of the partition and 518 of the top compared in each
 session. The grade's partition abstract has the same 269 pins as

@@ -265,21 +265,29 @@ The 1.2 GHz grade against ``filler``
 The 1.2 GHz grade is the ``filler`` netlist with one change to the PLC
 ingress, built from synthesis at 833.333 ps and not as an ECO (specification,
 Speed grades). ``make compare-layouts-grade-port`` and ``-top`` compare its
-routed levels with those of ``filler`` on the layouts of run ``grade-plc``:
+routed levels with those of ``filler`` on the layouts of release 1.2.1's
+clean run (record ``release-1.2.1``):
 
 ==========================================  =====================================  =====================================
 item                                        partition                              top
 ==========================================  =====================================  =====================================
-macros, power grid, die, rows               unchanged (7 macros, 31,401 grid       unchanged (9 macros with the
-                                            shapes, 1,608 rows)                    partitions, 157,968 grid shapes,
-                                                                                   3,793 rows)
+macros, die, rows                           unchanged (7 macros, 1,608 rows)       unchanged (9 macros with the
+                                                                                   partitions, 3,793 rows)
+power grid                                  31,401 shapes compared: VSS and        157,968 shapes, unchanged
+                                            VDD's rails and M6 straps unchanged;
+                                            VDD's M5 straps and their via stacks
+                                            listed apart (13,176 shapes gone,
+                                            13,345 added)
 pins, supply pins among them                269 unchanged                          524 unchanged
-standard cells                              26,505 to 26,222                       21,472 to 21,022
-added, removed                              3,651 and 3,934                        5,060 and 5,510
-resized, of them threshold swaps            13,589, 556                            9,533, 770
-signal nets rerouted                        24,857 of 27,192                       19,010 of 22,055
+standard cells                              26,505 to 26,579                       21,472 to 21,021
+added, removed                              3,776 and 3,702                        5,958 and 6,409
+resized, of them threshold swaps            13,806, 680                            9,052, 709
+signal nets rerouted                        25,179 of 27,550                       17,978 of 22,053
 ==========================================  =====================================  =====================================
 
-The grade is a layout of its own, so most cells and wires differ; what the
+The partition's VDD straps on M5 start at 0.924 um in the grade and at
+0.492 um in ``filler``, so that each reaches the top VDD rail past the
+north pins (specification, Speed grades, Grid); the supply pins on M6 are
+the same. The grade is a layout of its own, so most cells and wires differ; what the
 chip sees of the block, its outline, pins, supply pins and the positions of
 its partitions and memories, does not.

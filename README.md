@@ -14,8 +14,10 @@ mid-symbol, and is built as an ECO on the routed `base` layouts. Both
 levels carry spare cells for a fix in metal alone: 212 in each partition
 and 424 in the top. A second speed grade closes the `filler` netlist at
 1.2 GHz in the same outline, with the same pins, partition positions and
-power grid, so that the chip can take either grade without changing its
-floorplan (configurations `osb_port_1200` and `osb_top_1200`).
+supply pins, so that the chip can take either grade without changing its
+floorplan (configurations `osb_port_1200` and `osb_top_1200`); only the
+grade's partition draws its VDD straps on M5, below its supply pins, apart
+from the VSS straps.
 
 ![osb_top routed, with its four osb_port copies](doc/images/osb_top_routed.png)
 
@@ -24,15 +26,16 @@ release 1.1 (record `runs/release-1.1.rst`): the three partitions of the south r
 north-east corner, the codeword queues at the west edge of the top region,
 the PLC queue beside `u_port0`, and the keep-out of the process and thermal
 monitor between them. The 1.2 GHz grade's routed partition is pictured in
-`runs/grade-plc.rst`.
+`runs/grade-plc.rst` (the layout of release 1.2), and the static drop of
+its partition in release 1.2.1 in `runs/release-1.2.1.rst`.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of 5fdbe43 with an
-empty build folder, the build of release 1.2 (record
-`runs/release-1.2.rst`), unless a row names another run. The figures of
+Figures come from `make signoff` on a clean checkout of 397f8fe with an
+empty build folder, the build of release 1.2.1 (record
+`runs/release-1.2.1.rst`), unless a row names another run. The figures of
 `base` and `filler` equal those of release 1.1, and the grade's those of
-run `grade-plc` (`runs/grade-plc.rst`). Timing is the
+try 2 of record `drop-grade` (`runs/drop-grade.rst`). Timing is the
 sign-off's, at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in
 both modes, with 5% OCV and the specification's uncertainty. Every figure
 that involves the SRAMs rests on their typical-only timing view and
@@ -43,29 +46,61 @@ function's cells.
 |---|---|---|---|---|
 | sign-off, `osb_port` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (with `frozen`) | `osb_port_1200`: SIGNOFF PASS, 28 checks |
 | sign-off, `osb_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with `frozen`) | `osb_top_1200`: SIGNOFF PASS, 29 checks |
-| clock, partition | 1.125 GHz (888.9 ps); 1.2 GHz (833.3 ps) for the grade | setup +8.4 ps (SS), hold +9.0 ps (FF) | setup +7.3 ps, hold +9.0 ps | setup +16.9 ps (SS), hold +6.2 ps (FF) |
-| clock, top | as above | setup +28.6 ps, hold +3.4 ps (SS) | setup +28.3 ps, hold +3.2 ps (SS) | setup +23.2 ps, hold +7.7 ps (FF) and +11.6 ps (SS) |
-| flat timing, both levels | as above | setup +16.0 ps (SS), hold +5.9 ps (FF) | setup +0.9 ps (SS), hold +5.9 ps (FF) | setup +16.0 ps (SS), hold +8.2 ps (FF) |
-| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,597 placed | 22,800 synthesized, 26,293 placed | 22,943 synthesized, 26,010 placed |
-| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 21,046 placed (744 hold buffers); 103,806 synthesized in all levels | 13,683 synthesized, 21,048 placed | 13,769 synthesized, 20,598 placed (646 hold buffers) |
+| clock, partition | 1.125 GHz (888.9 ps); 1.2 GHz (833.3 ps) for the grade | setup +8.4 ps (SS), hold +9.0 ps (FF) | setup +7.3 ps, hold +9.0 ps | setup +12.1 ps (SS), hold +9.0 ps (FF) |
+| clock, top | as above | setup +28.6 ps, hold +3.4 ps (SS) | setup +28.3 ps, hold +3.2 ps (SS) | setup +15.5 ps, hold +8.8 ps (FF) and +12.8 ps (SS) |
+| flat timing, both levels | as above | setup +16.0 ps (SS), hold +5.9 ps (FF) | setup +0.9 ps (SS), hold +5.9 ps (FF) | setup +2.8 ps (SS, at the top), hold +8.9 ps (FF) |
+| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,597 placed | 22,800 synthesized, 26,293 placed | 22,943 synthesized, 26,367 placed |
+| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 21,046 placed (744 hold buffers); 103,806 synthesized in all levels | 13,683 synthesized, 21,048 placed | 13,769 synthesized, 20,597 placed (772 hold buffers) |
 | spare cells | a plan in the specification (Spare cells); partition within the 54% sizing | partition 212 cells in 16 clusters (20.8 um², 4 flops), top 424 in 32 (41.5 um², 8 flops) | the same, none changed by the ECO | the same plan and counts |
 | ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,661 added, 965 removed, 0 moved, 2,233 nets rerouted; top 12 added, 10 removed, 0 moved, 92 nets rerouted | built from synthesis, no ECO |
-| frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) | outline, pins and supply pins, macros, partitions and grid as `filler` (`make compare-layouts-grade-port`, `-top`) |
+| frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) | outline, pins and supply pins, macros, partitions and grid as `filler`, but the partition's VDD straps on M5 and their via stacks, listed with their reason (`make compare-layouts-grade-port`, `-top`) |
 | symbol period, six channels | at most 23,554 cycles; 25,125 for the grade | 18,917 | 18,917 | 18,917 (limit 25,125 at the grade) |
 | testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels |
 | testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 |
 | utilization, partition | 54% of the free area | 52.9% at placement, spares included (52.6% without) | 53.8% at placement, spares included (run `spares-place`, `runs/spares.rst`) | 53.7% at global placement, spares included |
 | outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um | the same (goal `die_area_um2` met at both levels) | the same |
-| SLVT share | at most 28% per level | partition 4.8%, top 2.7% at placement; 1.8% and 6.0% routed | partition 2.1% routed | partition 6.5%, top 3.7% at placement; 3.9% and 7.4% routed |
+| SLVT share | at most 28% per level | partition 4.8%, top 2.7% at placement; 1.8% and 6.0% routed | partition 2.1% routed | partition 6.5%, top 4.5% at placement; 5.4% and 10.4% routed |
 | scan chains | at most 600 flops (540 in `base`) | partition 12 of at most 460, top 8 of at most 516; all 56 chains shift; spare flops (4 and 8) off the chains | the same; all 56 chains shift | partition 12 of at most 466, top 8 of at most 516; all 56 chains shift |
-| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 11.6 ps, top 13.8 ps (SS) | partition 11.1 ps; top 13.8 ps | partition 8.1 ps, top 18.1 ps |
+| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 11.6 ps, top 13.8 ps (SS) | partition 11.1 ps; top 13.8 ps | partition 8.7 ps, top 20.7 ps |
 | power, workload at TT | estimate | partition 66.6 mW, block 307.5 mW | partition 66.8 mW; block 308.1 mW | partition 71.2 mW, block 328.6 mW |
-| static IR drop | 1.5% per level and rail | partition 0.82%, top 0.84% | partition 0.84%; top 0.85% | partition 1.36%, top 0.90% (memory power 5.34 and 3.2 mW) |
-| power density around the keep-out | reported | 0.36 W/mm² within 20 um, top region 0.75, partition 4.0 | the same to two digits | 0.51 W/mm² within 20 um, top region 0.80, partition 4.28 |
-| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | partition the same; top the same | 0 router violations, 0 judged deck markers, LVS passes at both levels |
+| static IR drop | 1.5% per level and rail | partition 0.82%, top 0.84% | partition 0.84%; top 0.85% | partition 0.91%, top 0.90% (memory power 5.34 and 3.2 mW); 1.36% in release 1.2 |
+| power density around the keep-out | reported | 0.36 W/mm² within 20 um, top region 0.75, partition 4.0 | the same to two digits | 0.50 W/mm² within 20 um, top region 0.80, partition 4.28 |
+| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | partition the same; top the same | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes |
 | hand-off constraints | stand alone | per corner and mode, budgets in numbers; port slacks equal to the project's constraints within 0.0020 ps (24 of 24) | the same | the same; 12 of 12 within 0.0010 ps |
 
-## Changes since release 1.1
+## Changes since release 1.2
+
+Release 1.2 is commit 6230ad6 (record `runs/release-1.2.rst`). Release
+1.2.1 changes the 1.2 GHz grade's partition grid and adds checks; `base`
+and `filler` stay as released in 1.1.
+
+- The grade's static drop was local, not the memories' power: 84 um of
+  the partition's top VDD rail had one via stack, because 15 of the 16 VDD
+  straps on M5 east of the profile-zone macro ran in line with a north pin
+  and stopped short of it (9.51 mV, 1.36%). The grade's VDD straps now
+  start at 0.924 um (`PORT_M5_VDD_OFFSET`; specification, Speed grades,
+  Grid), every one reaches the rail, and the partition drops 0.91%, at the
+  memory clock buffers by the clock trunk. Its supply pins and every VSS
+  shape stay; the grade's layouts were laid out again from the same
+  netlists (`runs/drop-grade.rst`, three tries).
+- `scripts/drop_map.py` (`make drop-map-port`, `drop-map-port-filler`,
+  `drop-picture-port`) reports, from the sign-off's own outputs, the worst
+  pin of each rail with its rail section, the via stacks that feed it, the
+  straps, macros and cells around it, and draws the drop map. In `base`
+  and `filler` the worst point lies in the inner pin channel west of the
+  writer memories, whose rails are fed from one side; which tree buffers
+  stand there made release 1.0's 1.03% and 1.1's 0.82%.
+- `make equiv-plc-grade` proves one netlist of the grade's `osb_plc` equal
+  to the grade's RTL and to `filler`'s, so the PLC ingress patch is tied to
+  `filler` by proof; `make equiv-plc-fault` shows a wrong copy rejected.
+  Both run in `make signoff` and CI.
+- The layout comparison takes a listed change of the grid with its reason
+  (`--grid-change`), and still fails on a removed rail
+  (`make compare-layouts-fault`).
+- The grade's layouts have had a second DRC draw at seed 23, as `base`
+  has.
+
+## Changes in release 1.2
 
 Release 1.1 is commit 6de0051 (record `runs/release-1.1.rst`). Release 1.2
 adds the 1.2 GHz grade and leaves `base` and `filler` as released: their
@@ -126,23 +161,25 @@ Against release 1.0, the partition's setup is 3.2 ps lower and the top's
 
 ## Status
 
-Release 1.2 is commit 6230ad6. `make signoff` on a clean checkout of
-5fdbe43 rebuilt all six configurations from the RTL, spares and ECO
-included, in 108 minutes, and gave SIGNOFF PASS for each of them
+Release 1.2.1 is commit d033420. `make signoff` on a clean checkout of
+397f8fe rebuilt all six configurations from the RTL, spares and ECO
+included, in 104 minutes, and gave SIGNOFF PASS for each of them
 (`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`,
 `osb_port_1200`, `osb_top_1200`) with nothing pending. The figures of
-`base` and `filler` equal the record of release 1.1. The project's own
-checks passed in the same run, for each revision and the grade: scan shift
-through all 56 chains, the four-state reset check, flat timing across both
-levels, the floorplan and scan check, the clock arrivals, the power density
-around the keep-out and the worst drop points, equivalence with the RTL of
-the routed top (and of the revision's routed partition), and the layout
-comparisons of `filler` with `base` and of the grade with `filler`. Its
-record was committed at 6230ad6 (`runs/release-1.2.rst`).
+`base` and `filler` equal the record of release 1.1; only the grade's rows
+changed. The project's own checks passed in the same run, for each
+revision and the grade: scan shift through all 56 chains, the four-state
+reset check, flat timing across both levels, the floorplan and scan check,
+the clock arrivals, the power density around the keep-out and the worst
+drop points of the top and of the partition, equivalence with the RTL of
+the routed top (and of the revision's routed partition), the proof of the
+grade's `osb_plc` against `filler`'s, and the layout comparisons of
+`filler` with `base` and of the grade with `filler`. Its record was
+committed at d033420 (`runs/release-1.2.1.rst`).
 
 `make release` then ran the sign-off's release bars, which compare the
 figures with the committed record and let nothing stay open, on the same
-build at 6230ad6:
+build at d033420:
 
     SIGNOFF PASS osb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -151,9 +188,12 @@ build at 6230ad6:
     SIGNOFF PASS osb_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS osb_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-6230ad6 differs from 5fdbe43 only in that record. `make handoff` built the
-hand-off views of both revisions and of the grade from that build, and
-all 96 files of the three view sets passed its check.
+d033420 differs from 397f8fe only in records and documents. `make handoff`
+built the hand-off views of both revisions and of the grade from that
+build, and all 96 files of the three view sets passed its check. A further
+DRC draw of each of the grade's levels at seed 23 passed on the same
+layouts. Release 1.2 (commit 6230ad6, `runs/release-1.2.rst`) is
+superseded for the grade; its `base` and `filler` are those of 1.2.1.
 
 The RTL of `base` is frozen at a500f2a, and the outline at 99aec98
 (partition 121.392 x 137.16 um, die 412.176 x 294.3 um). `filler` is
@@ -171,18 +211,27 @@ Open:
   each. Every configuration is above its bars.
 - The top of `base` keeps 744 hold buffers, 487 of them on input ports
   (zero minimum budgets, OCV, capture registers clocked at the mean), and
-  the grade's top 646, 464 on input ports. An earlier clock for the input
+  the grade's top 772, 451 on input ports. An earlier clock for the input
   capture registers cost more buffers than it saved
   (`runs/hold-buffers.rst`).
 - Thinnest margins: the top's hold of `base`, +3.4 ps at SS, the flat
   setup of `filler`, +0.9 ps at SS inside the partition, and the grade's
-  partition, hold +6.2 ps at FF and static drop 1.36% against 1.5%
-  (`runs/release-1.2.rst`).
-- The sign-off's DRC deck samples windows: the layouts of `base` have had
-  two draws each, the sign-off's own and one at seed 23, and those of the
-  grade only the sign-off's own (37 of the partition's 182 windows and 252
-  of the top's 1,260). Every figure that involves the SRAMs rests on their
-  typical-only timing view and estimated power.
+  flat setup, +2.8 ps at SS at the top's `u_slice0.fill[1]` from
+  `tx0_ready`, which the top's own sign-off reads at +15.5 ps
+  (`runs/release-1.2.1.rst`).
+- The grade's partition drops 0.91% (VSS), the proportional figure that
+  its power sets; its worst point is the cluster of memory clock buffers
+  at the clock trunk. Spreading them cut it to 0.67% but cost the top
+  7.9 ps of setup, so it was not taken (`runs/drop-grade.rst`).
+- `base` and `filler` keep their grid as released: the inner pin
+  channels' rails are fed from one side (their worst points, 0.82% and
+  0.84%), and their top VDD rail east of the profile-zone macro keeps one
+  via stack (4.96 mV in `filler`).
+- The sign-off's DRC deck samples windows: every level of `base` and of
+  the grade has had two draws, the sign-off's own and one at seed 23;
+  `filler`'s layouts have had the sign-off's own. Every figure that
+  involves the SRAMs rests on their typical-only timing view and estimated
+  power, and is an estimate.
 - No metal-only fix has been made with the spares, so the steps in the
   integration notes (Spare cells and metal-only fixes) are untried.
 
@@ -198,18 +247,21 @@ of the placed netlist with the RTL, the early sign-off of both levels, the
 floorplan and scan check, and the checks that the abstract's pin cut, the
 register renaming, the flat-timing verdict, the layout comparison and the
 ECO's cone copy refuse bad input. A fourth lane runs the 1.2 GHz grade's
-lock, design and bench checks of both levels and its early sign-off.
+lock, design and bench checks of both levels, its early sign-off, and the
+proof of its `osb_plc` against `filler`'s with its fault.
 
 `make signoff` builds and signs off both revisions from the RTL: synthesis,
 layout and the whole sign-off of each level of `base`, the partition first,
 then the project's own checks (scan shift through every chain, the reset
 check, flat timing across both levels, the floorplan and scan check, the
 top's clock arrivals, the power density around the keep-out and the worst
-drop points, equivalence of the routed top), then the `filler` revision as
+drop points of the top and the partition, equivalence of the routed top),
+then the `filler` revision as
 an ECO on the routed `base` of each level with its own whole sign-off and
 checks, and the layout comparison of the two revisions, and then the
-1.2 GHz grade from synthesis with the steps of `base` and the comparison
-of its layouts with `filler`. Every step runs, and the log ends with the
+1.2 GHz grade from synthesis with the steps of `base`, the comparison
+of its layouts with `filler` and the proof of its `osb_plc` against
+`filler`'s. Every step runs, and the log ends with the
 steps that failed. `make signoff-base` runs the `base` part and
 `make signoff-grade` the grade's, and `make release` runs the six
 configurations with the sign-off's release bars, after a recorded run.
@@ -229,7 +281,9 @@ testbench runs alone), `make eco-port` and `make eco-top`
 `make scan-shift-port`, `make scan-shift-top`, `make reset-check`,
 `make hold-buffers` (the top's hold buffers by path class),
 `make compare-layouts-port` and `-top`, `make path-classes-port` and `-top`
-(slack by path class), and `make -C model` for the protocol models. Any
+(slack by path class), `make drop-map-port` and `drop-picture-port` (where
+the partition's static drop is worst, and its map), and `make -C model`
+for the protocol models. Any
 target runs on the 1.2 GHz grade as `make g1200-TARGET`, in `build/g1200`;
 `make g1200-pictures-grade` draws the grade's routed partition.
 
