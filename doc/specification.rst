@@ -995,7 +995,9 @@ and the top 600 ps:
   three hold buffers, which the fast corner asks for against the zero
   minimum budget; with uncertainty, setup and OCV on the two whole
   latencies it used 216 ps of the 233 (partition sign-off +16.9 ps, worst
-  ``plc_cell_data[30]``).
+  ``plc_cell_data[30]``, record ``grade-plc``). On the layout of release
+  1.2.1 the worst is ``tx_ready`` to ``tx_data[31]``, at +12.1 ps (record
+  ``release-1.2.1``).
 - Outside, the top's register, the wire across the die and the levels'
   skew fit with room: the worst path between the levels has 158.7 ps to
   spare in flat timing (above).
