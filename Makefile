@@ -59,6 +59,15 @@ $(STAMPS)/%.sum: FORCE
 	@{ sha256sum $($*.inputs); echo '$($*.options)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A source file that a rule reads directly stands in its prerequisites by
+# such a stamp of its own content, $(call content_of,FILE), so that the new
+# dates of a fresh checkout rebuild nothing.
+$(STAMPS)/file/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+content_of = $(patsubst %,$(STAMPS)/file/%.sum,$(1))
+
 .PHONY: FORCE
 FORCE:
 
@@ -226,9 +235,9 @@ view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAS
 .PHONY: views-port
 views-port: $(PORT_VIEWS)/osb_port.lef $(foreach corner,slow typical fast,$(PORT_VIEWS)/osb_port_$(corner).lib)
 
-$(PORT_VIEWS)/views.sdc: $(PORT_SDC)
+$(PORT_VIEWS)/views.sdc: $(call content_of,$(PORT_SDC))
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(PORT_SDC) > $@
 
 $(PORT_VIEWS)/osb_port_%.lib: $(PORT_FINAL) $(PORT_VIEWS)/views.sdc
 	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lib=.log),VIEW_ODB=$< VIEW_SDC=$(PORT_VIEWS)/views.sdc \
@@ -236,7 +245,7 @@ $(PORT_VIEWS)/osb_port_%.lib: $(PORT_FINAL) $(PORT_VIEWS)/views.sdc
 
 # The abstract closes every layer up to M6 over the partition, its pins too;
 # the pins are then cut open in the plane of their layer, out to the edge.
-$(PORT_VIEWS)/osb_port.lef: $(PORT_FINAL) scripts/abstract_pins.py
+$(PORT_VIEWS)/osb_port.lef: $(PORT_FINAL) $(call content_of,scripts/abstract_pins.py)
 	@mkdir -p $(@D)
 	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lef=_lef.log),VIEW_ODB=$< VIEW_LEF=$(@:.lef=_closed.lef))
 	python3 scripts/abstract_pins.py $(@:.lef=_closed.lef) $@
@@ -351,7 +360,7 @@ $(TOP_WORK)/osb_port.v: $(call port_input,$(PORT_FINAL))
 # clock tree figures, one corner a session, since the partition's views
 # give each corner's insertion delay only when read alone
 TOP_CLOCK_ODB ?= $(TOP_CTS)
-$(TOP_WORK)/clock-%.rpt: $(TOP_CLOCK_ODB) scripts/clock_report.tcl
+$(TOP_WORK)/clock-%.rpt: $(TOP_CLOCK_ODB) $(call content_of,scripts/clock_report.tcl)
 	$(call layout_script,scripts/clock_report.tcl,$(@:.rpt=.log),CLOCK_ODB=$< CLOCK_SDC=$(TOP_SDC) \
 	  CLOCK_LIBS="$(call view_libs,$*) $(PORT_VIEWS)/osb_port_$*.lib" CLOCK_RC=$(ASAP7_RC) CLOCK_REPORT=$@)
 
@@ -365,7 +374,7 @@ TOP_PARASITICS := $(TOP_RESULTS)/6_final.spef
 .PHONY: flat-timing
 flat-timing: $(FLAT)/flat-slow.rpt $(FLAT)/flat-fast.rpt
 
-$(FLAT)/flat-%.rpt: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v scripts/flat_timing.tcl
+$(FLAT)/flat-%.rpt: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v $(call content_of,scripts/flat_timing.tcl $(TOP_SDC))
 	@mkdir -p $(@D)
 	$(call layout_script,scripts/flat_timing.tcl,$(@:.rpt=.log),FLAT_LIBS="$(call view_libs,$*)" \
 	  FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=$(TOP_SDC) \
@@ -651,7 +660,7 @@ flat-timing-fault:
 clock-final: $(TOP_WORK)/clock-final-slow.rpt $(TOP_WORK)/clock-final-fast.rpt
 	@grep -hv '^#' $^
 
-$(TOP_WORK)/clock-final-%.rpt: $(TOP_FINAL) scripts/clock_report.tcl
+$(TOP_WORK)/clock-final-%.rpt: $(TOP_FINAL) $(call content_of,scripts/clock_report.tcl)
 	$(call layout_script,scripts/clock_report.tcl,$(@:.rpt=.log),CLOCK_ODB=$< CLOCK_SDC=$(TOP_SDC) \
 	  CLOCK_LIBS="$(call view_libs,$*) $(PORT_VIEWS)/osb_port_$*.lib" CLOCK_RC=$(ASAP7_RC) \
 	  CLOCK_SPEF=$(TOP_PARASITICS) CLOCK_REPORT=$@)

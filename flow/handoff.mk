@@ -81,7 +81,8 @@ $$(HANDOFF)/%/$(1)/$(1).gds: $$(HANDOFF_DEV)/stamps/%-$(1).ready
 	@mkdir -p $$(@D)
 	cp $$($$*.$(1).gds) $$@
 
-$$(HANDOFF)/%/$(1)/$(1).v $$(HANDOFF)/%/$(1)/$(1)_physical.v: $$(HANDOFF_DEV)/stamps/%-$(1).ready scripts/handoff_netlists.tcl
+$$(HANDOFF)/%/$(1)/$(1).v $$(HANDOFF)/%/$(1)/$(1)_physical.v: $$(HANDOFF_DEV)/stamps/%-$(1).ready \
+  $$(call content_of,scripts/handoff_netlists.tcl)
 	@mkdir -p $$(@D) $$(HANDOFF_DEV)/$$*
 	$$(call layout_script,scripts/handoff_netlists.tcl,$$(HANDOFF_DEV)/$$*/$(1)_netlists.log,NETLIST_ODB=$$($$*.$(1).odb) \
 	  NETLIST_PHYSICAL=$$(HANDOFF)/$$*/$(1)/$(1)_physical.v NETLIST_LOGICAL=$$(HANDOFF)/$$*/$(1)/$(1).v \
@@ -108,8 +109,8 @@ keepout_in = awk '$$1 == "export" && $$2 ~ /^KEEPOUT_/ { value[$$2] = $$4 } \
   END { half = value["KEEPOUT_SIZE"] / 2; x = value["KEEPOUT_FROM_WEST"] * width; y = height - value["KEEPOUT_FROM_NORTH"] * height; \
   printf "%.3f %.3f %.3f %.3f", x - half, y - half, x + half, y + half }' flow/floorplan.mk $(1)
 
-$(HANDOFF)/%/osb_top/osb_top.lef: $(HANDOFF_DEV)/stamps/%-osb_top.ready flow/scripts/partition_views.tcl scripts/abstract_pins.py \
-  flow/floorplan.mk
+$(HANDOFF)/%/osb_top/osb_top.lef: $(HANDOFF_DEV)/stamps/%-osb_top.ready \
+  $(call content_of,flow/scripts/partition_views.tcl scripts/abstract_pins.py flow/floorplan.mk)
 	@mkdir -p $(@D) $(HANDOFF_DEV)/$*
 	$(call layout_script,flow/scripts/partition_views.tcl,$(HANDOFF_DEV)/$*/osb_top_lef.log,VIEW_ODB=$($*.osb_top.odb) \
 	  VIEW_LEF=$(HANDOFF_DEV)/$*/osb_top_closed.lef)
@@ -118,13 +119,13 @@ $(HANDOFF)/%/osb_top/osb_top.lef: $(HANDOFF_DEV)/stamps/%-osb_top.ready flow/scr
 
 # top: timing views and parasitics, one corner a session, with the
 # partition's view of the same corner
-$(HANDOFF_DEV)/osb_top.views.sdc: $(TOP_SDC)
+$(HANDOFF_DEV)/osb_top.views.sdc: $(call content_of,$(TOP_SDC))
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
 define handoff_top_corner
 $$(HANDOFF)/%/osb_top/osb_top_$(1).lib $$(HANDOFF)/%/osb_top/osb_top_$(1).spef: $$(HANDOFF_DEV)/stamps/%-osb_top.ready \
-  $$(HANDOFF_DEV)/osb_top.views.sdc flow/scripts/partition_views.tcl
+  $$(HANDOFF_DEV)/osb_top.views.sdc $$(call content_of,flow/scripts/partition_views.tcl)
 	@mkdir -p $$(@D) $$(HANDOFF_DEV)/$$*
 	$$(call layout_script,flow/scripts/partition_views.tcl,$$(HANDOFF_DEV)/$$*/osb_top_$(1).log,VIEW_ODB=$$($$*.osb_top.odb) \
 	  VIEW_SDC=$$(HANDOFF_DEV)/osb_top.views.sdc VIEW_LIBS="$$(call view_libs,$(1)) $$($$*.osb_port.views)/osb_port_$(1).lib" \
@@ -146,17 +147,18 @@ handoff_timing_inputs = $(HANDOFF)/%/$(1)/$(1).v $(HANDOFF)/%/$(1)/$(1)_$(2).spe
   $(if $(filter osb_top,$(1)),$(HANDOFF)/%/osb_port/osb_port_$(2).lib)
 
 define handoff_sdc
-$$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc: $$(call handoff_constraints,$(1),$(3)) scripts/handoff_sdc.tcl $$(SIGNOFF_SDC) \
+$$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc: $$(call content_of,$$(call handoff_constraints,$(1),$(3)) scripts/handoff_sdc.tcl) $$(SIGNOFF_SDC) \
   $$(call handoff_timing_inputs,$(1),$(2))
 	@mkdir -p $$(HANDOFF_DEV)/$$*
 	$$(call timing_script,scripts/handoff_sdc.tcl,$$(HANDOFF_DEV)/$$*/$(1)_$(2).$(3).sdc.log,\
 	  SDC_LIBS="$$(call handoff_timing_libs,$$*,$(1),$(2))" SDC_NETLIST=$$(HANDOFF)/$$*/$(1)/$(1).v SDC_DESIGN=$(1) \
-	  SDC_SPEF=$$(HANDOFF)/$$*/$(1)/$(1)_$(2).spef SDC_SOURCE=$$< SDC_OUT=$$@ SDC_LABEL="$(1) of $$* at the $(2) corner")
+	  SDC_SPEF=$$(HANDOFF)/$$*/$(1)/$(1)_$(2).spef SDC_SOURCE=$$(call handoff_constraints,$(1),$(3)) SDC_OUT=$$@ SDC_LABEL="$(1) of $$* at the $(2) corner")
 
 # the same layout timed with the project's constraints and with the
 # stand-alone file, which must give every budgeted port the same slack
-$$(HANDOFF_DEV)/%/compare/$(1)_$(2).$(3).rpt: $$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc $$(call handoff_constraints,$(1),$(3)) $$(SIGNOFF_SDC) \
-  scripts/handoff_sdc_compare.py scripts/handoff_port_slack.tcl $$(call handoff_timing_inputs,$(1),$(2))
+$$(HANDOFF_DEV)/%/compare/$(1)_$(2).$(3).rpt: $$(HANDOFF)/%/$(1)/$(1)_$(2).$(3).sdc $$(SIGNOFF_SDC) \
+  $$(call content_of,$$(call handoff_constraints,$(1),$(3)) scripts/handoff_sdc_compare.py scripts/handoff_port_slack.tcl) \
+  $$(call handoff_timing_inputs,$(1),$(2))
 	@mkdir -p $$(@D)
 	$$(PYTHON_EXE) scripts/handoff_sdc_compare.py --design $(1) --netlist $$(HANDOFF)/$$*/$(1)/$(1).v \
 	  --spef $$(HANDOFF)/$$*/$(1)/$(1)_$(2).spef --libs "$$(call handoff_timing_libs,$$*,$(1),$(2))" \

@@ -12,7 +12,7 @@ hold-buffers: $(HOLD_WORK)/hold-slow.rpt $(HOLD_WORK)/hold-fast.rpt
 
 # scan_en is left free as in the flow's repair, so that shift paths are traced
 # in the function mode too
-$(HOLD_WORK)/hold-%.rpt: $(HOLD_ODB) scripts/hold_buffers.tcl
+$(HOLD_WORK)/hold-%.rpt: $(HOLD_ODB) $(call content_of,scripts/hold_buffers.tcl)
 	@mkdir -p $(@D)
 	$(call layout_script,scripts/hold_buffers.tcl,$(@:.rpt=.log),HOLD_LIBS="$(call view_libs,$*) $(HOLD_VIEWS)/osb_port_$*.lib" \
 	  HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) HOLD_SCAN_FREE=1 \

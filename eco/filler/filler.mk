@@ -80,22 +80,22 @@ $(FILLER_PORT)/final.spef: $(FILLER_PORT_FINAL)
 $(FILLER_PORT)/final.v: $(FILLER_PORT_FINAL)
 	$(call logical_netlist,$<,$@)
 
-$(FILLER_PORT)/timing-%.rpt: $(FILLER_PORT_FINAL) eco/filler/eco_timing.tcl
+$(FILLER_PORT)/timing-%.rpt: $(FILLER_PORT_FINAL) $(call content_of,eco/filler/eco_timing.tcl)
 	$(call layout_script,eco/filler/eco_timing.tcl,$@,REPORT_LIBS="$(call view_libs,$*)" REPORT_ODB=$< \
 	  REPORT_SDC=constraints/osb_port.func.sdc REPORT_RC=$(ASAP7_RC) REPORT_RCX=$(ASAP7)/rcx_patterns.rules \
 	  REPORT_SPEF=$(@:.rpt=.spef))
 
 # views, as the base's, one corner a session
-$(FILLER_PORT_VIEWS)/views.sdc: constraints/osb_port.func.sdc
+$(FILLER_PORT_VIEWS)/views.sdc: $(call content_of,constraints/osb_port.func.sdc)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/osb_port.func.sdc > $@
 
 $(FILLER_PORT_VIEWS)/osb_port_%.lib: $(FILLER_PORT_FINAL) $(FILLER_PORT_VIEWS)/views.sdc
 	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lib=.log),VIEW_ODB=$< VIEW_SDC=$(FILLER_PORT_VIEWS)/views.sdc \
 	  VIEW_LIBS="$(call view_libs,$*)" VIEW_RC=$(ASAP7_RC) VIEW_RCX=$(ASAP7)/rcx_patterns.rules VIEW_LIBERTY=$@)
 
 # the abstract must come out exactly as the base's, so that the top keeps it
-$(FILLER_PORT_VIEWS)/osb_port.lef: $(FILLER_PORT_FINAL) scripts/abstract_pins.py
+$(FILLER_PORT_VIEWS)/osb_port.lef: $(FILLER_PORT_FINAL) $(call content_of,scripts/abstract_pins.py)
 	@mkdir -p $(@D)
 	$(call layout_script,flow/scripts/partition_views.tcl,$(@:.lef=_lef.log),VIEW_ODB=$< VIEW_LEF=$(@:.lef=_closed.lef))
 	python3 scripts/abstract_pins.py $(@:.lef=_closed.lef) $(@:.lef=_new.lef)
@@ -180,7 +180,7 @@ $(FILLER_TOP)/final.gds: $(FILLER_TOP_FINAL)
 $(FILLER_TOP)/final.v: $(FILLER_TOP_FINAL)
 	$(call logical_netlist,$<,$@)
 
-$(FILLER_TOP)/timing-%.rpt: $(FILLER_TOP_FINAL) eco/filler/eco_timing.tcl
+$(FILLER_TOP)/timing-%.rpt: $(FILLER_TOP_FINAL) $(call content_of,eco/filler/eco_timing.tcl)
 	$(call layout_script,eco/filler/eco_timing.tcl,$@,REPORT_LIBS="$(call view_libs,$*) $(FILLER_PORT_VIEWS)/osb_port_$*.lib" \
 	  REPORT_ODB=$< REPORT_SDC=constraints/osb_top.func.sdc REPORT_RC=$(ASAP7_RC) REPORT_RCX=$(ASAP7)/rcx_patterns.rules \
 	  REPORT_SPEF=$(@:.rpt=.spef))
@@ -253,7 +253,8 @@ flat-timing-filler-check: $(FILLER_FLAT)/flat-slow.rpt $(FILLER_FLAT)/flat-fast.
 	  $(call flat_verdict,$$report) || { echo "$$report: negative or unread slack"; exit 1; }; \
 	done
 
-$(FILLER_FLAT)/flat-%.rpt: $(FILLER_TOP)/final.v $(FILLER_PORT)/final.v $(FILLER_PORT)/final.spef scripts/flat_timing.tcl
+$(FILLER_FLAT)/flat-%.rpt: $(FILLER_TOP)/final.v $(FILLER_PORT)/final.v $(FILLER_PORT)/final.spef \
+  $(call content_of,scripts/flat_timing.tcl constraints/osb_top.func.sdc)
 	@mkdir -p $(@D)
 	$(call layout_script,scripts/flat_timing.tcl,$(@:.rpt=.log),FLAT_LIBS="$(call view_libs,$*)" \
 	  FLAT_NETLISTS="$(FILLER_PORT)/final.v $(FILLER_TOP)/final.v" FLAT_SDC=constraints/osb_top.func.sdc \
