@@ -380,6 +380,22 @@ $(FLAT)/flat-%.rpt: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v $(call content_of
 	  FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=$(TOP_SDC) \
 	  FLAT_TOP_SPEF=$(TOP_PARASITICS) FLAT_PORT_SPEF=$(PORT_PARASITICS) FLAT_REPORT=$@)
 
+# Port budgets count from a register of the top. Constraints that ask for no
+# mean arrival would leave the flat session's port paths against the clock
+# pin, so the script must stop on them.
+.PHONY: flat-timing-reference-fault
+flat-timing-reference-fault: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v $(call content_of,scripts/flat_timing.tcl $(TOP_SDC))
+	@mkdir -p $(FLAT)/fault
+	@sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $(TOP_SDC) > $(FLAT)/fault/no-mean.sdc
+	@if grep -q at_mean_arrival $(FLAT)/fault/no-mean.sdc; then echo "the fault's constraints still ask for the mean"; exit 1; fi
+	@if ($(call layout_script,scripts/flat_timing.tcl,$(FLAT)/fault/flat.log,FLAT_LIBS="$(call view_libs,slow)" \
+	    FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=$(FLAT)/fault/no-mean.sdc \
+	    FLAT_TOP_SPEF=$(TOP_PARASITICS) FLAT_PORT_SPEF=$(PORT_PARASITICS) FLAT_REPORT=$(FLAT)/fault/flat.rpt)) > /dev/null; then \
+	  echo "flat_timing.tcl timed ports against no register of the top"; exit 1; fi
+	@grep -q 'asks for no mean arrival' $(FLAT)/fault/flat.log \
+	  || { echo "flat_timing.tcl failed, but not for the missing mean"; tail -n 5 $(FLAT)/fault/flat.log; exit 1; }
+	@echo "constraints without a mean arrival: rejected"
+
 # worst setup and hold by path class, for the cycle budgets, read from the
 # databases as they stand (no stage is built for them): at placement with
 # ideal clocks, after the tree on estimates, and on the final parasitics;
@@ -520,6 +536,7 @@ early-top: $(BUILD)/osb_top/synth.v $(GRADE_SOURCES)
 # an ECO on the base's routed databases, its sign-off and its checks. Every
 # step runs, so that one log shows all that failed.
 SIGNOFF_BASE_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-top reset-check flat-timing-check \
+  flat-timing-reference-fault \
   floorplan-check clock-final power-density ir-worst drop-map-port drop-map-fault equiv-top-final
 SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler eco-top equiv-top-filler signoff-top-filler ir-worst-filler drop-map-port-filler \
   scan-shift-port-filler scan-shift-top-filler flat-timing-filler-check compare-layouts-port compare-layouts-top

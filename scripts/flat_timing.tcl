@@ -6,20 +6,84 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design osb_top
 
+# parasitics, the partition's once for every copy, ahead of the constraints,
+# since these pick their reference registers by the clocks' arrivals, and
+# again after them, since a load set later is timed with the wires only
+# once they are read again
+proc read_parasitics {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach copy {u_port0 u_port1 u_port2 u_port3} {
+    read_spef -path $copy $::env(FLAT_PORT_SPEF)
+  }
+}
+read_parasitics
+
+# Port budgets count from the mean clock arrival at the top's own registers
+# (integration notes, Port budgets), as the top's sign-off reads them through
+# the partitions' views. The constraints ask sdc.tcl for that register, which
+# would take the partitions' flops too in this flat session, so here the
+# constraints are read with at_mean_arrival replaced by top_mean_arrival:
+# the mean of the late arrivals at the clock pins of the top's own
+# registers (memories and the partitions' flops left out), in the
+# constraints' unit, and the register nearest it as the reference pin.
+proc top_mean_arrival {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string first / [get_full_name $cell]] >= 0 || [string match fakeram_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "flat_timing: [get_full_name $pin] has no arrival of $clock"
+    }
+    lappend arrivals [list $pin $arrival]
+  }
+  if {![llength $arrivals]} {
+    error "flat_timing: no register of the top is clocked by $clock"
+  }
+  set total 0.0
+  foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 1]}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  set nearest [lindex $arrivals 0]
+  foreach entry $arrivals {
+    if {abs([lindex $entry 1] - $mean) < abs([lindex $nearest 1] - $mean)} {
+      set nearest $entry
+    }
+  }
+  lassign $nearest pin arrival
+  lappend ::references [format "reference_%s %s late_ps %.1f mean_ps %.1f registers %d" $clock \
+    [get_full_name $pin] $arrival $mean [llength $arrivals]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # constraints of the top, with the clocks as built
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set references {}
+set file [open $::env(FLAT_SDC)]
+set constraints [read $file]
+close $file
+set replaced [regsub -all {\mat_mean_arrival\M} $constraints top_mean_arrival constraints]
+if {!$replaced} {
+  error "flat_timing: $::env(FLAT_SDC) asks for no mean arrival"
+}
+set flat_sdc [file rootname $::env(FLAT_REPORT)].sdc
+set file [open $flat_sdc w]
+puts -nonewline $file $constraints
+close $file
+read_sdc $flat_sdc
+if {[llength $references] != $replaced} {
+  error "flat_timing: $replaced mean arrivals asked for, [llength $references] measured"
+}
 set_propagated_clock [all_clocks]
 
 # the partition's memories have only a typical view, as the queues do
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-
-# parasitics, the partition's once for every copy
-read_spef $::env(FLAT_TOP_SPEF)
-foreach copy {u_port0 u_port1 u_port2 u_port3} {
-  read_spef -path $copy $::env(FLAT_PORT_SPEF)
-}
+read_parasitics
 
 # summary, in ps
 proc ps {time} {
@@ -30,10 +94,13 @@ puts $report "setup_slack_ps [ps [sta::worst_slack_cmd max]]"
 puts $report "hold_slack_ps [ps [sta::worst_slack_cmd min]]"
 puts $report "setup_tns_ps [ps [sta::total_negative_slack_cmd max]]"
 puts $report "hold_tns_ps [ps [sta::total_negative_slack_cmd min]]"
+foreach reference $references {
+  puts $report $reference
+}
 
-# Port paths count their budgets from the mean register arrival, which here
-# takes in the partitions' registers too, so paths between two registers or
-# memories are given apart: they have no budget to shift.
+# Port paths count their budgets from a reference register, so paths
+# between two registers or memories are given apart: they have no budget
+# to shift.
 # a path's pins include its launching clock's, so clock ports are no sign
 set clock_ports {}
 foreach clock [all_clocks] {
