@@ -380,6 +380,33 @@ $(FLAT)/flat-%.rpt: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v $(call content_of
 	  FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=$(TOP_SDC) \
 	  FLAT_TOP_SPEF=$(TOP_PARASITICS) FLAT_PORT_SPEF=$(PORT_PARASITICS) FLAT_REPORT=$@)
 
+# The terms of the grade's thinnest flat port paths at SS (record
+# release-1.2.1, Flat timing against the tops' sign-off), on the flow's
+# parasitics as flat timing reads them and on the sign-off's, against the
+# register that flat timing picked before it read the wires first, the top's
+# sign-off's and the one that flat timing picks now; the setup path from
+# tx0_ready and the hold path from plc_data[4].
+PORT_PATH_REFERENCES_1200 := u_port1/u_writer.g_macro[0].u_sram.held_rdata[14]$$_DFF_P_/CLK | \
+  u_plc.words[1][19]$$_DFF_P_/CLK | u_credits.pending[23][5]$$_DFF_P_/CLK
+PORT_PATH_CASES_1200 := max | tx0_ready | u_slice0.fill[1]$$_DFF_P_/D | 330 | $(PORT_PATH_REFERENCES_1200) ; \
+  min | plc_data[4] | u_plc.stage_data[4]$$_DFFE_PP_/D | 0 | $(PORT_PATH_REFERENCES_1200)
+port_path_terms = $(call layout_script,scripts/port_path_terms.tcl,$(@:.tsv=.log),TERMS_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS)" \
+  TERMS_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" TERMS_SDC=$(TOP_SDC) TERMS_TOP_SPEF=$(1) TERMS_PORT_SPEF=$(2) \
+  TERMS_CASES='$(PORT_PATH_CASES$(GRADE_SUFFIX))' TERMS_REPORT=$@)
+
+.PHONY: port-path-terms
+port-path-terms: $(FLAT)/terms-flow.tsv $(FLAT)/terms-signoff.tsv
+
+$(FLAT)/terms-flow.tsv: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v $(call content_of,scripts/port_path_terms.tcl $(TOP_SDC))
+	@test -n '$(PORT_PATH_CASES$(GRADE_SUFFIX))' || { echo "port-path-terms: no cases for this grade"; exit 1; }
+	@mkdir -p $(@D)
+	$(call port_path_terms,$(TOP_PARASITICS),$(PORT_PARASITICS))
+
+$(FLAT)/terms-signoff.tsv: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v $(call content_of,scripts/port_path_terms.tcl $(TOP_SDC))
+	@test -n '$(PORT_PATH_CASES$(GRADE_SUFFIX))' || { echo "port-path-terms: no cases for this grade"; exit 1; }
+	@mkdir -p $(@D)
+	$(call port_path_terms,$(BUILD)/signoff/$(TOP_CONFIG)/parasitics/SS.spef,$(BUILD)/signoff/$(PORT_CONFIG)/parasitics/SS.spef)
+
 # Port budgets count from a register of the top. Constraints that ask for no
 # mean arrival would leave the flat session's port paths against the clock
 # pin, so the script must stop on them.
