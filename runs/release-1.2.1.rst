@@ -153,6 +153,44 @@ either (16,138 and 95,659 stock markers). Whether the draws share windows
 is not reported. Each of the grade's levels has now had two draws, as
 ``base`` has.
 
+``filler``'s layouts had had only the sign-off's own draw. Its partition is
+an ECO on the routed ``base`` (1,661 cells added, 2,233 nets rerouted), so
+``base``'s further draw does not stand for it. They were rebuilt on a fresh
+clone of 5be7ebd with an empty build folder and an empty home folder, in
+two make runs one after the other (the flow's own make stopped at the
+floorplan when a first try ran the targets with ``make -j3``):
+
+::
+
+    make finish-port build/osb_port/views/osb_port.lef finish-top
+    make build/filler/port/final.def build/filler/port/final.gds build/filler/top/final.def build/filler/top/final.gds
+
+Both ended with exit status 0, after 438 s together. The final DEF files of
+``base`` and ``filler``, at both levels, are byte for byte those of this
+record's clean run; the GDS files differ only in the dates of their library
+and structure headers, and are equal record for record with those dates
+set aside (4,502,307 and 9,525,920 records; compared by a one-off reading
+of the GDS records, not kept in the project). The sign-off's DRC item then
+ran on each level at seed 23, each with its own output folder:
+
+::
+
+    signoff run signoff/osb_port_filler.toml -j 4 --only drc --seed 23 --out build/filler/drc-seed23-osb_port_filler
+    PASS  drc          3 of 3 items passed, 533 s
+            note: the deck ran on 37 of the die's 182 windows; --seed draws others
+            note: 16890 markers lie in 11 rules that stock blocks break too, and are not judged
+    signoff run signoff/osb_top_filler.toml -j 8 --only drc --seed 23 --out build/filler/drc-seed23-osb_top_filler
+    PASS  drc          3 of 3 items passed, 2206 s
+            note: the deck ran on 252 of the die's 1260 windows; --seed draws others
+            note: 97827 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Both found no judged marker (``drc_violations`` 0), no wire, via or pin of
+the database missing from the GDS and no cell differing. The sign-off's
+own draw of this record's clean run had judged none either (16,731 stock
+markers in 12 rules and 94,899 in 15). Every level of all three
+configurations has now had two draws; no ECO stage was changed and no
+release follows from this draw.
+
 Hand-off
 ========
 

@@ -81,3 +81,5 @@ drop-padding,osb_port,8,routed,26536,5589,4.4,0.0106,,0.0094,,,,drop-grade.rst
 drop-padding,osb_top,8,routed,,3720,,-0.0079,-0.0089,0.0056,,,,drop-grade.rst
 release-1.2.1-1200,osb_port,8,release sign-off,26579,5589,6.5,0.0121,0.000,0.0090,,0,4105.9,release-1.2.1.rst
 release-1.2.1-1200,osb_top,8,release sign-off,21021,3720,4.5,0.0155,0.000,0.0088,,0,2907.0,release-1.2.1.rst
+drc-seed23-filler,osb_port,8,DRC draw at seed 23,,,,,,,,0,,release-1.2.1.rst
+drc-seed23-filler,osb_top,8,DRC draw at seed 23,,,,,,,,0,,release-1.2.1.rst

@@ -65,7 +65,7 @@ function's cells.
 | power, workload at TT | estimate | partition 66.6 mW, block 307.5 mW | partition 66.8 mW; block 308.1 mW | partition 71.2 mW, block 328.6 mW |
 | static IR drop | 1.5% per level and rail | partition 0.82%, top 0.84% | partition 0.84%; top 0.85% | partition 0.91%, top 0.90% (memory power 5.34 and 3.2 mW); 1.36% in release 1.2 |
 | power density around the keep-out | reported | 0.36 W/mm² within 20 um, top region 0.75, partition 4.0 | the same to two digits | 0.50 W/mm² within 20 um, top region 0.80, partition 4.28 |
-| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | partition the same; top the same | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes |
+| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | the same; the further draw (seed 23) on the layouts rebuilt from 5be7ebd: 37 of 182 and 252 of 1,260 windows, 0 judged markers | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes |
 | hand-off constraints | stand alone | per corner and mode, budgets in numbers; port slacks equal to the project's constraints within 0.0020 ps (24 of 24) | the same | the same; 12 of 12 within 0.0010 ps |
 
 ## Changes since release 1.2
@@ -227,11 +227,11 @@ Open:
   channels' rails are fed from one side (their worst points, 0.82% and
   0.84%), and their top VDD rail east of the profile-zone macro keeps one
   via stack (4.96 mV in `filler`).
-- The sign-off's DRC deck samples windows: every level of `base` and of
-  the grade has had two draws, the sign-off's own and one at seed 23;
-  `filler`'s layouts have had the sign-off's own. Every figure that
-  involves the SRAMs rests on their typical-only timing view and estimated
-  power, and is an estimate.
+- The sign-off's DRC deck samples windows: every level of all three
+  configurations has had two draws, the sign-off's own and one at seed 23
+  (`filler`'s on the layouts rebuilt from 5be7ebd); no window has been
+  checked in a third. Every figure that involves the SRAMs rests on their
+  typical-only timing view and estimated power, and is an estimate.
 - No metal-only fix has been made with the spares, so the steps in the
   integration notes (Spare cells and metal-only fixes) are untried.
 
