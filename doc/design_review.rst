@@ -505,3 +505,49 @@ points of every configuration's partition (record ``drop-grade``).
      - ``make equiv-plc-grade`` and ``equiv-plc-fault`` in
        ``make signoff`` and CI.
 
+After release 1.2.1: flat timing and the build
+==============================================
+
+These cases were found in explaining the grade's flat setup against its
+top's sign-off (record ``release-1.2.1``, Flat timing against the tops'
+sign-off) and in rebuilding ``filler`` on a fresh checkout for its second
+DRC draw. Neither changes a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 22 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D5
+     - Flat timing counted port budgets from a register inside a
+       partition.
+     - The flat session read the top's constraints before its parasitics,
+       so ``sdc.tcl`` picked the register nearest the mean clock arrival
+       on timing without wires and over the partitions' flops as well. In
+       the grade it took a flop of ``u_port1`` 7.9 ps after the mean of
+       the top's registers, and the flat setup from ``tx0_ready`` read
+       +2.8 ps where the top's sign-off reads +15.5 ps; in ``base`` and
+       ``filler`` the flat hold at the top's inputs read 4.9 and 4.5 ps
+       more than it has.
+     - moderate
+     - The script reads the wires first and again after the constraints,
+       and takes the mean over the top's own registers (integration notes,
+       Port budgets). The rest of the difference, about 5 ps on the top's
+       port paths, lies between the flow's and the sign-off's extraction.
+     - ``make flat-timing-reference-fault``; ``make g1200-port-path-terms``;
+       record ``release-1.2.1``.
+   * - D6
+     - A fresh checkout rebuilt the top from placement.
+     - Constraint files and scripts stood as plain prerequisites of the
+       partition's views and of reports, so the new dates of a checkout
+       rewrote the views, and the top's placement, which follows their
+       dates, ran again on a build whose inputs had not changed.
+     - minor
+     - Such files stand in by a stamp of their content, as the flow stages'
+       inputs already did.
+     - Record ``release-1.2.1``.

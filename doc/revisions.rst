@@ -246,8 +246,9 @@ setup slack, SS               +28.6 ps            +28.3 ps
 hold slack, FF                +5.1 ps             +5.1 ps
 hold slack, SS                +3.4 ps             +3.2 ps
 flat timing, both levels      +16.0 ps setup at   +0.9 ps setup at
-                              SS, +5.9 ps hold    SS, +5.9 ps hold
-                              at FF               at FF
+                              SS; hold +4.3 ps    SS; hold +2.8 ps
+                              at SS, +5.9 ps at   at SS, +5.9 ps at
+                              FF                  FF
 power, workload at TT         307.5 mW            308.1 mW
 static IR drop, worst rail    0.84%               0.85%
 placed cells, fill excluded   21,470              21,472
@@ -255,6 +256,11 @@ router violations             0                   0
 DRC deck markers judged       0                   0
 LVS                           passes              passes
 ============================  ==================  ==================
+
+The flat figures are those of flat timing as corrected after release
+1.2.1, which counts port budgets from the top's own registers (record
+``release-1.2.1``, Flat timing against the tops' sign-off); the top's
+input hold at SS is the worst hold of both revisions there.
 
 Every figure that touches the SRAMs rests on their typical-only timing view
 and estimated power, and is an estimate.

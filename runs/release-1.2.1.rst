@@ -126,7 +126,131 @@ layouts against ``filler``             partition and top: macros, die, rows and 
 
 The top's flat setup, +2.8 ps, is the thinnest of the grade's margins: the
 top's own sign-off, through the partitions' views, reads that path at
-+15.5 ps.
++15.5 ps. The next section gives the terms of that difference; the flat
+script has since been corrected, and the flat figures of all three
+configurations measured again.
+
+Flat timing against the tops' sign-off
+======================================
+
+The grade's worst flat setup path runs from ``tx0_ready`` through its port
+buffer, a full adder and four hold buffers to ``u_slice0.fill[1]``. Its
+terms at SS, in ps, from the top's sign-off report of the release run
+(``timing/func/SS/setup.rpt``) and from ``make g1200-port-path-terms``
+(``scripts/port_path_terms.tcl``, at 1891873 on the build of the clean run
+at df770a2, below, whose layouts equal this record's),
+which times the same path flat, on the flow's parasitics as flat timing
+reads them and on the sign-off's, against each reference register in turn:
+
+======================================  ====================  ====================  ====================
+term                                    top's sign-off        flat timing as        flat timing,
+                                                              released              corrected
+======================================  ====================  ====================  ====================
+parasitics                              the sign-off's own    the flow's SPEF       the flow's SPEF
+reference register                      ``u_plc.words``       ``u_port1/u_writer``  ``u_credits``
+                                        ``[1][19]``, top      ``...held_rdata``     ``.pending[23][5]``,
+                                                              ``[14]``, partition   top
+reference arrival, late                 497.2                 495.7                 487.9
+  of it OCV                             +23.7                 +23.6                 +23.3
+input budget                            330.0                 330.0                 330.0
+pin to ``D``                            380.4                 382.2                 382.2
+  of it OCV                             +18.1                 +18.2                 +18.1
+capture clock arrival, early            436.6                 423.9                 423.9
+  of it OCV                             -22.9                 -22.3                 -22.3
+setup uncertainty                       27.0                  27.0                  27.0
+library setup                           19.7                  19.5                  19.5
+slack                                   +15.5                 +2.8                  +10.6
+======================================  ====================  ====================  ====================
+
+The OCV of the sign-off's column comes from the flat session on the
+sign-off's parasitics with the sign-off's reference register, which gives
+the sign-off's slack, +15.5 ps, to the tenth; the sign-off's report gives
+the derated arrivals only. OCV is the same 5% in all three, and so is the
+uncertainty.
+
+Term by term, the 12.7 ps between the top's sign-off and flat timing as
+released is the capture clock arrival: the capture register's clock came
+12.7 ps sooner in flat timing, while its reference arrived 1.5 ps sooner
+too (in its favour), the data took 1.8 ps longer and the library setup
+0.2 ps less (the terms add to 12.8 ps by rounding). Two causes lie behind it, each measured by changing one of
+them (slack in ps):
+
+=============================  ======================  ======================
+parasitics                     reference as released,  corrected reference,
+                               in ``u_port1``          ``u_credits.pending``
+                                                       ``[23][5]``
+=============================  ======================  ======================
+the flow's SPEF                +2.8                    +10.6 (+10.3 at the
+                                                       sign-off's register)
+the sign-off's own             +7.4                    +15.6 (+15.5 at the
+                                                       sign-off's register)
+=============================  ======================  ======================
+
+- The reference, 7.8 to 8.2 ps. The constraints count port budgets from
+  the register clock pin nearest the mean clock arrival, which ``sdc.tcl``
+  picks when they are read. Flat timing read them before the parasitics,
+  so the pick was made on timing without wires, and over every register
+  clock pin of the flat netlist, 22,372 of them inside the partitions. It
+  fell on a flop inside ``u_port1``, which on the flow's parasitics arrives
+  at 495.7 ps, 7.9 ps after the mean of the top's 3,620 registers
+  (487.8 ps). The specification counts port budgets from the top's own
+  registers (integration notes, Port budgets), as the top's sign-off does
+  through the partitions' views, so that pick was wrong.
+- The parasitics, 4.6 to 5.2 ps. On the same netlist and constraints, the
+  sign-off's own extraction puts the capture register's clock 12.5 ps
+  later than the flow's SPEF does and the sign-off's reference register
+  8.9 ps later, and the data 1.8 ps sooner; the difference is spread over
+  the tree's stages, at most 2.3 ps in any one. Why the two extractions
+  differ was not measured; the sign-off's own help says that it takes via
+  resistances as its drop analysis does, from the kit, which the flow's
+  extraction rules need not match.
+
+As released, the late partition flop stood in for the later reference that
+the sign-off's parasitics would give, so the reference term nearly
+matched and the capture term stood alone.
+
+The flat script was corrected (df770a2): it reads the parasitics before
+the constraints, and again after them as the sign-off does, and takes the
+mean over the top's own registers, memories and partition flops left out;
+its report names each reference register with its arrival and the mean.
+``make flat-timing-reference-fault`` shows it stopping on constraints that
+ask for no mean arrival, and ``make flat-timing-fault`` still rejects a
+negative slack. The grade's flat setup is now +10.6 ps at the same
+endpoint. The remaining 4.9 ps against the top's +15.5 ps are the
+parasitics. The figure that the chip should use for this port path is the
+top's sign-off's, +15.5 ps: it counts from the register that the
+specification names, on the sign-off's extraction. The hand-off
+constraints follow the same definition: they give the budgets as numbers
+against the arrival of the top's register nearest the mean on the
+hand-off's own views, and their port slacks equal the project's
+constraints' within 0.0010 ps (section Hand-off). Flat timing stays the
+project's cross-check across both levels; on the top's port paths it runs
+about 5 ps short of the sign-off on the flow's parasitics.
+
+The same script change moved the worst flat hold at SS, a port path in
+each configuration:
+
+=========================  ==========================  ==========  ==========  ======================
+configuration              endpoint, SS hold           released    corrected   top's sign-off, same
+                                                                               endpoint
+=========================  ==========================  ==========  ==========  ======================
+``base``                   ``u_cw_ingress.pin_chan``   +9.2        +4.3        +3.4
+                           ``[2]``
+``filler``                 ``u_cw_ingress.pin_chan``   +7.3        +2.8        +3.2
+                           ``[2]``
+grade                      ``u_plc.stage_data[4]``     +23.7 (at   +6.5        +13.8
+                                                       another
+                                                       endpoint)
+=========================  ==========================  ==========  ==========  ======================
+
+The grade's hold path from ``plc_data[4]`` has the same two terms: on the
+sign-off's parasitics with the sign-off's reference register it reads
++13.3 ps, on the flow's +7.6 ps (``make g1200-port-path-terms``). Every
+other flat figure is unchanged: the worst setup inside the partitions
+(``base`` +16.0 ps, ``filler`` +0.9 ps, grade +14.9 ps) and the worst hold
+at FF (+5.9, +5.9 and +8.9 ps) involve no port. Flat timing of all three
+configurations ran with the corrected script on layouts rebuilt from
+df770a2 (record section Clean run at df770a2, below).
 
 Further DRC draws
 =================
@@ -232,6 +356,52 @@ on this build), 451 of them on input ports and 153 on paths from the
 partitions, against 646, 464 on input ports, in release 1.2 and 744 in
 ``base``.
 
+Clean run at df770a2
+====================
+
+``make signoff`` ran again on a fresh clone of df770a2, which holds the
+corrected flat script and the content stamps (design review, After
+release 1.2.1), with an empty build folder and an empty home folder. It
+ended with exit status 0 after 119 minutes (7,111 s) on 15 cores, with no
+failed step, while the top's DRC draw of ``filler`` (its first 20 minutes)
+and a CI run (12 minutes) shared the machine:
+
+::
+
+    SIGNOFF PASS osb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS osb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS osb_port_filler: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS osb_top_filler: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS osb_port_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS osb_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ``runs/signoff.csv`` that its recorded runs wrote equals the committed
+file in every row, and the final DEF files of all six levels equal those
+of this record's clean run (the grade's) and of the rebuild from 5be7ebd
+(``base`` and ``filler``). Every project check passed, with
+``flat-timing-reference-fault`` after ``flat-timing-check`` for ``base`` and
+the grade. Flat timing with the corrected script, in ps:
+
+=========================  =============  ==========  ==========  =========================================
+configuration              setup, SS      hold, SS    hold, FF    reference register, SS (late, mean)
+=========================  =============  ==========  ==========  =========================================
+``base``                   +16.0          +4.3        +5.9        ``u_regs_core.cfg_wdata[20]``
+                                                                  (536.4, 536.4)
+``filler``                 +0.9           +2.8        +5.9        ``u_plc.upper_half[0][3]``
+                                                                  (536.4, 536.4)
+grade                      +10.6          +6.5        +8.9        ``u_credits.pending[23][5]``
+                                                                  (487.9, 487.8)
+=========================  =============  ==========  ==========  =========================================
+
+``make -j2 handoff`` then ran on the same build at 1891873, whose hand-off
+rules follow their constraint files and scripts by content now: exit
+status 0 after 11 minutes (669 s), all three view sets passed their check
+(32 files each), and all 36 comparisons of the stand-alone constraints
+with the project's passed, the worst difference 0.0003 ps for ``base``,
+0.0020 ps for ``filler`` and 0.0010 ps for the grade, as in section
+Hand-off. Every file of the three view sets equals that of the hand-off
+above but the GDS files, whose header dates differ.
+
 Not checked
 ===========
 
@@ -242,3 +412,9 @@ Not checked
 - The trial with the memory clock buffers spread (try 3 of record
   ``drop-grade``) was not carried to a closed top; its figures stand as
   measured there.
+- Why the flow's extraction and the sign-off's differ was not measured.
+  The corrected flat script takes the mean of the late arrivals at the
+  top's registers, memories left out; ``sdc.tcl``'s own measure was not
+  read, and on the sign-off's parasitics the two picks differ by one
+  register (``u_plc.words[1][19]`` against ``u_credits.cw_credit[1]``,
+  0.2 ps on the grade's worst path).

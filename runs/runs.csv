@@ -83,3 +83,9 @@ release-1.2.1-1200,osb_port,8,release sign-off,26579,5589,6.5,0.0121,0.000,0.009
 release-1.2.1-1200,osb_top,8,release sign-off,21021,3720,4.5,0.0155,0.000,0.0088,,0,2907.0,release-1.2.1.rst
 drc-seed23-filler,osb_port,8,DRC draw at seed 23,,,,,,,,0,,release-1.2.1.rst
 drc-seed23-filler,osb_top,8,DRC draw at seed 23,,,,,,,,0,,release-1.2.1.rst
+flat-reference-base-SS,osb_top,8,GDS,,,,0.0160,0.000,0.0043,,,,release-1.2.1.rst
+flat-reference-base-FF,osb_top,8,GDS,,,,0.2095,0.000,0.0059,,,,release-1.2.1.rst
+flat-reference-filler-SS,osb_top,8,GDS,,,,0.0009,0.000,0.0028,,,,release-1.2.1.rst
+flat-reference-filler-FF,osb_top,8,GDS,,,,0.2094,0.000,0.0059,,,,release-1.2.1.rst
+flat-reference-1200-SS,osb_top,8,GDS,,,,0.0106,0.000,0.0065,,,,release-1.2.1.rst
+flat-reference-1200-FF,osb_top,8,GDS,,,,0.1812,0.000,0.0089,,,,release-1.2.1.rst

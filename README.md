@@ -48,7 +48,7 @@ function's cells.
 | sign-off, `osb_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with `frozen`) | `osb_top_1200`: SIGNOFF PASS, 29 checks |
 | clock, partition | 1.125 GHz (888.9 ps); 1.2 GHz (833.3 ps) for the grade | setup +8.4 ps (SS), hold +9.0 ps (FF) | setup +7.3 ps, hold +9.0 ps | setup +12.1 ps (SS), hold +9.0 ps (FF) |
 | clock, top | as above | setup +28.6 ps, hold +3.4 ps (SS) | setup +28.3 ps, hold +3.2 ps (SS) | setup +15.5 ps, hold +8.8 ps (FF) and +12.8 ps (SS) |
-| flat timing, both levels | as above | setup +16.0 ps (SS), hold +5.9 ps (FF) | setup +0.9 ps (SS), hold +5.9 ps (FF) | setup +2.8 ps (SS, at the top), hold +8.9 ps (FF) |
+| flat timing, both levels (clean run of df770a2) | as above | setup +16.0 ps (SS); hold +4.3 ps (SS), +5.9 ps (FF) | setup +0.9 ps (SS); hold +2.8 ps (SS), +5.9 ps (FF) | setup +10.6 ps (SS, at the top); hold +6.5 ps (SS), +8.9 ps (FF) |
 | cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,597 placed | 22,800 synthesized, 26,293 placed | 22,943 synthesized, 26,367 placed |
 | cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 21,046 placed (744 hold buffers); 103,806 synthesized in all levels | 13,683 synthesized, 21,048 placed | 13,769 synthesized, 20,597 placed (772 hold buffers) |
 | spare cells | a plan in the specification (Spare cells); partition within the 54% sizing | partition 212 cells in 16 clusters (20.8 um², 4 flops), top 424 in 32 (41.5 um², 8 flops) | the same, none changed by the ECO | the same plan and counts |
@@ -68,7 +68,35 @@ function's cells.
 | DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | the same; the further draw (seed 23) on the layouts rebuilt from 5be7ebd: 37 of 182 and 252 of 1,260 windows, 0 judged markers | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes |
 | hand-off constraints | stand alone | per corner and mode, budgets in numbers; port slacks equal to the project's constraints within 0.0020 ps (24 of 24) | the same | the same; 12 of 12 within 0.0010 ps |
 
-## Changes since release 1.2
+## Changes since release 1.2.1
+
+No layout, constraint or setting of a released configuration changed; the
+evidence did (`runs/release-1.2.1.rst`).
+
+- Flat timing counted port budgets from a register that `sdc.tcl` picked
+  before the parasitics were read and among the partitions' flops too: in
+  the grade a flop of `u_port1` 7.9 ps after the top's mean, so the
+  grade's flat setup from `tx0_ready` read +2.8 ps where the top's
+  sign-off reads +15.5 ps. The specification counts port budgets from the
+  top's own registers (integration notes, Port budgets). The script now
+  reads the parasitics first and takes the mean over the top's own
+  registers (df770a2); the grade's flat setup is +10.6 ps, and the rest of
+  the difference, 4.9 ps, lies between the flow's extraction and the
+  sign-off's. For that port path the chip should use the sign-off's
+  +15.5 ps. `make g1200-port-path-terms` gives the path's terms against
+  each reference on both extractions, and `make
+  flat-timing-reference-fault` shows the script refusing constraints that
+  ask for no mean arrival. The flat hold at the top's inputs at SS now
+  reads +4.3 ps in `base` and +2.8 ps in `filler` (+9.2 and +7.3 ps
+  before), within 1 ps of the top's sign-off on the same endpoint.
+- `filler`'s layouts, rebuilt from 5be7ebd to the same DEF files, had a
+  second DRC draw at seed 23 at both levels; it judged no marker.
+- Source files that rules read directly (constraints, scripts) are
+  followed by their content, as the flow stages' inputs were: before,
+  the new dates of a fresh checkout rebuilt the partition's views and the
+  whole top on a current build.
+
+## Changes in release 1.2.1
 
 Release 1.2 is commit 6230ad6 (record `runs/release-1.2.rst`). Release
 1.2.1 changes the 1.2 GHz grade's partition grid and adds checks; `base`
@@ -195,6 +223,17 @@ DRC draw of each of the grade's levels at seed 23 passed on the same
 layouts. Release 1.2 (commit 6230ad6, `runs/release-1.2.rst`) is
 superseded for the grade; its `base` and `filler` are those of 1.2.1.
 
+After the release, `make signoff` ran again on a clean checkout of
+df770a2, with the corrected flat timing and the content stamps: exit
+status 0 in 119 minutes, SIGNOFF PASS for all six configurations with the
+same checks, `runs/signoff.csv` unchanged, the final DEF files of all six
+levels unchanged, and every project check passed; the flat figures in the
+table come from that run. `make -j2 handoff` on that build wrote the three view sets again, equal to
+release 1.2.1's but for the GDS files' header dates, and its 36
+constraint comparisons passed. `filler`'s layouts, rebuilt from
+5be7ebd to the same DEF files, passed a second DRC draw at seed 23 at
+both levels (`runs/release-1.2.1.rst`, Further DRC draws).
+
 The RTL of `base` is frozen at a500f2a, and the outline at 99aec98
 (partition 121.392 x 137.16 um, die 412.176 x 294.3 um). `filler` is
 `base` with the patches in `eco/filler/`, brought into the routed `base`
@@ -214,11 +253,15 @@ Open:
   the grade's top 772, 451 on input ports. An earlier clock for the input
   capture registers cost more buffers than it saved
   (`runs/hold-buffers.rst`).
-- Thinnest margins: the top's hold of `base`, +3.4 ps at SS, the flat
-  setup of `filler`, +0.9 ps at SS inside the partition, and the grade's
-  flat setup, +2.8 ps at SS at the top's `u_slice0.fill[1]` from
-  `tx0_ready`, which the top's own sign-off reads at +15.5 ps
-  (`runs/release-1.2.1.rst`).
+- Thinnest margins: the flat setup of `filler`, +0.9 ps at SS inside the
+  partition; the flat hold of `filler` at SS, +2.8 ps at the top's input
+  register `u_cw_ingress.pin_chan[2]` (the top's sign-off: +3.2 ps); the
+  top's hold of `base`, +3.4 ps at SS. The grade's flat setup is +10.6 ps
+  at the top's `u_slice0.fill[1]` from `tx0_ready`; the top's own
+  sign-off reads that path at +15.5 ps, and the 4.9 ps between them come
+  from the two extractions, the flow's, which flat timing reads, and the
+  sign-off's own; why those differ was not looked into
+  (`runs/release-1.2.1.rst`, Flat timing against the tops' sign-off).
 - The grade's partition drops 0.91% (VSS), the proportional figure that
   its power sets; its worst point is the cluster of memory clock buffers
   at the clock trunk. Spreading them cut it to 0.67% but cost the top
@@ -276,7 +319,8 @@ Other targets: `make bench`, `make synth`, `make place-port-full`,
 `route-` and `finish-port` or `-top`, `make filler` (the revision's patched
 copy, its testbench runs and synthesis), `make filler-bench` (its
 testbench runs alone), `make eco-port` and `make eco-top`
-(the ECO), `make flat-timing`, `make equiv-top-final`, `make pictures`,
+(the ECO), `make flat-timing`, `make g1200-port-path-terms` (the terms of
+the grade's thinnest flat port paths on both extractions), `make equiv-top-final`, `make pictures`,
 `make spare-pictures` (each level with its spare clusters framed),
 `make scan-shift-port`, `make scan-shift-top`, `make reset-check`,
 `make hold-buffers` (the top's hold buffers by path class),
