@@ -23,9 +23,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# every port is registered right at its pin, so the partition keeps one
-# register and a port buffer (289 ps) and leaves 600 ps to the top for its
-# own register, the wire across the die and the skew between the levels
+# every port but tx_ready is registered right at its pin, so the partition
+# keeps one register and a port buffer (289 ps) and leaves 600 ps to the top
+# for its own register, the wire across the die and the skew between the levels
+# tx_ready drives the load enables of the stream's output registers directly,
+# so its 289 ps also cover the enable logic and its fan-out to those registers,
+# and tx_ready to the tx_data registers is the partition's thinnest port path
 set outside [at_mean_arrival clk]
 set partition_budget 600
 
