@@ -163,8 +163,16 @@ module osb_builder
     .restore_state        (restore_state)
   );
 
+  // the loading of a symbol is taken when it starts, so a CTX_CFG write applies from the next one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_code <= 2'd0;
+    end else if (prep_start) begin
+      pointer_code <= ctx_ptr_code[2*ctx_id +: 2];
+    end
+  end
+
   // C = 48 / Lp cells per entry
-  assign pointer_code = ctx_ptr_code[2*ctx_id +: 2];
 
   always_comb begin
     case (pointer_code)

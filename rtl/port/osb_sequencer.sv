@@ -35,8 +35,13 @@ module osb_sequencer
   logic [3:0] ctx_index;
   logic       strobe_pending;
   logic       symbol_start;
+  logic       strobe_late;
 
   assign symbol_start = (state == IDLE) && (sym_strobe || strobe_pending);
+
+  // a remembered strobe counts as building until its symbols start
+  assign building = (state != IDLE) || strobe_pending;
+  assign strobe_late = sym_strobe && building;
 
   // contexts in order
   always_ff @(posedge clk) begin
@@ -105,11 +110,12 @@ module osb_sequencer
     end else begin
       if (sym_strobe && state != IDLE) begin
         strobe_pending <= 1'b1;
-        overrun <= 1'b1;
       end else if (symbol_start) begin
         strobe_pending <= sym_strobe && strobe_pending;
       end
-      if (overrun_clear && !(sym_strobe && state != IDLE)) begin
+      if (strobe_late) begin
+        overrun <= 1'b1;
+      end else if (overrun_clear) begin
         overrun <= 1'b0;
       end
       if (sym_count_write) begin
@@ -123,7 +129,6 @@ module osb_sequencer
     end
   end
 
-  assign building = state != IDLE;
   assign busy = (state == PREPARE) || (state == READY) || (state == RUN);
   assign ctx_id = ctx_index[2:0];
 

@@ -46,6 +46,9 @@ module osb_regs_axi (
   logic        w_whole;
   logic        ar_held;
   logic [15:2] ar_addr;
+  logic        aw_down;
+  logic        w_down;
+  logic        ar_down;
 
   // clk and axi_clk are related, so core state is sampled without a
   // synchronizer, and the core reset is taken one stage early so that this
@@ -86,6 +89,9 @@ module osb_regs_axi (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
+      aw_down <= 1'b0;
+      w_down <= 1'b0;
+      ar_down <= 1'b0;
       req <= 1'b0;
       req_write <= 1'b0;
       s_axi_bvalid <= 1'b0;
@@ -105,6 +111,23 @@ module osb_regs_axi (
       if (s_axi_arvalid && s_axi_arready) begin
         ar_held <= 1'b1;
       end
+      // a held half whose core went down meanwhile is answered SLVERR
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_down <= ~core_up;
+      end else if (aw_held && !core_up) begin
+        aw_down <= 1'b1;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        w_down <= ~core_up;
+      end else if (w_held && !core_up) begin
+        w_down <= 1'b1;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        ar_down <= ~core_up;
+      end else if (ar_held && !core_up) begin
+        ar_down <= 1'b1;
+      end
+
       if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
@@ -127,7 +150,7 @@ module osb_regs_axi (
       end else if (can_issue) begin
         if (aw_held && w_held) begin
           req_write <= 1'b1;
-          if (core_up && w_whole) begin
+          if (core_up && w_whole && !aw_down && !w_down) begin
             req <= 1'b1;
           end else begin
             aw_held <= 1'b0;
@@ -136,7 +159,7 @@ module osb_regs_axi (
           end
         end else if (ar_held) begin
           req_write <= 1'b0;
-          if (core_up) begin
+          if (core_up && !ar_down) begin
             req <= 1'b1;
           end else begin
             ar_held <= 1'b0;
