@@ -211,7 +211,7 @@ index e45be3c..baebca9 100644
    assign save_carry = carry;
    assign save_remaining = remaining;
 diff --git a/rtl/port/osb_builder.sv b/rtl/port/osb_builder.sv
-index 9c8ab13..a8b5147 100644
+index 48914f7..06dc94a 100644
 --- a/rtl/port/osb_builder.sv
 +++ b/rtl/port/osb_builder.sv
 @@ -14,6 +14,8 @@ module osb_builder
@@ -223,7 +223,7 @@ index 9c8ab13..a8b5147 100644
    input  logic         mem_req,
    input  logic         mem_write,
    input  logic         mem_zone,
-@@ -116,7 +118,7 @@ module osb_builder
+@@ -120,7 +122,7 @@ module osb_builder
  
    // pointers
    logic         entry_push;
@@ -232,7 +232,7 @@ index 9c8ab13..a8b5147 100644
    logic [2:0]   entry_count;
    logic         pointer_valid;
    logic [15:0]  pointer_cell;
-@@ -300,6 +302,8 @@ module osb_builder
+@@ -317,6 +319,8 @@ module osb_builder
      .ctx_begin         (ctx_begin),
      .data_count        (data_count),
      .entry_cells       (entry_cells),
@@ -242,7 +242,7 @@ index 9c8ab13..a8b5147 100644
      .word_data         (word_data),
      .word_pop          (word_pop),
 diff --git a/rtl/port/osb_cfg_regs.sv b/rtl/port/osb_cfg_regs.sv
-index 7ad2fec..b07c175 100644
+index c2162f4..55b8490 100644
 --- a/rtl/port/osb_cfg_regs.sv
 +++ b/rtl/port/osb_cfg_regs.sv
 @@ -23,6 +23,8 @@ module osb_cfg_regs
@@ -254,7 +254,7 @@ index 7ad2fec..b07c175 100644
    output logic         mem_req,
    output logic         mem_write,
    output logic         mem_zone,
-@@ -34,6 +36,8 @@ module osb_cfg_regs
+@@ -37,6 +39,8 @@ module osb_cfg_regs
  
    localparam logic [7:0] STATUS_INDEX = 8'h18;
    localparam logic [7:0] SYMBOL_COUNT_INDEX = 8'h19;
@@ -263,25 +263,25 @@ index 7ad2fec..b07c175 100644
  
    logic [2:0]   ctx_cfg [CHANNELS];
    logic [127:0] stage;
-@@ -43,6 +47,9 @@ module osb_cfg_regs
+@@ -46,6 +50,9 @@ module osb_cfg_regs
    logic         command_hit;
    logic         status_hit;
    logic         symbol_count_hit;
 +  logic         dry_wait_hit;
 +  logic         filler;
 +  logic         filler_clear;
+   logic         cfg_waiting;
+   logic         cfg_take;
    logic         write_access;
-   logic         read_access;
-   logic         command;
-@@ -53,6 +60,7 @@ module osb_cfg_regs
+@@ -58,6 +65,7 @@ module osb_cfg_regs
    assign command_hit = cfg_addr[7:2] == 6'h05;
    assign status_hit = cfg_addr == STATUS_INDEX;
    assign symbol_count_hit = cfg_addr == SYMBOL_COUNT_INDEX;
 +  assign dry_wait_hit = cfg_addr == DRY_WAIT_INDEX;
  
-   assign write_access = cfg_valid & cfg_write;
-   assign read_access = cfg_valid & ~cfg_write;
-@@ -126,6 +134,26 @@ module osb_cfg_regs
+   // An access that arrives while a map copy uses the staging word waits for it. The top holds
+   // address and data until the answer, so only the request is kept.
+@@ -146,6 +154,26 @@ module osb_cfg_regs
  
    assign cfg_status = {waiting, overrun, building};
  
@@ -306,9 +306,9 @@ index 7ad2fec..b07c175 100644
 +  end
 +
    // answers, registered at the outputs of the partition
-   assign cfg_ack = (cfg_valid & ~command) | mem_ack;
+   assign cfg_ack = (cfg_take & ~command) | mem_ack;
  
-@@ -141,7 +169,10 @@ module osb_cfg_regs
+@@ -161,7 +189,10 @@ module osb_cfg_regs
          cfg_rdata = stage[32*cfg_addr[1:0] +: 32];
        end
        if (status_hit) begin
@@ -390,7 +390,7 @@ index 62983bb..26ce778 100644
      for (int j = 0; j < 24; j++) begin
        coded[24 + j] = info[j] ^ info[(j + 22) % 24] ^ info[(j + 17) % 24] ^ info[(j + 11) % 24];
 diff --git a/rtl/port/osb_port.sv b/rtl/port/osb_port.sv
-index 70690dc..d341112 100644
+index d441457..85ed4d4 100644
 --- a/rtl/port/osb_port.sv
 +++ b/rtl/port/osb_port.sv
 @@ -93,6 +93,8 @@ module osb_port
@@ -402,7 +402,7 @@ index 70690dc..d341112 100644
    logic         mem_req;
    logic         mem_write;
    logic         mem_zone;
-@@ -145,6 +147,8 @@ module osb_port
+@@ -148,6 +150,8 @@ module osb_port
      .building         (building),
      .overrun          (overrun),
      .waiting          (waiting),
@@ -411,7 +411,7 @@ index 70690dc..d341112 100644
      .mem_req          (mem_req),
      .mem_write        (mem_write),
      .mem_zone         (mem_zone),
-@@ -238,6 +242,8 @@ module osb_port
+@@ -244,6 +248,8 @@ module osb_port
      .building         (building),
      .overrun          (overrun),
      .waiting          (waiting),

@@ -21,6 +21,9 @@ module osb_builder
   input  logic [127:0] mem_wdata,
   output logic         mem_ack,
   output logic [127:0] mem_rdata,
+  output logic         stage_load_low,
+  output logic         stage_load_high,
+  output logic         cfg_block,
   output logic         fetch_req_valid,
   output logic [2:0]   fetch_req_chan,
   output logic [4:0]   fetch_req_addr,
@@ -54,6 +57,7 @@ module osb_builder
   logic         run_done;
   logic         busy;
   logic [3:0]   pilot_phase;
+  logic         map_hold;
 
   // context state
   logic         restore_carry;
@@ -138,6 +142,7 @@ module osb_builder
     .prep_done       (prep_done),
     .buf_free        (buf_free),
     .run_done        (run_done),
+    .map_hold        (map_hold),
     .sym_count       (sym_count),
     .pilot_phase     (pilot_phase),
     .building        (building),
@@ -240,7 +245,11 @@ module osb_builder
     .mem_addr        (mem_addr),
     .mem_wdata       (mem_wdata),
     .mem_ack         (mem_ack),
-    .mem_rdata       (mem_rdata)
+    .mem_rdata       (mem_rdata),
+    .stage_load_low  (stage_load_low),
+    .stage_load_high (stage_load_high),
+    .cfg_block       (cfg_block),
+    .map_hold        (map_hold)
   );
 
   osb_zone_tracker u_zone_tracker (

@@ -29,7 +29,10 @@ module osb_cfg_regs
   output logic [8:0]   mem_addr,
   output logic [127:0] mem_wdata,
   input  logic         mem_ack,
-  input  logic [127:0] mem_rdata
+  input  logic [127:0] mem_rdata,
+  input  logic         stage_load_low,
+  input  logic         stage_load_high,
+  input  logic         cfg_block
 );
 
   localparam logic [7:0] STATUS_INDEX = 8'h18;
@@ -43,6 +46,8 @@ module osb_cfg_regs
   logic         command_hit;
   logic         status_hit;
   logic         symbol_count_hit;
+  logic         cfg_waiting;
+  logic         cfg_take;
   logic         write_access;
   logic         read_access;
   logic         command;
@@ -54,8 +59,21 @@ module osb_cfg_regs
   assign status_hit = cfg_addr == STATUS_INDEX;
   assign symbol_count_hit = cfg_addr == SYMBOL_COUNT_INDEX;
 
-  assign write_access = cfg_valid & cfg_write;
-  assign read_access = cfg_valid & ~cfg_write;
+  // An access that arrives while a map copy uses the staging word waits for it. The top holds
+  // address and data until the answer, so only the request is kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_waiting <= 1'b0;
+    end else if (cfg_valid && cfg_block) begin
+      cfg_waiting <= 1'b1;
+    end else if (!cfg_block) begin
+      cfg_waiting <= 1'b0;
+    end
+  end
+
+  assign cfg_take = (cfg_valid || cfg_waiting) && !cfg_block;
+  assign write_access = cfg_take & cfg_write;
+  assign read_access = cfg_take & ~cfg_write;
   assign command = write_access & command_hit;
 
   // context configuration
@@ -92,9 +110,11 @@ module osb_cfg_regs
           stage[32*word +: 32] <= cfg_wdata;
         end
       end
-    end else if (mem_ack && !mem_write) begin
-      stage[63:0] <= mem_rdata[63:0];
-      if (!mem_zone) begin
+    end else begin
+      if (stage_load_low) begin
+        stage[63:0] <= mem_rdata[63:0];
+      end
+      if (stage_load_high) begin
         stage[127:64] <= mem_rdata[127:64];
       end
     end
@@ -127,7 +147,7 @@ module osb_cfg_regs
   assign cfg_status = {waiting, overrun, building};
 
   // answers, registered at the outputs of the partition
-  assign cfg_ack = (cfg_valid & ~command) | mem_ack;
+  assign cfg_ack = (cfg_take & ~command) | mem_ack;
 
   always_comb begin
     cfg_rdata = 32'd0;

@@ -27,7 +27,11 @@ module osb_class_reader (
   input  logic [8:0]   mem_addr,
   input  logic [127:0] mem_wdata,
   output logic         mem_ack,
-  output logic [127:0] mem_rdata
+  output logic [127:0] mem_rdata,
+  output logic         stage_load_low,
+  output logic         stage_load_high,
+  output logic         cfg_block,
+  output logic         map_hold
 );
 
   logic [127:0] class_rdata [2];
@@ -68,9 +72,51 @@ module osb_class_reader (
   logic [1:0]   mem_class_grant;
   logic         mem_zone_grant;
   logic         mem_granted;
-  logic         mem_granted_zone;
-  logic         mem_granted_side;
-  logic         mem_granted_write;
+  logic         answer_class;
+  logic         answer_zone_low;
+  logic         answer_zone_high;
+  logic         answer_side;
+
+  // copy of a class map in the zone memory's upper half
+  typedef enum logic [4:0] {
+    COPY_IDLE,
+    SAVE_LOW,
+    SAVE_HIGH,
+    IN_READ,
+    IN_WAIT,
+    IN_LOW,
+    IN_HIGH,
+    OUT_LOW,
+    OUT_HIGH,
+    OUT_WAIT,
+    OUT_WRITE,
+    RESTORE_LOW,
+    RESTORE_HIGH,
+    RESTORE_WAIT,
+    SPARE_WRITE_LOW,
+    SPARE_WRITE_HIGH,
+    SPARE_READ_LOW,
+    SPARE_READ_HIGH,
+    SPARE_READ_WAIT
+  } copy_state_t;
+
+  copy_state_t  copy_state;
+  logic         copy_out;
+  logic         copied;
+  logic [2:0]   copy_context;
+  logic [5:0]   copy_word;
+  logic         copy_building;
+  logic         copy_hit;
+  logic         copy_in_needed;
+  logic         copy_out_needed;
+  logic         copy_class_request;
+  logic [1:0]   copy_class_grant;
+  logic         copy_zone_request;
+  logic         copy_zone_write;
+  logic         copy_zone_high;
+  logic [7:0]   copy_zone_addr;
+  logic         copy_zone_grant;
+  logic         copy_done;
 
   logic [1:0]   up_hit;
   logic [1:0]   down_hit;
@@ -95,13 +141,24 @@ module osb_class_reader (
     .enable (zone_enable),
     .write  (zone_write_enable),
     .addr   (zone_addr),
-    .wdata  (mem_wdata[63:0]),
+    .wdata  (copy_zone_high ? mem_wdata[127:64] : mem_wdata[63:0]),
     .rdata  (zone_rdata)
   );
 
-  // writes to the maps of the context being built wait until it ends
+  // A class-map write to the context being built moves that context's map into the upper half
+  // of the zone memory, which serves the registers until the build ends and is then copied back,
+  // so the builder reads one content throughout. The staging word carries each word across, and
+  // is saved beside the copy and restored, while the register interface waits. Zone words need
+  // no copy, since the build loads them once at its start.
   assign mem_context = mem_zone ? mem_addr[5:3] : mem_addr[8:6];
-  assign mem_allowed = mem_pending && !(mem_write && busy && mem_context == ctx_id);
+  assign copy_building = busy && ctx_id == copy_context;
+  assign copy_hit = !mem_zone && copied && mem_context == copy_context;
+  assign copy_in_needed = mem_write && !mem_zone && busy && mem_context == ctx_id && !copied;
+  assign copy_out_needed = copied && !copy_building;
+  assign mem_allowed = mem_pending && copy_state == COPY_IDLE && !copy_out_needed && !copy_hit
+                       && !copy_in_needed;
+  assign cfg_block = copy_state != COPY_IDLE;
+  assign map_hold = copied;
 
   // even words in macro 0 and odd words in macro 1, served in the order walks, count pass, access
   always_comb begin
@@ -113,14 +170,19 @@ module osb_class_reader (
       count_grant[s] = counting && count_word[0] == s[0] && !up_hit[s] && !down_hit[s];
       mem_class_grant[s] = mem_allowed && !mem_zone && mem_addr[0] == s[0]
                            && !up_hit[s] && !down_hit[s] && !count_grant[s];
-      class_enable[s] = up_grant_side[s] || down_grant_side[s] || count_grant[s] || mem_class_grant[s];
-      class_write[s] = mem_class_grant[s] && mem_write;
+      copy_class_grant[s] = copy_class_request && copy_word[0] == s[0]
+                            && !up_hit[s] && !down_hit[s] && !count_grant[s];
+      class_enable[s] = up_grant_side[s] || down_grant_side[s] || count_grant[s] || mem_class_grant[s]
+                        || copy_class_grant[s];
+      class_write[s] = (mem_class_grant[s] && mem_write) || (copy_class_grant[s] && copy_out);
       if (up_grant_side[s]) begin
         class_addr[s] = {ctx_id, up_word[5:1]};
       end else if (down_grant_side[s]) begin
         class_addr[s] = {ctx_id, down_word[5:1]};
       end else if (count_grant[s]) begin
         class_addr[s] = {ctx_id, count_word[5:1]};
+      end else if (copy_class_request) begin
+        class_addr[s] = {copy_context, copy_word[5:1]};
       end else begin
         class_addr[s] = mem_addr[8:1];
       end
@@ -132,9 +194,19 @@ module osb_class_reader (
 
   assign zone_grant = zone_read_index < 4'd8;
   assign mem_zone_grant = mem_allowed && mem_zone && !zone_grant;
-  assign zone_enable = zone_grant || mem_zone_grant;
-  assign zone_write_enable = mem_zone_grant && mem_write;
-  assign zone_addr = zone_grant ? {2'b00, ctx_id, zone_read_index[2:0]} : {2'b00, mem_addr[5:0]};
+  assign copy_zone_grant = copy_zone_request && !zone_grant;
+  assign zone_enable = zone_grant || mem_zone_grant || copy_zone_grant;
+  assign zone_write_enable = (mem_zone_grant && mem_write) || (copy_zone_grant && copy_zone_write);
+
+  always_comb begin
+    if (zone_grant) begin
+      zone_addr = {2'b00, ctx_id, zone_read_index[2:0]};
+    end else if (copy_zone_request) begin
+      zone_addr = copy_zone_addr;
+    end else begin
+      zone_addr = {2'b00, mem_addr[5:0]};
+    end
+  end
 
   // read data returns one cycle after the grant
   always_ff @(posedge clk) begin
@@ -144,12 +216,18 @@ module osb_class_reader (
       count_returned <= 1'b0;
       zone_returned <= 1'b0;
       mem_granted <= 1'b0;
+      answer_class <= 1'b0;
+      answer_zone_low <= 1'b0;
+      answer_zone_high <= 1'b0;
     end else begin
       up_data_valid <= up_grant;
       down_data_valid <= down_grant;
       count_returned <= |count_grant;
       zone_returned <= zone_grant;
       mem_granted <= |mem_class_grant || mem_zone_grant;
+      answer_class <= ((|mem_class_grant && !mem_write) || (|copy_class_grant && !copy_out));
+      answer_zone_low <= (mem_zone_grant && !mem_write) || (copy_zone_grant && !copy_zone_write && !copy_zone_high);
+      answer_zone_high <= copy_zone_grant && !copy_zone_write && copy_zone_high;
     end
   end
 
@@ -158,9 +236,7 @@ module osb_class_reader (
     down_side <= down_grant_side[1];
     count_returned_side <= count_grant[1];
     zone_returned_index <= zone_read_index[2:0];
-    mem_granted_zone <= mem_zone_grant;
-    mem_granted_side <= mem_class_grant[1];
-    mem_granted_write <= mem_write;
+    answer_side <= mem_class_grant[1] || copy_class_grant[1];
   end
 
   assign up_data = class_rdata[up_side];
@@ -256,6 +332,167 @@ module osb_class_reader (
   assign zone_data = zone_rdata;
   assign zones_done = zone_read_index == 4'd8 && !zone_returned;
 
+  // read words go straight into the staging word, a zone word into its low half
+  assign mem_rdata = answer_class ? class_rdata[answer_side] : {zone_rdata, zone_rdata};
+  assign stage_load_low = answer_class || answer_zone_low;
+  assign stage_load_high = answer_class || answer_zone_high;
+
+  // copy requests
+  always_comb begin
+    copy_class_request = 1'b0;
+    copy_zone_request = 1'b0;
+    copy_zone_write = 1'b0;
+    copy_zone_high = 1'b0;
+    copy_zone_addr = {1'b1, copy_word, 1'b0};
+    case (copy_state)
+      SAVE_LOW, SAVE_HIGH, RESTORE_LOW, RESTORE_HIGH: begin
+        copy_zone_request = 1'b1;
+        copy_zone_write = copy_state == SAVE_LOW || copy_state == SAVE_HIGH;
+        copy_zone_high = copy_state == SAVE_HIGH || copy_state == RESTORE_HIGH;
+        copy_zone_addr = {7'b0100000, copy_zone_high};
+      end
+      IN_READ, OUT_WRITE: begin
+        copy_class_request = 1'b1;
+      end
+      IN_LOW, IN_HIGH, OUT_LOW, OUT_HIGH: begin
+        copy_zone_request = 1'b1;
+        copy_zone_write = copy_state == IN_LOW || copy_state == IN_HIGH;
+        copy_zone_high = copy_state == IN_HIGH || copy_state == OUT_HIGH;
+        copy_zone_addr = {1'b1, copy_word, copy_zone_high};
+      end
+      SPARE_WRITE_LOW, SPARE_WRITE_HIGH, SPARE_READ_LOW, SPARE_READ_HIGH: begin
+        copy_zone_request = 1'b1;
+        copy_zone_write = copy_state == SPARE_WRITE_LOW || copy_state == SPARE_WRITE_HIGH;
+        copy_zone_high = copy_state == SPARE_WRITE_HIGH || copy_state == SPARE_READ_HIGH;
+        copy_zone_addr = {1'b1, mem_addr[5:0], copy_zone_high};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign copy_done = (copy_state == SPARE_WRITE_HIGH && copy_zone_grant) || copy_state == SPARE_READ_WAIT;
+
+  // copy sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_state <= COPY_IDLE;
+      copy_out <= 1'b0;
+      copied <= 1'b0;
+      copy_context <= '0;
+      copy_word <= '0;
+    end else begin
+      case (copy_state)
+        COPY_IDLE: begin
+          copy_word <= '0;
+          if (copy_out_needed) begin
+            copy_out <= 1'b1;
+            copy_state <= SAVE_LOW;
+          end else if (mem_pending && copy_hit) begin
+            copy_state <= mem_write ? SPARE_WRITE_LOW : SPARE_READ_LOW;
+          end else if (mem_pending && copy_in_needed) begin
+            copy_out <= 1'b0;
+            copy_context <= ctx_id;
+            copy_state <= SAVE_LOW;
+          end
+        end
+        SAVE_LOW: begin
+          if (copy_zone_grant) begin
+            copy_state <= SAVE_HIGH;
+          end
+        end
+        SAVE_HIGH: begin
+          if (copy_zone_grant) begin
+            copy_state <= copy_out ? OUT_LOW : IN_READ;
+          end
+        end
+        IN_READ: begin
+          if (!copy_building) begin
+            copy_state <= RESTORE_LOW;
+          end else if (|copy_class_grant) begin
+            copy_state <= IN_WAIT;
+          end
+        end
+        IN_WAIT: begin
+          copy_state <= IN_LOW;
+        end
+        IN_LOW: begin
+          if (copy_zone_grant) begin
+            copy_state <= IN_HIGH;
+          end
+        end
+        IN_HIGH: begin
+          if (copy_zone_grant) begin
+            copy_word <= copy_word + 6'd1;
+            if (copy_word == 6'd63) begin
+              copied <= 1'b1;
+              copy_state <= RESTORE_LOW;
+            end else begin
+              copy_state <= IN_READ;
+            end
+          end
+        end
+        OUT_LOW: begin
+          if (copy_zone_grant) begin
+            copy_state <= OUT_HIGH;
+          end
+        end
+        OUT_HIGH: begin
+          if (copy_zone_grant) begin
+            copy_state <= OUT_WAIT;
+          end
+        end
+        OUT_WAIT: begin
+          copy_state <= OUT_WRITE;
+        end
+        OUT_WRITE: begin
+          if (|copy_class_grant) begin
+            copy_word <= copy_word + 6'd1;
+            if (copy_word == 6'd63) begin
+              copied <= 1'b0;
+              copy_state <= RESTORE_LOW;
+            end else begin
+              copy_state <= OUT_LOW;
+            end
+          end
+        end
+        RESTORE_LOW: begin
+          if (copy_zone_grant) begin
+            copy_state <= RESTORE_HIGH;
+          end
+        end
+        RESTORE_HIGH: begin
+          if (copy_zone_grant) begin
+            copy_state <= RESTORE_WAIT;
+          end
+        end
+        SPARE_WRITE_LOW: begin
+          if (copy_zone_grant) begin
+            copy_state <= SPARE_WRITE_HIGH;
+          end
+        end
+        SPARE_READ_LOW: begin
+          if (copy_zone_grant) begin
+            copy_state <= SPARE_READ_HIGH;
+          end
+        end
+        SPARE_READ_HIGH: begin
+          if (copy_zone_grant) begin
+            copy_state <= SPARE_READ_WAIT;
+          end
+        end
+        SPARE_WRITE_HIGH: begin
+          if (copy_zone_grant) begin
+            copy_state <= COPY_IDLE;
+          end
+        end
+        default: begin
+          copy_state <= COPY_IDLE;
+        end
+      endcase
+    end
+  end
+
   // configuration access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,22 +501,10 @@ module osb_class_reader (
     end else begin
       if (mem_req) begin
         mem_pending <= 1'b1;
-      end else if (|mem_class_grant || mem_zone_grant) begin
+      end else if (|mem_class_grant || mem_zone_grant || copy_done) begin
         mem_pending <= 1'b0;
       end
-      mem_ack <= mem_granted;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mem_granted) begin
-      if (mem_granted_write) begin
-        mem_rdata <= '0;
-      end else if (mem_granted_zone) begin
-        mem_rdata <= {64'b0, zone_rdata};
-      end else begin
-        mem_rdata <= class_rdata[mem_granted_side];
-      end
+      mem_ack <= mem_granted || copy_done;
     end
   end
 

@@ -100,6 +100,9 @@ module osb_port
   logic [127:0] mem_wdata;
   logic         mem_ack;
   logic [127:0] mem_rdata;
+  logic         stage_load_low;
+  logic         stage_load_high;
+  logic         cfg_block;
   logic         buf_free;
   logic         ctx_begin;
   logic [2:0]   ctx_id;
@@ -152,6 +155,9 @@ module osb_port
     .mem_wdata        (mem_wdata),
     .mem_ack          (mem_ack),
     .mem_rdata        (mem_rdata),
+    .stage_load_low   (stage_load_low),
+    .stage_load_high  (stage_load_high),
+    .cfg_block        (cfg_block),
     .fetch_req_valid  (fetch_req_valid_out),
     .fetch_req_chan   (fetch_req_chan_out),
     .fetch_req_addr   (fetch_req_addr_out),
@@ -244,7 +250,10 @@ module osb_port
     .mem_addr         (mem_addr),
     .mem_wdata        (mem_wdata),
     .mem_ack          (mem_ack),
-    .mem_rdata        (mem_rdata)
+    .mem_rdata        (mem_rdata),
+    .stage_load_low   (stage_load_low),
+    .stage_load_high  (stage_load_high),
+    .cfg_block        (cfg_block)
   );
 
   // output registers

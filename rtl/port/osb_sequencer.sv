@@ -11,6 +11,7 @@ module osb_sequencer
   input  logic        prep_done,
   input  logic        buf_free,
   input  logic        run_done,
+  input  logic        map_hold,
   output logic [15:0] sym_count,
   output logic [3:0]  pilot_phase,
   output logic        building,
@@ -66,8 +67,10 @@ module osb_sequencer
           if (ctx_index == 4'(CHANNELS)) begin
             state <= IDLE;
           end else if (ctx_active[ctx_index[2:0]]) begin
-            state <= PREPARE;
-            prep_start <= 1'b1;
+            if (!map_hold) begin
+              state <= PREPARE;
+              prep_start <= 1'b1;
+            end
           end else begin
             ctx_index <= ctx_index + 1'b1;
           end
