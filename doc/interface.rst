@@ -431,6 +431,30 @@ block through the same number of register stages, so all parts leave reset
 on the same clock edge. ``plc_ready`` rises on that edge when the queue has
 room.
 
+Each reset acts a fixed number of cycles of its own clock after its pin
+changes, counted from cycle 0, the cycle in which the pin changes.
+
+=====================  ======  =============================================
+pin                    cycle   at the ports
+=====================  ======  =============================================
+``rst_n`` falls        4       ``plc_ready`` is 0, and ``cw_valid`` words are
+                               ignored from this cycle on
+``rst_n`` falls        5       ``cw_credit`` and ``txN_valid`` are 0
+``rst_n`` falls        4 or 5  the AXI4-Lite slave accepts no transfer
+``rst_n`` rises        5       ``plc_ready`` rises, and words are accepted
+``rst_n`` rises        5 or 6  the AXI4-Lite slave accepts transfers
+``axi_rst_n`` falls    2       the AXI4-Lite handshake is cleared
+``axi_rst_n`` rises    3       the AXI4-Lite slave accepts transfers
+=====================  ======  =============================================
+
+The slave takes the core reset on ``axi_clk``, in whichever of the two
+cycles given begins a cycle of ``axi_clk``. The core reset thus lasts from
+cycle 4 after ``rst_n`` falls to cycle 4 after it rises, and the AXI reset
+from cycle 2 after ``axi_rst_n`` falls to cycle 2 after it rises, in cycles
+of ``axi_clk``. The words of the table below count from these cycles, except
+that ``cw_credit`` and ``txN_valid`` come from registers and fall one cycle
+later.
+
 =====================  =====================================================
 event                  outcome
 =====================  =====================================================
@@ -438,7 +462,9 @@ core reset alone       clears codeword and PLC queues, configuration,
                        ``CREDIT_START``, status and the symbol builders. While
                        it lasts, ``cw_valid`` words are ignored, ``cw_credit``
                        is 0, ``txN_valid`` is 0, ``plc_ready`` is 0 and the
-                       AXI4-Lite slave accepts no transfer. An AXI4-Lite
+                       AXI4-Lite slave accepts no transfer, except the missing
+                       half of a write whose other half it took before, and
+                       it answers that write SLVERR. An AXI4-Lite
                        transfer in progress when it begins is answered SLVERR
                        (reads return 0). A word, PLC word or AXI4-Lite
                        transfer in the first cycle after it ends is accepted.
