@@ -335,8 +335,8 @@ The AXI4-Lite slave serves one transaction at a time. A write needs both
 its address and data, which may come in either order or together. When a
 write and a read are both waiting, the write goes first. Reads have no side
 effects. A write whose ``s_axi_wstrb`` is not ``4'b1111`` changes nothing
-and answers SLVERR. An address that no register decodes answers SLVERR, and
-reads of it return 0. Address bits [1:0] are ignored. Writes to read-only
+and answers SLVERR, wherever it is addressed. An address that no register
+decodes answers SLVERR, and reads of it return 0. Address bits [1:0] are ignored. Writes to read-only
 registers answer OKAY and change nothing. Register bits that the tables
 below do not name read 0, and write-only registers read 0. Every register
 takes the value 0 at a core reset, except ``ID`` and ``CONFIG``.
@@ -381,7 +381,8 @@ index      name              access  content
 0x15       ``CMAP_READ``     WO      [8:0] class-map word, read into ``STAGE``
 0x16       ``ZONE_WRITE``    WO      [5:0] zone word ``8*context+2*profile+h``:
                                      ``STAGE[1:0]`` is written to it
-0x17       ``ZONE_READ``     WO      [5:0] zone word, read into ``STAGE[1:0]``
+0x17       ``ZONE_READ``     WO      [5:0] zone word, read into ``STAGE[1:0]``,
+                                     and ``STAGE[3:2]`` keep their value
 0x18       ``STATUS``        mixed   [0] building (RO); [1] overrun (W1C);
                                      [2] waiting for codeword data (RO)
 0x19       ``SYMBOL_COUNT``  RW      [15:0] count ``n`` of the next symbol
@@ -399,8 +400,9 @@ holds zones ``4h`` to ``4h+3``, zone ``z`` in bits
 
 ``SYMBOL_COUNT`` advances by one each time a symbol starts, whether or not
 a context is active, and all contexts of one symbol use the same count. A
-strobe that
-arrives while the partition is still building the previous symbol sets
+write to ``SYMBOL_COUNT`` sets ``n`` of the first symbol that starts after
+it. A write and a symbol start that meet may fall in either order. A
+strobe that arrives while the partition is still building the previous symbol sets
 ``STATUS.overrun``. The partition then starts the next symbol as soon as it
 finishes the current one, and at most one such strobe is remembered.
 
