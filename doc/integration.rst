@@ -72,10 +72,10 @@ Symbol strobe
 =============
 
 ``sym_strobe`` is a one-cycle pulse at the start of every symbol period and
-serves all four ports, which see it in the same cycle. A strobe that arrives
-before a port has finished the symbols of the previous period sets that
-port's overrun flag, and the port starts the next symbols as soon as it is
-free.
+serves all four ports, which see it in the same cycle. A strobe that reaches
+a port while its ``STATUS.building`` is 1 sets that port's overrun flag, and
+the port starts the next symbols as soon as it is free. Both flags are
+defined in the interface specification, section Registers.
 
 Codeword credits
 ================

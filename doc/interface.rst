@@ -401,10 +401,19 @@ holds zones ``4h`` to ``4h+3``, zone ``z`` in bits
 ``SYMBOL_COUNT`` advances by one each time a symbol starts, whether or not
 a context is active, and all contexts of one symbol use the same count. A
 write to ``SYMBOL_COUNT`` sets ``n`` of the first symbol that starts after
-it. A write and a symbol start that meet may fall in either order. A
-strobe that arrives while the partition is still building the previous symbol sets
-``STATUS.overrun``. The partition then starts the next symbol as soon as it
-finishes the current one, and at most one such strobe is remembered.
+it. A write and a symbol start that meet may fall in either order.
+
+A strobe reaches the partitions three cycles after ``sym_strobe`` is high at
+the pin. A partition's ``STATUS.building`` is 1 from the next cycle until the
+symbol of its last active context is in its buffer, waits for codeword data
+and for a free buffer included, and also while a strobe is remembered. On a
+partition with no active context it is 1 for the ``CHANNELS+1`` cycles (9)
+in which the partition passes its contexts. A strobe that reaches the
+partition while building is 1 sets ``STATUS.overrun``, and the partition
+starts the next symbols as soon as it has built the current ones. At most
+one such strobe is remembered. A strobe that reaches the partition in the
+cycle in which building falls may count either way. The top's ``STATUS``
+shows both flags two cycles after the partition.
 
 Where requests meet
 -------------------

@@ -105,10 +105,11 @@ Symbol sequencing
 The sequencer takes the registered strobe, starts a symbol of every context
 whose ``CTX_CFG.active`` bit is set, in context order, and advances
 ``SYMBOL_COUNT``. All contexts of one strobe use the same count ``n``. A
-strobe that arrives while a symbol is still being built sets the overrun
-flag, and at most one such strobe is kept. The next symbol then starts as
-soon as the current one has finished. The sequencer drives the status levels
-``building``, ``overrun`` and ``waiting`` (waiting for codeword data).
+strobe that arrives while ``building`` is 1 sets the overrun flag, and at
+most one such strobe is kept. The next symbols then start as soon as the
+current ones are built. The sequencer drives the status levels
+``building``, ``overrun`` and ``waiting`` (waiting for codeword data), as
+the interface specification defines them (section Registers).
 
 Each context keeps its codeword state between symbols: the remaining bits of
 the codeword in progress, its profile and descriptor, the bit offset, the
