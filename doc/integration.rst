@@ -94,7 +94,8 @@ signal         channel index                 example, port 2 context 3
 
 Credits come back as the block consumes words. A descriptor word returns its
 credit when its codeword starts and a data word when all its bits are
-placed, so a channel whose context is inactive returns none. A word for a
+placed, the last data word of a codeword when the codeword's last bit is
+placed. A channel whose context is inactive returns none. A word for a
 full region, or for a context of ``CHANNELS`` or above, is dropped and
 flagged in ``STATUS.cw_overflow``.
 

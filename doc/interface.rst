@@ -293,7 +293,9 @@ credit count per channel and sends a word only while that count is
 positive, one credit a word.
 
 Each channel has a region of 32 words in its port's codeword queue. A word
-stays there until the partition has consumed all its bits and releases it.
+stays there until the partition has placed all its bits and releases it.
+The last data word of a codeword is released when the codeword's last bit
+is placed.
 Each release returns one credit as a one-cycle pulse on
 ``cw_credit[CHANNELS*port+context]``. Descriptor words are released as soon
 as their codeword starts.
