@@ -426,6 +426,10 @@ Where requests meet
   accepts one symbol of either content.
 - Class-map and zone accesses wait for a cycle in which the symbol builder
   does not use the memory, and the AXI4-Lite response waits for them.
+- The partition reads the active bit of ``CTX_CFG`` when it turns to the
+  context in the strobe's context order, and the pointer loading when the
+  context's symbol starts. A write during the context's symbol therefore
+  takes effect from its next symbol.
 - A codeword word that arrives in the same cycle in which the partition
   reads its region is present for that read only if it had arrived before;
   the read is answered dry and repeated.
