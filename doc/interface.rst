@@ -170,7 +170,8 @@ On each ``sym_strobe`` a partition builds one symbol of each context whose
 port stream as soon as it is built. Each context continues its codeword
 stream where its previous symbol stopped. The content of a context's symbol
 depends only on its configuration, its symbol count and its codeword and
-PLC streams, never on the timing of the traffic.
+PLC streams, never on the timing of the codeword traffic. PLC payload is
+taken when the context's symbol starts (section PLC cells).
 
 Let ``D`` be the number of data subcarriers of the symbol. They are ranked
 from 0 (the lowest subcarrier) to ``D-1``. Codeword bits fill data
@@ -530,7 +531,7 @@ While a symbol waits for a pair, the partition counts the cycles of the wait.
 The count starts again from 0 whenever a pair is placed or a word of the
 context's region reaches the partition. Cycles in which the symbol is held
 only by the writing of its own cells do not count. When the count reaches
-``DRY_WAIT``, the context goes dry in that symbol.
+or exceeds a nonzero ``DRY_WAIT``, the context goes dry in that symbol.
 
 The reset value of ``DRY_WAIT`` is 1,024 cycles, because the longest wait for
 a word seen under full load in the testbench is below 300 cycles, with the
