@@ -49,9 +49,9 @@ Partition ``osb_port``
 
 The partition is split into a builder (``osb_builder`` and its units), which
 decides every cell, and a shell (``osb_port`` and the remaining units), which
-stores the cells and sends them. Every partition input and output is
-registered at its pins, so each path between the levels runs from register to
-register.
+stores the cells and sends them. Every partition input and output but
+``tx_ready`` is registered at its pin, so each path between the levels runs
+from register to register.
 
 Partition ports
 ---------------
@@ -94,10 +94,12 @@ port                 dir  width  side  use
 ``plc_cell_data``    in   32     N     PLC cells ``2b`` in [15:0], ``2b+1`` in [31:16]
 ===================  ===  =====  ====  ===============================================
 
-The side is that of the layout frame before placement. Because ``tx_ready``
-is registered at the pin, the stream output passes a skid buffer that keeps
-one beat per clock. Only one configuration access is outstanding at a time,
-because the top waits for ``cfg_ack`` before it issues the next.
+The side is that of the layout frame before placement. ``tx_ready`` drives
+the load enables of the stream's output registers directly, so that a beat
+refused in one cycle is still on the pins in the next. The drain sees a
+registered ready instead, through a skid buffer that keeps one beat per
+clock. Only one configuration access is outstanding at a time, because the
+top waits for ``cfg_ack`` before it issues the next.
 
 Symbol sequencing
 -----------------
@@ -987,10 +989,13 @@ partition's port buffer and hold buffers.
 Partition port budgets
 ----------------------
 
-Every partition port is registered at its pin, so a budget splits one
-register-to-register cycle between the levels. At 1.125 GHz the top kept
-600 ps and the partition 289 ps. At 833.333 ps the partition keeps 233 ps
-and the top 600 ps:
+Every partition port but ``tx_ready`` is registered at its pin, so a budget
+splits one register-to-register cycle between the levels. Inside the
+partition, the budget of ``tx_ready`` covers its port buffer, the load
+enable and its fan-out to the stream's output registers and the skid flag,
+and their setup. Its path to ``tx_data`` is the partition's thinnest port
+path. At 1.125 GHz the top kept 600 ps and the partition 289 ps. At
+833.333 ps the partition keeps 233 ps and the top 600 ps:
 
 - Inside, the worst port path is an input with its port buffer and up to
   three hold buffers, which the fast corner asks for against the zero
