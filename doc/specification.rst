@@ -830,15 +830,42 @@ plan first gave 24,000 for ``base`` and about 26,000 for ``filler``. The
 the 2,000 that were allowed (section The ``filler`` revision).
 
 The symbol period is the shortest 4K symbol (4,288 samples at 204.8 MHz) in
-cycles of 1.125 GHz, rounded down. The workload run of the top testbench
-measures it. Every port runs six channels at a loading of 12 bits on every
-data subcarrier, codewords are offered at one word per cycle as credits
-allow, and every ``txN_ready`` is high. The next strobe is issued when all
-ports have finished. The figure is the longest time, over ports and
-steady-state symbols, from the strobe to the last cell of the sixth channel,
-and it must be at most 23,554. The shared 64-bit stream limits it more than
-the partitions do. Four ports at 12 bits need roughly 17,000 words per
-symbol, so the figure is expected near 19,000.
+cycles of 1.125 GHz, rounded down. The run ``workload`` of the top testbench
+measures it with the load below, and the sign-off takes its figure from that
+run in Verilator at the testbench's seed 1. The figure is the longest time,
+over the four ports and symbols 1 to 3, from the strobe to the last cell of
+the sixth channel, and it must be at most 23,554. Codeword lengths and
+profiles come from the simulator's random numbers, so another simulator
+draws other codewords and gives a slightly different figure.
+
+=================  ==========================================================
+item               workload
+=================  ==========================================================
+channels           contexts 0 to 5 of every port, 24 in all
+class map          subcarriers 0 to 147 and 3,948 to 4,095 excluded, PLC on
+                   2,040 to 2,047, a continuous pilot on every 61st
+                   subcarrier from ``150+7c`` to 3,940 for context ``c`` (62
+                   or 63 of them), and data on the rest (3,729 or 3,730)
+data subcarriers   3,700 to 3,702 a symbol after the scattered pilots
+loading            12 bits on every data subcarrier, in all four profiles
+codewords          16,200, 5,940 or 1,120 bits with a chance of one in four
+                   each, otherwise of a length drawn evenly from 64 to
+                   16,383 bits, each on a profile drawn from 0 to 3
+pointer loading    2, 4, 6, 8, 2 and 4 bits in contexts 0 to 5 (code ``c``
+                   in context ``c``)
+codeword stream    one word per cycle as credits allow, from a channel drawn
+                   among those with credit
+port streams       every ``txN_ready`` high
+strobes            four, each as soon as every port has sent its symbols
+=================  ==========================================================
+
+The shared 64-bit stream limits the period more than the partitions do. In
+that run the four ports take about 16,400 words a symbol, some 130 of them
+descriptors. The project has not measured the period at the largest data
+load, 4,056 data subcarriers a symbol (8 PLC subcarriers and the scattered
+pilots, no excluded subcarrier or continuous pilot) with codewords of 14,000
+to 16,383 bits and mixed pointer loadings, because the testbench has no run
+with that load.
 
 Design decisions
 ================

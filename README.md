@@ -54,7 +54,7 @@ function's cells.
 | spare cells | a plan in the specification (Spare cells); partition within the 54% sizing | partition 212 cells in 16 clusters (20.8 um², 4 flops), top 424 in 32 (41.5 um², 8 flops) | the same, none changed by the ECO | the same plan and counts |
 | ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,661 added, 965 removed, 0 moved, 2,233 nets rerouted; top 12 added, 10 removed, 0 moved, 92 nets rerouted | built from synthesis, no ECO |
 | frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) | outline, pins and supply pins, macros, partitions and grid as `filler`, but the partition's VDD straps on M5 and their via stacks, listed with their reason (`make compare-layouts-grade-port`, `-top`) |
-| symbol period, six channels | at most 23,554 cycles; 25,125 for the grade | 18,917 | 18,917 | 18,917 (limit 25,125 at the grade) |
+| symbol period, six channels (the sign-off's bench run `test=workload` at seed 1, load in the specification, Budgets) | at most 23,554 cycles; 25,125 for the grade | 18,917 | 18,917 | 18,917 (limit 25,125 at the grade) |
 | testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels |
 | testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 |
 | utilization, partition | 54% of the free area | 52.9% at placement, spares included (52.6% without) | 53.8% at placement, spares included (run `spares-place`, `runs/spares.rst`) | 53.7% at global placement, spares included |
