@@ -426,7 +426,11 @@ Where requests meet
   Software changes a context's maps while its ``active`` bit is 0, or
   accepts one symbol of either content.
 - Class-map and zone accesses wait for a cycle in which the symbol builder
-  does not use the memory, and the AXI4-Lite response waits for them.
+  does not use the memory, and the AXI4-Lite response waits for them. They
+  never wait for a symbol to end. The first class-map write to a context
+  during its build takes up to 400 cycles, and the partition then turns to
+  its next context up to 400 cycles after that build ends. Register accesses
+  to the same partition wait for both.
 - The partition reads the active bit of ``CTX_CFG`` when it turns to the
   context in the strobe's context order, and the pointer loading when the
   context's symbol starts. A write during the context's symbol therefore

@@ -142,6 +142,19 @@ regions meet) into bounds on the rank of a data subcarrier, so excluded,
 pilot and PLC subcarriers inside the pointer region are accounted for
 exactly.
 
+The scanner and the downward classifier read the map again during the
+symbol, so the map of the context being built must not change between the
+count pass and the end of the build. The first class-map write to that
+context during its build therefore copies the context's 64 words into the
+upper half of the zone memory (addresses 128 to 255, two 64-bit words per
+class word), which the zones leave unused. From then on the copy serves every
+class-map read and write of that context, while the builder reads the
+unchanged map. When the build of that context ends, the copy is written back
+before the sequencer prepares its next context. Copy and write-back take the
+memory cycles that the builder leaves free, about 270 and 260 cycles. Zone
+words need no copy, because the build loads them into the zone trackers once,
+at its start.
+
 Scanner
 -------
 
@@ -264,7 +277,10 @@ signal                                          direction   meaning
 ``ctx_end``                                     to shell    after the last beat of both streams
 ``mem_req``, ``mem_write``, ``mem_zone``        to builder  class-map or zone access from the registers
 ``mem_addr[8:0]``, ``mem_wdata[127:0]``         to builder  address and write data of the access
-``mem_ack``, ``mem_rdata[127:0]``               to shell    the access is done, read data
+``mem_ack``                                     to shell    the access is done
+``mem_rdata[127:0]``, ``stage_load_low``,       to shell    read data, loaded into ``STAGE`` by halves
+``stage_load_high``
+``cfg_block``                                   to shell    a map copy uses ``STAGE``, accesses wait
 ``ctx_active[7:0]``, ``ctx_ptr_code[15:0]``     to builder  ``CTX_CFG`` fields of all contexts
 ``sym_count_write``, ``sym_count_wdata[15:0]``  to builder  load ``SYMBOL_COUNT``
 ``sym_count[15:0]``                             to shell    count of the next symbol
@@ -321,8 +337,13 @@ specification (section Partition registers) from the shared configuration
 bus. It holds ``CTX_CFG``, the 128-bit staging register ``STAGE`` and the
 status. A class-map or zone command moves one word between ``STAGE`` and the
 memory through the builder's memory port, which grants it in a cycle that
-the symbol builder leaves free. ``cfg_ack`` follows ``mem_ack``. Staging is
-needed because the macros have no bit mask and the bus is 32 bits wide.
+the symbol builder leaves free. Read words go from the memory straight into
+``STAGE``, and ``cfg_ack`` follows ``mem_ack``. Staging is needed because
+the macros have no bit mask and the bus is 32 bits wide. ``STAGE`` also
+carries each word of a map copy (section Count pass), and is saved beside the
+copy and restored around it. An access that arrives meanwhile is answered
+after the copy, since the top holds its address and data until
+``cfg_ack``.
 
 Top ``osb_top``
 ===============
