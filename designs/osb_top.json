@@ -79,7 +79,8 @@
       "+test=plc",
       "+test=overrun",
       "+test=registers",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=map_write"
     ]
   },
   "spec": "doc/interface.rst",

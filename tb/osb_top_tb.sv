@@ -13,6 +13,7 @@ module osb_top_tb;
   localparam int SYMBOL_GOAL = 23554;
   localparam int WORKLOAD_CHANNELS = 6;
   localparam int AXI_TIMEOUT = 4000;
+  localparam int ACCESS_BOUND = 2000;
 
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
@@ -206,6 +207,13 @@ module osb_top_tb;
   int quiet_cycles = 0;
   int stall_limit = 40000;
 
+  // a symbol that may take either of two contents, and the old class map for its decode
+  bit either[4];
+  bit either_class[4];
+  bit [15:0] alternative[4][SUBCARRIERS];
+  int alternative_errors[4];
+  bit [1:0] either_map[4][SUBCARRIERS];
+
   // PLC source
   bit [32:0] plc_queue[$];
   bit [32:0] plc_entry;
@@ -394,10 +402,40 @@ module osb_top_tb;
     $display("  received against the codewords sent: %s", got.check_framing(received[p], setup[p][ctx], 1'b0));
   endfunction
 
+  // the symbol that a map write met, against the old and the new content; 1 for the old
+  function automatic bit settle_either(int p);
+    int ctx = symbol_ctx[p];
+    if (symbol_errors[p] == 0) begin
+      $display("port %0d context %0d symbol %0d: built with the new map word", p, ctx, symbols_done[p]);
+      model.has_alternative[p] = 1'b0;
+      return 1'b0;
+    end
+    if (alternative_errors[p] == 0) begin
+      $display("port %0d context %0d symbol %0d: built with the old map word", p, ctx, symbols_done[p]);
+      model.take_alternative(p);
+      expected[p] = alternative[p];
+      symbol_errors[p] = 0;
+      return 1'b1;
+    end
+    fail($sformatf("port %0d context %0d symbol %0d: %0d cells differ from the symbol of the new map word and %0d from that of the old",
+                   p, ctx, symbols_done[p], symbol_errors[p], alternative_errors[p]));
+    return 1'b0;
+  endfunction
+
+  // the class map before the write, for the decode of a symbol of the old content
+  function automatic void swap_map(int p);
+    bit [1:0] written[SUBCARRIERS];
+    if (!either_class[p]) return;
+    written = setup[p][symbol_ctx[p]].class_map;
+    setup[p][symbol_ctx[p]].class_map = either_map[p];
+    either_map[p] = written;
+  endfunction
+
   // sampling at the rising edge
   function automatic void accept_beat(int p);
     int ctx;
     int b = beat[p];
+    bit old_content = 1'b0;
     if (b == 0) begin
       if (symbols_done[p] >= symbols_expected[p]) begin
         fail($sformatf("port %0d starts a symbol (context %0d) that no strobe asked for", p, tx_chan[p]));
@@ -411,6 +449,9 @@ module osb_top_tb;
       expected[p] = model_cells;
       symbol_ctx[p] = ctx;
       symbol_errors[p] = 0;
+      either[p] = !lost[p] && model.has_alternative[p];
+      if (either[p]) alternative[p] = model.alternative_cells[p];
+      alternative_errors[p] = 0;
       if (int'(tx_chan[p]) != ctx) begin
         fail($sformatf("port %0d symbol %0d: txN_chan %0d, model expects context %0d", p, symbols_done[p], tx_chan[p], ctx));
       end
@@ -425,9 +466,10 @@ module osb_top_tb;
       bit [15:0] got = tx_data[p][16*h +: 16];
       received[p][k] = got;
       if (lost[p]) continue;
+      if (either[p] && got !== alternative[p][k]) alternative_errors[p]++;
       if (got !== expected[p][k]) begin
         symbol_errors[p]++;
-        if (symbol_errors[p] <= 4 && port_reports[p] < 16) begin
+        if (!either[p] && symbol_errors[p] <= 4 && port_reports[p] < 16) begin
           port_reports[p]++;
           fail($sformatf("port %0d context %0d symbol %0d subcarrier %0d: got %04h, expected %04h",
                          p, symbol_ctx[p], symbols_done[p], k, got, expected[p][k]));
@@ -437,6 +479,7 @@ module osb_top_tb;
     beat[p]++;
     if (beat[p] == BEATS) begin
       beat[p] = 0;
+      if (either[p]) old_content = settle_either(p);
       if (symbol_errors[p] > 0) begin
         fail($sformatf("port %0d context %0d symbol %0d: %0d of 4096 cells differ from the model",
                        p, symbol_ctx[p], symbols_done[p], symbol_errors[p]));
@@ -444,7 +487,12 @@ module osb_top_tb;
       end
       symbols_done[p]++;
       last_beat_cycle[p] = cycle;
-      if (!lost[p]) note_coverage(p, symbol_ctx[p]);
+      if (!lost[p]) begin
+        if (old_content) swap_map(p);
+        note_coverage(p, symbol_ctx[p]);
+        if (old_content) swap_map(p);
+      end
+      either[p] = 1'b0;
     end
   endfunction
 
@@ -1840,6 +1888,225 @@ module osb_top_tb;
     finish_run();
   endtask
 
+  // map writes during a build
+  // A map word written while its context's symbol may be in build gives that one symbol
+  // either content, so the model builds both and the bench keeps the one that was sent.
+  function automatic void arm_class_word(int port, int ctx, int w, bit [127:0] value);
+    either_class[port] = 1'b1;
+    either_map[port] = setup[port][ctx].class_map;
+    for (int j = 0; j < 64; j++) setup[port][ctx].class_map[64 * w + j] = value[2 * j +: 2];
+    model.allow_either(port, ctx, 1'b0, w, value);
+  endfunction
+
+  function automatic void arm_zone_word(int port, int ctx, int profile, int h, bit [63:0] value);
+    either_class[port] = 1'b0;
+    for (int z = 0; z < 4; z++) setup[port][ctx].zone[profile][4 * h + z] = value[16 * z +: 16];
+    model.allow_either(port, ctx, 1'b1, 2 * profile + h, {64'd0, value});
+  endfunction
+
+  // A map write and a second access, each to be answered within ACCESS_BOUND cycles. A
+  // read is offered just after the write, and a write once the first has been answered.
+  // Past the bound the held lane or port is let go, so that a held access can still end,
+  // and with nothing to let go the run stops.
+  function automatic bit overdue(longint offered, int taken);
+    return offered >= 0 && taken < 0 && cycle - offered > ACCESS_BOUND;
+  endfunction
+
+  task automatic bounded_pair(input string what, input bit [15:0] write_addr, input bit [31:0] write_data,
+                              input bit second_write, input bit [15:0] second_addr, input bit [31:0] second_data,
+                              input int release_lane, input int release_port);
+    longint offered[2] = '{cycle, -1};
+    int taken[2] = '{-1, -1};
+    bit [1:0] resp;
+    bit [1:0] second_resp = OKAY;
+    bit [31:0] data;
+    fork
+      begin
+        axi_write(write_addr, write_data, resp);
+        taken[0] = int'(cycle - offered[0]);
+      end
+      begin
+        if (second_write) while (taken[0] < 0) @(negedge clk);
+        else repeat (4) @(negedge clk);
+        offered[1] = cycle;
+        if (second_write) axi_write(second_addr, second_data, second_resp);
+        else read_reg(second_addr, data);
+        taken[1] = int'(cycle - offered[1]);
+      end
+      begin
+        while ((taken[0] < 0 || taken[1] < 0) && !overdue(offered[0], taken[0]) && !overdue(offered[1], taken[1])) @(negedge clk);
+        if (taken[0] < 0 || taken[1] < 0) begin
+          string held = taken[0] < 0 ? "map write" : "access after the map write";
+          if (release_lane < 0 && release_port < 0) begin
+            abort_run($sformatf("%s: %0s not answered within %0d cycles", what, held, ACCESS_BOUND));
+          end else begin
+            $display("%s: %0s not answered within %0d cycles, traffic let go", what, held, ACCESS_BOUND);
+            if (release_lane >= 0) budget[release_lane] = -1;
+            if (release_port >= 0) ready_share[release_port] = 100;
+          end
+        end
+      end
+    join
+    $display("%s: map write answered after %0d cycles, the access after it after %0d", what, taken[0], taken[1]);
+    if (taken[0] > ACCESS_BOUND) fail($sformatf("%s: map write answered after %0d cycles, above %0d", what, taken[0], ACCESS_BOUND));
+    if (taken[1] > ACCESS_BOUND) fail($sformatf("%s: access after the map write answered after %0d cycles, above %0d", what, taken[1], ACCESS_BOUND));
+    if (resp != OKAY) fail($sformatf("%s: map write answered %0d", what, resp));
+    if (second_resp != OKAY) fail($sformatf("%s: write after the map write answered %0d", what, second_resp));
+  endtask
+
+  // the written word read back through STAGE
+  task automatic expect_map_word(int port, int command, int index, bit [127:0] value, int words);
+    write_reg(part_addr(port, command), index);
+    for (int i = 0; i < 4; i++) stage_valid[port][i] = 1'b0;
+    for (int i = 0; i < words; i++) expect_reg(part_addr(port, R_STAGE + i), value[32*i +: 32]);
+  endtask
+
+  task automatic finish_case();
+    source_on = 1'b0;
+    repeat (300) @(negedge clk);
+    if (symbols_outstanding()) fail("symbols still outstanding at the end of the case");
+    check_credits();
+  endtask
+
+  // port 1 context 2 waits for words, first for a class-map word and then for a zone word
+  task automatic map_write_waiting();
+    int l = lane_of(1, 2);
+    bit [127:0] word = {{32{2'd2}}, {32{2'd1}}};
+    bit [63:0] zones = {4'd6, 12'd3000, 4'd12, 12'd0, 4'd12, 12'd0, 4'd12, 12'd0};
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
+    setup[1][2].pointer_code = 2'd0;
+    setup[1][2].profile_mask = 4'h1;
+    setup[1][2].active = 1'b1;
+    power_up();
+    configure_port(1);
+
+    // the upstream stops after its 32 credits
+    budget[l] = 32;
+    source_on = 1'b1;
+    start_credits(LANES'(1) << l);
+    while (words_out[l] < 32) @(negedge clk);
+    strobe();
+    while (cycle < strobe_cycle + 3000) @(negedge clk);
+    expect_reg(part_addr(1, R_STATUS), 32'h5, 32'h5);
+    set_stage(1, word, 4);
+    arm_class_word(1, 2, 63, word);
+    bounded_pair("class-map word of port 1 context 2 waiting for words", part_addr(1, R_CMAP_WRITE), 64 * 2 + 63,
+                 1'b0, ADDR_ID, 0, l, -1);
+    expect_map_word(1, R_CMAP_READ, 64 * 2 + 63, word, 4);
+    if (budget[l] == 0) expect_reg(part_addr(1, R_STATUS), 32'h5, 32'h5);
+    budget[l] = -1;
+    wait_done(40000);
+
+    // a zone word that lowers the loading above subcarrier 3000, for profile 0 which every codeword takes
+    budget[l] = 0;
+    strobe();
+    while (cycle < strobe_cycle + 1500) @(negedge clk);
+    expect_reg(part_addr(1, R_STATUS), 32'h5, 32'h5);
+    set_stage(1, {64'd0, zones}, 2);
+    arm_zone_word(1, 2, 0, 1, zones);
+    bounded_pair("zone word of port 1 context 2 waiting for words", part_addr(1, R_ZONE_WRITE), 8 * 2 + 1,
+                 1'b0, ADDR_ID, 0, l, -1);
+    expect_map_word(1, R_ZONE_READ, 8 * 2 + 1, {64'd0, zones}, 2);
+    if (budget[l] == 0) expect_reg(part_addr(1, R_STATUS), 32'h5, 32'h5);
+    budget[l] = -1;
+    wait_done(40000);
+    run_symbols(2, 40000);
+    finish_case();
+  endtask
+
+  // port 3 held by its receiver with both buffers full and context 2 waiting for one
+  task automatic map_write_held_port();
+    bit [127:0] word;
+    int credits = 0;
+    int still = 0;
+    int waited = 0;
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
+    for (int c = 0; c < 3; c++) begin
+      setup[3][c] = broadband(3, c);
+      random_loadings(setup[3][c], 4, 12);
+    end
+    ready_share[3] = 0;
+    power_up();
+    configure_port(3);
+    source_on = 1'b1;
+    start_credits(used_lanes());
+    strobe();
+
+    // no credit on the port's lanes for 1,000 cycles
+    while (still < 1000) begin
+      int sum = 0;
+      for (int c = 0; c < CHANNELS; c++) sum += credits_in[lane_of(3, c)];
+      if (sum == credits && tx_valid[3] === 1'b1) still++;
+      else still = 0;
+      credits = sum;
+      @(negedge clk);
+      waited++;
+      if (waited > 30000) abort_run("port 3 never filled both buffers");
+    end
+    expect_reg(part_addr(3, R_STATUS), 32'h1, 32'h5);
+
+    word = setup[3][2].class_word(40);
+    for (int j = 0; j < 8; j++) word[2*j +: 2] = CLASS_PILOT;
+    set_stage(3, word, 4);
+    arm_class_word(3, 2, 40, word);
+    bounded_pair("class-map word of port 3 context 2 waiting for a buffer", part_addr(3, R_CMAP_WRITE), 64 * 2 + 40,
+                 1'b0, part_addr(0, R_STATUS), 0, -1, 3);
+    expect_map_word(3, R_CMAP_READ, 64 * 2 + 40, word, 4);
+    if (ready_share[3] == 0 && symbols_done[3] != 0) fail("port 3 sent a symbol while its receiver held it");
+    ready_share[3] = 100;
+    wait_done(40000);
+    run_symbols(1, 40000);
+    finish_case();
+  endtask
+
+  // port 2 context 1 made active before its channel is started
+  task automatic map_write_unstarted();
+    int l = lane_of(2, 1);
+    int waited = 0;
+    bit [127:0] word;
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
+    for (int c = 0; c < 2; c++) begin
+      setup[2][c] = broadband(2, c);
+      random_loadings(setup[2][c], 4, 12);
+    end
+    power_up();
+    configure_port(2);
+    setup[2][1].active = 1'b0;
+    write_reg(part_addr(2, 1), {29'd0, setup[2][1].pointer_code, 1'b0});
+    source_on = 1'b1;
+    start_credits(LANES'(1) << lane_of(2, 0));
+    run_symbols(1, 40000);
+
+    setup[2][1].active = 1'b1;
+    write_reg(part_addr(2, 1), {29'd0, setup[2][1].pointer_code, 1'b1});
+    strobe();
+    while (symbols_done[2] < symbols_expected[2] - 1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 30000) abort_run("port 2 never sent the symbol of context 0");
+    end
+    repeat (500) @(negedge clk);
+    expect_reg(part_addr(2, R_STATUS), 32'h5, 32'h5);
+
+    word = setup[2][1].class_word(10);
+    for (int j = 16; j < 48; j++) word[2*j +: 2] = CLASS_EXCLUDED;
+    set_stage(2, word, 4);
+    arm_class_word(2, 1, 10, word);
+    started[l] = 1'b1;
+    bounded_pair("class-map word of port 2 context 1 before its CREDIT_START", part_addr(2, R_CMAP_WRITE), 64 + 10,
+                 1'b1, ADDR_CREDIT_START, 32'(LANES'(1) << l), -1, -1);
+    wait_done(40000);
+    run_symbols(1, 40000);
+    finish_case();
+  endtask
+
+  task automatic test_map_write();
+    map_write_waiting();
+    map_write_held_port();
+    map_write_unstarted();
+    finish_run();
+  endtask
+
   // test list, one plusargs entry each
   //   workload      throughput figure with six channels a port, every cell compared
   //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
@@ -1851,6 +2118,7 @@ module osb_top_tb;
   //   overrun       strobes during a stalled symbol, one remembered
   //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
   //   contexts      every context of every port as a channel, then odd contexts and the highest alone
+  //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
   initial begin
     int max_cycles;
     max_cycles = 400000;
@@ -1873,6 +2141,8 @@ module osb_top_tb;
       stall_cycles[p] = 0;
       port_reports[p] = 0;
       last_beat_cycle[p] = 0;
+      either[p] = 1'b0;
+      either_class[p] = 1'b0;
     end
     for (int l = 0; l < LANES; l++) begin
       budget[l] = -1;
@@ -1897,6 +2167,7 @@ module osb_top_tb;
       "overrun": test_overrun();
       "registers": test_registers();
       "contexts": test_contexts();
+      "map_write": test_map_write();
       default: abort_run($sformatf("unknown test '%s'", test_name));
     endcase
   end

@@ -1,5 +1,5 @@
 diff --git a/tb/model/osb_model_pkg.sv b/tb/model/osb_model_pkg.sv
-index 0a3031f..04db34d 100644
+index 09b4d89..d7ecd9f 100644
 --- a/tb/model/osb_model_pkg.sv
 +++ b/tb/model/osb_model_pkg.sv
 @@ -4,7 +4,7 @@ package osb_model_pkg;
@@ -40,7 +40,7 @@ index 0a3031f..04db34d 100644
      // plc streams
      bit [15:0] plc_queue[PORTS][8][$];
      bit        plc_in_message;
-@@ -100,6 +108,11 @@ package osb_model_pkg;
+@@ -118,6 +126,11 @@ package osb_model_pkg;
      int        last_data_count;
      int        last_entries;
      int        last_pad_cells;
@@ -52,7 +52,7 @@ index 0a3031f..04db34d 100644
  
      // build scratch
      protected int        rank_subcarrier[SUBCARRIERS];
-@@ -107,6 +120,7 @@ package osb_model_pkg;
+@@ -125,6 +138,7 @@ package osb_model_pkg;
      protected bit        written[SUBCARRIERS];
  
      function new();
@@ -60,15 +60,15 @@ index 0a3031f..04db34d 100644
        core_reset();
      endfunction
  
-@@ -119,6 +133,7 @@ package osb_model_pkg;
+@@ -137,6 +151,7 @@ package osb_model_pkg;
            stage_care[p][i] = '1;
          end
          symbol_count[p] = '0;
 +        dry_wait[p] = DRY_WAIT_RESET;
+         has_alternative[p] = 0;
          strobe_count[p] = '0;
          strobe_contexts[p].delete();
-         for (int c = 0; c < 8; c++) begin
-@@ -129,6 +144,9 @@ package osb_model_pkg;
+@@ -148,6 +163,9 @@ package osb_model_pkg;
            cw_profile[p][c] = '0;
            released[p][c] = 0;
            arrival_left[p][c] = 0;
@@ -76,9 +76,9 @@ index 0a3031f..04db34d 100644
 +          filler_in_progress[p][c] = 0;
 +          filler_after_end[p][c] = 0;
            plc_queue[p][c].delete();
+           either_armed[p][c] = 0;
            for (int prof = 0; prof < 4; prof++) load_valid[p][c][prof] = 0;
- 
-@@ -238,6 +256,8 @@ package osb_model_pkg;
+@@ -258,6 +276,8 @@ package osb_model_pkg;
  
          REG_SYMBOL_COUNT: symbol_count[port] = data[15:0];
  
@@ -87,7 +87,7 @@ index 0a3031f..04db34d 100644
          default:
            if (index < 8 && index < CHANNELS) ctx_cfg[port][index] = data[2:0];
        endcase
-@@ -278,6 +298,7 @@ package osb_model_pkg;
+@@ -298,6 +318,7 @@ package osb_model_pkg;
            return '0;
          end
          if (index == REG_SYMBOL_COUNT) return 32'(symbol_count[port]);
@@ -95,7 +95,7 @@ index 0a3031f..04db34d 100644
          return '0;
        end
  
-@@ -466,6 +487,17 @@ package osb_model_pkg;
+@@ -581,6 +602,17 @@ package osb_model_pkg;
        bit [63:0] word;
        bit padded;
        int pad_cells;
@@ -113,7 +113,7 @@ index 0a3031f..04db34d 100644
  
        for (int w = 0; w < 64; w++)
          if (!class_known[port][ctx][w]) begin
-@@ -518,6 +550,7 @@ package osb_model_pkg;
+@@ -633,6 +665,7 @@ package osb_model_pkg;
        rank = 0;
        padded = 0;
        pad_cells = 0;
@@ -121,7 +121,7 @@ index 0a3031f..04db34d 100644
        while (1) begin
          bound = data_count - (entries.size() + 1) * entry_cells;
          if (rank >= bound) begin
-@@ -525,12 +558,25 @@ package osb_model_pkg;
+@@ -640,12 +673,25 @@ package osb_model_pkg;
            break;
          end
  
@@ -148,7 +148,7 @@ index 0a3031f..04db34d 100644
              word = cw_queue[port][ctx][pos];
              pos++;
              left = int'(word[13:0]);
-@@ -540,7 +586,7 @@ package osb_model_pkg;
+@@ -655,7 +701,7 @@ package osb_model_pkg;
            end
          end
  
@@ -157,7 +157,7 @@ index 0a3031f..04db34d 100644
            load = loading(port, ctx, profile, rank_subcarrier[rank]);
            used = 0;
            bits = '0;
-@@ -552,7 +598,11 @@ package osb_model_pkg;
+@@ -667,7 +713,11 @@ package osb_model_pkg;
                  padded = 1;
                  break;
                end
@@ -170,7 +170,7 @@ index 0a3031f..04db34d 100644
                word = cw_queue[port][ctx][pos];
                pos++;
                left = int'(word[13:0]);
-@@ -561,7 +611,11 @@ package osb_model_pkg;
+@@ -676,7 +726,11 @@ package osb_model_pkg;
                entries.push_back(entry_info(rank_subcarrier[rank], used, profile, 0));
              end
  
@@ -183,7 +183,7 @@ index 0a3031f..04db34d 100644
              word = cw_queue[port][ctx][pos];
              take = load - used;
              if (left < take) take = left;
-@@ -576,8 +630,36 @@ package osb_model_pkg;
+@@ -691,8 +745,36 @@ package osb_model_pkg;
                bit_pos = 0;
              end
            end
@@ -222,7 +222,7 @@ index 0a3031f..04db34d 100644
          end
  
          if (padded) begin
-@@ -614,6 +696,8 @@ package osb_model_pkg;
+@@ -729,6 +811,8 @@ package osb_model_pkg;
        last_data_count = data_count;
        last_entries = entries.size() - 1;
        last_pad_cells = pad_cells;
@@ -269,10 +269,10 @@ index 55211c8..f7bd29e 100644
          if (cells[k] == CELL_SCATTERED) pilot_inside = 1'b1;
        end
 diff --git a/tb/osb_top_tb.sv b/tb/osb_top_tb.sv
-index 6bd5d42..41a8c64 100644
+index a584c1a..d8adf29 100644
 --- a/tb/osb_top_tb.sv
 +++ b/tb/osb_top_tb.sv
-@@ -31,6 +31,9 @@ module osb_top_tb;
+@@ -32,6 +32,9 @@ module osb_top_tb;
    localparam int R_ZONE_READ = 'h17;
    localparam int R_STATUS = 'h18;
    localparam int R_SYMBOL_COUNT = 'h19;
@@ -282,7 +282,7 @@ index 6bd5d42..41a8c64 100644
  
    // ports of the block
    logic clk = 1'b0;
-@@ -224,6 +227,21 @@ module osb_top_tb;
+@@ -232,6 +235,21 @@ module osb_top_tb;
    bit [31:0] stage_shadow[4][4];
    bit stage_valid[4][4];
  
@@ -304,7 +304,7 @@ index 6bd5d42..41a8c64 100644
    // coverage of the directed content cases
    bit phase_hit[13][24];
    int meet_hit[8];
-@@ -368,6 +386,23 @@ module osb_top_tb;
+@@ -376,6 +394,23 @@ module osb_top_tb;
      end
    endfunction
  
@@ -328,24 +328,24 @@ index 6bd5d42..41a8c64 100644
    // expected and received pointer lists
    function automatic void explain_mismatch(int p, int ctx);
      symbol_view got = new();
-@@ -411,6 +446,8 @@ module osb_top_tb;
+@@ -449,6 +484,8 @@ module osb_top_tb;
        expected[p] = model_cells;
        symbol_ctx[p] = ctx;
        symbol_errors[p] = 0;
 +      first_beat_cycle[p] = cycle;
 +      symbol_strobe[p] = symbol_strobes[p].size() > 0 ? symbol_strobes[p].pop_front() : 0;
-       if (int'(tx_chan[p]) != ctx) begin
-         fail($sformatf("port %0d symbol %0d: txN_chan %0d, model expects context %0d", p, symbols_done[p], tx_chan[p], ctx));
-       end
-@@ -444,6 +481,7 @@ module osb_top_tb;
+       either[p] = !lost[p] && model.has_alternative[p];
+       if (either[p]) alternative[p] = model.alternative_cells[p];
+       alternative_errors[p] = 0;
+@@ -487,6 +524,7 @@ module osb_top_tb;
        end
        symbols_done[p]++;
        last_beat_cycle[p] = cycle;
 +      note_filler(p, symbol_ctx[p]);
-       if (!lost[p]) note_coverage(p, symbol_ctx[p]);
-     end
-   endfunction
-@@ -477,6 +515,8 @@ module osb_top_tb;
+       if (!lost[p]) begin
+         if (old_content) swap_map(p);
+         note_coverage(p, symbol_ctx[p]);
+@@ -525,6 +563,8 @@ module osb_top_tb;
        end else if (core_up && cw_credit[l] === 1'b1) begin
          if (!started[l]) fail($sformatf("credit on lane %0d before its CREDIT_START bit was written", l));
          credits_in[l]++;
@@ -354,7 +354,7 @@ index 6bd5d42..41a8c64 100644
          if (credits_in[l] - words_out[l] > 32) fail($sformatf("lane %0d holds more than 32 credits", l));
        end else if (core_up && cw_credit[l] !== 1'b0 && !credit_unknown[l]) begin
          fail($sformatf("cw_credit[%0d] is unknown", l));
-@@ -551,6 +591,7 @@ module osb_top_tb;
+@@ -599,6 +639,7 @@ module osb_top_tb;
      cw_chan = chan_of(p, c);
      cw_data = word;
      words_out[l]++;
@@ -362,7 +362,7 @@ index 6bd5d42..41a8c64 100644
      if (budget[l] > 0) budget[l]--;
      model.cw_word(cw_chan, word);
    endfunction
-@@ -786,6 +827,7 @@ module osb_top_tb;
+@@ -834,6 +875,7 @@ module osb_top_tb;
        end
      end
  
@@ -370,7 +370,7 @@ index 6bd5d42..41a8c64 100644
      for (int c = 0; c < CHANNELS; c++) begin
        write_reg(part_addr(port, c), {29'd0, setup[port][c].pointer_code, setup[port][c].active});
      end
-@@ -832,6 +874,7 @@ module osb_top_tb;
+@@ -880,6 +922,7 @@ module osb_top_tb;
      for (int p = 0; p < 4; p++) begin
        symbols_expected[p] = 0;
        symbols_done[p] = 0;
@@ -378,7 +378,7 @@ index 6bd5d42..41a8c64 100644
        lost[p] = 1'b0;
        for (int i = 0; i < 4; i++) stage_valid[p][i] = 1'b0;
        for (int c = 0; c < CHANNELS; c++) setup[p][c].restart();
-@@ -875,7 +918,11 @@ module osb_top_tb;
+@@ -923,7 +966,11 @@ module osb_top_tb;
      @(negedge clk);
      sym_strobe = 1'b1;
      strobe_cycle = cycle + 1;
@@ -391,7 +391,7 @@ index 6bd5d42..41a8c64 100644
      @(negedge clk);
      sym_strobe = 1'b0;
    endtask
-@@ -1058,6 +1105,15 @@ module osb_top_tb;
+@@ -1106,6 +1153,15 @@ module osb_top_tb;
      end
    endtask
  
@@ -407,7 +407,7 @@ index 6bd5d42..41a8c64 100644
    // free PLC entries of every channel number, with no symbol in progress
    task automatic check_plc_free();
      for (int n = 0; n < 32; n++) expect_reg(ADDR_PLC_FREE + 16'(4 * n), model.plc_free(n / 8, n % 8));
-@@ -1071,6 +1127,7 @@ module osb_top_tb;
+@@ -1119,6 +1175,7 @@ module osb_top_tb;
      check_credits();
      read_reg(ADDR_STATUS, status);
      if (status[11:8] != 4'h0) fail($sformatf("STATUS.cw_overflow is %b at the end", status[11:8]));
@@ -415,7 +415,7 @@ index 6bd5d42..41a8c64 100644
      for (int p = 0; p < 4; p++) begin
        $display("port %0d: %0d symbols checked, %0d stalled cycles", p, symbols_done[p], stall_cycles[p]);
      end
-@@ -1152,6 +1209,9 @@ module osb_top_tb;
+@@ -1200,6 +1257,9 @@ module osb_top_tb;
        end
      end
      lane_fill[lane_of(1, 5)] = 1'b1;
@@ -425,7 +425,7 @@ index 6bd5d42..41a8c64 100644
      power_up();
      configure_all();
      budget[lane_of(3, 0)] = 0;
-@@ -1281,7 +1341,7 @@ module osb_top_tb;
+@@ -1329,7 +1389,7 @@ module osb_top_tb;
        axi_rst_n = 1'b1;
        write_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
        expect_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
@@ -434,7 +434,7 @@ index 6bd5d42..41a8c64 100644
        if (round == 0) wait_done(40000);
      end
      stage_valid[3][0] = 1'b0;
-@@ -1444,6 +1504,9 @@ module osb_top_tb;
+@@ -1492,6 +1552,9 @@ module osb_top_tb;
    // context switches and a dry queue
    task automatic test_flow();
      int dry = lane_of(2, 1);
@@ -444,7 +444,7 @@ index 6bd5d42..41a8c64 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1494,6 +1557,9 @@ module osb_top_tb;
+@@ -1542,6 +1605,9 @@ module osb_top_tb;
    task automatic test_plc();
      bit [31:0] data;
      int stuck = lane_of(1, 0);
@@ -454,7 +454,7 @@ index 6bd5d42..41a8c64 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1566,6 +1632,9 @@ module osb_top_tb;
+@@ -1614,6 +1680,9 @@ module osb_top_tb;
    // strobes during a stalled symbol
    task automatic test_overrun();
      int stuck = lane_of(2, 1);
@@ -464,7 +464,7 @@ index 6bd5d42..41a8c64 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1673,7 +1742,7 @@ module osb_top_tb;
+@@ -1721,7 +1790,7 @@ module osb_top_tb;
      power_up();
  
      // reset values
@@ -473,7 +473,7 @@ index 6bd5d42..41a8c64 100644
      expect_reg(ADDR_CONFIG, {24'd0, 4'd4, 4'(CHANNELS)});
      expect_reg(ADDR_STATUS, 0);
      expect_reg(ADDR_CREDIT_START, 0);
-@@ -1683,7 +1752,8 @@ module osb_top_tb;
+@@ -1731,7 +1800,8 @@ module osb_top_tb;
        for (int r = 'h10; r < 'h18; r++) read_reg(part_addr(p, r), data);
        expect_reg(part_addr(p, R_STATUS), 0);
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 0);
@@ -483,7 +483,7 @@ index 6bd5d42..41a8c64 100644
      end
  
      // read-back in every AW and W order
-@@ -1701,8 +1771,11 @@ module osb_top_tb;
+@@ -1749,8 +1819,11 @@ module osb_top_tb;
        end
        write_reg(part_addr(p, R_SYMBOL_COUNT), 32'h1234_0000 | 32'(p));
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 32'(p), 32'hffff);
@@ -496,7 +496,16 @@ index 6bd5d42..41a8c64 100644
      write_reg(part_addr(1, 2) | 16'h2, 32'h5);
      expect_reg(part_addr(1, 2), 32'h5, 32'h7);
  
-@@ -1840,6 +1913,174 @@ module osb_top_tb;
+@@ -2101,12 +2174,183 @@ module osb_top_tb;
+   endtask
+ 
+   task automatic test_map_write();
++
++    // a wait of 0 keeps the stall of the base revision, which this run checks
++    dry_wait_setting = 0;
+     map_write_waiting();
+     map_write_held_port();
+     map_write_unstarted();
      finish_run();
    endtask
  
@@ -671,16 +680,16 @@ index 6bd5d42..41a8c64 100644
    // test list, one plusargs entry each
    //   workload      throughput figure with six channels a port, every cell compared
    //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-@@ -1851,6 +2092,8 @@ module osb_top_tb;
-   //   overrun       strobes during a stalled symbol, one remembered
+@@ -2119,6 +2363,8 @@ module osb_top_tb;
    //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
    //   contexts      every context of every port as a channel, then odd contexts and the highest alone
+   //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
 +  //   filler        dry queues: never fed, cut in mid-codeword and at its end, overrun during the wait, a trickle inside it,
 +  //                 entries queued at the dry pair, and short waits between words paced by their credits
    initial begin
      int max_cycles;
      max_cycles = 400000;
-@@ -1865,6 +2108,7 @@ module osb_top_tb;
+@@ -2133,6 +2379,7 @@ module osb_top_tb;
      void'($urandom(seed));
      model = new();
      view = new();
@@ -688,17 +697,17 @@ index 6bd5d42..41a8c64 100644
      // every variable is set here, since a gate-level run starts the bench from random values
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
-@@ -1873,6 +2117,9 @@ module osb_top_tb;
+@@ -2141,6 +2388,9 @@ module osb_top_tb;
        stall_cycles[p] = 0;
        port_reports[p] = 0;
        last_beat_cycle[p] = 0;
 +      first_beat_cycle[p] = 0;
 +      symbol_strobe[p] = 0;
 +      for (int c = 0; c < CHANNELS; c++) filler_seen[p][c] = 0;
+       either[p] = 1'b0;
+       either_class[p] = 1'b0;
      end
-     for (int l = 0; l < LANES; l++) begin
-       budget[l] = -1;
-@@ -1880,6 +2127,9 @@ module osb_top_tb;
+@@ -2150,6 +2400,9 @@ module osb_top_tb;
        credit_unknown[l] = 1'b0;
        credits_in[l] = 0;
        words_out[l] = 0;
@@ -708,10 +717,10 @@ index 6bd5d42..41a8c64 100644
      end
      foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
      foreach (meet_hit[m]) meet_hit[m] = 0;
-@@ -1897,6 +2147,7 @@ module osb_top_tb;
-       "overrun": test_overrun();
+@@ -2168,6 +2421,7 @@ module osb_top_tb;
        "registers": test_registers();
        "contexts": test_contexts();
+       "map_write": test_map_write();
 +      "filler": test_filler();
        default: abort_run($sformatf("unknown test '%s'", test_name));
      endcase

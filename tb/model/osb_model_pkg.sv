@@ -96,6 +96,24 @@ package osb_model_pkg;
     int        strobe_contexts[PORTS][$];
     bit [15:0] strobe_count[PORTS];
 
+    // A class-map or zone word written while its context is built gives that one symbol
+    // either content. The other content's symbol and state wait here until the bench has
+    // seen which one was sent.
+    bit         either_armed[PORTS][8];
+    bit         either_zone[PORTS][8];
+    int         either_index[PORTS][8];
+    bit [127:0] either_old[PORTS][8];
+    bit [127:0] either_new[PORTS][8];
+    bit         has_alternative[PORTS];
+    bit [15:0]  alternative_cells[PORTS][SUBCARRIERS];
+    protected int        alternative_ctx[PORTS];
+    protected bit [63:0] alternative_queue[PORTS][$];
+    protected bit [15:0] alternative_plc[PORTS][$];
+    protected int        alternative_released[PORTS];
+    protected int        alternative_left[PORTS];
+    protected int        alternative_bit[PORTS];
+    protected bit [1:0]  alternative_profile[PORTS];
+
     // last symbol built
     int        last_data_count;
     int        last_entries;
@@ -119,6 +137,7 @@ package osb_model_pkg;
           stage_care[p][i] = '1;
         end
         symbol_count[p] = '0;
+        has_alternative[p] = 0;
         strobe_count[p] = '0;
         strobe_contexts[p].delete();
         for (int c = 0; c < 8; c++) begin
@@ -130,6 +149,7 @@ package osb_model_pkg;
           released[p][c] = 0;
           arrival_left[p][c] = 0;
           plc_queue[p][c].delete();
+          either_armed[p][c] = 0;
           for (int prof = 0; prof < 4; prof++) load_valid[p][c][prof] = 0;
 
           // the maps count as unknown until written again, because a core reset may or may not clear them
@@ -356,6 +376,99 @@ package osb_model_pkg;
 
     // symbols
 
+    // the next symbol of the context may be built from the word as it is or as given
+    function void allow_either(int port, int ctx, bit zone_word, int index, bit [127:0] value);
+      either_armed[port][ctx] = 1;
+      either_zone[port][ctx] = zone_word;
+      either_index[port][ctx] = index;
+      either_old[port][ctx] = map_word(port, ctx, zone_word, index);
+      either_new[port][ctx] = value;
+    endfunction
+
+    // the symbol sent was the one of the old content
+    function void take_alternative(int port);
+      int ctx = alternative_ctx[port];
+      if (!has_alternative[port]) begin
+        $error("osb_model: port %0d has no alternative symbol to take", port);
+        return;
+      end
+      cw_queue[port][ctx] = alternative_queue[port];
+      plc_queue[port][ctx] = alternative_plc[port];
+      released[port][ctx] = alternative_released[port];
+      cw_left[port][ctx] = alternative_left[port];
+      cw_bit[port][ctx] = alternative_bit[port];
+      cw_profile[port][ctx] = alternative_profile[port];
+      has_alternative[port] = 0;
+    endfunction
+
+    protected function bit [127:0] map_word(int port, int ctx, bit zone_word, int index);
+      bit [127:0] word = '0;
+      if (zone_word) return {64'h0, zone[port][ctx][index]};
+      for (int j = 0; j < 64; j++) word[2 * j +: 2] = class_map[port][ctx][64 * index + j];
+      return word;
+    endfunction
+
+    protected function void set_map_word(int port, int ctx, bit zone_word, int index, bit [127:0] word);
+      if (zone_word) begin
+        zone[port][ctx][index] = word[63:0];
+        load_valid[port][ctx][index / 2] = 0;
+        return;
+      end
+      for (int j = 0; j < 64; j++) class_map[port][ctx][64 * index + j] = word[2 * j +: 2];
+    endfunction
+
+    // builds the old content's symbol as the alternative and the new one as the symbol
+    protected function bit build_either(int port, int ctx, bit [15:0] count);
+      bit zone_word = either_zone[port][ctx];
+      int index = either_index[port][ctx];
+      bit [63:0] queue[$];
+      bit [15:0] plc[$];
+      int released_before;
+      int left_before;
+      int bit_before;
+      bit [1:0] profile_before;
+      bit old_built;
+
+      queue = cw_queue[port][ctx];
+      plc = plc_queue[port][ctx];
+      released_before = released[port][ctx];
+      left_before = cw_left[port][ctx];
+      bit_before = cw_bit[port][ctx];
+      profile_before = cw_profile[port][ctx];
+
+      set_map_word(port, ctx, zone_word, index, either_old[port][ctx]);
+      old_built = build(port, ctx, count);
+      if (old_built) begin
+        alternative_cells[port] = cell_buffer;
+        alternative_ctx[port] = ctx;
+        alternative_queue[port] = cw_queue[port][ctx];
+        alternative_plc[port] = plc_queue[port][ctx];
+        alternative_released[port] = released[port][ctx];
+        alternative_left[port] = cw_left[port][ctx];
+        alternative_bit[port] = cw_bit[port][ctx];
+        alternative_profile[port] = cw_profile[port][ctx];
+        cw_queue[port][ctx] = queue;
+        plc_queue[port][ctx] = plc;
+        released[port][ctx] = released_before;
+        cw_left[port][ctx] = left_before;
+        cw_bit[port][ctx] = bit_before;
+        cw_profile[port][ctx] = profile_before;
+      end
+
+      set_map_word(port, ctx, zone_word, index, either_new[port][ctx]);
+      if (build(port, ctx, count)) begin
+        has_alternative[port] = old_built;
+        return 1;
+      end
+      if (!old_built) return 0;
+
+      // only the old content fits the words sent so far
+      has_alternative[port] = 1;
+      cell_buffer = alternative_cells[port];
+      take_alternative(port);
+      return 1;
+    endfunction
+
     function void next_symbol(int port, output int ctx, output bit [15:0] cells[SUBCARRIERS]);
       if (!try_next_symbol(port, ctx, cells))
         $error("osb_model: port %0d context %0d needs codeword data that has not arrived", port, ctx);
@@ -385,11 +498,13 @@ package osb_model_pkg;
       end
 
       ctx = contexts[0];
-      if (!build(port, ctx, count)) begin
+      has_alternative[port] = 0;
+      if (either_armed[port][ctx] ? !build_either(port, ctx, count) : !build(port, ctx, count)) begin
         cells = cell_buffer;
         return 0;
       end
       cells = cell_buffer;
+      either_armed[port][ctx] = 0;
 
       void'(contexts.pop_front());
       strobe_contexts[port] = contexts;
