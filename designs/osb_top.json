@@ -80,7 +80,8 @@
       "+test=overrun",
       "+test=registers",
       "+test=contexts",
-      "+test=map_write"
+      "+test=map_write",
+      "+test=pointer_loading"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2107,6 +2107,33 @@ module osb_top_tb;
     finish_run();
   endtask
 
+  // pointer loading rewritten while its context's symbol is built
+  task automatic test_pointer_loading();
+    bit [1:0] first_codes[2] = '{2'd1, 2'd2};
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
+    setup[0][0].length_max = 400;
+    setup[0][0].active = 1'b1;
+    power_up();
+    configure_port(0);
+    source_on = 1'b1;
+    start_credits(LANES'(1) << lane_of(0, 0));
+    run_symbols(1, 40000);
+
+    foreach (first_codes[i]) begin
+      setup[0][0].pointer_code = first_codes[i];
+      write_reg(part_addr(0, 0), {29'd0, first_codes[i], 1'b1});
+      strobe();
+      while (cycle < strobe_cycle + 1200) @(negedge clk);
+      model.hold_pointer_code(0, 0);
+      write_reg(part_addr(0, 0), {29'd0, 2'd3, 1'b1});
+      if (beat[0] != 0 || symbols_done[0] == symbols_expected[0]) fail("port 0 sent its symbol before CTX_CFG was written");
+      wait_done(40000);
+      setup[0][0].pointer_code = 2'd3;
+      run_symbols(1, 40000);
+    end
+    finish_run();
+  endtask
+
   // test list, one plusargs entry each
   //   workload      throughput figure with six channels a port, every cell compared
   //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
@@ -2119,6 +2146,7 @@ module osb_top_tb;
   //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
   //   contexts      every context of every port as a channel, then odd contexts and the highest alone
   //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
+  //   pointer_loading  pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading
   initial begin
     int max_cycles;
     max_cycles = 400000;
@@ -2168,6 +2196,7 @@ module osb_top_tb;
       "registers": test_registers();
       "contexts": test_contexts();
       "map_write": test_map_write();
+      "pointer_loading": test_pointer_loading();
       default: abort_run($sformatf("unknown test '%s'", test_name));
     endcase
   end

@@ -1,5 +1,5 @@
 diff --git a/tb/model/osb_model_pkg.sv b/tb/model/osb_model_pkg.sv
-index 09b4d89..d7ecd9f 100644
+index fbafda8..f5db034 100644
 --- a/tb/model/osb_model_pkg.sv
 +++ b/tb/model/osb_model_pkg.sv
 @@ -4,7 +4,7 @@ package osb_model_pkg;
@@ -40,7 +40,7 @@ index 09b4d89..d7ecd9f 100644
      // plc streams
      bit [15:0] plc_queue[PORTS][8][$];
      bit        plc_in_message;
-@@ -118,6 +126,11 @@ package osb_model_pkg;
+@@ -122,6 +130,11 @@ package osb_model_pkg;
      int        last_data_count;
      int        last_entries;
      int        last_pad_cells;
@@ -52,7 +52,7 @@ index 09b4d89..d7ecd9f 100644
  
      // build scratch
      protected int        rank_subcarrier[SUBCARRIERS];
-@@ -125,6 +138,7 @@ package osb_model_pkg;
+@@ -129,6 +142,7 @@ package osb_model_pkg;
      protected bit        written[SUBCARRIERS];
  
      function new();
@@ -60,7 +60,7 @@ index 09b4d89..d7ecd9f 100644
        core_reset();
      endfunction
  
-@@ -137,6 +151,7 @@ package osb_model_pkg;
+@@ -141,6 +155,7 @@ package osb_model_pkg;
            stage_care[p][i] = '1;
          end
          symbol_count[p] = '0;
@@ -68,7 +68,7 @@ index 09b4d89..d7ecd9f 100644
          has_alternative[p] = 0;
          strobe_count[p] = '0;
          strobe_contexts[p].delete();
-@@ -148,6 +163,9 @@ package osb_model_pkg;
+@@ -152,6 +167,9 @@ package osb_model_pkg;
            cw_profile[p][c] = '0;
            released[p][c] = 0;
            arrival_left[p][c] = 0;
@@ -77,8 +77,8 @@ index 09b4d89..d7ecd9f 100644
 +          filler_after_end[p][c] = 0;
            plc_queue[p][c].delete();
            either_armed[p][c] = 0;
-           for (int prof = 0; prof < 4; prof++) load_valid[p][c][prof] = 0;
-@@ -258,6 +276,8 @@ package osb_model_pkg;
+           pointer_held[p][c] = 0;
+@@ -263,6 +281,8 @@ package osb_model_pkg;
  
          REG_SYMBOL_COUNT: symbol_count[port] = data[15:0];
  
@@ -87,7 +87,7 @@ index 09b4d89..d7ecd9f 100644
          default:
            if (index < 8 && index < CHANNELS) ctx_cfg[port][index] = data[2:0];
        endcase
-@@ -298,6 +318,7 @@ package osb_model_pkg;
+@@ -303,6 +323,7 @@ package osb_model_pkg;
            return '0;
          end
          if (index == REG_SYMBOL_COUNT) return 32'(symbol_count[port]);
@@ -95,7 +95,7 @@ index 09b4d89..d7ecd9f 100644
          return '0;
        end
  
-@@ -581,6 +602,17 @@ package osb_model_pkg;
+@@ -593,6 +614,17 @@ package osb_model_pkg;
        bit [63:0] word;
        bit padded;
        int pad_cells;
@@ -113,7 +113,7 @@ index 09b4d89..d7ecd9f 100644
  
        for (int w = 0; w < 64; w++)
          if (!class_known[port][ctx][w]) begin
-@@ -633,6 +665,7 @@ package osb_model_pkg;
+@@ -645,6 +677,7 @@ package osb_model_pkg;
        rank = 0;
        padded = 0;
        pad_cells = 0;
@@ -121,7 +121,7 @@ index 09b4d89..d7ecd9f 100644
        while (1) begin
          bound = data_count - (entries.size() + 1) * entry_cells;
          if (rank >= bound) begin
-@@ -640,12 +673,25 @@ package osb_model_pkg;
+@@ -652,12 +685,25 @@ package osb_model_pkg;
            break;
          end
  
@@ -148,7 +148,7 @@ index 09b4d89..d7ecd9f 100644
              word = cw_queue[port][ctx][pos];
              pos++;
              left = int'(word[13:0]);
-@@ -655,7 +701,7 @@ package osb_model_pkg;
+@@ -667,7 +713,7 @@ package osb_model_pkg;
            end
          end
  
@@ -157,7 +157,7 @@ index 09b4d89..d7ecd9f 100644
            load = loading(port, ctx, profile, rank_subcarrier[rank]);
            used = 0;
            bits = '0;
-@@ -667,7 +713,11 @@ package osb_model_pkg;
+@@ -679,7 +725,11 @@ package osb_model_pkg;
                  padded = 1;
                  break;
                end
@@ -170,7 +170,7 @@ index 09b4d89..d7ecd9f 100644
                word = cw_queue[port][ctx][pos];
                pos++;
                left = int'(word[13:0]);
-@@ -676,7 +726,11 @@ package osb_model_pkg;
+@@ -688,7 +738,11 @@ package osb_model_pkg;
                entries.push_back(entry_info(rank_subcarrier[rank], used, profile, 0));
              end
  
@@ -183,7 +183,7 @@ index 09b4d89..d7ecd9f 100644
              word = cw_queue[port][ctx][pos];
              take = load - used;
              if (left < take) take = left;
-@@ -691,8 +745,36 @@ package osb_model_pkg;
+@@ -703,8 +757,36 @@ package osb_model_pkg;
                bit_pos = 0;
              end
            end
@@ -222,7 +222,7 @@ index 09b4d89..d7ecd9f 100644
          end
  
          if (padded) begin
-@@ -729,6 +811,8 @@ package osb_model_pkg;
+@@ -741,6 +823,8 @@ package osb_model_pkg;
        last_data_count = data_count;
        last_entries = entries.size() - 1;
        last_pad_cells = pad_cells;
@@ -269,7 +269,7 @@ index 55211c8..f7bd29e 100644
          if (cells[k] == CELL_SCATTERED) pilot_inside = 1'b1;
        end
 diff --git a/tb/osb_top_tb.sv b/tb/osb_top_tb.sv
-index a584c1a..d8adf29 100644
+index 013aed1..0811616 100644
 --- a/tb/osb_top_tb.sv
 +++ b/tb/osb_top_tb.sv
 @@ -32,6 +32,9 @@ module osb_top_tb;
@@ -496,7 +496,7 @@ index a584c1a..d8adf29 100644
      write_reg(part_addr(1, 2) | 16'h2, 32'h5);
      expect_reg(part_addr(1, 2), 32'h5, 32'h7);
  
-@@ -2101,12 +2174,183 @@ module osb_top_tb;
+@@ -2101,6 +2174,9 @@ module osb_top_tb;
    endtask
  
    task automatic test_map_write();
@@ -506,6 +506,7 @@ index a584c1a..d8adf29 100644
      map_write_waiting();
      map_write_held_port();
      map_write_unstarted();
+@@ -2134,6 +2210,174 @@ module osb_top_tb;
      finish_run();
    endtask
  
@@ -680,16 +681,16 @@ index a584c1a..d8adf29 100644
    // test list, one plusargs entry each
    //   workload      throughput figure with six channels a port, every cell compared
    //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-@@ -2119,6 +2363,8 @@ module osb_top_tb;
-   //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
+@@ -2147,6 +2391,8 @@ module osb_top_tb;
    //   contexts      every context of every port as a channel, then odd contexts and the highest alone
    //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
+   //   pointer_loading  pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading
 +  //   filler        dry queues: never fed, cut in mid-codeword and at its end, overrun during the wait, a trickle inside it,
 +  //                 entries queued at the dry pair, and short waits between words paced by their credits
    initial begin
      int max_cycles;
      max_cycles = 400000;
-@@ -2133,6 +2379,7 @@ module osb_top_tb;
+@@ -2161,6 +2407,7 @@ module osb_top_tb;
      void'($urandom(seed));
      model = new();
      view = new();
@@ -697,7 +698,7 @@ index a584c1a..d8adf29 100644
      // every variable is set here, since a gate-level run starts the bench from random values
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
-@@ -2141,6 +2388,9 @@ module osb_top_tb;
+@@ -2169,6 +2416,9 @@ module osb_top_tb;
        stall_cycles[p] = 0;
        port_reports[p] = 0;
        last_beat_cycle[p] = 0;
@@ -707,7 +708,7 @@ index a584c1a..d8adf29 100644
        either[p] = 1'b0;
        either_class[p] = 1'b0;
      end
-@@ -2150,6 +2400,9 @@ module osb_top_tb;
+@@ -2178,6 +2428,9 @@ module osb_top_tb;
        credit_unknown[l] = 1'b0;
        credits_in[l] = 0;
        words_out[l] = 0;
@@ -717,10 +718,10 @@ index a584c1a..d8adf29 100644
      end
      foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
      foreach (meet_hit[m]) meet_hit[m] = 0;
-@@ -2168,6 +2421,7 @@ module osb_top_tb;
-       "registers": test_registers();
+@@ -2197,6 +2450,7 @@ module osb_top_tb;
        "contexts": test_contexts();
        "map_write": test_map_write();
+       "pointer_loading": test_pointer_loading();
 +      "filler": test_filler();
        default: abort_run($sformatf("unknown test '%s'", test_name));
      endcase

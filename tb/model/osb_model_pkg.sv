@@ -114,6 +114,10 @@ package osb_model_pkg;
     protected int        alternative_bit[PORTS];
     protected bit [1:0]  alternative_profile[PORTS];
 
+    // pointer loading of a symbol in progress, kept from its start
+    bit        pointer_held[PORTS][8];
+    bit [1:0]  pointer_code_held[PORTS][8];
+
     // last symbol built
     int        last_data_count;
     int        last_entries;
@@ -150,6 +154,7 @@ package osb_model_pkg;
           arrival_left[p][c] = 0;
           plc_queue[p][c].delete();
           either_armed[p][c] = 0;
+          pointer_held[p][c] = 0;
           for (int prof = 0; prof < 4; prof++) load_valid[p][c][prof] = 0;
 
           // the maps count as unknown until written again, because a core reset may or may not clear them
@@ -385,6 +390,12 @@ package osb_model_pkg;
       either_new[port][ctx] = value;
     endfunction
 
+    // the context's symbol in progress keeps the pointer loading of its start
+    function void hold_pointer_code(int port, int ctx);
+      pointer_held[port][ctx] = 1;
+      pointer_code_held[port][ctx] = ctx_cfg[port][ctx][2:1];
+    endfunction
+
     // the symbol sent was the one of the old content
     function void take_alternative(int port);
       int ctx = alternative_ctx[port];
@@ -505,6 +516,7 @@ package osb_model_pkg;
       end
       cells = cell_buffer;
       either_armed[port][ctx] = 0;
+      pointer_held[port][ctx] = 0;
 
       void'(contexts.pop_front());
       strobe_contexts[port] = contexts;
@@ -615,7 +627,7 @@ package osb_model_pkg;
       foreach (plc_subcarriers[t])
         put(plc_subcarriers[t], {4'h4, 8'h00, 4'((plc_block >> (4 * t)) & 32'hF)});
 
-      pointer_load = 2 * (int'(ctx_cfg[port][ctx][2:1]) + 1);
+      pointer_load = 2 * (int'(pointer_held[port][ctx] ? pointer_code_held[port][ctx] : ctx_cfg[port][ctx][2:1]) + 1);
       entry_cells = 48 / pointer_load;
       if (data_count < 64) begin
         $error("osb_model: port %0d context %0d has %0d data subcarriers in symbol %0d",
