@@ -81,7 +81,8 @@
       "+test=registers",
       "+test=contexts",
       "+test=map_write",
-      "+test=pointer_loading"
+      "+test=pointer_loading",
+      "+test=overrun_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,6 +14,10 @@ module osb_top_tb;
   localparam int WORKLOAD_CHANNELS = 6;
   localparam int AXI_TIMEOUT = 4000;
   localparam int ACCESS_BOUND = 2000;
+  localparam int OVERRUN_HOLD = 5500;
+  localparam int OVERRUN_LATE = 9000;
+  localparam int OVERRUN_SEARCH = 64;
+  localparam int OVERRUN_WINDOW = 16384;
 
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
@@ -213,6 +217,9 @@ module osb_top_tb;
   bit [15:0] alternative[4][SUBCARRIERS];
   int alternative_errors[4];
   bit [1:0] either_map[4][SUBCARRIERS];
+
+  // STATUS answers by cycle after the first strobe
+  bit status_answered[OVERRUN_WINDOW];
 
   // PLC source
   bit [32:0] plc_queue[$];
@@ -2134,6 +2141,131 @@ module osb_top_tb;
     finish_run();
   endtask
 
+  // strobe at a given cycle, from a falling edge
+  task automatic strobe_at(longint at, bit [3:0] acting);
+    while (cycle < at - 2) @(negedge clk);
+    strobe(acting);
+    if (strobe_cycle != at) fail($sformatf("strobe planned for cycle %0d came at %0d", at, strobe_cycle));
+  endtask
+
+  // One port with contexts 0 and 7, its receiver held after S1. S2 is remembered and its
+  // overrun cleared, then S3 comes the given number of cycles after S1. Top STATUS is read
+  // back to back from S2 on, starting a given number of cycles later, for the building bit.
+  // The round ends once S2's symbols are built, when SYMBOL_COUNT shows whether S3 started.
+  task automatic overrun_round(input int spacing, input int shift, output bit remembered, output int last_credit);
+    longint first;
+    bit [31:0] data;
+    bit [1:0] resp;
+    int waited = 0;
+
+    core_reset_begin();
+    repeat (4) @(negedge clk);
+    core_reset_end();
+    configure_port(0);
+    start_credits(used_lanes());
+    while (words_out[lane_of(0, 0)] < 32 || words_out[lane_of(0, CHANNELS - 1)] < 32) @(negedge clk);
+    repeat (100) @(negedge clk);
+    ready_share[0] = 0;
+    @(posedge axi_clk);
+    if (shift % 2 == 1) @(negedge clk);
+    strobe();
+    first = strobe_cycle;
+    fork
+      begin
+        strobe_at(first + 1100, 4'h1);
+        strobe_at(first + spacing, 4'h1);
+      end
+      begin
+        int credits = 0;
+        while (cycle < first + OVERRUN_HOLD) begin
+          int sum = credits_in[lane_of(0, 0)] + credits_in[lane_of(0, CHANNELS - 1)];
+          if (sum != credits) last_credit = int'(cycle - first);
+          credits = sum;
+          @(negedge clk);
+        end
+        ready_share[0] = 100;
+      end
+      begin
+        while (cycle < first + 1150) @(negedge clk);
+        write_reg(part_addr(0, R_STATUS), 32'h2);
+        repeat (shift) @(negedge clk);
+        while (cycle < first + spacing + 60) begin
+          axi_read(ADDR_STATUS, data, resp);
+          if (cycle - first < OVERRUN_WINDOW) status_answered[cycle - first] = 1'b1;
+          if (resp != OKAY || data[0] !== 1'b1) begin
+            fail($sformatf("STATUS read %0d cycles after S1 shows port 0 not building, with S2 or S3 remembered", cycle - first));
+          end
+        end
+        axi_read(part_addr(0, R_STATUS), data, resp);
+        if (data[1] !== 1'b1) fail($sformatf("S3 %0d cycles after S1 left STATUS.overrun clear", spacing));
+      end
+    join
+
+    while (symbols_done[0] < 3 || (symbols_done[0] == 3 && beat[0] < 100)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40000) abort_run("the symbols of S1 and S2 were not sent");
+    end
+    axi_read(part_addr(0, R_SYMBOL_COUNT), data, resp);
+    remembered = data == 3;
+    if (data != 2 && data != 3) fail($sformatf("SYMBOL_COUNT reads %0d after S1, S2 and S3", data));
+    if (!remembered) symbols_expected[0] -= 2;
+  endtask
+
+  // strobes around the cycle in which a remembered strobe starts
+  task automatic test_overrun_edge();
+    int dropped_at;
+    int remembered_at;
+    int last_credit;
+    bit remembered;
+    int missing = 1;
+    int rounds = 0;
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
+    foreach (status_answered[i]) status_answered[i] = 1'b0;
+
+    // fixed lengths and one profile, so that every round runs alike from its core reset
+    for (int c = 0; c < CHANNELS; c += CHANNELS - 1) begin
+      setup[0][c].active = 1'b1;
+      setup[0][c].fixed_lengths = '{1000};
+      setup[0][c].random_share = 0;
+      setup[0][c].profile_mask = 4'h1;
+    end
+    power_up();
+    source_on = 1'b1;
+
+    // S2 starts soon after the last credit before the receiver lets go
+    overrun_round(OVERRUN_LATE, 0, remembered, last_credit);
+    if (!remembered) abort_run($sformatf("S3 %0d cycles after S1 was dropped", OVERRUN_LATE));
+    $display("the last credit before the receiver let go came %0d cycles after S1", last_credit);
+    dropped_at = last_credit - OVERRUN_SEARCH;
+    remembered_at = last_credit + OVERRUN_SEARCH;
+    while (remembered_at - dropped_at > 1) begin
+      int spacing = (dropped_at + remembered_at) / 2;
+      overrun_round(spacing, 0, remembered, last_credit);
+      if (remembered) remembered_at = spacing;
+      else dropped_at = spacing;
+    end
+    $display("S3 is remembered from %0d cycles after S1 on", remembered_at);
+    if (remembered_at == last_credit + OVERRUN_SEARCH || dropped_at == last_credit - OVERRUN_SEARCH) begin
+      abort_run("the first spacing at which S3 is remembered lies outside the search");
+    end
+
+    // Spacings around it, each with its own phase of the STATUS reads, until the reads
+    // have been answered in every cycle around the start of S2.
+    while (missing > 0) begin
+      int spacing = remembered_at - 5 + rounds % 10;
+      overrun_round(spacing, rounds, remembered, last_credit);
+      if (remembered != (spacing >= remembered_at)) fail($sformatf("S3 %0d cycles after S1 was %s", spacing, remembered ? "remembered" : "dropped"));
+      rounds++;
+      missing = 0;
+      for (int t = remembered_at - 16; t <= remembered_at + 24; t++) if (!status_answered[t]) missing++;
+      if (missing > 0 && rounds == 16) abort_run($sformatf("%0d cycles around the start of S2 not sampled by a STATUS read", missing));
+    end
+    $display("%0d rounds around it, the last ending at cycle %0d", rounds, cycle);
+    wait_ports(4'h1, 20000);
+    finish_run();
+  endtask
+
   // test list, one plusargs entry each
   //   workload      throughput figure with six channels a port, every cell compared
   //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
@@ -2147,6 +2279,7 @@ module osb_top_tb;
   //   contexts      every context of every port as a channel, then odd contexts and the highest alone
   //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
   //   pointer_loading  pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading
+  //   overrun_edge  S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
   initial begin
     int max_cycles;
     max_cycles = 400000;
@@ -2197,6 +2330,7 @@ module osb_top_tb;
       "contexts": test_contexts();
       "map_write": test_map_write();
       "pointer_loading": test_pointer_loading();
+      "overrun_edge": test_overrun_edge();
       default: abort_run($sformatf("unknown test '%s'", test_name));
     endcase
   end

@@ -269,10 +269,10 @@ index 55211c8..f7bd29e 100644
          if (cells[k] == CELL_SCATTERED) pilot_inside = 1'b1;
        end
 diff --git a/tb/osb_top_tb.sv b/tb/osb_top_tb.sv
-index 013aed1..0811616 100644
+index f951e4a..5b61ace 100644
 --- a/tb/osb_top_tb.sv
 +++ b/tb/osb_top_tb.sv
-@@ -32,6 +32,9 @@ module osb_top_tb;
+@@ -36,6 +36,9 @@ module osb_top_tb;
    localparam int R_ZONE_READ = 'h17;
    localparam int R_STATUS = 'h18;
    localparam int R_SYMBOL_COUNT = 'h19;
@@ -282,7 +282,7 @@ index 013aed1..0811616 100644
  
    // ports of the block
    logic clk = 1'b0;
-@@ -232,6 +235,21 @@ module osb_top_tb;
+@@ -239,6 +242,21 @@ module osb_top_tb;
    bit [31:0] stage_shadow[4][4];
    bit stage_valid[4][4];
  
@@ -304,7 +304,7 @@ index 013aed1..0811616 100644
    // coverage of the directed content cases
    bit phase_hit[13][24];
    int meet_hit[8];
-@@ -376,6 +394,23 @@ module osb_top_tb;
+@@ -383,6 +401,23 @@ module osb_top_tb;
      end
    endfunction
  
@@ -328,7 +328,7 @@ index 013aed1..0811616 100644
    // expected and received pointer lists
    function automatic void explain_mismatch(int p, int ctx);
      symbol_view got = new();
-@@ -449,6 +484,8 @@ module osb_top_tb;
+@@ -456,6 +491,8 @@ module osb_top_tb;
        expected[p] = model_cells;
        symbol_ctx[p] = ctx;
        symbol_errors[p] = 0;
@@ -337,7 +337,7 @@ index 013aed1..0811616 100644
        either[p] = !lost[p] && model.has_alternative[p];
        if (either[p]) alternative[p] = model.alternative_cells[p];
        alternative_errors[p] = 0;
-@@ -487,6 +524,7 @@ module osb_top_tb;
+@@ -494,6 +531,7 @@ module osb_top_tb;
        end
        symbols_done[p]++;
        last_beat_cycle[p] = cycle;
@@ -345,7 +345,7 @@ index 013aed1..0811616 100644
        if (!lost[p]) begin
          if (old_content) swap_map(p);
          note_coverage(p, symbol_ctx[p]);
-@@ -525,6 +563,8 @@ module osb_top_tb;
+@@ -532,6 +570,8 @@ module osb_top_tb;
        end else if (core_up && cw_credit[l] === 1'b1) begin
          if (!started[l]) fail($sformatf("credit on lane %0d before its CREDIT_START bit was written", l));
          credits_in[l]++;
@@ -354,7 +354,7 @@ index 013aed1..0811616 100644
          if (credits_in[l] - words_out[l] > 32) fail($sformatf("lane %0d holds more than 32 credits", l));
        end else if (core_up && cw_credit[l] !== 1'b0 && !credit_unknown[l]) begin
          fail($sformatf("cw_credit[%0d] is unknown", l));
-@@ -599,6 +639,7 @@ module osb_top_tb;
+@@ -606,6 +646,7 @@ module osb_top_tb;
      cw_chan = chan_of(p, c);
      cw_data = word;
      words_out[l]++;
@@ -362,7 +362,7 @@ index 013aed1..0811616 100644
      if (budget[l] > 0) budget[l]--;
      model.cw_word(cw_chan, word);
    endfunction
-@@ -834,6 +875,7 @@ module osb_top_tb;
+@@ -841,6 +882,7 @@ module osb_top_tb;
        end
      end
  
@@ -370,7 +370,7 @@ index 013aed1..0811616 100644
      for (int c = 0; c < CHANNELS; c++) begin
        write_reg(part_addr(port, c), {29'd0, setup[port][c].pointer_code, setup[port][c].active});
      end
-@@ -880,6 +922,7 @@ module osb_top_tb;
+@@ -887,6 +929,7 @@ module osb_top_tb;
      for (int p = 0; p < 4; p++) begin
        symbols_expected[p] = 0;
        symbols_done[p] = 0;
@@ -378,7 +378,7 @@ index 013aed1..0811616 100644
        lost[p] = 1'b0;
        for (int i = 0; i < 4; i++) stage_valid[p][i] = 1'b0;
        for (int c = 0; c < CHANNELS; c++) setup[p][c].restart();
-@@ -923,7 +966,11 @@ module osb_top_tb;
+@@ -930,7 +973,11 @@ module osb_top_tb;
      @(negedge clk);
      sym_strobe = 1'b1;
      strobe_cycle = cycle + 1;
@@ -391,7 +391,7 @@ index 013aed1..0811616 100644
      @(negedge clk);
      sym_strobe = 1'b0;
    endtask
-@@ -1106,6 +1153,15 @@ module osb_top_tb;
+@@ -1113,6 +1160,15 @@ module osb_top_tb;
      end
    endtask
  
@@ -407,7 +407,7 @@ index 013aed1..0811616 100644
    // free PLC entries of every channel number, with no symbol in progress
    task automatic check_plc_free();
      for (int n = 0; n < 32; n++) expect_reg(ADDR_PLC_FREE + 16'(4 * n), model.plc_free(n / 8, n % 8));
-@@ -1119,6 +1175,7 @@ module osb_top_tb;
+@@ -1126,6 +1182,7 @@ module osb_top_tb;
      check_credits();
      read_reg(ADDR_STATUS, status);
      if (status[11:8] != 4'h0) fail($sformatf("STATUS.cw_overflow is %b at the end", status[11:8]));
@@ -415,7 +415,7 @@ index 013aed1..0811616 100644
      for (int p = 0; p < 4; p++) begin
        $display("port %0d: %0d symbols checked, %0d stalled cycles", p, symbols_done[p], stall_cycles[p]);
      end
-@@ -1200,6 +1257,9 @@ module osb_top_tb;
+@@ -1207,6 +1264,9 @@ module osb_top_tb;
        end
      end
      lane_fill[lane_of(1, 5)] = 1'b1;
@@ -425,7 +425,7 @@ index 013aed1..0811616 100644
      power_up();
      configure_all();
      budget[lane_of(3, 0)] = 0;
-@@ -1329,7 +1389,7 @@ module osb_top_tb;
+@@ -1336,7 +1396,7 @@ module osb_top_tb;
        axi_rst_n = 1'b1;
        write_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
        expect_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
@@ -434,7 +434,7 @@ index 013aed1..0811616 100644
        if (round == 0) wait_done(40000);
      end
      stage_valid[3][0] = 1'b0;
-@@ -1492,6 +1552,9 @@ module osb_top_tb;
+@@ -1499,6 +1559,9 @@ module osb_top_tb;
    // context switches and a dry queue
    task automatic test_flow();
      int dry = lane_of(2, 1);
@@ -444,7 +444,7 @@ index 013aed1..0811616 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1542,6 +1605,9 @@ module osb_top_tb;
+@@ -1549,6 +1612,9 @@ module osb_top_tb;
    task automatic test_plc();
      bit [31:0] data;
      int stuck = lane_of(1, 0);
@@ -454,7 +454,7 @@ index 013aed1..0811616 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1614,6 +1680,9 @@ module osb_top_tb;
+@@ -1621,6 +1687,9 @@ module osb_top_tb;
    // strobes during a stalled symbol
    task automatic test_overrun();
      int stuck = lane_of(2, 1);
@@ -464,7 +464,7 @@ index 013aed1..0811616 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1721,7 +1790,7 @@ module osb_top_tb;
+@@ -1728,7 +1797,7 @@ module osb_top_tb;
      power_up();
  
      // reset values
@@ -473,7 +473,7 @@ index 013aed1..0811616 100644
      expect_reg(ADDR_CONFIG, {24'd0, 4'd4, 4'(CHANNELS)});
      expect_reg(ADDR_STATUS, 0);
      expect_reg(ADDR_CREDIT_START, 0);
-@@ -1731,7 +1800,8 @@ module osb_top_tb;
+@@ -1738,7 +1807,8 @@ module osb_top_tb;
        for (int r = 'h10; r < 'h18; r++) read_reg(part_addr(p, r), data);
        expect_reg(part_addr(p, R_STATUS), 0);
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 0);
@@ -483,7 +483,7 @@ index 013aed1..0811616 100644
      end
  
      // read-back in every AW and W order
-@@ -1749,8 +1819,11 @@ module osb_top_tb;
+@@ -1756,8 +1826,11 @@ module osb_top_tb;
        end
        write_reg(part_addr(p, R_SYMBOL_COUNT), 32'h1234_0000 | 32'(p));
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 32'(p), 32'hffff);
@@ -496,7 +496,7 @@ index 013aed1..0811616 100644
      write_reg(part_addr(1, 2) | 16'h2, 32'h5);
      expect_reg(part_addr(1, 2), 32'h5, 32'h7);
  
-@@ -2101,6 +2174,9 @@ module osb_top_tb;
+@@ -2108,6 +2181,9 @@ module osb_top_tb;
    endtask
  
    task automatic test_map_write();
@@ -506,7 +506,7 @@ index 013aed1..0811616 100644
      map_write_waiting();
      map_write_held_port();
      map_write_unstarted();
-@@ -2134,6 +2210,174 @@ module osb_top_tb;
+@@ -2266,6 +2342,174 @@ module osb_top_tb;
      finish_run();
    endtask
  
@@ -681,16 +681,16 @@ index 013aed1..0811616 100644
    // test list, one plusargs entry each
    //   workload      throughput figure with six channels a port, every cell compared
    //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-@@ -2147,6 +2391,8 @@ module osb_top_tb;
-   //   contexts      every context of every port as a channel, then odd contexts and the highest alone
+@@ -2280,6 +2524,8 @@ module osb_top_tb;
    //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
    //   pointer_loading  pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading
+   //   overrun_edge  S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
 +  //   filler        dry queues: never fed, cut in mid-codeword and at its end, overrun during the wait, a trickle inside it,
 +  //                 entries queued at the dry pair, and short waits between words paced by their credits
    initial begin
      int max_cycles;
      max_cycles = 400000;
-@@ -2161,6 +2407,7 @@ module osb_top_tb;
+@@ -2294,6 +2540,7 @@ module osb_top_tb;
      void'($urandom(seed));
      model = new();
      view = new();
@@ -698,7 +698,7 @@ index 013aed1..0811616 100644
      // every variable is set here, since a gate-level run starts the bench from random values
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
-@@ -2169,6 +2416,9 @@ module osb_top_tb;
+@@ -2302,6 +2549,9 @@ module osb_top_tb;
        stall_cycles[p] = 0;
        port_reports[p] = 0;
        last_beat_cycle[p] = 0;
@@ -708,7 +708,7 @@ index 013aed1..0811616 100644
        either[p] = 1'b0;
        either_class[p] = 1'b0;
      end
-@@ -2178,6 +2428,9 @@ module osb_top_tb;
+@@ -2311,6 +2561,9 @@ module osb_top_tb;
        credit_unknown[l] = 1'b0;
        credits_in[l] = 0;
        words_out[l] = 0;
@@ -718,10 +718,10 @@ index 013aed1..0811616 100644
      end
      foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
      foreach (meet_hit[m]) meet_hit[m] = 0;
-@@ -2197,6 +2450,7 @@ module osb_top_tb;
-       "contexts": test_contexts();
+@@ -2331,6 +2584,7 @@ module osb_top_tb;
        "map_write": test_map_write();
        "pointer_loading": test_pointer_loading();
+       "overrun_edge": test_overrun_edge();
 +      "filler": test_filler();
        default: abort_run($sformatf("unknown test '%s'", test_name));
      endcase
