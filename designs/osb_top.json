@@ -82,7 +82,8 @@
       "+test=contexts",
       "+test=map_write",
       "+test=pointer_loading",
-      "+test=overrun_edge"
+      "+test=overrun_edge",
+      "+test=held_transfers"
     ]
   },
   "spec": "doc/interface.rst",

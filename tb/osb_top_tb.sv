@@ -2266,6 +2266,57 @@ module osb_top_tb;
     finish_run();
   endtask
 
+  // read and write held in the slave across a short core reset
+  task automatic test_held_transfers();
+    bit [15:0] read_addr = part_addr(3, R_STAGE + 2);
+    bit [15:0] write_addr = part_addr(1, R_STAGE + 1);
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
+    power_up();
+    for (int order = 0; order < 2; order++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        string name = $sformatf("%0s first, reset %0s an axi_clk edge", order == 0 ? "read" : "write", phase == 0 ? "at" : "after");
+        bit [31:0] value = 32'h5a00_0000 | 32'(2 * order + phase);
+        bit [31:0] data = '1;
+        bit [1:0] read_resp;
+        bit [1:0] write_resp;
+        longint fall = 0;
+        longint read_end = 0;
+        longint write_end = 0;
+        write_reg(read_addr, 32'hc300_0000 | 32'(2 * order + phase));
+        @(posedge axi_clk);
+        if (phase == 1) @(negedge clk);
+        fork
+          begin
+            @(negedge clk);
+            rst_n = 1'b0;
+            fall = cycle + 1;
+            model.core_reset();
+            clear_bench_state();
+            repeat (4) @(negedge clk);
+            rst_n = 1'b1;
+          end
+          begin
+            if (order == 1) repeat (2) @(negedge clk);
+            axi_read(read_addr, data, read_resp);
+            read_end = cycle;
+          end
+          begin
+            if (order == 0) repeat (2) @(negedge clk);
+            axi_write(write_addr, value, write_resp);
+            write_end = cycle;
+          end
+        join
+        while (!core_up) @(negedge clk);
+        $display("%s: read answered %0d with %08h at F+%0d, write answered %0d at F+%0d", name,
+                 read_resp, data, read_end - fall, write_resp, write_end - fall);
+        if (read_resp != SLVERR || data != 0) fail($sformatf("%s: read answered %0d with %08h", name, read_resp, data));
+        if (write_resp != SLVERR) fail($sformatf("%s: write answered %0d", name, write_resp));
+        expect_reg(write_addr, 0);
+      end
+    end
+    finish_run();
+  endtask
+
   // test list, one plusargs entry each
   //   workload      throughput figure with six channels a port, every cell compared
   //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
@@ -2280,6 +2331,7 @@ module osb_top_tb;
   //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
   //   pointer_loading  pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading
   //   overrun_edge  S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
+  //   held_transfers  read and write held in the slave across a short core reset, both orders: SLVERR, read 0, nothing written
   initial begin
     int max_cycles;
     max_cycles = 400000;
@@ -2331,6 +2383,7 @@ module osb_top_tb;
       "map_write": test_map_write();
       "pointer_loading": test_pointer_loading();
       "overrun_edge": test_overrun_edge();
+      "held_transfers": test_held_transfers();
       default: abort_run($sformatf("unknown test '%s'", test_name));
     endcase
   end

@@ -269,7 +269,7 @@ index 55211c8..f7bd29e 100644
          if (cells[k] == CELL_SCATTERED) pilot_inside = 1'b1;
        end
 diff --git a/tb/osb_top_tb.sv b/tb/osb_top_tb.sv
-index f951e4a..5b61ace 100644
+index 3eb77cc..7a55bb6 100644
 --- a/tb/osb_top_tb.sv
 +++ b/tb/osb_top_tb.sv
 @@ -36,6 +36,9 @@ module osb_top_tb;
@@ -506,7 +506,7 @@ index f951e4a..5b61ace 100644
      map_write_waiting();
      map_write_held_port();
      map_write_unstarted();
-@@ -2266,6 +2342,174 @@ module osb_top_tb;
+@@ -2317,6 +2393,174 @@ module osb_top_tb;
      finish_run();
    endtask
  
@@ -681,16 +681,16 @@ index f951e4a..5b61ace 100644
    // test list, one plusargs entry each
    //   workload      throughput figure with six channels a port, every cell compared
    //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-@@ -2280,6 +2524,8 @@ module osb_top_tb;
-   //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
+@@ -2332,6 +2576,8 @@ module osb_top_tb;
    //   pointer_loading  pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading
    //   overrun_edge  S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
+   //   held_transfers  read and write held in the slave across a short core reset, both orders: SLVERR, read 0, nothing written
 +  //   filler        dry queues: never fed, cut in mid-codeword and at its end, overrun during the wait, a trickle inside it,
 +  //                 entries queued at the dry pair, and short waits between words paced by their credits
    initial begin
      int max_cycles;
      max_cycles = 400000;
-@@ -2294,6 +2540,7 @@ module osb_top_tb;
+@@ -2346,6 +2592,7 @@ module osb_top_tb;
      void'($urandom(seed));
      model = new();
      view = new();
@@ -698,7 +698,7 @@ index f951e4a..5b61ace 100644
      // every variable is set here, since a gate-level run starts the bench from random values
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
-@@ -2302,6 +2549,9 @@ module osb_top_tb;
+@@ -2354,6 +2601,9 @@ module osb_top_tb;
        stall_cycles[p] = 0;
        port_reports[p] = 0;
        last_beat_cycle[p] = 0;
@@ -708,7 +708,7 @@ index f951e4a..5b61ace 100644
        either[p] = 1'b0;
        either_class[p] = 1'b0;
      end
-@@ -2311,6 +2561,9 @@ module osb_top_tb;
+@@ -2363,6 +2613,9 @@ module osb_top_tb;
        credit_unknown[l] = 1'b0;
        credits_in[l] = 0;
        words_out[l] = 0;
@@ -718,10 +718,10 @@ index f951e4a..5b61ace 100644
      end
      foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
      foreach (meet_hit[m]) meet_hit[m] = 0;
-@@ -2331,6 +2584,7 @@ module osb_top_tb;
-       "map_write": test_map_write();
+@@ -2384,6 +2637,7 @@ module osb_top_tb;
        "pointer_loading": test_pointer_loading();
        "overrun_edge": test_overrun_edge();
+       "held_transfers": test_held_transfers();
 +      "filler": test_filler();
        default: abort_run($sformatf("unknown test '%s'", test_name));
      endcase
