@@ -68,7 +68,11 @@
       "+test=plc",
       "+test=overrun",
       "+test=registers",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=map_write",
+      "+test=pointer_loading",
+      "+test=overrun_edge",
+      "+test=held_transfers"
     ]
   },
   "spec": "doc/interface.rst",
