@@ -87,6 +87,17 @@ $(BUILD)/bench/%.pass: FORCE $(GRADE_SOURCES)
 	@tail -n 1 $(@:.pass=.log) | grep -qx 'BENCH PASS' || { echo "bench run $* failed, see $(@:.pass=.log)"; exit 1; }
 	touch $@
 
+# The symbol period at the largest data load: 4,056 data subcarriers a
+# symbol and codewords of 14,000 to 16,383 bits, in the simulator at its
+# default seed. It is not a sign-off bench run.
+.PHONY: workload-peak
+workload-peak: $(GRADE_SOURCES)
+	@mkdir -p $(BUILD)/bench
+	$(call simulate,$(BENCH_TOP),$(CELL_MODELS) $(TOP_RTL) $(BENCH_FILES),+test=workload +load=peak +period_ns=$(CLOCK_PERIOD),$(BUILD)/bench/workload-peak.log) \
+	  || { tail -n 5 $(BUILD)/bench/workload-peak.log; exit 1; }
+	@tail -n 1 $(BUILD)/bench/workload-peak.log | grep -qx 'BENCH PASS' || { echo "workload-peak failed, see $(BUILD)/bench/workload-peak.log"; exit 1; }
+	@grep -E '^(FIGURE|symbol_cycles)' $(BUILD)/bench/workload-peak.log
+
 # synthesis
 synth-port.inputs = $(PORT_RTL) $(PORT_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 synth-top.inputs = $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/rtl_register_names.py

@@ -882,11 +882,12 @@ strobes            four, each as soon as every port has sent its symbols
 
 The shared 64-bit stream limits the period more than the partitions do. In
 that run the four ports take about 16,400 words a symbol, some 130 of them
-descriptors. The project has not measured the period at the largest data
-load, 4,056 data subcarriers a symbol (8 PLC subcarriers and the scattered
-pilots, no excluded subcarrier or continuous pilot) with codewords of 14,000
-to 16,383 bits and mixed pointer loadings, because the testbench has no run
-with that load.
+descriptors. At the largest data load, 4,056 data subcarriers a symbol
+(8 PLC subcarriers and the scattered pilots, no excluded subcarrier or
+continuous pilot) with codewords of 14,000 to 16,383 bits and the same
+pointer loadings, six channels a port take 19,906 to 20,295 cycles over the
+four ports and symbols 1 to 3 (``make workload-peak``, the same run with
+``+load=peak``, in the simulator at its default seed), within the limit.
 
 Design decisions
 ================

@@ -996,6 +996,16 @@ module osb_top_tb;
     return s;
   endfunction
 
+  // every subcarrier but the PLC block and the scattered pilots carries data
+  function automatic channel_setup peak_load(int port, int ctx);
+    channel_setup s = new(port, ctx);
+    s.mark(2040, 2047, CLASS_PLC);
+    s.pointer_code = 2'(ctx);
+    s.length_min = 14000;
+    s.active = 1'b1;
+    return s;
+  endfunction
+
   function automatic void two_loadings(channel_setup s, int first, int second);
     s.uniform_profile(0, first);
     s.uniform_profile(2, first);
@@ -1139,10 +1149,12 @@ module osb_top_tb;
   task automatic test_workload();
     int symbols = 4;
     int worst = 0;
+    string load = "broadband";
     void'($value$plusargs("symbols=%d", symbols));
+    void'($value$plusargs("load=%s", load));
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        setup[p][c] = broadband(p, c);
+        setup[p][c] = load == "peak" ? peak_load(p, c) : broadband(p, c);
         if (c % 2 == 1) random_loadings(setup[p][c], 12, 12);
         setup[p][c].active = c < WORKLOAD_CHANNELS;
       end
