@@ -17,3 +17,18 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/osb_port_1200.func.sdc
 # M5 needs 0.072 um) and reaches the top rail. The VSS straps and the supply
 # pins stay as they are.
 export PORT_M5_VDD_OFFSET = 0.924
+
+# repair
+# The repair stops once the flow's own slack is met, and the sign-off's
+# extraction reads the partition's thinnest path, tx_ready into the stream
+# registers, about 2 ps slower than the flow's: with the map-copy RTL the
+# flow stopped at +0.7 ps there and the sign-off read -1.4 ps. Setup keeps
+# 5 ps in hand. At 10 ps the pin register strobe_in, whose setup budget and
+# hold both bind, lost its hold margin to setup (-0.5 ps at FF in sign-off).
+# Detailed routing then left two input paths at +1.1 ps in the flow's own
+# extraction (-1.3 ps in sign-off), so their cells are swapped to a faster
+# threshold voltage after routing, where hold allows.
+export SETUP_SLACK_MARGIN = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/osb_port_route_swap.tcl
+export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
