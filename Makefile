@@ -205,7 +205,7 @@ port_flow = $(call flow,$(PORT_FLOW),$(PORT_WORK),-o $(abspath $(PORT_RESULTS)/1
   'CTS_ARGS=$(call tree_options,$(PORT_TREE_SKEW))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 cts-port.inputs = $(wildcard flow/scripts/osb_port_tree*.tcl)
 cts-port.options = $(PORT_TREE_SKEW)
-grt-port.inputs = $(wildcard flow/scripts/osb_port_route*.tcl)
+grt-port.inputs = $(wildcard flow/scripts/osb_port_route*.tcl) flow/scripts/route_swap.tcl
 
 .PHONY: cts-port grt-port route-port finish-port
 cts-port: $(PORT_CTS)
@@ -325,7 +325,7 @@ top_flow = $(call flow,$(TOP_FLOW),$(TOP_WORK),-o $(abspath $(TOP_RESULTS)/1_2_y
   'CTS_ARGS=$(call top_tree_options,$(TOP_TREE_SKEW),$(TOP_TREE_NETS))' $(abspath $(1))) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 cts-top.inputs = $(wildcard flow/scripts/osb_top_tree*.tcl)
 cts-top.options = $(TOP_TREE_SKEW) $(TOP_TREE_NETS)
-grt-top.inputs = $(wildcard flow/scripts/osb_top_route*.tcl) tools/global_route_repair.tcl
+grt-top.inputs = $(wildcard flow/scripts/osb_top_route*.tcl) flow/scripts/route_swap.tcl tools/global_route_repair.tcl
 
 .PHONY: cts-top grt-top route-top finish-top
 cts-top: $(TOP_CTS) $(TOP_WORK)/clock-slow.rpt $(TOP_WORK)/clock-fast.rpt

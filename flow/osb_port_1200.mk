@@ -26,9 +26,10 @@ export PORT_M5_VDD_OFFSET = 0.924
 # 5 ps in hand. At 10 ps the pin register strobe_in, whose setup budget and
 # hold both bind, lost its hold margin to setup (-0.5 ps at FF in sign-off).
 # Detailed routing then left two input paths at +1.1 ps in the flow's own
-# extraction (-1.3 ps in sign-off), so their cells are swapped to a faster
-# threshold voltage after routing, where hold allows.
+# extraction (-1.3 ps in sign-off), so threshold voltages are swapped after
+# routing where the other check allows (scripts/route_swap.tcl).
 export SETUP_SLACK_MARGIN = 5
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/osb_port_route_swap.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_swap.tcl
+export ROUTE_SDC = $(SDC_FILE)
 export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
