@@ -551,3 +551,60 @@ DRC draw. Neither changes a layout.
      - Such files stand in by a stamp of their content, as the flow stages'
        inputs already did.
      - Record ``release-1.2.1``.
+
+Faults at the ports of the RTL
+==============================
+
+These faults were found by driving ``osb_top`` at its pins in both
+revisions. They lie in the RTL of every configuration, so all six levels
+were laid out again (record ``rtl-mends``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 22 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D7
+     - A class-map or zone write to the context being built waited for its
+       symbol to end, and the register interface with it.
+     - The end of a symbol waits for codeword words, for the receiver and
+       for ``CREDIT_START``. A map write to a context whose channel had
+       not been started, followed by its ``CREDIT_START`` bit, deadlocked
+       until a core reset.
+     - serious
+     - Zone writes no longer wait, since the build loads its zones once.
+       The first class-map write of a build moves that context's map into
+       the zone memory's upper half, which serves the registers until the
+       build ends and is then copied back (specification, Count pass).
+     - Bench run ``map_write``.
+   * - D8
+     - The pointer loading was read live during a symbol.
+     - A ``CTX_CFG`` write during a context's symbol gave its pointer list
+       cells of two loadings and moved the end of the data region.
+     - serious
+     - The loading is taken when the context's symbol starts.
+     - Bench run ``pointer_loading``.
+   * - D9
+     - A strobe in the cycle in which a remembered strobe started was kept
+       without setting ``STATUS.overrun``.
+     - The sequencer counted only its states as building, not the
+       remembered strobe, and ``STATUS.building`` read 0 for that cycle.
+     - moderate
+     - A remembered strobe counts as building, and a strobe that meets
+       building sets overrun (interface specification, Registers).
+     - Bench run ``overrun_edge``.
+   * - D10
+     - An AXI4-Lite transfer held behind another across a short core reset
+       was served after it.
+     - The read or write that waited in the slave while the core was in
+       reset was issued once the core came back, answered OKAY, and a
+       write landed on the cleared registers.
+     - moderate
+     - Each held address or data half remembers that the core went down,
+       and its transfer is answered SLVERR.
+     - Bench run ``held_transfers``.
