@@ -69,10 +69,7 @@
       "+test=overrun",
       "+test=registers",
       "+test=contexts",
-      "+test=map_write",
-      "+test=pointer_loading",
-      "+test=overrun_edge",
-      "+test=held_transfers"
+      "+test=races"
     ]
   },
   "spec": "doc/interface.rst",

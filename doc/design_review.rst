@@ -581,14 +581,14 @@ were laid out again (record ``rtl-mends``).
        The first class-map write of a build moves that context's map into
        the zone memory's upper half, which serves the registers until the
        build ends and is then copied back (specification, Count pass).
-     - Bench run ``map_write``.
+     - Bench run ``races``.
    * - D8
      - The pointer loading was read live during a symbol.
      - A ``CTX_CFG`` write during a context's symbol gave its pointer list
        cells of two loadings and moved the end of the data region.
      - serious
      - The loading is taken when the context's symbol starts.
-     - Bench run ``pointer_loading``.
+     - Bench run ``races``.
    * - D9
      - A strobe in the cycle in which a remembered strobe started was kept
        without setting ``STATUS.overrun``.
@@ -597,7 +597,7 @@ were laid out again (record ``rtl-mends``).
      - moderate
      - A remembered strobe counts as building, and a strobe that meets
        building sets overrun (interface specification, Registers).
-     - Bench run ``overrun_edge``.
+     - Bench run ``races``.
    * - D10
      - An AXI4-Lite transfer held behind another across a short core reset
        was served after it.
@@ -607,4 +607,4 @@ were laid out again (record ``rtl-mends``).
      - moderate
      - Each held address or data half remembers that the core went down,
        and its transfer is answered SLVERR.
-     - Bench run ``held_transfers``.
+     - Bench run ``races``.

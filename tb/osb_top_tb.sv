@@ -2123,7 +2123,7 @@ module osb_top_tb;
     map_write_waiting();
     map_write_held_port();
     map_write_unstarted();
-    finish_run();
+    finish_case();
   endtask
 
   // pointer loading rewritten while its context's symbol is built
@@ -2150,7 +2150,7 @@ module osb_top_tb;
       setup[0][0].pointer_code = 2'd3;
       run_symbols(1, 40000);
     end
-    finish_run();
+    finish_case();
   endtask
 
   // strobe at a given cycle, from a falling edge
@@ -2275,7 +2275,7 @@ module osb_top_tb;
     end
     $display("%0d rounds around it, the last ending at cycle %0d", rounds, cycle);
     wait_ports(4'h1, 20000);
-    finish_run();
+    finish_case();
   endtask
 
   // read and write held in the slave across a short core reset
@@ -2326,7 +2326,7 @@ module osb_top_tb;
         expect_reg(write_addr, 0);
       end
     end
-    finish_run();
+    finish_case();
   endtask
 
   // test list, one plusargs entry each
@@ -2340,13 +2340,17 @@ module osb_top_tb;
   //   overrun       strobes during a stalled symbol, one remembered
   //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
   //   contexts      every context of every port as a channel, then odd contexts and the highest alone
-  //   map_write     class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content
-  //   pointer_loading  pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading
-  //   overrun_edge  S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
-  //   held_transfers  read and write held in the slave across a short core reset, both orders: SLVERR, read 0, nothing written
+  //   races         in turn, each from a reset:
+  //                 read and write held in the slave across a short core reset, both orders: SLVERR, read 0, nothing written;
+  //                 pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading;
+  //                 class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content;
+  //                 S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
   initial begin
     int max_cycles;
+    string name;
     max_cycles = 400000;
+    // the races run holds four cases of up to 270,000 cycles together
+    if ($value$plusargs("test=%s", name) && name == "races") max_cycles = 800000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     #(max_cycles * period_ns);
     abort_run($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
@@ -2392,10 +2396,13 @@ module osb_top_tb;
       "overrun": test_overrun();
       "registers": test_registers();
       "contexts": test_contexts();
-      "map_write": test_map_write();
-      "pointer_loading": test_pointer_loading();
-      "overrun_edge": test_overrun_edge();
-      "held_transfers": test_held_transfers();
+      "races": begin
+        test_held_transfers();
+        test_pointer_loading();
+        test_map_write();
+        test_overrun_edge();
+        finish_run();
+      end
       default: abort_run($sformatf("unknown test '%s'", test_name));
     endcase
   end

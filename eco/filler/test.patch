@@ -269,7 +269,7 @@ index 55211c8..f7bd29e 100644
          if (cells[k] == CELL_SCATTERED) pilot_inside = 1'b1;
        end
 diff --git a/tb/osb_top_tb.sv b/tb/osb_top_tb.sv
-index 3eb77cc..7a55bb6 100644
+index f15ecc7..49f1d22 100644
 --- a/tb/osb_top_tb.sv
 +++ b/tb/osb_top_tb.sv
 @@ -36,6 +36,9 @@ module osb_top_tb;
@@ -391,7 +391,7 @@ index 3eb77cc..7a55bb6 100644
      @(negedge clk);
      sym_strobe = 1'b0;
    endtask
-@@ -1113,6 +1160,15 @@ module osb_top_tb;
+@@ -1123,6 +1170,15 @@ module osb_top_tb;
      end
    endtask
  
@@ -407,7 +407,7 @@ index 3eb77cc..7a55bb6 100644
    // free PLC entries of every channel number, with no symbol in progress
    task automatic check_plc_free();
      for (int n = 0; n < 32; n++) expect_reg(ADDR_PLC_FREE + 16'(4 * n), model.plc_free(n / 8, n % 8));
-@@ -1126,6 +1182,7 @@ module osb_top_tb;
+@@ -1136,6 +1192,7 @@ module osb_top_tb;
      check_credits();
      read_reg(ADDR_STATUS, status);
      if (status[11:8] != 4'h0) fail($sformatf("STATUS.cw_overflow is %b at the end", status[11:8]));
@@ -415,7 +415,7 @@ index 3eb77cc..7a55bb6 100644
      for (int p = 0; p < 4; p++) begin
        $display("port %0d: %0d symbols checked, %0d stalled cycles", p, symbols_done[p], stall_cycles[p]);
      end
-@@ -1207,6 +1264,9 @@ module osb_top_tb;
+@@ -1219,6 +1276,9 @@ module osb_top_tb;
        end
      end
      lane_fill[lane_of(1, 5)] = 1'b1;
@@ -425,7 +425,7 @@ index 3eb77cc..7a55bb6 100644
      power_up();
      configure_all();
      budget[lane_of(3, 0)] = 0;
-@@ -1336,7 +1396,7 @@ module osb_top_tb;
+@@ -1348,7 +1408,7 @@ module osb_top_tb;
        axi_rst_n = 1'b1;
        write_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
        expect_reg(part_addr(3, R_STAGE + round), 32'h5a00_0000 + round);
@@ -434,7 +434,7 @@ index 3eb77cc..7a55bb6 100644
        if (round == 0) wait_done(40000);
      end
      stage_valid[3][0] = 1'b0;
-@@ -1499,6 +1559,9 @@ module osb_top_tb;
+@@ -1511,6 +1571,9 @@ module osb_top_tb;
    // context switches and a dry queue
    task automatic test_flow();
      int dry = lane_of(2, 1);
@@ -444,7 +444,7 @@ index 3eb77cc..7a55bb6 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1549,6 +1612,9 @@ module osb_top_tb;
+@@ -1561,6 +1624,9 @@ module osb_top_tb;
    task automatic test_plc();
      bit [31:0] data;
      int stuck = lane_of(1, 0);
@@ -454,7 +454,7 @@ index 3eb77cc..7a55bb6 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1621,6 +1687,9 @@ module osb_top_tb;
+@@ -1633,6 +1699,9 @@ module osb_top_tb;
    // strobes during a stalled symbol
    task automatic test_overrun();
      int stuck = lane_of(2, 1);
@@ -464,7 +464,7 @@ index 3eb77cc..7a55bb6 100644
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) begin
          setup[p][c] = broadband(p, c);
-@@ -1728,7 +1797,7 @@ module osb_top_tb;
+@@ -1740,7 +1809,7 @@ module osb_top_tb;
      power_up();
  
      // reset values
@@ -473,7 +473,7 @@ index 3eb77cc..7a55bb6 100644
      expect_reg(ADDR_CONFIG, {24'd0, 4'd4, 4'(CHANNELS)});
      expect_reg(ADDR_STATUS, 0);
      expect_reg(ADDR_CREDIT_START, 0);
-@@ -1738,7 +1807,8 @@ module osb_top_tb;
+@@ -1750,7 +1819,8 @@ module osb_top_tb;
        for (int r = 'h10; r < 'h18; r++) read_reg(part_addr(p, r), data);
        expect_reg(part_addr(p, R_STATUS), 0);
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 0);
@@ -483,7 +483,7 @@ index 3eb77cc..7a55bb6 100644
      end
  
      // read-back in every AW and W order
-@@ -1756,8 +1826,11 @@ module osb_top_tb;
+@@ -1768,8 +1838,11 @@ module osb_top_tb;
        end
        write_reg(part_addr(p, R_SYMBOL_COUNT), 32'h1234_0000 | 32'(p));
        expect_reg(part_addr(p, R_SYMBOL_COUNT), 32'(p), 32'hffff);
@@ -496,7 +496,7 @@ index 3eb77cc..7a55bb6 100644
      write_reg(part_addr(1, 2) | 16'h2, 32'h5);
      expect_reg(part_addr(1, 2), 32'h5, 32'h7);
  
-@@ -2108,6 +2181,9 @@ module osb_top_tb;
+@@ -2120,6 +2193,9 @@ module osb_top_tb;
    endtask
  
    task automatic test_map_write();
@@ -506,8 +506,8 @@ index 3eb77cc..7a55bb6 100644
      map_write_waiting();
      map_write_held_port();
      map_write_unstarted();
-@@ -2317,6 +2393,174 @@ module osb_top_tb;
-     finish_run();
+@@ -2329,6 +2405,174 @@ module osb_top_tb;
+     finish_case();
    endtask
  
 +  // dry queues: a context never fed, a codeword cut in its middle and at its end, an
@@ -681,16 +681,16 @@ index 3eb77cc..7a55bb6 100644
    // test list, one plusargs entry each
    //   workload      throughput figure with six channels a port, every cell compared
    //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-@@ -2332,6 +2576,8 @@ module osb_top_tb;
-   //   pointer_loading  pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading
-   //   overrun_edge  S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
-   //   held_transfers  read and write held in the slave across a short core reset, both orders: SLVERR, read 0, nothing written
+@@ -2345,6 +2589,8 @@ module osb_top_tb;
+   //                 pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading;
+   //                 class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content;
+   //                 S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
 +  //   filler        dry queues: never fed, cut in mid-codeword and at its end, overrun during the wait, a trickle inside it,
 +  //                 entries queued at the dry pair, and short waits between words paced by their credits
    initial begin
      int max_cycles;
-     max_cycles = 400000;
-@@ -2346,6 +2592,7 @@ module osb_top_tb;
+     string name;
+@@ -2362,6 +2608,7 @@ module osb_top_tb;
      void'($urandom(seed));
      model = new();
      view = new();
@@ -698,7 +698,7 @@ index 3eb77cc..7a55bb6 100644
      // every variable is set here, since a gate-level run starts the bench from random values
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
-@@ -2354,6 +2601,9 @@ module osb_top_tb;
+@@ -2370,6 +2617,9 @@ module osb_top_tb;
        stall_cycles[p] = 0;
        port_reports[p] = 0;
        last_beat_cycle[p] = 0;
@@ -708,7 +708,7 @@ index 3eb77cc..7a55bb6 100644
        either[p] = 1'b0;
        either_class[p] = 1'b0;
      end
-@@ -2363,6 +2613,9 @@ module osb_top_tb;
+@@ -2379,6 +2629,9 @@ module osb_top_tb;
        credit_unknown[l] = 1'b0;
        credits_in[l] = 0;
        words_out[l] = 0;
@@ -718,10 +718,10 @@ index 3eb77cc..7a55bb6 100644
      end
      foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
      foreach (meet_hit[m]) meet_hit[m] = 0;
-@@ -2384,6 +2637,7 @@ module osb_top_tb;
-       "pointer_loading": test_pointer_loading();
-       "overrun_edge": test_overrun_edge();
-       "held_transfers": test_held_transfers();
+@@ -2403,6 +2656,7 @@ module osb_top_tb;
+         test_overrun_edge();
+         finish_run();
+       end
 +      "filler": test_filler();
        default: abort_run($sformatf("unknown test '%s'", test_name));
      endcase
