@@ -31,8 +31,7 @@ set_load 4 [all_outputs]
 # keeps one register and a port buffer (233 ps) and leaves 600 ps to the top
 # for its own register, the wire across the die and the skew between the levels
 # tx_ready drives the load enables of the stream's output registers directly,
-# so its 233 ps also cover the enable logic and its fan-out to those registers,
-# and tx_ready to the tx_data registers is the partition's thinnest port path
+# so its 233 ps also cover the enable logic and its fan-out to those registers
 set outside [at_mean_arrival clk]
 set partition_budget 600
 

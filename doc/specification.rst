@@ -1042,8 +1042,10 @@ Every partition port but ``tx_ready`` is registered at its pin, so a budget
 splits one register-to-register cycle between the levels. Inside the
 partition, the budget of ``tx_ready`` covers its port buffer, the load
 enable and its fan-out to the stream's output registers and the skid flag,
-and their setup. Its path to ``tx_data`` is the partition's thinnest port
-path. At 1.125 GHz the top kept 600 ps and the partition 289 ps. At
+and their setup. At 1.125 GHz its path to ``tx_data`` is the partition's
+thinnest port path, about 7 ps below the next, and at 833.333 ps the
+``fetch_rsp_data`` inputs into their pin registers are about 1.4 ps thinner
+(record ``rtl-mends``). At 1.125 GHz the top kept 600 ps and the partition 289 ps. At
 833.333 ps the partition keeps 233 ps and the top 600 ps:
 
 - Inside, the worst port path is an input with its port buffer and up to
