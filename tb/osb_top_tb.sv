@@ -2119,10 +2119,138 @@ module osb_top_tb;
     finish_case();
   endtask
 
+  // every symbol of the last strobe has begun on the port
+  task automatic wait_last_started(int port, int limit);
+    int waited = 0;
+    while (symbols_done[port] + (beat[port] > 0 ? 1 : 0) < symbols_expected[port]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) abort_run($sformatf("port %0d did not begin the symbols of its last strobe", port));
+    end
+  endtask
+
+  // a class-map word of port 2 context 0, some of its data subcarriers excluded
+  function automatic bit [127:0] excluded_word(int w, int first);
+    bit [127:0] word = setup[2][0].class_word(w);
+    for (int j = first; j < first + 16; j++) if (word[2*j +: 2] == CLASS_DATA) word[2*j +: 2] = CLASS_EXCLUDED;
+    return word;
+  endfunction
+
+  // a class-map write of port 2 context 0, issued a given number of cycles from a strobe
+  task automatic map_write_round(string what, int w, int delay);
+    bit [127:0] word = excluded_word(w, 16);
+    longint at;
+    set_stage(2, word, 4);
+    at = cycle + 20;
+    at -= at % 2;
+    fork
+      strobe_at(at, 4'h4);
+      begin
+        while (cycle < at + delay) @(negedge clk);
+        arm_class_word(2, 0, w, word);
+        bounded_pair(what, part_addr(2, R_CMAP_WRITE), w, 1'b0, part_addr(2, R_STAGE + 3), 0, -1, -1);
+      end
+    join
+    wait_last_started(2, 40000);
+  endtask
+
+  // Port 2 with contexts 0 and 1, and a class-map word of context 0 written while its
+  // symbol waits for words. Its build then ends while port 2 registers are read back to
+  // back, and context 1 waits for the map to be written back.
+  task automatic map_write_back();
+    int l = lane_of(2, 0);
+    int first_beat;
+    longint first_strobe;
+    int longest = 0;
+    int reads = 0;
+    bit [127:0] word;
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
+    for (int c = 0; c < 2; c++) begin
+      setup[2][c] = broadband(2, c);
+      random_loadings(setup[2][c], 4, 12);
+    end
+    word = excluded_word(20, 24);
+    power_up();
+    configure_port(2);
+
+    // context 0 stops after its 32 credits
+    budget[l] = 32;
+    source_on = 1'b1;
+    start_credits(LANES'(3) << l);
+    while (words_out[l] < 32) @(negedge clk);
+    strobe(4'h4);
+    while (cycle < strobe_cycle + 3000) @(negedge clk);
+    expect_reg(part_addr(2, R_STATUS), 32'h5, 32'h5);
+    set_stage(2, word, 4);
+    arm_class_word(2, 0, 20, word);
+    bounded_pair("class-map word of port 2 context 0 waiting for words", part_addr(2, R_CMAP_WRITE), 20,
+                 1'b0, ADDR_ID, 0, l, -1);
+    expect_map_word(2, R_CMAP_READ, 20, word, 4);
+
+    // STATUS and STAGE read back to back from the words' release on
+    budget[l] = -1;
+    while (symbols_done[2] == 0 && beat[2] < 600) begin
+      longint offered = cycle;
+      bit [15:0] addr = reads % 2 == 0 ? part_addr(2, R_STATUS) : part_addr(2, R_STAGE + reads / 2 % 4);
+      read_reg(addr, data);
+      if (cycle - offered > longest) longest = int'(cycle - offered);
+      if (cycle - offered > ACCESS_BOUND) fail($sformatf("read of %04h answered after %0d cycles, above %0d", addr, cycle - offered, ACCESS_BOUND));
+      if (reads % 2 == 0 && data[0] !== 1'b1) fail("STATUS of port 2 shows it not building while context 1 waits");
+      reads++;
+    end
+    $display("%0d reads of port 2 while context 0 ended, the longest answered after %0d cycles", reads, longest);
+    wait_done(40000);
+    expect_map_word(2, R_CMAP_READ, 20, word, 4);
+
+    // the first beat of context 0 after the strobe, with the port idle
+    strobe(4'h4);
+    while (beat[2] == 0) @(negedge clk);
+    first_beat = int'(cycle - strobe_cycle);
+    $display("context 0 begins %0d cycles after the strobe", first_beat);
+    wait_last_started(2, 40000);
+
+    // writes that arrive as the build of context 0 ends, while its map is being copied
+    for (int r = 0; r < 4; r++) begin
+      map_write_round($sformatf("class-map word of port 2 context 0 %0d cycles before its first beat", 70 + 50 * r),
+                      24 + r, first_beat - 70 - 50 * r);
+    end
+
+    // writes that arrive as the build of context 0 starts, while its zones are loaded
+    for (int r = 0; r < 4; r++) begin
+      map_write_round($sformatf("class-map word of port 2 context 0 %0d cycles before the strobe", 6 - 2 * r), 28 + r, 2 * r - 6);
+    end
+    wait_done(40000);
+    for (int w = 24; w < 32; w++) expect_map_word(2, R_CMAP_READ, w, excluded_word(w, 16), 4);
+
+    // Context 0 alone, with a strobe remembered during the build that the write meets. The
+    // next symbol prepares during the write-back unless it waits, and then counts the old word.
+    setup[2][1].active = 1'b0;
+    write_reg(part_addr(2, 1), {29'd0, setup[2][1].pointer_code, 1'b0});
+    word = excluded_word(60, 16);
+    set_stage(2, word, 4);
+    strobe(4'h4);
+    first_strobe = strobe_cycle;
+    while (cycle < first_strobe + 300) @(negedge clk);
+    arm_class_word(2, 0, 60, word);
+    bounded_pair("class-map word of port 2 context 0 alone", part_addr(2, R_CMAP_WRITE), 60,
+                 1'b0, part_addr(2, R_STAGE), 0, -1, -1);
+    while (cycle < first_strobe + 1200) @(negedge clk);
+    strobe(4'h4);
+    expect_reg(part_addr(2, R_STATUS), 32'h3, 32'h3);
+    write_reg(part_addr(2, R_STATUS), 32'h2);
+    wait_done(40000);
+    expect_reg(part_addr(2, R_STATUS), 32'h0, 32'h3);
+    expect_map_word(2, R_CMAP_READ, 60, word, 4);
+    run_symbols(1, 40000);
+    finish_case();
+  endtask
+
   task automatic test_map_write();
     map_write_waiting();
     map_write_held_port();
     map_write_unstarted();
+    map_write_back();
     finish_case();
   endtask
 
@@ -2344,6 +2472,7 @@ module osb_top_tb;
   //                 read and write held in the slave across a short core reset, both orders: SLVERR, read 0, nothing written;
   //                 pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading;
   //                 class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content;
+  //                 class-map writes to the context being built, near its start and end, with reads and the next context waiting for the write-back;
   //                 S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
   initial begin
     int max_cycles;

@@ -1,5 +1,5 @@
 diff --git a/tb/model/osb_model_pkg.sv b/tb/model/osb_model_pkg.sv
-index fbafda8..f5db034 100644
+index b337a15..a9cfa30 100644
 --- a/tb/model/osb_model_pkg.sv
 +++ b/tb/model/osb_model_pkg.sv
 @@ -4,7 +4,7 @@ package osb_model_pkg;
@@ -95,7 +95,7 @@ index fbafda8..f5db034 100644
          return '0;
        end
  
-@@ -593,6 +614,17 @@ package osb_model_pkg;
+@@ -598,6 +619,17 @@ package osb_model_pkg;
        bit [63:0] word;
        bit padded;
        int pad_cells;
@@ -113,7 +113,7 @@ index fbafda8..f5db034 100644
  
        for (int w = 0; w < 64; w++)
          if (!class_known[port][ctx][w]) begin
-@@ -645,6 +677,7 @@ package osb_model_pkg;
+@@ -650,6 +682,7 @@ package osb_model_pkg;
        rank = 0;
        padded = 0;
        pad_cells = 0;
@@ -121,7 +121,7 @@ index fbafda8..f5db034 100644
        while (1) begin
          bound = data_count - (entries.size() + 1) * entry_cells;
          if (rank >= bound) begin
-@@ -652,12 +685,25 @@ package osb_model_pkg;
+@@ -657,12 +690,25 @@ package osb_model_pkg;
            break;
          end
  
@@ -148,7 +148,7 @@ index fbafda8..f5db034 100644
              word = cw_queue[port][ctx][pos];
              pos++;
              left = int'(word[13:0]);
-@@ -667,7 +713,7 @@ package osb_model_pkg;
+@@ -672,7 +718,7 @@ package osb_model_pkg;
            end
          end
  
@@ -157,7 +157,7 @@ index fbafda8..f5db034 100644
            load = loading(port, ctx, profile, rank_subcarrier[rank]);
            used = 0;
            bits = '0;
-@@ -679,7 +725,11 @@ package osb_model_pkg;
+@@ -684,7 +730,11 @@ package osb_model_pkg;
                  padded = 1;
                  break;
                end
@@ -170,7 +170,7 @@ index fbafda8..f5db034 100644
                word = cw_queue[port][ctx][pos];
                pos++;
                left = int'(word[13:0]);
-@@ -688,7 +738,11 @@ package osb_model_pkg;
+@@ -693,7 +743,11 @@ package osb_model_pkg;
                entries.push_back(entry_info(rank_subcarrier[rank], used, profile, 0));
              end
  
@@ -183,7 +183,7 @@ index fbafda8..f5db034 100644
              word = cw_queue[port][ctx][pos];
              take = load - used;
              if (left < take) take = left;
-@@ -703,8 +757,36 @@ package osb_model_pkg;
+@@ -708,8 +762,36 @@ package osb_model_pkg;
                bit_pos = 0;
              end
            end
@@ -222,7 +222,7 @@ index fbafda8..f5db034 100644
          end
  
          if (padded) begin
-@@ -741,6 +823,8 @@ package osb_model_pkg;
+@@ -746,6 +828,8 @@ package osb_model_pkg;
        last_data_count = data_count;
        last_entries = entries.size() - 1;
        last_pad_cells = pad_cells;
@@ -269,7 +269,7 @@ index 55211c8..f7bd29e 100644
          if (cells[k] == CELL_SCATTERED) pilot_inside = 1'b1;
        end
 diff --git a/tb/osb_top_tb.sv b/tb/osb_top_tb.sv
-index f15ecc7..49f1d22 100644
+index bdc37f9..dcb6391 100644
 --- a/tb/osb_top_tb.sv
 +++ b/tb/osb_top_tb.sv
 @@ -36,6 +36,9 @@ module osb_top_tb;
@@ -496,7 +496,7 @@ index f15ecc7..49f1d22 100644
      write_reg(part_addr(1, 2) | 16'h2, 32'h5);
      expect_reg(part_addr(1, 2), 32'h5, 32'h7);
  
-@@ -2120,6 +2193,9 @@ module osb_top_tb;
+@@ -2246,6 +2319,9 @@ module osb_top_tb;
    endtask
  
    task automatic test_map_write();
@@ -506,7 +506,7 @@ index f15ecc7..49f1d22 100644
      map_write_waiting();
      map_write_held_port();
      map_write_unstarted();
-@@ -2329,6 +2405,174 @@ module osb_top_tb;
+@@ -2456,6 +2532,174 @@ module osb_top_tb;
      finish_case();
    endtask
  
@@ -681,16 +681,16 @@ index f15ecc7..49f1d22 100644
    // test list, one plusargs entry each
    //   workload      throughput figure with six channels a port, every cell compared
    //   backpressure  random and bursty txN_ready, port 1 the slowest: stable beats, txN_last, content
-@@ -2345,6 +2589,8 @@ module osb_top_tb;
-   //                 pointer loading rewritten during its context's symbol (4 to 8 and 6 to 8 bits), the symbol keeps its start's loading;
+@@ -2473,6 +2717,8 @@ module osb_top_tb;
    //                 class-map and zone writes to a context waiting for words, for a buffer and for CREDIT_START, answered in bounded time, either content;
+   //                 class-map writes to the context being built, near its start and end, with reads and the next context waiting for the write-back;
    //                 S3 at every cycle around the start of a remembered S2: overrun set, building read 1 throughout
 +  //   filler        dry queues: never fed, cut in mid-codeword and at its end, overrun during the wait, a trickle inside it,
 +  //                 entries queued at the dry pair, and short waits between words paced by their credits
    initial begin
      int max_cycles;
      string name;
-@@ -2362,6 +2608,7 @@ module osb_top_tb;
+@@ -2490,6 +2736,7 @@ module osb_top_tb;
      void'($urandom(seed));
      model = new();
      view = new();
@@ -698,7 +698,7 @@ index f15ecc7..49f1d22 100644
      // every variable is set here, since a gate-level run starts the bench from random values
      for (int p = 0; p < 4; p++) begin
        for (int c = 0; c < CHANNELS; c++) setup[p][c] = new(p, c);
-@@ -2370,6 +2617,9 @@ module osb_top_tb;
+@@ -2498,6 +2745,9 @@ module osb_top_tb;
        stall_cycles[p] = 0;
        port_reports[p] = 0;
        last_beat_cycle[p] = 0;
@@ -708,7 +708,7 @@ index f15ecc7..49f1d22 100644
        either[p] = 1'b0;
        either_class[p] = 1'b0;
      end
-@@ -2379,6 +2629,9 @@ module osb_top_tb;
+@@ -2507,6 +2757,9 @@ module osb_top_tb;
        credit_unknown[l] = 1'b0;
        credits_in[l] = 0;
        words_out[l] = 0;
@@ -718,7 +718,7 @@ index f15ecc7..49f1d22 100644
      end
      foreach (phase_hit[load, phase]) phase_hit[load][phase] = 1'b0;
      foreach (meet_hit[m]) meet_hit[m] = 0;
-@@ -2403,6 +2656,7 @@ module osb_top_tb;
+@@ -2531,6 +2784,7 @@ module osb_top_tb;
          test_overrun_edge();
          finish_run();
        end

@@ -98,7 +98,7 @@ package osb_model_pkg;
 
     // A class-map or zone word written while its context is built gives that one symbol
     // either content. The other content's symbol and state wait here until the bench has
-    // seen which one was sent.
+    // seen which one was sent, and words that arrive meanwhile join both states.
     bit         either_armed[PORTS][8];
     bit         either_zone[PORTS][8];
     int         either_index[PORTS][8];
@@ -345,6 +345,7 @@ package osb_model_pkg;
         arrival_left[port][context_index]--;
       end
       cw_queue[port][context_index].push_back(data);
+      if (has_alternative[port] && alternative_ctx[port] == context_index) alternative_queue[port].push_back(data);
     endfunction
 
     function int words_released(int port, int ctx);
@@ -370,6 +371,10 @@ package osb_model_pkg;
       if (!plc_discard) begin
         plc_queue[plc_port][plc_ctx].push_back(data[15:0]);
         plc_queue[plc_port][plc_ctx].push_back(data[31:16]);
+        if (has_alternative[plc_port] && alternative_ctx[plc_port] == plc_ctx) begin
+          alternative_plc[plc_port].push_back(data[15:0]);
+          alternative_plc[plc_port].push_back(data[31:16]);
+        end
       end
       if (last) plc_in_message = 0;
     endfunction
