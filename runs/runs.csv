@@ -89,3 +89,19 @@ flat-reference-filler-SS,osb_top,8,GDS,,,,0.0009,0.000,0.0028,,,,release-1.2.1.r
 flat-reference-filler-FF,osb_top,8,GDS,,,,0.2094,0.000,0.0059,,,,release-1.2.1.rst
 flat-reference-1200-SS,osb_top,8,GDS,,,,0.0106,0.000,0.0065,,,,release-1.2.1.rst
 flat-reference-1200-FF,osb_top,8,GDS,,,,0.1812,0.000,0.0089,,,,release-1.2.1.rst
+rtl-mends-synth-first,osb_port,8,synthesis,22799,5532,,0.003,,,,,12309.1,rtl-mends.rst
+rtl-mends-synth,osb_port,8,synthesis,22625,5405,,0.003,,,,,12259.2,rtl-mends.rst
+grade-mends-1,osb_port,8,routed,,,,-0.0014,-0.0048,0.0066,,,,rtl-mends.rst
+grade-mends-2,osb_port,8,routed,,,,0.0086,,-0.0005,,,,rtl-mends.rst
+grade-mends-3,osb_port,8,routed,,,,-0.0013,-0.0014,0.0053,,,,rtl-mends.rst
+grade-mends-4,osb_port,8,routed,,,,0.0051,,0.0053,,,,rtl-mends.rst
+grade-mends-1,osb_top,8,routed,,,,0.0095,,-0.0029,,,,rtl-mends.rst
+grade-mends-5,osb_top,8,routed,,,,0.0059,,0.0080,,,,rtl-mends.rst
+grade-mends-5,osb_port,8,routed,,,,0.0061,,0.0083,,,,rtl-mends.rst
+rtl-mends-base,osb_port,8,sign-off,25776,5405,2.8,0.0237,0.000,0.0067,,0,4009.7,rtl-mends.rst
+rtl-mends-base,osb_top,8,sign-off,21423,3721,6.8,0.0301,0.000,0.0049,,0,2932.4,rtl-mends.rst
+rtl-mends-filler,osb_port,8,sign-off,26474,5481,2.9,0.0206,0.000,0.0028,,0,4099.2,rtl-mends.rst
+rtl-mends-filler,osb_top,8,sign-off,21420,3721,6.8,0.0302,0.000,0.0048,,0,2932.3,rtl-mends.rst
+rtl-mends-1200,osb_port,8,sign-off,26501,5481,10.0,0.0061,0.000,0.0083,,0,4078.7,rtl-mends.rst
+rtl-mends-1200,osb_top,8,sign-off,20819,3721,11.9,0.0059,0.000,0.0080,,0,2908.7,rtl-mends.rst
+rtl-mends-filler-flat,osb_top,8,GDS,,,,-0.0009,-0.0009,0.0063,,,,rtl-mends.rst
