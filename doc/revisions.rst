@@ -2,10 +2,9 @@
 ijssel-osb revision layouts
 ===========================
 
-The design has two revisions. ``base`` is the RTL frozen at a500f2a,
-routed and signed off at both levels by ``make signoff``, with the spare
-cells of release 1.1 (record ``release-1.1``; release 1.0's in record
-``signoff-clean``).
+The design has two revisions. ``base`` is the RTL frozen at a500f2a with
+the mends of record ``rtl-mends``, routed and signed off at both levels by
+``make signoff``, with the spare cells of release 1.1.
 ``filler`` is ``base`` with the patches in
 ``eco/filler``: when a context's queue runs dry in mid-symbol, the rest of
 the symbol's data subcarriers take PRBS cells and the pointer list closes
@@ -28,8 +27,9 @@ nets. The following stay exactly as in ``base``:
 - the four partitions in the top, at their positions and orientations;
 - the power grid of both supplies, every wire and via of it.
 
-The synthesized partition gains 252 cells and 76 flops (22,800 standard
-cells against 22,548, run ``filler-synth``): a 23-bit PRBS generator and a
+The synthesized partition gains 265 cells (22,883 standard cells against
+22,618 in the sign-off's count of the mended RTL; 252 cells and 76 flops in
+run ``filler-synth``): a 23-bit PRBS generator and a
 16-bit dry-wait counter in the bit extractor, one more bit in the pointer
 entry queue, and one register and one status flag in the register block.
 At the top, two bits of the register block's answer to ``ID`` change.
@@ -104,10 +104,9 @@ differ in routing, since none is routed at placement.
 Partition
 =========
 
-Figures are from ``make signoff`` on a clean checkout of b21979c, release
-1.1 (record ``release-1.1``): the whole sign-off of ``osb_port`` for ``base`` and of
-``osb_port_filler`` for ``filler``, and ``make compare-layouts-port`` on the
-two routed DEFs. The ``[frozen]`` counts are the sign-off's own, with the
+Figures are from the ``make signoff`` run of record ``rtl-mends``: the
+whole sign-off of ``osb_port`` for ``base`` and of ``osb_port_filler`` for
+``filler``, and ``make compare-layouts-port`` on the two routed DEFs. The ``[frozen]`` counts are the sign-off's own, with the
 ``base`` DEF as the start.
 
 Frozen items
@@ -129,34 +128,34 @@ Instances
 =====================  ==========  ==========
 count                  ``base``    ``filler``
 =====================  ==========  ==========
-standard cells         25,809      26,505
+standard cells         25,776      26,474
 of them spares         212         212
-taps, fill and decaps  32,134      31,660
-signal nets            26,786      27,491
+taps, fill and decaps  32,354      31,759
+signal nets            26,762      27,469
 =====================  ==========  ==========
 
 ==========================================  =====================================================
 change from ``base`` to ``filler``          count and place
 ==========================================  =====================================================
-standard cells added                        1,661 (sign-off ``cells_added``, at most 2,000)
-standard cells removed                      965 (``cells_removed``)
+standard cells added                        1,715 (sign-off ``cells_added``, at most 2,000)
+standard cells removed                      1,017 (``cells_removed``)
 standard cells resized                      0 (``cells_resized``)
 standard cells moved                        0 (``cells_moved``, at most 0)
 spare cells changed                         0 of 212
-signal nets rerouted                        2,233 (``nets_rerouted``)
-taps, fill and decaps                       786 added, 1,260 removed, 305 of other size
-signal nets added, removed                  1,014 and 309
-added cells, 4 x 4 grid, north row first    9, 328, 671, 367 / 52, 138, 61, 10 / 11, 14, 0, 0 /
+signal nets rerouted                        2,465 (``nets_rerouted``)
+taps, fill and decaps                       621 added, 1,216 removed, 261 of other size
+signal nets added, removed                  1,048 and 341
+added cells, 4 x 4 grid, north row first    4, 97, 790, 333 / 51, 308, 109, 10 / 0, 13, 0, 0 /
                                             0, 0, 0, 0
 ==========================================  =====================================================
 
-Of the 1,661 added cells, 753 are registers under the revision's names: 677
-changed registers that kept their place, which the sign-off counts once as
-added and once as removed, and 76 new ones. 848 are gates of the copied
-cones and 60 are buffers of the repair. The other 288 removed cells are the
-old cones' gates. The new cells lie in the north half of the partition,
-around the bit extractor and the context store; no base cell moved and no
-spare changed (the ECO's own check after the edit and after routing).
+The ECO's cone copy added 945 cells of the revision's cones and swept 320
+of the old ones; the rest of the added and removed cells are registers
+that kept their place under the revision's names, which the sign-off counts
+once as added and once as removed, and buffers of the repair. The new
+cells lie in the north half of the partition, around the bit extractor and
+the context store; no base cell moved and no spare changed (the ECO's own
+check after the edit and after routing).
 
 Figures
 -------
@@ -164,13 +163,13 @@ Figures
 ============================  ==================  ==================
 figure                        ``base``            ``filler``
 ============================  ==================  ==================
-setup slack, SS               +8.4 ps             +7.3 ps
-hold slack, FF                +9.0 ps             +9.0 ps
-hold slack, SS                +29.2 ps            +29.2 ps
-power, workload at TT         66.6 mW             66.8 mW
-static IR drop, worst rail    0.82%               0.84%
-cell area                     4,047.2 um²         4,135.1 um²
-placed cells, fill excluded   25,809              26,505
+setup slack, SS               +23.7 ps            +20.6 ps
+hold slack, FF                +6.7 ps             +2.8 ps
+hold slack, SS                +21.1 ps            +16.2 ps
+power, workload at TT         66.4 mW             66.5 mW
+static IR drop, worst rail    0.94%               0.94%
+cell area                     4,009.7 um²         4,099.2 um²
+placed cells, fill excluded   25,776              26,474
 router violations             0                   0
 DRC deck markers judged       0                   0
 LVS                           passes              passes
@@ -212,29 +211,29 @@ Instances
 =====================  ==========  ==========
 count                  ``base``    ``filler``
 =====================  ==========  ==========
-standard cells         21,470      21,472
+standard cells         21,423      21,420
 of them spares         424         424
-taps, fill and decaps  174,353     174,355
-signal nets            22,523      22,525
+taps, fill and decaps  174,035     174,048
+signal nets            22,484      22,481
 =====================  ==========  ==========
 
 ==========================================  =====================================================
 change from ``base`` to ``filler``          count and place
 ==========================================  =====================================================
-standard cells added                        12 (sign-off ``cells_added``, at most 22)
-standard cells removed                      10 (``cells_removed``)
+standard cells added                        9 (sign-off ``cells_added``, at most 22)
+standard cells removed                      12 (``cells_removed``)
 standard cells resized                      0 (``cells_resized``)
 standard cells moved                        0 (``cells_moved``, at most 0)
 spare cells changed                         0 of 424
-signal nets rerouted                        92 (``nets_rerouted``)
-taps, fill and decaps                       36 added, 34 removed, 17 of other size
-added cells                                 12, between x 141 and 184 um and y 56 and 150 um
+signal nets rerouted                        76 (``nets_rerouted``)
+taps, fill and decaps                       39 added, 26 removed, 16 of other size
+added cells                                 9, between x 142 and 184 um and y 112 and 149 um
 ==========================================  =====================================================
 
 The two low bits of the register block's ``ID`` answer are the top's only
-change. Their old cones (6 gates) were swept and their new ones (8 gates)
-copied, beside the register block; the repair added 4 buffers and removed
-3 buffers and one remapped gate.
+change. The cone copy swept their old cones and copied their new ones
+beside the register block (8 cells added, 12 swept), and the repair added
+one cell.
 
 Figures
 -------
@@ -242,25 +241,27 @@ Figures
 ============================  ==================  ==================
 figure                        ``base``            ``filler``
 ============================  ==================  ==================
-setup slack, SS               +28.6 ps            +28.3 ps
-hold slack, FF                +5.1 ps             +5.1 ps
-hold slack, SS                +3.4 ps             +3.2 ps
-flat timing, both levels      +16.0 ps setup at   +0.9 ps setup at
-                              SS; hold +4.3 ps    SS; hold +2.8 ps
-                              at SS, +5.9 ps at   at SS, +5.9 ps at
-                              FF                  FF
-power, workload at TT         307.5 mW            308.1 mW
-static IR drop, worst rail    0.84%               0.85%
-placed cells, fill excluded   21,470              21,472
+setup slack, SS               +30.1 ps            +30.2 ps
+hold slack, FF                +4.9 ps             +4.8 ps
+hold slack, SS                +12.8 ps            +12.9 ps
+flat timing, both levels      +17.9 ps setup at   -0.9 ps setup at
+                              SS; hold +14.1 ps   SS (pending);
+                              at SS, +6.3 ps at   hold +14.1 ps at
+                              FF                  SS, +6.3 ps at FF
+power, workload at TT         306.5 mW            307.1 mW
+static IR drop, worst rail    0.84%               0.84%
+placed cells, fill excluded   21,423              21,420
 router violations             0                   0
 DRC deck markers judged       0                   0
 LVS                           passes              passes
 ============================  ==================  ==================
 
-The flat figures are those of flat timing as corrected after release
-1.2.1, which counts port budgets from the top's own registers (record
-``release-1.2.1``, Flat timing against the tops' sign-off); the top's
-input hold at SS is the worst hold of both revisions there.
+Flat timing counts port budgets from the top's own registers (record
+``release-1.2.1``, Flat timing against the tops' sign-off). In ``filler``
+it reads -0.9 ps at SS on the function mode's output path from the chain
+end of ``u_port3`` to ``scan_out[45]``, which the top's sign-off reads at
++47.9 ps; the item stands in the sign-off's pending list (record
+``rtl-mends``).
 
 Every figure that touches the SRAMs rests on their typical-only timing view
 and estimated power, and is an estimate.
@@ -271,8 +272,7 @@ The 1.2 GHz grade against ``filler``
 The 1.2 GHz grade is the ``filler`` netlist with one change to the PLC
 ingress, built from synthesis at 833.333 ps and not as an ECO (specification,
 Speed grades). ``make compare-layouts-grade-port`` and ``-top`` compare its
-routed levels with those of ``filler`` on the layouts of release 1.2.1's
-clean run (record ``release-1.2.1``):
+routed levels with those of ``filler`` in the run of record ``rtl-mends``:
 
 ==========================================  =====================================  =====================================
 item                                        partition                              top
@@ -285,10 +285,10 @@ power grid                                  31,401 shapes compared: VSS and     
                                             listed apart (13,176 shapes gone,
                                             13,345 added)
 pins, supply pins among them                269 unchanged                          524 unchanged
-standard cells                              26,505 to 26,579                       21,472 to 21,021
-added, removed                              3,776 and 3,702                        5,958 and 6,409
-resized, of them threshold swaps            13,806, 680                            9,052, 709
-signal nets rerouted                        25,179 of 27,550                       17,978 of 22,053
+standard cells                              26,474 to 26,501                       21,420 to 20,819
+added, removed                              3,910 and 3,883                        2,572 and 3,173
+resized, of them threshold swaps            15,020, 708                            10,748, 906
+signal nets with other routing              25,097 of 27,484                       20,753 of 21,857
 ==========================================  =====================================  =====================================
 
 The partition's VDD straps on M5 start at 0.924 um in the grade and at

@@ -21,80 +21,92 @@ from the VSS straps.
 
 ![osb_top routed, with its four osb_port copies](doc/images/osb_top_routed.png)
 
-The picture is the routed top of `base` as `make signoff` built it for
-release 1.1 (record `runs/release-1.1.rst`): the three partitions of the south row, `u_port0` in the
-north-east corner, the codeword queues at the west edge of the top region,
-the PLC queue beside `u_port0`, and the keep-out of the process and thermal
-monitor between them. The 1.2 GHz grade's routed partition is pictured in
-`runs/grade-plc.rst` (the layout of release 1.2), and the static drop of
-its partition in release 1.2.1 in `runs/release-1.2.1.rst`.
+The picture is the routed top of `base` as the `make signoff` run of
+record `runs/rtl-mends.rst` built it: the three partitions of the south
+row, `u_port0` in the north-east corner, the codeword queues at the west
+edge of the top region, the PLC queue beside `u_port0`, and the keep-out of
+the process and thermal monitor between them. The 1.2 GHz grade's routed
+partition is pictured in `doc/images/osb_port_1200_routed.png`, and the
+static drop of its partition in release 1.2.1 in `runs/release-1.2.1.rst`.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of 397f8fe with an
-empty build folder, the build of release 1.2.1 (record
-`runs/release-1.2.1.rst`), unless a row names another run. The figures of
-`base` and `filler` equal those of release 1.1, and the grade's those of
-try 2 of record `drop-grade` (`runs/drop-grade.rst`). Timing is the
-sign-off's, at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in
-both modes, with 5% OCV and the specification's uncertainty. Every figure
-that involves the SRAMs rests on their typical-only timing view and
-estimated power, and is an estimate. Spare cells are counted apart from the
-function's cells.
+Figures come from the `make signoff` run of record `runs/rtl-mends.rst`,
+which laid out all six levels from the mended RTL, unless a row names
+another run. Timing is the sign-off's, at SS (0.63 V, 100 C) for setup and
+at SS and FF for hold, in both modes, with 5% OCV and the specification's
+uncertainty. Every figure that involves the SRAMs rests on their
+typical-only timing view and estimated power, and is an estimate. Spare
+cells are counted apart from the function's cells.
 
 | target | limit | `base` | `filler` | 1.2 GHz grade |
 |---|---|---|---|---|
 | sign-off, `osb_port` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (with `frozen`) | `osb_port_1200`: SIGNOFF PASS, 28 checks |
 | sign-off, `osb_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with `frozen`) | `osb_top_1200`: SIGNOFF PASS, 29 checks |
-| clock, partition | 1.125 GHz (888.9 ps); 1.2 GHz (833.3 ps) for the grade | setup +8.4 ps (SS), hold +9.0 ps (FF) | setup +7.3 ps, hold +9.0 ps | setup +12.1 ps (SS), hold +9.0 ps (FF) |
-| clock, top | as above | setup +28.6 ps, hold +3.4 ps (SS) | setup +28.3 ps, hold +3.2 ps (SS) | setup +15.5 ps, hold +8.8 ps (FF) and +12.8 ps (SS) |
-| flat timing, both levels (clean run of df770a2) | as above | setup +16.0 ps (SS); hold +4.3 ps (SS), +5.9 ps (FF) | setup +0.9 ps (SS); hold +2.8 ps (SS), +5.9 ps (FF) | setup +10.6 ps (SS, at the top); hold +6.5 ps (SS), +8.9 ps (FF) |
-| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,548 synthesized, 25,597 placed | 22,800 synthesized, 26,293 placed | 22,943 synthesized, 26,367 placed |
-| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,676 synthesized, 21,046 placed (744 hold buffers); 103,806 synthesized in all levels | 13,683 synthesized, 21,048 placed | 13,769 synthesized, 20,597 placed (772 hold buffers) |
+| clock, partition | 1.125 GHz (888.9 ps); 1.2 GHz (833.3 ps) for the grade | setup +23.7 ps (SS), hold +6.7 ps (FF) | setup +20.6 ps, hold +2.8 ps (FF) | setup +6.1 ps (SS), hold +8.3 ps (FF) |
+| clock, top | as above | setup +30.1 ps, hold +4.9 ps (FF) and +12.8 ps (SS) | setup +30.2 ps, hold +4.8 ps (FF) and +12.9 ps (SS) | setup +5.9 ps, hold +8.0 ps (FF) and +12.5 ps (SS) |
+| flat timing, both levels | as above | setup +17.9 ps (SS); hold +14.1 ps (SS), +6.3 ps (FF) | setup -0.9 ps (SS) at `scan_out[45]`, pending; +7.6 ps inside the partitions; hold +14.1 ps (SS), +6.3 ps (FF) | setup +14.2 ps (SS); hold +13.4 ps (SS), +7.9 ps (FF) |
+| cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,618 synthesized, 25,776 placed | 22,883 synthesized, 26,474 placed | 22,912 synthesized, 26,501 placed |
+| cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,717 synthesized, 21,423 placed (859 hold buffers); 104,189 synthesized in all levels | 13,694 synthesized, 21,420 placed | 13,817 synthesized, 20,819 placed (622 hold buffers) |
 | spare cells | a plan in the specification (Spare cells); partition within the 54% sizing | partition 212 cells in 16 clusters (20.8 um², 4 flops), top 424 in 32 (41.5 um², 8 flops) | the same, none changed by the ECO | the same plan and counts |
-| ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,661 added, 965 removed, 0 moved, 2,233 nets rerouted; top 12 added, 10 removed, 0 moved, 92 nets rerouted | built from synthesis, no ECO |
+| ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,715 added, 1,017 removed, 0 moved, 2,465 nets rerouted; top 9 added, 12 removed, 0 moved, 76 nets rerouted | built from synthesis, no ECO |
 | frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) | outline, pins and supply pins, macros, partitions and grid as `filler`, but the partition's VDD straps on M5 and their via stacks, listed with their reason (`make compare-layouts-grade-port`, `-top`) |
-| symbol period, six channels (the sign-off's bench run `test=workload` at seed 1, load in the specification, Budgets) | at most 23,554 cycles; 25,125 for the grade | 18,917 | 18,917 | 18,917 (limit 25,125 at the grade) |
-| testbench coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels |
-| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 |
-| utilization, partition | 54% of the free area | 52.9% at placement, spares included (52.6% without) | 53.8% at placement, spares included (run `spares-place`, `runs/spares.rst`) | 53.7% at global placement, spares included |
+| symbol period, six channels (the sign-off's bench run `test=workload` at seed 1, load in the specification, Budgets) | at most 23,554 cycles; 25,125 for the grade | 18,917; 20,295 at the largest data load (`make workload-peak`, in the simulator) | 18,917 | 18,917 (limit 25,125 at the grade) |
+| testbench coverage | 90% of lines and branches | partition 100% and 98.1%, top 100% and 98.7% (function runs at 962fac9) | partition 100% and 98.3% (function run at 962fac9), top 100% and 98.7% | partition 100% and 98.3%, top 100% and 98.7% |
+| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (function runs at 962fac9) | partition 29 of 30 and 20 of 20 (function run at 962fac9), top 29 of 30 and 20 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 |
+| utilization, partition | 54% of the free area | 52.8% at placement, spares included | 53.7% at placement, spares included (`make floorplan-check-filler` at 210ec29, the same RTL) | 53.4% at global placement, spares included |
 | outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um | the same (goal `die_area_um2` met at both levels) | the same |
-| SLVT share | at most 28% per level | partition 4.8%, top 2.7% at placement; 1.8% and 6.0% routed | partition 2.1% routed | partition 6.5%, top 4.5% at placement; 5.4% and 10.4% routed |
-| scan chains | at most 600 flops (540 in `base`) | partition 12 of at most 460, top 8 of at most 516; all 56 chains shift; spare flops (4 and 8) off the chains | the same; all 56 chains shift | partition 12 of at most 466, top 8 of at most 516; all 56 chains shift |
-| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 11.6 ps, top 13.8 ps (SS) | partition 11.1 ps; top 13.8 ps | partition 8.7 ps, top 20.7 ps |
-| power, workload at TT | estimate | partition 66.6 mW, block 307.5 mW | partition 66.8 mW; block 308.1 mW | partition 71.2 mW, block 328.6 mW |
-| static IR drop | 1.5% per level and rail | partition 0.82%, top 0.84% | partition 0.84%; top 0.85% | partition 0.91%, top 0.90% (memory power 5.34 and 3.2 mW); 1.36% in release 1.2 |
-| power density around the keep-out | reported | 0.36 W/mm² within 20 um, top region 0.75, partition 4.0 | the same to two digits | 0.50 W/mm² within 20 um, top region 0.80, partition 4.28 |
-| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes | the same; the further draw (seed 23) on the layouts rebuilt from 5be7ebd: 37 of 182 and 252 of 1,260 windows, 0 judged markers | 0 router violations, 0 judged deck markers, LVS passes at both levels; one further DRC draw of each level (seed 23) passes |
-| hand-off constraints | stand alone | per corner and mode, budgets in numbers; port slacks equal to the project's constraints within 0.0020 ps (24 of 24) | the same | the same; 12 of 12 within 0.0010 ps |
+| SLVT share | at most 28% per level | partition 6.1%, top 3.5% at placement; 2.8% and 6.8% routed | partition 2.9%, top 6.8% routed | partition 6.2%, top 4.1% at placement; 10.0% and 11.9% routed |
+| scan chains | at most 600 flops (540 in `base`) | partition 12 of at most 451, top 8 of at most 516; all 56 chains shift; spare flops (4 and 8) off the chains | the same; all 56 chains shift | partition 12 of at most 457, top 8 of at most 516; all 56 chains shift |
+| clock skew at port registers | 5% of the period or 30 ps of the mean | partition 10.8 ps, top 23.9 ps (FF) | partition 11.4 ps; top 23.9 ps | partition 10.8 ps, top 15.9 ps |
+| power, workload at TT | estimate | partition 66.4 mW, block 306.5 mW | partition 66.5 mW; block 307.1 mW | partition 71.0 mW, block 327.7 mW |
+| static IR drop | 1.5% per level and rail | partition 0.94%, top 0.84% | partition 0.94%; top 0.84% | partition 0.84%, top 0.90% |
+| power density around the keep-out | reported | 0.47 W/mm² within 20 um, top region 0.75, partition 3.99 | the same to two digits | 0.39 W/mm² within 20 um, top region 0.80, partition 4.26 |
+| DRC, LVS | as a stock block | 0 router violations, 0 judged deck markers, LVS passes at both levels | the same | the same |
+| hand-off constraints | stand alone | per corner and mode, budgets in numbers; port slacks equal to the project's constraints within 0.0001 ps (12 of 12; `make -j2 handoff` after the run) | within 0.0010 ps (12 of 12) | within 0.0003 ps (12 of 12) |
 
 ## Changes since release 1.2.1
 
-No layout, constraint or setting of a released configuration changed; the
-evidence did (`runs/release-1.2.1.rst`).
+Four faults of the RTL, found at the ports of `osb_top`, are mended in
+every configuration, and all six levels were laid out again from the
+mended RTL in the same floorplan: `base` from synthesis, `filler` as the
+ECO on the new `base`, and the grade from synthesis (record
+`runs/rtl-mends.rst`; design review D7 to D10).
 
-- Flat timing counted port budgets from a register that `sdc.tcl` picked
-  before the parasitics were read and among the partitions' flops too: in
-  the grade a flop of `u_port1` 7.9 ps after the top's mean, so the
-  grade's flat setup from `tx0_ready` read +2.8 ps where the top's
-  sign-off reads +15.5 ps. The specification counts port budgets from the
-  top's own registers (integration notes, Port budgets). The script now
-  reads the parasitics first and takes the mean over the top's own
-  registers (df770a2); the grade's flat setup is +10.6 ps, and the rest of
-  the difference, 4.9 ps, lies between the flow's extraction and the
-  sign-off's. For that port path the chip should use the sign-off's
-  +15.5 ps. `make g1200-port-path-terms` gives the path's terms against
-  each reference on both extractions, and `make
-  flat-timing-reference-fault` shows the script refusing constraints that
-  ask for no mean arrival. The flat hold at the top's inputs at SS now
-  reads +4.3 ps in `base` and +2.8 ps in `filler` (+9.2 and +7.3 ps
-  before), within 1 ps of the top's sign-off on the same endpoint.
-- `filler`'s layouts, rebuilt from 5be7ebd to the same DEF files, had a
-  second DRC draw at seed 23 at both levels; it judged no marker.
-- Source files that rules read directly (constraints, scripts) are
-  followed by their content, as the flow stages' inputs were: before,
-  the new dates of a fresh checkout rebuilt the partition's views and the
-  whole top on a current build.
+- A class-map or zone write to the context being built no longer waits for
+  its symbol to end, which held the whole register interface and could
+  deadlock a map write followed by the context's `CREDIT_START` bit. Zone
+  writes go straight to the memory. The first class-map write of a build
+  copies that context's map into the zone memory's upper half, which
+  serves its accesses until the build ends and is then written back, so
+  the builder reads one content throughout (specification, Count pass).
+  Such a write is answered within 400 cycles (282 in the bench).
+- The pointer loading of a context is taken when its symbol starts, so a
+  `CTX_CFG` write during the symbol applies from its next symbol.
+- A remembered strobe counts as building, so a strobe in the cycle in
+  which it starts sets `STATUS.overrun`.
+- A transfer held in the AXI4-Lite slave behind another when a core reset
+  begins is answered SLVERR, reads return 0, and a held write changes
+  nothing.
+- The bench run `races` shows the four faults: each of its cases fails on
+  the RTL before the mends and passes after. `make workload-peak`
+  measures the symbol period at the largest data load.
+- The grade's two levels read their constraints again after detailed
+  routing and swap threshold voltages on paths short of their margins
+  (`flow/scripts/route_swap.tcl`), and the grade's partition keeps 5 ps of
+  setup in its repair. `base` and `filler` keep their flow.
+- The interface specification gives the reset latencies at the ports,
+  the definition of `STATUS.building`, when `CTX_CFG` fields are read, and
+  other rules that were open; the specification names `tx_ready` as the
+  partition's one port not registered at its pin.
+- No ECO or metal-change script became unneeded: the ECO of `filler` runs
+  on the new `base` as it did on the old.
+
+Before the mends, and with no layout changed, flat timing was corrected
+to count port budgets from the top's own registers with the wires read
+(df770a2), `filler`'s layouts had a second DRC draw at seed 23, and source
+files that rules read directly are followed by their content
+(`runs/release-1.2.1.rst`).
 
 ## Changes in release 1.2.1
 
@@ -189,92 +201,63 @@ Against release 1.0, the partition's setup is 3.2 ps lower and the top's
 
 ## Status
 
-Release 1.2.1 is commit d033420. `make signoff` on a clean checkout of
-397f8fe rebuilt all six configurations from the RTL, spares and ECO
-included, in 104 minutes, and gave SIGNOFF PASS for each of them
-(`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`,
-`osb_port_1200`, `osb_top_1200`) with nothing pending. The figures of
-`base` and `filler` equal the record of release 1.1; only the grade's rows
-changed. The project's own checks passed in the same run, for each
-revision and the grade: scan shift through all 56 chains, the four-state
-reset check, flat timing across both levels, the floorplan and scan check,
-the clock arrivals, the power density around the keep-out and the worst
-drop points of the top and of the partition, equivalence with the RTL of
-the routed top (and of the revision's routed partition), the proof of the
-grade's `osb_plc` against `filler`'s, and the layout comparisons of
-`filler` with `base` and of the grade with `filler`. Its record was
-committed at d033420 (`runs/release-1.2.1.rst`).
+The mended RTL is laid out and signed off at every level. `make signoff`
+ran on this build from bdb07d8, with the bench case of 962fac9 and the
+grade's constraint comment of 146ea88 taken by the steps that started
+after them, in 85 minutes, and gave SIGNOFF PASS for all six
+configurations (`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`,
+`osb_port_1200`, `osb_top_1200`); `runs/signoff.csv` holds the figures that
+it recorded. The function checks of `osb_port`, `osb_top` and
+`osb_port_filler`, which had run on the earlier bench, ran again at 962fac9
+and passed. The project's own checks passed in the same run, but one:
+scan shift through all 56 chains of each configuration, the four-state
+reset check, flat timing across both levels of `base` and of the grade,
+the floorplan and scan check, the clock arrivals, the power density and the
+worst drop points, equivalence of the routed top with the RTL (and of the
+revision's routed levels), the proof of the grade's `osb_plc` against
+`filler`'s, and the layout comparisons of `filler` with `base` and of the
+grade with `filler`. Flat timing of `filler` reads -0.9 ps at SS on one
+output path, and stands in `signoff/pending`. The run was not made on a
+clean checkout, and no `make release` followed it (record
+`runs/rtl-mends.rst`).
 
-`make release` then ran the sign-off's release bars, which compare the
-figures with the committed record and let nothing stay open, on the same
-build at d033420:
+Release 1.2.1 (commit d033420, `runs/release-1.2.1.rst`) is superseded:
+its RTL carries the four faults of design review D7 to D10.
 
-    SIGNOFF PASS osb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS osb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS osb_port_filler: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS osb_top_filler: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF PASS osb_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS osb_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-d033420 differs from 397f8fe only in records and documents. `make handoff`
-built the hand-off views of both revisions and of the grade from that
-build, and all 96 files of the three view sets passed its check. A further
-DRC draw of each of the grade's levels at seed 23 passed on the same
-layouts. Release 1.2 (commit 6230ad6, `runs/release-1.2.rst`) is
-superseded for the grade; its `base` and `filler` are those of 1.2.1.
-
-After the release, `make signoff` ran again on a clean checkout of
-df770a2, with the corrected flat timing and the content stamps: exit
-status 0 in 119 minutes, SIGNOFF PASS for all six configurations with the
-same checks, `runs/signoff.csv` unchanged, the final DEF files of all six
-levels unchanged, and every project check passed; the flat figures in the
-table come from that run. `make -j2 handoff` on that build wrote the three view sets again, equal to
-release 1.2.1's but for the GDS files' header dates, and its 36
-constraint comparisons passed. `filler`'s layouts, rebuilt from
-5be7ebd to the same DEF files, passed a second DRC draw at seed 23 at
-both levels (`runs/release-1.2.1.rst`, Further DRC draws).
-
-The RTL of `base` is frozen at a500f2a, and the outline at 99aec98
-(partition 121.392 x 137.16 um, die 412.176 x 294.3 um). `filler` is
-`base` with the patches in `eco/filler/`, brought into the routed `base`
-databases of both levels by the ECO stages in `eco/filler/filler.mk`; its
-changes are compared in `doc/revisions.rst`. The grade is `filler` with
-the patch in `eco/g1200/`, laid out from synthesis in the same floorplan.
+The RTL of `base` is a500f2a with the mends of 210ec29 and c63a503, and the
+outline is that of 99aec98 (partition 121.392 x 137.16 um, die 412.176 x
+294.3 um). `filler` is `base` with the patches in `eco/filler/`, brought
+into the routed `base` databases of both levels by the ECO stages in
+`eco/filler/filler.mk`; its changes are compared in `doc/revisions.rst`.
+The grade is `filler` with the patch in `eco/g1200/`, laid out from
+synthesis in the same floorplan.
 
 Open:
 
-- Three mutants survive in each revision and in the grade, as the
-  sign-off lists them: one in each configuration's 30 and one in each
-  partition's 20 of control logic. None changes a cell, a credit or a
-  register read; `tb/README.rst` (Surviving mutants) gives the reason for
-  each. Every configuration is above its bars.
-- The top of `base` keeps 744 hold buffers, 487 of them on input ports
-  (zero minimum budgets, OCV, capture registers clocked at the mean), and
-  the grade's top 772, 451 on input ports. An earlier clock for the input
-  capture registers cost more buffers than it saved
+- Flat timing of `filler` reads -0.9 ps at SS on the function mode's output
+  path from the chain end of `u_port3` to `scan_out[45]`, which the top's
+  sign-off reads at +47.9 ps. The flat session takes its capture at 450.0 ps
+  at its reference register and the sign-off at 546.5 ps at its own; why
+  they differ by that much was not looked into (`signoff/pending`).
+- One mutant survives in `base`'s partition, `filler`'s two levels and the
+  grade's two levels, as the sign-off lists them, and none in `base`'s top;
+  `tb/README.rst` (Surviving mutants) gives the reasons. Ten branches of
+  the partition's map copy, each a wait for the zone memory while the build
+  holds it, are not reached by any run (98.1% to 98.7% of branches).
+- Thinnest margins: the partition's hold in `filler`, +2.8 ps at FF
+  (`cfg_addr[1]` into its pin register); the grade's setup, +6.1 ps in the
+  partition and +5.9 ps at the top; the top's hold at FF, +4.8 ps in
+  `filler`.
+- The top of `base` keeps 859 hold buffers and the grade's 622. An earlier
+  clock for the input capture registers cost more buffers than it saved
   (`runs/hold-buffers.rst`).
-- Thinnest margins: the flat setup of `filler`, +0.9 ps at SS inside the
-  partition; the flat hold of `filler` at SS, +2.8 ps at the top's input
-  register `u_cw_ingress.pin_chan[2]` (the top's sign-off: +3.2 ps); the
-  top's hold of `base`, +3.4 ps at SS. The grade's flat setup is +10.6 ps
-  at the top's `u_slice0.fill[1]` from `tx0_ready`; the top's own
-  sign-off reads that path at +15.5 ps, and the 4.9 ps between them come
-  from the two extractions, the flow's, which flat timing reads, and the
-  sign-off's own; why those differ was not looked into
-  (`runs/release-1.2.1.rst`, Flat timing against the tops' sign-off).
-- The grade's partition drops 0.91% (VSS), the proportional figure that
-  its power sets; its worst point is the cluster of memory clock buffers
-  at the clock trunk. Spreading them cut it to 0.67% but cost the top
-  7.9 ps of setup, so it was not taken (`runs/drop-grade.rst`).
-- `base` and `filler` keep their grid as released: the inner pin
-  channels' rails are fed from one side (their worst points, 0.82% and
-  0.84%), and their top VDD rail east of the profile-zone macro keeps one
-  via stack (4.96 mV in `filler`).
-- The sign-off's DRC deck samples windows: every level of all three
-  configurations has had two draws, the sign-off's own and one at seed 23
-  (`filler`'s on the layouts rebuilt from 5be7ebd); no window has been
-  checked in a third. Every figure that involves the SRAMs rests on their
-  typical-only timing view and estimated power, and is an estimate.
+- `base` and `filler` keep their grid: the inner pin channels' rails are
+  fed from one side, and their top VDD rail east of the profile-zone macro
+  keeps one via stack.
+- The sign-off's DRC deck samples windows, and the new layouts have had
+  only the sign-off's own draw. Every figure that involves the SRAMs rests
+  on their typical-only timing view and estimated power, and is an
+  estimate.
 - No metal-only fix has been made with the spares, so the steps in the
   integration notes (Spare cells and metal-only fixes) are untried.
 
@@ -319,7 +302,7 @@ Other targets: `make bench`, `make synth`, `make place-port-full`,
 `route-` and `finish-port` or `-top`, `make filler` (the revision's patched
 copy, its testbench runs and synthesis), `make filler-bench` (its
 testbench runs alone), `make eco-port` and `make eco-top`
-(the ECO), `make flat-timing`, `make g1200-port-path-terms` (the terms of
+(the ECO), `make flat-timing`, `make workload-peak` (the symbol period at the largest data load), `make g1200-port-path-terms` (the terms of
 the grade's thinnest flat port paths on both extractions), `make equiv-top-final`, `make pictures`,
 `make spare-pictures` (each level with its spare clusters framed),
 `make scan-shift-port`, `make scan-shift-top`, `make reset-check`,
