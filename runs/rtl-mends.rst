@@ -125,7 +125,7 @@ buffers and one inverter, for example::
 The sign-off run
 ================
 
-``make signoff`` ran on the session's build, not on a clean checkout, from
+``make signoff`` ran on the build of the runs above, not on a clean checkout, from
 bdb07d8, and ended after 85 minutes with one failed step,
 ``flat-timing-filler-check``. The bench case of 962fac9 and the grade's
 constraint comment of 146ea88 were committed during the run; the steps that
