@@ -207,9 +207,13 @@ differ by 80 ps: the flat session counts the output budget from a capture
 arrival of 450.0 ps at its reference register (``u_cw_ingress.pin_chan[2]``,
 whose late arrival it gives as 531.9 ps) and removes 16.6 ps of pessimism,
 while the sign-off counts it from 546.5 ps at ``u_regs_core.cfg_addr[4]``.
-The launch side differs by 31 ps the other way. Why the flat session's
-capture arrival lies so far below the reference register's late arrival
-was not looked into, and the item stands in ``signoff/pending``. In
+The launch side differs by 31 ps the other way. In the sign-off's report
+the capture clock path of that check has the same delays as the launch
+path where the two share buffers (``clk_column_buffer`` 47.7 ps,
+``clk_spine_buffer`` 38.8 ps), so no early derate shows on it, while the
+flat session times its capture clock early. Why the flat session's capture
+arrival lies so far below the reference register's late arrival was not
+looked into further, and the item stands in ``signoff/pending``. In
 ``base`` flat timing passes with +17.9 ps, and the path is not among its
 worst.
 
