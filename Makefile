@@ -434,6 +434,23 @@ flat-timing-reference-fault: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v $(call c
 	  || { echo "flat_timing.tcl failed, but not for the missing mean"; tail -n 5 $(FLAT)/fault/flat.log; exit 1; }
 	@echo "constraints without a mean arrival: rejected"
 
+# Port budgets reach the flat session as numbers against the clock. A scan
+# output budget of 400 ps in place of 200 must leave a scan output short, or
+# the resolved output delays would not be timed.
+.PHONY: flat-timing-budget-fault
+flat-timing-budget-fault: $(TOP_WORK)/final.v $(TOP_WORK)/osb_port.v $(call content_of,scripts/flat_timing.tcl $(TOP_SDC))
+	@mkdir -p $(FLAT)/budget-fault
+	@sed 's/-max 200 \[get_ports scan_out/-max 400 [get_ports scan_out/' $(TOP_SDC) > $(FLAT)/budget-fault/wide.sdc
+	@if cmp -s $(TOP_SDC) $(FLAT)/budget-fault/wide.sdc; then echo "the fault's constraints keep the scan output budget"; exit 1; fi
+	@$(call layout_script,scripts/flat_timing.tcl,$(FLAT)/budget-fault/flat.log,FLAT_LIBS="$(call view_libs,slow)" \
+	  FLAT_NETLISTS="$(TOP_WORK)/osb_port.v $(TOP_WORK)/final.v" FLAT_SDC=$(FLAT)/budget-fault/wide.sdc \
+	  FLAT_TOP_SPEF=$(TOP_PARASITICS) FLAT_PORT_SPEF=$(PORT_PARASITICS) FLAT_REPORT=$(FLAT)/budget-fault/flat.rpt)
+	@if $(call flat_verdict,$(FLAT)/budget-fault/flat.rpt); then \
+	  echo "flat timing passed a scan output budget 200 ps too wide"; exit 1; fi
+	@grep -Eq '^max top +-[0-9.]+ scan_out\[' $(FLAT)/budget-fault/flat.rpt \
+	  || { echo "flat timing failed, but not at a scan output"; grep '^max top' $(FLAT)/budget-fault/flat.rpt; exit 1; }
+	@echo "scan output budget 200 ps too wide: rejected"
+
 # worst setup and hold by path class, for the cycle budgets, read from the
 # databases as they stand (no stage is built for them): at placement with
 # ideal clocks, after the tree on estimates, and on the final parasitics;
@@ -574,7 +591,7 @@ early-top: $(BUILD)/osb_top/synth.v $(GRADE_SOURCES)
 # an ECO on the base's routed databases, its sign-off and its checks. Every
 # step runs, so that one log shows all that failed.
 SIGNOFF_BASE_STEPS := signoff-port signoff-top scan-shift-port-final scan-shift-top reset-check flat-timing-check \
-  flat-timing-reference-fault \
+  flat-timing-reference-fault flat-timing-budget-fault \
   floorplan-check clock-final power-density ir-worst drop-map-port drop-map-fault equiv-top-final
 SIGNOFF_FILLER_STEPS := filler eco-port equiv-port-filler signoff-port-filler eco-top equiv-top-filler signoff-top-filler ir-worst-filler drop-map-port-filler \
   scan-shift-port-filler scan-shift-top-filler flat-timing-filler-check compare-layouts-port compare-layouts-top

@@ -55,9 +55,60 @@ proc top_mean_arrival {clock} {
     }
   }
   lassign $nearest pin arrival
-  lappend ::references [format "reference_%s %s late_ps %.1f mean_ps %.1f registers %d" $clock \
-    [get_full_name $pin] $arrival $mean [llength $arrivals]]
+  lappend ::references [format "reference_%s %s late_ps %.1f early_ps %.1f mean_ps %.1f registers %d" $clock \
+    [get_full_name $pin] $arrival [get_property $pin arrival_min_rise] $mean [llength $arrivals]]
   return [list -clock $clock -reference_pin $pin]
+}
+
+# A port delay against a reference pin is set here as a number against the
+# clock: a -max delay counts from the reference register's late arrival and a
+# -min delay from its early one, as the sign-off times them and as the
+# hand-off's constraints write them. Left to this timer, a reference pin
+# would capture an output's setup at its early arrival, and its hold at its
+# late one, each with reconvergence credit against the launching branch.
+proc port_delay_resolved {command args} {
+  set clock ""
+  set reference ""
+  set sides {}
+  set flags {}
+  set values {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -clock { set clock [lindex $args [incr index]] }
+      -reference_pin { set reference [lindex $args [incr index]] }
+      -max - -min { lappend sides [string range $word 1 end] }
+      -rise - -fall - -add_delay { lappend flags $word }
+      default {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          error "flat_timing: $command option $word is not handled"
+        }
+        lappend values $word
+      }
+    }
+  }
+  if {$reference eq ""} {
+    return [uplevel 1 [list ::flat_sdc::$command {*}$args]]
+  }
+  if {[llength $values] != 2 || ![string is double -strict [lindex $values 0]]} {
+    error "flat_timing: $command expected a delay and ports, got {$values}"
+  }
+  lassign $values delay ports
+  set clock_objects [get_clocks $clock]
+  if {[llength $clock_objects] != 1} {
+    error "flat_timing: $command names no single clock: {$clock}"
+  }
+  set edge [lindex [[lindex $clock_objects 0] waveform] 0]
+  set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+  incr ::resolved_delays
+  foreach side [expr {[llength $sides] ? $sides : {max min}}] {
+    set arrival [get_property $reference arrival_${side}_rise]
+    if {![string is double -strict $arrival]} {
+      error "flat_timing: [get_full_name $reference] has no $side arrival of $clock"
+    }
+    set value [expr {$delay + $sign * ($arrival - $edge)}]
+    ::flat_sdc::$command -clock $clock_objects {*}$flags -$side $value $ports
+  }
 }
 
 # constraints of the top, with the clocks as built
@@ -74,7 +125,20 @@ set flat_sdc [file rootname $::env(FLAT_REPORT)].sdc
 set file [open $flat_sdc w]
 puts -nonewline $file $constraints
 close $file
+namespace eval flat_sdc {}
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command ::flat_sdc::$command
+  proc ::$command {args} [format {port_delay_resolved %s {*}$args} $command]
+}
+set resolved_delays 0
 read_sdc $flat_sdc
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command {}
+  rename ::flat_sdc::$command ::$command
+}
+if {!$resolved_delays} {
+  error "flat_timing: no port delay against a reference pin was resolved"
+}
 if {[llength $references] != $replaced} {
   error "flat_timing: $replaced mean arrivals asked for, [llength $references] measured"
 }
