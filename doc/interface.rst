@@ -487,10 +487,13 @@ core reset alone       clears codeword and PLC queues, configuration,
                        AXI4-Lite slave accepts no transfer, except the missing
                        half of a write whose other half it took before, and
                        it answers that write SLVERR. An AXI4-Lite
-                       transfer in progress when it begins, one held in the
+                       transfer that the slave has not answered by the
+                       first ``axi_clk`` cycle of the reset, one held in the
                        slave behind another included, is answered SLVERR
-                       (reads return 0) and changes nothing. A word, PLC word or AXI4-Lite
-                       transfer in the first cycle after it ends is accepted.
+                       (reads return 0) and changes nothing. A response
+                       presented in that first cycle stands. A word, PLC
+                       word or AXI4-Lite transfer in the first cycle after
+                       it ends is accepted.
 AXI reset alone        clears the AXI4-Lite handshake. A register access
                        already passed to the core completes there and its
                        response is dropped; the slave accepts the next
