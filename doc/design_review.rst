@@ -608,3 +608,36 @@ were laid out again (record ``rtl-mends``).
      - Each held address or data half remembers that the core went down,
        and its transfer is answered SLVERR.
      - Bench run ``races``.
+
+Flat timing of the mended layouts
+=================================
+
+The flat check of ``filler`` failed on the mended layouts while the top's
+sign-off passed the same path with 47.9 ps to spare (record
+``flat-budgets``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 8 22 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D11
+     - Flat timing counted output budgets from the reference register's
+       early arrival.
+     - The flat session gave the timer each port delay with its reference
+       pin, and the timer took that pin as an output's capture clock: setup
+       at its early arrival, with the early derate and reconvergence
+       credit, hold at its late one. At SS the reference's two arrivals
+       differ by 81.9 ps, and the output from ``u_port3``'s chain end to
+       ``scan_out[45]`` read -0.9 ps where the sign-off reads +47.9 ps.
+     - moderate
+     - The script sets each budget as a number against the clock, from the
+       reference register's late arrival for ``-max`` and its early one
+       for ``-min``, as the sign-off and the hand-off's constraints count
+       them (integration notes, Port budgets).
+     - ``make flat-timing-budget-fault``; record ``flat-budgets``.
