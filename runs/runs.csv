@@ -105,3 +105,10 @@ rtl-mends-filler,osb_top,8,sign-off,21420,3721,6.8,0.0302,0.000,0.0048,,0,2932.3
 rtl-mends-1200,osb_port,8,sign-off,26501,5481,10.0,0.0061,0.000,0.0083,,0,4078.7,rtl-mends.rst
 rtl-mends-1200,osb_top,8,sign-off,20819,3721,11.9,0.0059,0.000,0.0080,,0,2908.7,rtl-mends.rst
 rtl-mends-filler-flat,osb_top,8,GDS,,,,-0.0009,-0.0009,0.0063,,,,rtl-mends.rst
+flat-budgets-clean-base,osb_port,8,sign-off,25776,5405,2.8,0.0237,0.000,0.0067,,0,4009.7,flat-budgets.rst
+flat-budgets-clean-base,osb_top,8,sign-off,21423,3721,6.8,0.0301,0.000,0.0049,,0,2932.4,flat-budgets.rst
+flat-budgets-clean-filler,osb_port,8,sign-off,26474,5481,2.9,0.0206,0.000,0.0028,,0,4099.2,flat-budgets.rst
+flat-budgets-clean-filler,osb_top,8,sign-off,21420,3721,6.8,0.0302,0.000,0.0048,,0,2932.3,flat-budgets.rst
+flat-budgets-clean-1200,osb_port,8,sign-off,26501,5481,10.0,0.0061,0.000,0.0083,,0,4078.7,flat-budgets.rst
+flat-budgets-clean-1200,osb_top,8,sign-off,20819,3721,11.9,0.0059,0.000,0.0080,,0,2908.7,flat-budgets.rst
+flat-budgets-filler-flat,osb_top,8,GDS,,,,0.0076,0.000,0.0063,,,,flat-budgets.rst
