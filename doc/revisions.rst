@@ -104,7 +104,8 @@ differ in routing, since none is routed at placement.
 Partition
 =========
 
-Figures are from the ``make signoff`` run of record ``rtl-mends``: the
+Figures are from the clean ``make signoff`` run of record
+``flat-budgets``, whose layouts equal those of record ``rtl-mends``: the
 whole sign-off of ``osb_port`` for ``base`` and of ``osb_port_filler`` for
 ``filler``, and ``make compare-layouts-port`` on the two routed DEFs. The ``[frozen]`` counts are the sign-off's own, with the
 ``base`` DEF as the start.
@@ -244,10 +245,10 @@ figure                        ``base``            ``filler``
 setup slack, SS               +30.1 ps            +30.2 ps
 hold slack, FF                +4.9 ps             +4.8 ps
 hold slack, SS                +12.8 ps            +12.9 ps
-flat timing, both levels      +17.9 ps setup at   -0.9 ps setup at
-                              SS; hold +14.1 ps   SS (pending);
-                              at SS, +6.3 ps at   hold +14.1 ps at
-                              FF                  SS, +6.3 ps at FF
+flat timing, both levels      +17.9 ps setup at   +7.6 ps setup at
+                              SS; hold +14.1 ps   SS; hold +14.1 ps
+                              at SS, +6.3 ps at   at SS, +6.3 ps at
+                              FF                  FF
 power, workload at TT         306.5 mW            307.1 mW
 static IR drop, worst rail    0.84%               0.84%
 placed cells, fill excluded   21,423              21,420
@@ -256,12 +257,9 @@ DRC deck markers judged       0                   0
 LVS                           passes              passes
 ============================  ==================  ==================
 
-Flat timing counts port budgets from the top's own registers (record
-``release-1.2.1``, Flat timing against the tops' sign-off). In ``filler``
-it reads -0.9 ps at SS on the function mode's output path from the chain
-end of ``u_port3`` to ``scan_out[45]``, which the top's sign-off reads at
-+47.9 ps; the item stands in the sign-off's pending list (record
-``rtl-mends``).
+Flat timing counts port budgets from the top's own registers, each from
+the reference register's late arrival for its maximum and its early one for
+its minimum, as the sign-off does (design review D5 and D11).
 
 Every figure that touches the SRAMs rests on their typical-only timing view
 and estimated power, and is an estimate.

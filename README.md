@@ -21,8 +21,8 @@ from the VSS straps.
 
 ![osb_top routed, with its four osb_port copies](doc/images/osb_top_routed.png)
 
-The picture is the routed top of `base` as the `make signoff` run of
-record `runs/rtl-mends.rst` built it: the three partitions of the south
+The picture is the routed top of `base` as the clean `make signoff` run of
+record `runs/flat-budgets.rst` built it: the three partitions of the south
 row, `u_port0` in the north-east corner, the codeword queues at the west
 edge of the top region, the PLC queue beside `u_port0`, and the keep-out of
 the process and thermal monitor between them. The 1.2 GHz grade's routed
@@ -31,9 +31,9 @@ static drop of its partition in release 1.2.1 in `runs/release-1.2.1.rst`.
 
 ## Targets and results
 
-Figures come from the `make signoff` run of record `runs/rtl-mends.rst`,
-which laid out all six levels from the mended RTL, unless a row names
-another run. Timing is the sign-off's, at SS (0.63 V, 100 C) for setup and
+Figures come from the `make signoff` run on a fresh clone of 2596355
+(record `runs/flat-budgets.rst`), which built all six levels from the
+mended RTL, unless a row names another run. Timing is the sign-off's, at SS (0.63 V, 100 C) for setup and
 at SS and FF for hold, in both modes, with 5% OCV and the specification's
 uncertainty. Every figure that involves the SRAMs rests on their
 typical-only timing view and estimated power, and is an estimate. Spare
@@ -45,15 +45,15 @@ cells are counted apart from the function's cells.
 | sign-off, `osb_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (with `frozen`) | `osb_top_1200`: SIGNOFF PASS, 29 checks |
 | clock, partition | 1.125 GHz (888.9 ps); 1.2 GHz (833.3 ps) for the grade | setup +23.7 ps (SS), hold +6.7 ps (FF) | setup +20.6 ps, hold +2.8 ps (FF) | setup +6.1 ps (SS), hold +8.3 ps (FF) |
 | clock, top | as above | setup +30.1 ps, hold +4.9 ps (FF) and +12.8 ps (SS) | setup +30.2 ps, hold +4.8 ps (FF) and +12.9 ps (SS) | setup +5.9 ps, hold +8.0 ps (FF) and +12.5 ps (SS) |
-| flat timing, both levels | as above | setup +17.9 ps (SS); hold +14.1 ps (SS), +6.3 ps (FF) | setup -0.9 ps (SS) at `scan_out[45]`, pending; +7.6 ps inside the partitions; hold +14.1 ps (SS), +6.3 ps (FF) | setup +14.2 ps (SS); hold +13.4 ps (SS), +7.9 ps (FF) |
+| flat timing, both levels | as above | setup +17.9 ps (SS); hold +14.1 ps (SS), +6.3 ps (FF) | setup +7.6 ps (SS); hold +14.1 ps (SS), +6.3 ps (FF) | setup +14.2 ps (SS); hold +13.4 ps (SS), +7.9 ps (FF) |
 | cells, `osb_port` | 22,548 planned in `base`, 22,800 in `filler`; 48,000 ceiling | 22,618 synthesized, 25,776 placed | 22,883 synthesized, 26,474 placed | 22,912 synthesized, 26,501 placed |
 | cells, `osb_top` own | 12,000 planned, 24,000 ceiling | 13,717 synthesized, 21,423 placed (859 hold buffers); 104,189 synthesized in all levels | 13,694 synthesized, 21,420 placed | 13,817 synthesized, 20,819 placed (622 hold buffers) |
 | spare cells | a plan in the specification (Spare cells); partition within the 54% sizing | partition 212 cells in 16 clusters (20.8 um², 4 flops), top 424 in 32 (41.5 um², 8 flops) | the same, none changed by the ECO | the same plan and counts |
 | ECO size | at most 2,000 cells added at the partition, 22 at the top; none moved | | partition 1,715 added, 1,017 removed, 0 moved, 2,465 nets rerouted; top 9 added, 12 removed, 0 moved, 76 nets rerouted | built from synthesis, no ECO |
 | frozen items | outline, pins, macros, partitions, grid as `base` | | unchanged at both levels (sign-off `frozen`; `make compare-layouts-port`, `-top`) | outline, pins and supply pins, macros, partitions and grid as `filler`, but the partition's VDD straps on M5 and their via stacks, listed with their reason (`make compare-layouts-grade-port`, `-top`) |
 | symbol period, six channels (the sign-off's bench run `test=workload` at seed 1, load in the specification, Budgets) | at most 23,554 cycles; 25,125 for the grade | 18,917; 20,295 at the largest data load (`make workload-peak`, in the simulator) | 18,917 | 18,917 (limit 25,125 at the grade) |
-| testbench coverage | 90% of lines and branches | partition 100% and 98.1%, top 100% and 98.7% (function runs at 962fac9) | partition 100% and 98.3% (function run at 962fac9), top 100% and 98.7% | partition 100% and 98.3%, top 100% and 98.7% |
-| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (function runs at 962fac9) | partition 29 of 30 and 20 of 20 (function run at 962fac9), top 29 of 30 and 20 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 |
+| testbench coverage | 90% of lines and branches | partition 100% and 98.1%, top 100% and 98.7% | partition 100% and 98.2%, top 100% and 98.7% | partition 100% and 98.2%, top 100% and 98.7% |
+| testbench mutants | 85%, and 70% in control logic | partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 |
 | utilization, partition | 54% of the free area | 52.8% at placement, spares included | 53.7% at placement, spares included (`make floorplan-check-filler` at 210ec29, the same RTL) | 53.4% at global placement, spares included |
 | outline | 1.4:1, channels at most 12 um | die 412.176 x 294.3 um (1.4005), partitions 121.392 x 137.16 um | the same (goal `die_area_um2` met at both levels) | the same |
 | SLVT share | at most 28% per level | partition 6.1%, top 3.5% at placement; 2.8% and 6.8% routed | partition 2.9%, top 6.8% routed | partition 6.2%, top 4.1% at placement; 10.0% and 11.9% routed |
@@ -99,6 +99,10 @@ ECO on the new `base`, and the grade from synthesis (record
   the definition of `STATUS.building`, when `CTX_CFG` fields are read, and
   other rules that were open; the specification names `tx_ready` as the
   partition's one port not registered at its pin.
+- Flat timing counts each port budget as the sign-off does: from the
+  reference register's late arrival for the maximum delay and its early
+  arrival for the minimum (design review D11). It had captured outputs at
+  the early arrival, which read `filler`'s `scan_out[45]` 65 ps short.
 - No ECO or metal-change script became unneeded: the ECO of `filler` runs
   on the new `base` as it did on the old.
 
@@ -202,24 +206,19 @@ Against release 1.0, the partition's setup is 3.2 ps lower and the top's
 ## Status
 
 The mended RTL is laid out and signed off at every level. `make signoff`
-ran on this build from bdb07d8, with the bench case of 962fac9 and the
-grade's constraint comment of 146ea88 taken by the steps that started
-after them, in 85 minutes, and gave SIGNOFF PASS for all six
-configurations (`osb_port`, `osb_top`, `osb_port_filler`, `osb_top_filler`,
-`osb_port_1200`, `osb_top_1200`); `runs/signoff.csv` holds the figures that
-it recorded. The function checks of `osb_port`, `osb_top` and
-`osb_port_filler`, which had run on the earlier bench, ran again at 962fac9
-and passed. The project's own checks passed in the same run, but one:
-scan shift through all 56 chains of each configuration, the four-state
-reset check, flat timing across both levels of `base` and of the grade,
-the floorplan and scan check, the clock arrivals, the power density and the
-worst drop points, equivalence of the routed top with the RTL (and of the
-revision's routed levels), the proof of the grade's `osb_plc` against
-`filler`'s, and the layout comparisons of `filler` with `base` and of the
-grade with `filler`. Flat timing of `filler` reads -0.9 ps at SS on one
-output path, and stands in `signoff/pending`. The run was not made on a
-clean checkout, and no `make release` followed it (record
-`runs/rtl-mends.rst`).
+ran on a fresh clone of 2596355 with an empty build folder and an empty
+home folder, in 86 minutes, and ended with none of its 48 steps failed:
+SIGNOFF PASS for all six configurations (`osb_port`, `osb_top`,
+`osb_port_filler`, `osb_top_filler`, `osb_port_1200`, `osb_top_1200`), and
+every project script passed: scan shift through all 56 chains of each
+level, the four-state reset check, flat timing across both levels of each
+configuration with its faults, the floorplan and scan check, the clock
+arrivals, the power density and the worst drop points, equivalence of the
+routed tops with the RTL (and of the revision's routed levels), the proof
+of the grade's `osb_plc` against `filler`'s, and the layout comparisons of
+`filler` with `base` and of the grade with `filler`. `runs/signoff.csv`
+holds the figures that it recorded (record `runs/flat-budgets.rst`). No
+`make release` followed it.
 
 Release 1.2.1 (commit d033420, `runs/release-1.2.1.rst`) is superseded:
 its RTL carries the four faults of design review D7 to D10.
@@ -234,11 +233,6 @@ synthesis in the same floorplan.
 
 Open:
 
-- Flat timing of `filler` reads -0.9 ps at SS on the function mode's output
-  path from the chain end of `u_port3` to `scan_out[45]`, which the top's
-  sign-off reads at +47.9 ps. The flat session takes its capture at 450.0 ps
-  at its reference register and the sign-off at 546.5 ps at its own; why
-  they differ by that much was not looked into (`signoff/pending`).
 - One mutant survives in `base`'s partition, `filler`'s two levels and the
   grade's two levels, as the sign-off lists them, and none in `base`'s top;
   `tb/README.rst` (Surviving mutants) gives the reasons. Ten branches of
