@@ -335,8 +335,11 @@ Registers
 =========
 
 The AXI4-Lite slave serves one transaction at a time. A write needs both
-its address and data, which may come in either order or together. When a
-write and a read are both waiting, the write goes first. Reads have no side
+its address and data, which may come in either order or together. The
+address and data of a write issued before the response to the write ahead
+of it wait at the slave, with their ready low, until that response is
+presented. When a write and a read are both
+waiting, the write goes first. Reads have no side
 effects. A write whose ``s_axi_wstrb`` is not ``4'b1111`` changes nothing
 and answers SLVERR, wherever it is addressed. An address that no register
 decodes answers SLVERR, and reads of it return 0. Address bits [1:0] are ignored. Writes to read-only

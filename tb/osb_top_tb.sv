@@ -720,6 +720,63 @@ module osb_top_tb;
     if (resp == OKAY) model.reg_write(addr, data);
   endtask
 
+  // A master that does not wait for a response: each write's address and data
+  // are presented as soon as the beat before them on their channel is taken,
+  // so the next beats wait at the slave while the write before them is served.
+  task automatic axi_write_pipelined(input bit [15:0] addr[], input bit [31:0] data[],
+                                     output bit [1:0] resp[]);
+    int aw_taken = 0;
+    int w_taken = 0;
+    int answered = 0;
+    int waited = 0;
+    int count = addr.size();
+    resp = new[count];
+    foreach (resp[i]) resp[i] = NO_RESPONSE;
+    @(negedge clk);
+    axi_outstanding += count;
+    s_axi_awaddr = addr[0];
+    s_axi_wdata = data[0];
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    while (answered < count) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid === 1'b1) begin
+        if (answered >= aw_taken || answered >= w_taken) begin
+          fail("AXI4-Lite write response before its address and data were taken");
+        end
+        resp[answered] = s_axi_bresp;
+        answered++;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        if (aw_taken > answered) fail($sformatf("write address %0d taken before write %0d was answered", aw_taken, answered));
+        aw_taken++;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        if (w_taken > answered) fail($sformatf("write data %0d taken before write %0d was answered", w_taken, answered));
+        w_taken++;
+      end
+      @(negedge clk);
+      if (!axi_rst_n) break;
+      s_axi_awvalid = aw_taken < count;
+      if (aw_taken < count) s_axi_awaddr = addr[aw_taken];
+      s_axi_wvalid = w_taken < count;
+      if (w_taken < count) s_axi_wdata = data[w_taken];
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("pipelined AXI writes: %0d of %0d answered", answered, count));
+        break;
+      end
+    end
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_outstanding -= count;
+    foreach (resp[i]) if (resp[i] == OKAY) model.reg_write(addr[i], data[i]);
+  endtask
+
   task automatic axi_read(input bit [15:0] addr, output bit [31:0] data, output bit [1:0] resp);
     int waited = 0;
     resp = NO_RESPONSE;
@@ -1810,6 +1867,25 @@ module osb_top_tb;
       end
     end
 
+    // writes issued without waiting for responses: each write's address and
+    // data wait at the slave while the write before them is served, and every
+    // STAGE word must hold its own write's data
+    for (int p = 0; p < 4; p++) begin
+      bit [15:0] addrs[] = new[4];
+      bit [31:0] values[] = new[4];
+      bit [1:0] resps[];
+      for (int i = 0; i < 4; i++) begin
+        addrs[i] = part_addr(p, R_STAGE + i);
+        values[i] = ($urandom & 32'hffff_fffc) | 32'(i);
+      end
+      axi_write_pipelined(addrs, values, resps);
+      foreach (resps[i]) begin
+        if (resps[i] != OKAY) fail($sformatf("pipelined write %0d to partition %0d answered %0d", i, p, resps[i]));
+      end
+      for (int i = 0; i < 4; i++) expect_reg(addrs[i], values[i]);
+      for (int i = 0; i < 4; i++) stage_valid[p][i] = 1'b0;
+    end
+
     // class-map and zone round trips, which reach all eight contexts whatever CHANNELS is
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < 8; c++) begin
@@ -2466,7 +2542,7 @@ module osb_top_tb;
   //   flow          context switches with words in flight, one dry queue and then one per port, refilled by a trickle
   //   plc           one port stalled at its first context while the others pass their PLC bands, full PLC regions, payload staged during block reads
   //   overrun       strobes during a stalled symbol, one remembered
-  //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, dropped codeword words, any CHANNELS
+  //   registers     reset values, read-back, W1C, W1S, SLVERR, ordering, writes issued without waiting for responses, dropped codeword words, any CHANNELS
   //   contexts      every context of every port as a channel, then odd contexts and the highest alone
   //   races         in turn, each from a reset:
   //                 read and write held in the slave across a short core reset, both orders: SLVERR, read 0, nothing written;
