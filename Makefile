@@ -87,6 +87,33 @@ $(BUILD)/bench/%.pass: FORCE $(GRADE_SOURCES)
 	@tail -n 1 $(@:.pass=.log) | grep -qx 'BENCH PASS' || { echo "bench run $* failed, see $(@:.pass=.log)"; exit 1; }
 	touch $@
 
+# The registers run against two faulty copies of the AXI4-Lite slave, each
+# of which must fail it for its own reason: write data taken whenever wvalid
+# or wready is high (the next write's data then replaces a held write's), and
+# wready that ignores a held beat (the next write's data is taken early).
+BENCH_FAULTS := wdata-or wready-held
+bench-fault.wdata-or := s/if (s_axi_wvalid \&\& s_axi_wready) begin/if (s_axi_wvalid || s_axi_wready) begin/
+bench-fault.wdata-or.line := 73
+bench-fault.wdata-or.expect := read of [0-9a-f]* gave [0-9a-f]*, model expects
+bench-fault.wready-held := s/assign s_axi_wready = (accepting | aw_held) \& ~w_held;/assign s_axi_wready = (accepting | aw_held);/
+bench-fault.wready-held.line := 65
+bench-fault.wready-held.expect := write data [0-9]* taken before write [0-9]* was answered
+
+.PHONY: bench-faults
+bench-faults: $(addprefix $(BUILD)/bench-fault/,$(addsuffix .rejected,$(BENCH_FAULTS)))
+
+$(BUILD)/bench-fault/%.rejected: FORCE $(GRADE_SOURCES)
+	@rm -rf $(@D)/$* && mkdir -p $(@D)/$*/rtl/top
+	@sed '$(bench-fault.$*.line)$(bench-fault.$*)' rtl/top/osb_regs_axi.sv > $(@D)/$*/rtl/top/osb_regs_axi.sv
+	@if cmp -s rtl/top/osb_regs_axi.sv $(@D)/$*/rtl/top/osb_regs_axi.sv; then echo "bench fault $*: the copy is unchanged"; exit 1; fi
+	@$(call simulate,$(BENCH_TOP),$(CELL_MODELS) $(patsubst rtl/top/osb_regs_axi.sv,$(@D)/$*/rtl/top/osb_regs_axi.sv,$(TOP_RTL)) $(BENCH_FILES),+test=registers +period_ns=$(CLOCK_PERIOD),$(@D)/$*/registers.log) || true
+	@if tail -n 1 $(@D)/$*/registers.log | grep -qx 'BENCH PASS'; then echo "bench fault $*: the registers run passed"; exit 1; fi
+	@tail -n 1 $(@D)/$*/registers.log | grep -qx 'BENCH FAIL' || { echo "bench fault $*: the registers run did not end"; tail -n 5 $(@D)/$*/registers.log; exit 1; }
+	@grep -q '^ERROR .*$(bench-fault.$*.expect)' $(@D)/$*/registers.log \
+	  || { echo "bench fault $*: the registers run failed, but not for the fault"; grep -m 3 '^ERROR' $(@D)/$*/registers.log; exit 1; }
+	@echo "bench fault $*: $$(grep -m 1 '^ERROR' $(@D)/$*/registers.log)"
+	@touch $@
+
 # The symbol period at the largest data load: 4,056 data subcarriers a
 # symbol and codewords of 14,000 to 16,383 bits, in the simulator at its
 # default seed. It is not a sign-off bench run.
@@ -957,7 +984,7 @@ include flow/hold.mk
 # take most of the time, and the layout lane, whose steps follow each other.
 # Every step runs, so that one report shows all that failed.
 CI_LANES := function-port function-top layout grade
-CI_LAYOUT_STEPS := filler-bench place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults \
+CI_LAYOUT_STEPS := filler-bench bench-faults place-port equiv-port-placed early-port early-top floorplan-check floorplan-check-faults \
   abstract-pins-fault rtl-names-fault flat-timing-fault compare-layouts-fault-placed eco-cones-fault
 
 .PHONY: ci ci-lane-function-port ci-lane-function-top ci-lane-layout ci-lane-grade

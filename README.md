@@ -264,9 +264,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the function checks of both levels (testbench runs and mutants),
 the testbench runs of the revision `filler`, the partition's flow through global placement with its checks, equivalence
 of the placed netlist with the RTL, the early sign-off of both levels, the
-floorplan and scan check, and the checks that the abstract's pin cut, the
+floorplan and scan check, the checks that the abstract's pin cut, the
 register renaming, the flat-timing verdict, the layout comparison and the
-ECO's cone copy refuse bad input. A fourth lane runs the 1.2 GHz grade's
+ECO's cone copy refuse bad input, and the registers run against two faulty
+copies of the AXI4-Lite slave, which it must fail (`make bench-faults`). A fourth lane runs the 1.2 GHz grade's
 lock, design and bench checks of both levels, its early sign-off, and the
 proof of its `osb_plc` against `filler`'s with its fault.
 
@@ -291,7 +292,7 @@ constraints for each mode and corner, and compares their port slacks with
 the project's constraints (`doc/integration.rst`); `make handoff-check-fault`
 and `make handoff-compare-fault` show its checks rejecting faulty views.
 
-Other targets: `make bench`, `make synth`, `make place-port-full`,
+Other targets: `make bench`, `make bench-faults`, `make synth`, `make place-port-full`,
 `make place-top`, `make views-port`, the back-end stages `cts-`, `grt-`,
 `route-` and `finish-port` or `-top`, `make filler` (the revision's patched
 copy, its testbench runs and synthesis), `make filler-bench` (its
